@@ -1,0 +1,505 @@
+Bewdley-HJE Interface Specification
+===================================
+
+1. Design
+---------
+
+Bewdley-HJE is one hash-join probe engine. Build and probe tuples enter four
+per cycle on a 512-bit valid/ready port. The engine keeps each resident
+partition of the hash table in one of eight slices and returns every match on
+a 512-bit result port. A partition whose bucket overflows is spilled to memory
+over a 256-bit AXI4 master, and is reloaded on command. Probes that reach a
+spilled partition are kept in memory and replayed after the reload. Control
+and status are on an APB slave with its own clock.
+
+This document gives what is seen at the ports and registers of ``hje_top``.
+The slice ports, which the top connects internally, are in the Design
+Specification.
+
+2. Ports
+--------
+
+2.1 Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine has two clocks, asynchronous to each other.
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Description
+=================  =====  =====  ==============================================
+``clk``            in     1      Core clock, 709 ps (1.41 GHz)
+``rst_n``          in     1      Core reset, active low, asynchronous assertion
+``apb_pclk``       in     1      APB clock, 10 ns
+``apb_presetn``    in     1      APB reset, active low
+``scan_en``        in     1      Scan shift enable, low in functional mode
+``scan_in``        in     16     Scan chain inputs
+``scan_out``       out    16     Scan chain outputs
+=================  =====  =====  ==============================================
+
+2.2 Probe port
+~~~~~~~~~~~~~~
+
+The probe port is a valid/ready stream in the ``clk`` domain. A transfer
+(beat) takes place at a rising edge of ``clk`` at which ``in_valid`` and
+``in_ready`` are both high.
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Description
+=================  =====  =====  ==============================================
+``in_valid``       in     1      Beat valid
+``in_ready``       out    1      Beat accepted at this edge when valid is high
+``in_data``        in     512    Four tuples, lane n in bits [128n+127:128n]
+``in_keep``        in     4      ``in_keep[n]`` marks lane n as holding a tuple
+``in_build``       in     1      High: every kept lane is a build tuple. Low:
+                                 every kept lane is a probe tuple
+=================  =====  =====  ==============================================
+
+A beat with ``in_keep`` equal to zero is accepted and discarded.
+
+2.3 Result port
+~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Description
+=================  =====  =====  ==============================================
+``res_valid``      out    1      Beat valid
+``res_ready``      in     1      Beat taken at this edge when valid is high
+``res_data``       out    512    Four results, lane n in bits [128n+127:128n]
+``res_keep``       out    4      ``res_keep[n]`` marks lane n as holding a
+                                 result. Never zero while ``res_valid`` is high
+=================  =====  =====  ==============================================
+
+``res_data`` and ``res_keep`` are held while ``res_valid`` is high and
+``res_ready`` is low. Kept lanes need not be contiguous.
+
+2.4 AXI4 master
+~~~~~~~~~~~~~~~
+
+The AXI master follows AXI4 with the signals below. Every other AXI4 signal
+is absent and takes its default.
+
+=========================  =====  =====  ======================================
+Port                       Dir    Width  Description
+=========================  =====  =====  ======================================
+``m_axi_arid``             out    4      ``{1'b0, slice}``
+``m_axi_araddr``           out    40     Byte address, 1 KiB aligned
+``m_axi_arlen``            out    8      Always 31
+``m_axi_arsize``           out    3      Always 5 (32 bytes)
+``m_axi_arburst``          out    2      Always 1 (INCR)
+``m_axi_arlock``           out    1      Always 0
+``m_axi_arcache``          out    4      Always 4'b0011
+``m_axi_arprot``           out    3      Always 0
+``m_axi_arqos``            out    4      Always 0
+``m_axi_arvalid``          out    1
+``m_axi_arready``          in     1
+``m_axi_rid``              in     4
+``m_axi_rdata``            in     256
+``m_axi_rresp``            in     2
+``m_axi_rlast``            in     1
+``m_axi_rvalid``           in     1
+``m_axi_rready``           out    1      High whenever the core is out of reset
+``m_axi_awid``             out    4      ``{1'b0, slice}``
+``m_axi_awaddr``           out    40     Byte address, 32-byte aligned
+``m_axi_awlen``            out    8      0 to 31
+``m_axi_awsize``           out    3      Always 5
+``m_axi_awburst``          out    2      Always 1 (INCR)
+``m_axi_awlock``           out    1      Always 0
+``m_axi_awcache``          out    4      Always 4'b0011
+``m_axi_awprot``           out    3      Always 0
+``m_axi_awqos``            out    4      Always 0
+``m_axi_awvalid``          out    1
+``m_axi_awready``          in     1
+``m_axi_wdata``            out    256
+``m_axi_wstrb``            out    32     All ones, or the low or high 16 bytes
+``m_axi_wlast``            out    1
+``m_axi_wvalid``           out    1
+``m_axi_wready``           in     1
+``m_axi_bid``              in     4
+``m_axi_bresp``            in     2
+``m_axi_bvalid``           in     1
+``m_axi_bready``           out    1      High whenever the core is out of reset
+=========================  =====  =====  ======================================
+
+2.5 APB slave
+~~~~~~~~~~~~~
+
+The APB slave follows AMBA APB3 in the ``apb_pclk`` domain. ``apb_pready``
+may be held low for several cycles while an access waits for the core
+(section 7.3).
+
+=================  =====  =====  ==============================================
+Port               Dir    Width  Description
+=================  =====  =====  ==============================================
+``apb_psel``       in     1
+``apb_penable``    in     1
+``apb_pwrite``     in     1
+``apb_paddr``      in     12     Byte address, bits [1:0] ignored
+``apb_pwdata``     in     32
+``apb_prdata``     out    32     Valid in the cycle with ``apb_pready`` high
+``apb_pready``     out    1
+``apb_pslverr``    out    1      Valid in the cycle with ``apb_pready`` high
+``apb_irq``        out    1      Level, in the ``apb_pclk`` domain
+=================  =====  =====  ==============================================
+
+3. Data formats
+---------------
+
+3.1 Tuple
+~~~~~~~~~
+
+Each lane of ``in_data`` holds one tuple.
+
+==========  =====  ============================================================
+Bits        Name   Description
+==========  =====  ============================================================
+[63:0]      key    Join key
+[111:64]    rowid  Row ID
+[127:112]   flags  Flags, carried to the result
+==========  =====  ============================================================
+
+3.2 Result
+~~~~~~~~~~
+
+Each kept lane of ``res_data`` holds one result, formed from one probe tuple
+and one build tuple with equal keys.
+
+==========  ==============  ===================================================
+Bits        Name            Description
+==========  ==============  ===================================================
+[47:0]      probe_rowid     Row ID of the probe tuple
+[95:48]     build_rowid     Row ID of the build tuple
+[111:96]    probe_flags     Flags of the probe tuple
+[127:112]   build_flags     Flags of the build tuple
+==========  ==============  ===================================================
+
+3.3 Hash, partition and bucket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hash h of a key is 16 bits. Bit i is the parity of the key ANDed with
+row i of the table below (``h[i] = ^(key & ROW[i])``). The rows are linearly
+independent.
+
+===  ======================  ===  ======================
+i    ROW[i]                  i    ROW[i]
+===  ======================  ===  ======================
+0    ``037E4E0B22081579``    8    ``8E74294032A9937F``
+1    ``22BF6BDB8BBB6384``    9    ``BB2DA0F0910ECDCE``
+2    ``0C39864A065E186B``    10   ``2021ADB1A4152FA9``
+3    ``240A72CDEBB82F76``    11   ``2E0153B19CEED82C``
+4    ``6A36FD30FB306369``    12   ``FD6945A4C4C2F89C``
+5    ``E982C299B4C4DE15``    13   ``7B35E896F4A81AC3``
+6    ``51BECDEA148B3E14``    14   ``2F7F232633B0711F``
+7    ``E16799F0AD51A932``    15   ``FACFC8516390EF2F``
+===  ======================  ===  ======================
+
+The partition is p = h[7:0] and the bucket is b = h[15:8]. Partition p is
+kept by slice s = p[2:0] as its local partition p[7:3]. Each slice holds 256
+buckets of ``SLOTS`` = 8 slots, so one slice holds at most 2,048 build tuples
+and the engine at most 16,384.
+
+4. Join behaviour
+-----------------
+
+4.1 Results
+~~~~~~~~~~~
+
+A build tuple is accepted when its beat is accepted. A probe tuple yields one
+result for each build tuple with an equal key that was accepted before the
+probe, and that has not been discarded by CLEAR or reset. Whether a probe
+also yields a result for a build tuple with an equal key that was accepted
+after it is free: a probe that is replayed after a reload (section 5.3) sees
+the whole reloaded table. No pair of build and probe tuples yields more than
+one result, and no result is lost.
+
+The order of results on the result port is free. Duplicate tuples are
+distinct tuples: two equal build tuples give two results for each probe.
+
+A probe of a partition that is not resident is kept in memory and gives its
+results only after the partition has been reloaded. Probes of a partition that
+is never reloaded give no result.
+
+4.2 Rate and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The following figures hold with ``res_ready`` high, no residency change and
+keys spread evenly over the slices.
+
+=====================================  ==============================================
+Figure                                 Value
+=====================================  ==============================================
+Sustained probe rate, every probe      at least 3.96 tuples per cycle
+matching one build
+Sustained build rate                   at least 1.98 tuples per cycle
+Resident-hit latency                   at most 17 cycles
+=====================================  ==============================================
+
+Latency is counted from the edge at which a probe's beat is accepted
+(``in_valid`` and ``in_ready`` high) to the edge at which the beat holding its
+result is taken (``res_valid`` and ``res_ready`` high), on an idle engine.
+Each slice decides at most one tuple per cycle, and a build occupies its slice
+for two cycles.
+
+4.3 Input acceptance and the op barrier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``in_ready`` is a register output. It is low while the core is in reset,
+while CTRL.ENABLE is 0, and while the input buffer has no room for the beats
+that may still arrive. It does not depend on ``in_data`` or ``in_build`` in
+the same cycle.
+
+When a beat's ``in_build`` differs from that of the previous accepted beat,
+the beat waits inside the engine until every earlier tuple has been decided
+and has finished its table access. The wait cannot lose or reorder tuples.
+Tuples of one lane and one slice are decided in their order of arrival.
+Order between slices is free.
+
+5. Residency
+------------
+
+5.1 Partition states
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the 256 partitions has a state and a two-bit epoch. After reset and
+after CLEAR every partition is RESIDENT with epoch 0.
+
+============  =====  ==========================================================
+State         Code   Meaning
+============  =====  ==========================================================
+RESIDENT      0      Build tuples are in the table. Probes are matched
+EVICTING      1      The partition's table entries are being moved to memory
+SPILLED       2      Every build tuple of the partition is in memory
+RELOADING     3      Build tuples are being read back into the table
+PURGING       4      A failed reload is removing the tuples it inserted
+============  =====  ==========================================================
+
+The epoch advances by one (modulo 4) when a partition leaves RESIDENT and
+when it returns to it. A RESIDENT partition therefore always has an even
+epoch and a partition in any other state an odd one.
+
+The engine tags every tuple on entry with the epoch that its partition had in
+the engine's map at that time. The map can lag the slice by a few cycles.
+
+5.2 Tuple handling by state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice decides each tuple by the state of its partition at the time of the
+decision.
+
+==========  ======================================  =========================================
+State       Build tuple                             Probe tuple
+==========  ======================================  =========================================
+RESIDENT    Inserted into the lowest free slot of   Matched if its tag equals the epoch,
+            its bucket, whatever its tag            otherwise appended to the probe stream
+EVICTING    Appended to the build stream            Appended to the probe stream
+SPILLED     Appended to the build stream            Appended to the probe stream
+RELOADING   Held at the slice input                 Appended to the probe stream
+PURGING     Held at the slice input                 Appended to the probe stream
+==========  ======================================  =========================================
+
+A held build also holds every later tuple for that slice.
+
+5.3 Eviction, reload and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eviction starts when a build finds its bucket full (overflow) or on an EVICT
+command for a RESIDENT partition. The partition that is evicted on overflow is
+that of the arriving build. The slice sets EVICTING, advances the epoch,
+discards any unfinished earlier content of the build stream in the same cycle,
+and appends the overflowing build (on overflow). It then waits for table
+accesses decided before the change, scans all 256 buckets, and moves every
+stored tuple of the partition to the build stream. The state then becomes
+SPILLED.
+
+A RELOAD command for a SPILLED partition sets RELOADING. The slice writes out
+the partition's buffered stream data, waits for the write responses, reads the
+build stream from memory and inserts every tuple. On success the state becomes
+RESIDENT and the epoch advances. If an insert finds its bucket full, or a read
+returns SLVERR or DECERR, the state becomes PURGING. The slice removes exactly
+the tuples that this reload inserted, and the state returns to SPILLED with
+the epoch unchanged. The build stream in memory is still complete. A reload
+overflow sets IRQ_STATUS.RELOAD_OVF and fills the OVF registers with the full
+bucket and the partitions of the tuples in it. Software should evict one of
+those partitions and send RELOAD again.
+
+While a partition is RESIDENT and its probe stream is not empty, the slice
+replays the stream: it reads the probes from memory in order and matches them
+with the current epoch. Leaving RESIDENT pauses the replay, which later goes
+on where it stopped. A probe that is replayed is never replayed again, and the
+stream is empty once every stored probe has been decided. A read error during
+replay raises IRQ_STATUS.AXI_ERR and the read is retried.
+
+A partition whose build stream holds more tuples of one bucket than there are
+slots cannot be reloaded. Its probes stay in memory.
+
+5.4 Spill memory layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has two streams in memory, kind 0 for builds and kind 1 for
+probes. Stream (p, kind) occupies the region that starts at
+SPILL_BASE + ((2p + kind) << REGION_LOG2), and holds up to
+2^(REGION_LOG2 - 4) tuples. Tuple n of the stream, counted from the stream's
+start after it was last emptied, is at byte offset 16n of its region, as the
+128-bit tuple format of section 3.1 in little-endian byte order. Reads are
+32-beat bursts of one aligned 1 KiB slot. Writes cover whole 32-byte rows of
+one 1 KiB slot, and write strobes are low on a row half that holds no new
+tuple. No burst crosses a 1 KiB boundary. A stream that reaches the end of
+its region sets STATUS.FATAL for its slice and stops that slice's input. Only
+``rst_n`` clears it.
+
+5.5 AXI ordering and errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine issues AR and AW round-robin over the slices that have a request.
+W beats follow AW order. Each slice has at most two reads and four writes
+outstanding, so the master has at most 16 and 32. Read data and write
+responses are accepted in every cycle. The ID names the slice, and responses
+of one ID return in order as AXI4 requires. A read of a stream is issued only
+after every write to that stream has its response.
+
+An SLVERR or DECERR response on R or B sets IRQ_STATUS.AXI_ERR. A failed
+reload read ends the reload as in section 5.3. After a failed write the data
+of that stream in memory is lost. Software must then disable the engine and
+send CLEAR.
+
+6. Registers
+------------
+
+6.1 Register map
+~~~~~~~~~~~~~~~~
+
+Registers are 32 bits wide. Fields not listed read as 0 and ignore writes.
+An access to an address not listed ends with ``apb_pslverr`` high. The domain
+column gives where the register is held: a core register is reached through
+the handshake of section 7.3.
+
+=======  ================  ======  ======  =======================================================
+Offset   Name              Access  Domain  Fields
+=======  ================  ======  ======  =======================================================
+0x000    ID                RO      APB     [31:0] 0x484A_0001
+0x004    CTRL              RW      core    [0] ENABLE
+0x008    STATUS            RO      core    [0] ENABLE, [1] STREAMS_EMPTY, [2] BUSY,
+                                           [15:8] FATAL (one bit per slice)
+0x00C    SPILL_BASE_LO     RW      core    [31:10] SPILL_BASE[31:10]
+0x010    SPILL_BASE_HI     RW      core    [7:0] SPILL_BASE[39:32]
+0x014    REGION_LOG2       RW      core    [4:0] REGION_LOG2, reset value 20
+0x018    CMD               WO      core    [7:0] PART, [9:8] OP (1 EVICT, 2 RELOAD, 3 CLEAR)
+0x01C    IRQ_STATUS        RW1C    core    [0] AXI_ERR, [1] RELOAD_OVF, [2] FATAL
+0x020    IRQ_ENABLE        RW      APB     [2:0] one enable per IRQ_STATUS bit
+0x024    OVF_INFO          RO      core    [31] VALID, [10:8] SLICE, [7:0] BUCKET
+0x028    OVF_PARTS_LO      RO      core    Partition of slot n in bits [8n+7:8n], n = 0 to 3
+0x02C    OVF_PARTS_HI      RO      core    Partition of slot n in bits [8n-25:8n-32], n = 4 to 7
+0x030    OVF_MASK          RO      core    [7:0] slot n of the bucket holds a tuple
+0x040    CNT_PROBES        RO      core    [31:0] probe tuples accepted, wraps
+0x044    CNT_BUILDS        RO      core    [31:0] build tuples accepted, wraps
+0x048    CNT_RESULTS       RO      core    [31:0] results delivered, wraps
+0x400    PART_STATE[p]     RO      core    At 0x400 + 4p: [2:0] STATE, [5:4] EPOCH, from the map
+=======  ================  ======  ======  =======================================================
+
+Every core register takes its reset value when ``rst_n`` is low, and only
+then. IRQ_ENABLE takes 0 when ``apb_presetn`` is low.
+
+6.2 Register behaviour
+~~~~~~~~~~~~~~~~~~~~~~
+
+CTRL.ENABLE resets to 0. While it is 0 the probe port accepts nothing, and
+tuples already inside the engine are processed to the end. Residency commands
+work in either setting.
+
+STATUS.STREAMS_EMPTY is 1 when every stream of every partition is empty and
+no write is outstanding. STATUS.BUSY is 1 while any partition is EVICTING,
+RELOADING or PURGING. STATUS.FATAL is described in section 5.4.
+
+SPILL_BASE resets to 0 and REGION_LOG2 to 20. A write to SPILL_BASE_LO,
+SPILL_BASE_HI or REGION_LOG2 ends with ``apb_pslverr`` high and changes
+nothing unless CTRL.ENABLE is 0 and STATUS.STREAMS_EMPTY is 1. A write of
+REGION_LOG2 outside 10 to 26 also ends with an error.
+
+A write to CMD sends one command. The access completes when the owning slice
+has accepted or refused it. EVICT is accepted only for a RESIDENT partition
+and RELOAD only for a SPILLED one. CLEAR is accepted only while CTRL.ENABLE is
+0 and STATUS.BUSY is 0, and then applies to every partition: it waits until
+every tuple inside the engine has been decided and every AXI transaction has
+completed, empties the table and every stream, and makes every partition
+RESIDENT with epoch 0. Results already formed are still delivered. A refused
+command, or OP 0, ends the access with ``apb_pslverr`` high and changes
+nothing.
+
+IRQ_STATUS bits are set by the core and cleared by writing 1.
+``apb_irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both
+1. IRQ_STATUS is seen in the APB domain through a two-flop synchronizer, so
+``apb_irq`` follows a change within three ``apb_pclk`` cycles plus one
+handshake.
+
+OVF_INFO.VALID is set with IRQ_STATUS.RELOAD_OVF, and is cleared with it. The
+other OVF fields describe the most recent reload overflow.
+
+The counters count tuples and results at the ports. PART_STATE reads the
+engine's map.
+
+7. Clocks and resets
+--------------------
+
+7.1 Core reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+While ``rst_n`` is low, ``in_ready``, ``res_valid``, ``m_axi_arvalid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready``
+are low, from the moment ``rst_n`` falls. The AXI fabric is taken to be reset
+with ``rst_n``, so transactions in progress are abandoned. The reset is
+synchronized inside the engine and lasts at least four ``clk`` cycles after
+``rst_n`` rises. Every core register, the table, the map, every stream and
+every queue then take their reset values. Tuples and results inside the engine
+are lost.
+
+An APB access that needs the core ends with ``apb_pslverr`` high while the
+core is in reset, including one that was waiting when the reset started. A
+command that was waiting is cancelled and has no effect.
+
+7.2 APB reset alone
+~~~~~~~~~~~~~~~~~~~
+
+``apb_presetn`` resets IRQ_ENABLE and the APB side of the handshake. The
+core's registers, tables and streams are unchanged, and tuple traffic goes on.
+A command in progress is cancelled if the core has not yet accepted it. One
+that the core has accepted runs to its end.
+
+7.3 Core register access
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access to a core register is carried to the ``clk`` domain by a request
+and acknowledge handshake through two-flop synchronizers. The address, data
+and command fields are held stable until the acknowledge. The access then
+completes with ``apb_pready`` high. A new request is sent only when both sides
+have seen the previous handshake return to idle, so a request that was
+interrupted by either reset is never taken twice.
+
+8. Requests that meet
+---------------------
+
+The table below gives the outcome where requests meet on one address or
+resource.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+Two builds for one bucket                  Both inserted in order of decision, each in the
+                                           lowest free slot. A build that finds no free slot
+                                           starts an eviction (section 5.3)
+A probe and a build for one bucket         The probe sees the build only if the build was
+                                           accepted first (section 4.1)
+Two results in one cycle                   Order on the result port is free
+Tuples of one lane for one slice           Decided in order of acceptance
+A tuple and an EVICT of its partition      Decided by the state at the time of the decision
+                                           (section 5.2). Never lost, never matched twice
+A probe with a stale tag                   Appended to the probe stream and replayed later
+Two commands                               One at a time: a CMD write completes before the
+                                           next APB access starts
+EVICT while EVICTING, RELOAD while not      Refused, no change
+SPILLED
+Appends to one stream                      In order of decision
+Reads and writes of one stream             A read waits for every write of that stream to
+                                           have its response
+Transactions of one AXI ID                 Issued in order, responses in order
+AR and AW requests of several slices       Round-robin, one burst per grant
+Register write while an access waits       Not possible: APB has one access at a time
+=========================================  ====================================================

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Behavioural model of the 256x128 table SRAM
+// ============================================================================
+
+// Read data changes only in a cycle with ce_in high. A write returns the
+// word's old contents. The kit's own model ORs new data into the old word,
+// which no real array does, so this one replaces it.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
