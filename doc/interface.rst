@@ -13,8 +13,8 @@ spilled partition are kept in memory and replayed after the reload. Control
 and status are on an APB slave with its own clock.
 
 This document gives what is seen at the ports and registers of ``hje_top``.
-The slice ports, which the top connects internally, are in the Design
-Specification.
+The slice ports, which the top connects internally, are in the Slice
+Interface.
 
 2. Ports
 --------

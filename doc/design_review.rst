@@ -1,0 +1,136 @@
+Design Review
+=============
+
+1. First review
+---------------
+
+The architecture was reviewed against the requirements before design work
+began, by engineers who had no part in it. Each finding was shown with a
+failing case, and the architecture was changed as the table below gives.
+
+======  ============================================  ========  ======================================  ==========================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==========================
+DR-01   An EVICT made the partition SPILLED while     serious   EVICTING lasts until the scan ends,     testbench run residency,
+        its scan still ran, so a RELOAD issued soon             and RELOAD is accepted only in SPILLED  protocol model 1
+        after read a stream that the scan was still             (R3, R6).
+        filling. Tuples appended after its flush
+        were lost or later doubled.
+DR-02   A replay read the slot holding the tail of    serious   The open page and staging row are       testbench run residency
+        its probe stream while the newest probes                flushed, and the write response
+        were still in the open page. It injected old            awaited, before the tail slot is read
+        words from memory and lost or doubled the               (R4, R5).
+        buffered probes.
+DR-03   A read error part way through a reload left   serious   A read error purges as a reload         testbench run axi,
+        the partition either holding the input for              overflow does and returns to SPILLED    reference model test of
+        good or with half its builds in the table,              with the epoch unchanged (R4).          read errors
+        which a retry then inserted again.
+DR-04   apb_presetn alone reset SPILL_BASE and        serious   Both registers and ENABLE are in the    testbench runs resets and
+        REGION_LOG2 while spilled data was in                   core domain and reset by rst_n only.    apb
+        memory, so later flushes and reloads used               They can be written only while the
+        the wrong region.                                       engine is disabled with all streams
+                                                                empty.
+DR-05   rst_n fell during a write burst, and the      serious   Seven outputs are gated by the raw      testbench run axi_reset
+        synchronized reset left m_axi_wvalid and the            rst_n with a written maximum delay
+        other valids high for three or four cycles              (Design Specification, section 6.3).
+        while the fabric was in reset.
+DR-06   Early flushes always sent 32 beats. With      serious   An early flush sends only the rows      testbench run spill
+        more spilled partitions in a slice than                 that its page holds.
+        pages, W needed several beats per cycle and
+        the build rate fell far below 2 per cycle.
+DR-07   A bucket full of other partitions' tuples     serious   A reload overflow reports the bucket    testbench run overflow,
+        made each reload of the partition that                  and the partitions in it. Software      reference model test of
+        overflowed it fail again, so its probes                 evicts one of them and retries.         reload overflow
+        never replayed.
+DR-08   A read waited for all writes of its slice.    serious   A read waits only for the writes of     testbench run spill
+        With steady spilling and write responses                its own stream.
+        slower than the flush interval, a reload
+        never issued its read.
+DR-09   With each probe matching once, the result     serious   A 16-entry result queue in each slice,  testbench run workload
+        port runs full and each cycle in which fewer            selection from the four fullest, and a
+        than four slices offer a result loses a                 probe-rate goal of 3.96 with its
+        slot. With no room for the backlog, the                 reason written down.
+        probe rate fell below 4.
+DR-10   At the power density of the die, a 50 um      serious   Each rail has bumps on a 35 um          not yet run (grid-only IR
+        bump lattice gives the top 2.2% to 2.8% of              lattice, offset by half a pitch, and    run of the top floorplan)
+        static drop against its 2% share.                       the M8 and M9 straps are sized from a
+                                                                grid-only IR run.
+DR-11   With the AXI merge at the west end, one cut   serious   AR, AW and W are chained through the    not yet run (global route
+        of a 66 um strip carried 2,600 to 2,850                 column stations and R is broadcast,     of the top floorplan)
+        wires against about 2,400 tracks.                       which brings the cut to about 1,400. A
+                                                                110 um strip is the fallback.
+DR-12   Accepting a beat only when the queues of its  serious   in_ready is a register driven by the    testbench run barrier.
+        lanes had room put the hash between in_data             input buffer, and a beat is dispatched  Timing of in_data to
+        and in_ready, with about 120 ps left between            only when each slice queue has four     in_ready not yet run
+        the two port budgets.                                   free entries.
+DR-13   Two-entry skid buffers at each station came   serious   Credit flow control with                not yet run (first
+        to about 12,800 flip-flops, and the top                 single-register stations, and the unit  synthesis of hje_top)
+        exceeded its estimate of 34,000 cells.                  estimates recounted.
+DR-14   A die of 666 x 507 um is 1.314:1, not 1.3:1.  minor     666 x 512 um.                           not yet run (floorplan
+                                                                                                        check in CI)
+======  ============================================  ========  ======================================  ==========================
+
+The review also worked cases that it found safe: the wrap of the two-bit
+epoch, the SRAM read stage, the 230 um M7 crossing of the north row, the
+south-edge pin count of 1,743 and the latency of 15 cycles.
+
+2. Second review
+----------------
+
+A second review worked through the residency protocol and the command
+handshake as the Interface Specification gives them. Its cases are listed in
+the table below.
+
+======  ============================================  ========  ======================================  ==========================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==========================
+R2-1    A partition with more build tuples in one     serious   None yet. Listed as a limitation        testbench run overflow,
+        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    reference model test of a
+        and is purged, so it never becomes resident             The fix would be a reload in several    full bucket
+        again and its probes stay in memory.                    passes.
+R2-2    Builds appended to the build stream after     serious   The stream is truncated in the cycle    testbench run residency,
+        EVICTING was set were discarded when the                that sets EVICTING.                     reference model fault
+        stream was truncated at the end of the wait.                                                    late_truncate
+R2-3    Whether a probe matched a build accepted      minor     Either outcome is allowed, and each     testbench run residency,
+        after it depended on whether the probe was              pair still gives at most one result.    reference model test of
+        diverted and replayed, and the rules did not            The testbench and the reference model   later builds
+        say which outcome was right.                            accept both.
+R2-4    Read data and a flush or an append needed     serious   Both read-buffer pages are in one page  testbench run spill
+        one single-port page SRAM in the same cycle,            SRAM. It is not flushed while a read
+        and neither the read beat nor the flush                 into it is outstanding, and appends to
+        could wait.                                             the other SRAM wait for its flush.
+R2-5    A core reset during a command handshake left  serious   Either reset cancels a command that     testbench run resets
+        the request pending on the APB side, and the            the core has not accepted, and a new
+        command ran again once the core left reset.             request waits until both sides are
+                                                                idle.
+======  ============================================  ========  ======================================  ==========================
+
+3. Weaker cases
+---------------
+
+The first review also noted three cases that it did not work through to a
+failure. Their status is given in the table below.
+
+======  ============================================  ========  ======================================  ==========================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==========================
+W-1     A replay paused by an eviction kept its       serious   A paused replay releases its page and   testbench run residency
+        read-buffer page. Two such replays held both            reads the slot again when it resumes
+        read buffers, and a reload of their                     (Design Specification, section 4.2).
+        partitions could not start.
+W-2     A command pending when rst_n alone was        serious   Closed by the fix of R2-5.              testbench run resets
+        asserted could run again after the reset.
+W-3     An eviction scan and a replay in one slice    minor     Accepted. Both advance within the       testbench run residency
+        compete for the background share of the                 background share and both end (Design
+        table, so a long scan slows the replay under            Specification, section 4.3).
+        full load.
+======  ============================================  ========  ======================================  ==========================
+
+4. Coverage status
+------------------
+
+The last column of each table names where the case is to be covered: a run of
+the top-level testbench, a protocol model or a test of the reference model.
+The tests of the reference model have been run and pass. No testbench run or
+protocol model has been run yet, and a case marked "not yet run" has no
+covering test written so far.

@@ -1,0 +1,288 @@
+# ============================================================================
+# test_hje_model.py
+# Tests of the reference model and its log check
+# ============================================================================
+
+import pytest
+
+import hje_model as model
+from hje_model import CMD_CLEAR, CMD_EVICT, CMD_RELOAD, Engine, JoinTuple, State
+
+
+def make(partition, bucket, salt, rowid, flags=0):
+    return JoinTuple(model.key_for(partition, bucket, salt), rowid, flags)
+
+
+def check_engine(engine):
+    return model.check_lines(engine.finish())
+
+
+# ----------------------------------------------------------------------------
+# Hash and formats
+# ----------------------------------------------------------------------------
+def test_hash_rows_are_independent_and_invertible():
+    assert len(model._BASIS) == 16
+    assert len(model._KERNEL) == 48
+    keys = set()
+    for partition, bucket, salt in [(0, 0, 0), (255, 255, 1), (6, 17, 0xDEADBEEF), (6, 17, 7)]:
+        key = model.key_for(partition, bucket, salt)
+        assert model.partition_of(key) == partition
+        assert model.bucket_of(key) == bucket
+        keys.add(key)
+    assert len(keys) == 4
+    first = 0x0123456789ABCDEF
+    second = 0xFEDCBA9876543210
+    assert model.key_hash(first ^ second) == model.key_hash(first) ^ model.key_hash(second)
+
+
+def test_formats_follow_the_interface_bit_positions():
+    item = JoinTuple(0x1122334455667788, 0xABCDEF012345, 0xBEEF)
+    word = item.pack()
+    assert word & model.KEY_MASK == 0x1122334455667788
+    assert word >> 64 & model.ROWID_MASK == 0xABCDEF012345
+    assert word >> 112 == 0xBEEF
+    assert JoinTuple.unpack(word) == item
+
+    result = model.Result(probe_rowid=1, build_rowid=2, probe_flags=3, build_flags=4)
+    assert result.pack() == 1 | 2 << 48 | 3 << 96 | 4 << 112
+    assert model.Result.unpack(result.pack()) == result
+
+
+# ----------------------------------------------------------------------------
+# Join and residency
+# ----------------------------------------------------------------------------
+def test_resident_probe_matches_every_earlier_build():
+    engine = Engine()
+    builds = [make(9, 40, salt, rowid=salt) for salt in range(3)]
+    engine.accept(True, builds)
+    engine.accept(False, [make(9, 40, 1, rowid=100), make(9, 40, 7, rowid=101)])
+    assert engine.results == [model.Result.of(make(9, 40, 1, rowid=100), builds[1])]
+    assert check_engine(engine) == []
+
+
+def test_evict_and_reload_replay_diverted_probes():
+    engine = Engine()
+    build = make(12, 5, 0, rowid=1)
+    engine.accept(True, [build])
+    assert engine.command(CMD_EVICT, 12)
+    assert engine.command(CMD_RELOAD, 12) is False
+    part = engine.partitions[12]
+    assert (part.state, part.epoch) == (State.EVICTING, 1)
+
+    probes = [make(12, 5, 0, rowid=200 + index) for index in range(3)]
+    engine.accept(False, probes)
+    engine.settle()
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    assert engine.results == []
+
+    assert engine.command(CMD_RELOAD, 12)
+    engine.settle()
+    assert (part.state, part.epoch) == (State.RESIDENT, 2)
+    assert sorted(result.probe_rowid for result in engine.results) == [200, 201, 202]
+    assert check_engine(engine) == []
+
+
+def test_stale_tag_is_diverted_then_replayed_once():
+    engine = Engine()
+    engine.accept(True, [make(3, 3, 0, rowid=1)])
+    engine.accept(False, [make(3, 3, 0, rowid=2)], tags=[1])
+    assert engine.results == []
+    assert len(engine.partitions[3].probe_stream) == 1
+    engine.settle()
+    assert len(engine.results) == 1
+    assert check_engine(engine) == []
+
+
+def test_overflow_spills_the_arriving_partition_and_reload_overflow_purges():
+    engine = Engine()
+    occupants = [8 * local for local in range(1, 9)]
+    engine.accept(True, [make(partition, 17, 0, rowid=partition) for partition in occupants[:4]])
+    engine.accept(True, [make(partition, 17, 0, rowid=partition) for partition in occupants[4:]])
+    engine.accept(True, [make(0, 17, 0, rowid=1000)])
+    engine.settle()
+    assert engine.partitions[0].state == State.SPILLED
+    assert all(engine.partitions[partition].state == State.RESIDENT for partition in occupants)
+    engine.accept(False, [make(0, 17, 0, rowid=2000)])
+
+    assert engine.command(CMD_RELOAD, 0)
+    engine.settle()
+    assert (engine.partitions[0].state, engine.partitions[0].epoch) == (State.SPILLED, 1)
+    assert engine.reload_overflow
+    assert engine.overflow.bucket == 17
+    assert sorted(engine.overflow.partitions) == occupants
+
+    assert engine.command(CMD_EVICT, occupants[0])
+    engine.settle()
+    assert engine.command(CMD_RELOAD, 0)
+    engine.settle()
+    assert engine.partitions[0].state == State.RESIDENT
+    assert [result.build_rowid for result in engine.results] == [1000]
+    assert check_engine(engine) == []
+
+
+def test_more_builds_in_one_bucket_than_slots_never_reload():
+    engine = Engine(slots=4)
+    engine.accept(True, [make(5, 9, salt, rowid=salt) for salt in range(4)])
+    engine.accept(True, [make(5, 9, 4, rowid=4)])
+    engine.settle()
+    assert engine.partitions[5].state == State.SPILLED
+    assert not engine.reloadable(5)
+
+    engine.accept(False, [make(5, 9, 0, rowid=99)])
+    for _ in range(3):
+        assert engine.command(CMD_RELOAD, 5)
+        engine.settle()
+        assert engine.partitions[5].state == State.SPILLED
+    assert all(slot is None for slot in engine.tables[5][9])
+    assert engine.results == []
+    assert check_engine(engine) == []
+
+
+def test_read_error_purges_and_retry_succeeds():
+    engine = Engine()
+    engine.accept(True, [make(21, bucket, 0, rowid=bucket) for bucket in range(4)])
+    engine.command(CMD_EVICT, 21)
+    engine.settle()
+    engine.fail_read(21, after=2)
+    engine.command(CMD_RELOAD, 21)
+    engine.settle()
+    assert engine.axi_error
+    assert engine.partitions[21].state == State.SPILLED
+    assert not any(any(row) for row in engine.tables[5])
+
+    engine.command(CMD_RELOAD, 21)
+    engine.settle()
+    assert engine.partitions[21].state == State.RESIDENT
+    engine.accept(False, [make(21, bucket, 0, rowid=100 + bucket) for bucket in range(4)])
+    assert len(engine.results) == 4
+    assert check_engine(engine) == []
+
+
+def test_held_build_holds_later_tuples_of_its_slice():
+    engine = Engine()
+    engine.accept(True, [make(2, 1, 0, rowid=1), make(10, 1, 0, rowid=2)])
+    engine.command(CMD_EVICT, 2)
+    engine.settle()
+    engine.command(CMD_RELOAD, 2)
+    engine.accept(True, [make(2, 1, 5, rowid=3)])
+    engine.accept(False, [make(10, 1, 0, rowid=4)])
+    assert len(engine.held[2]) == 2
+    assert engine.results == []
+    engine.settle()
+    assert not engine.held[2]
+    assert [result.probe_rowid for result in engine.results] == [4]
+    assert check_engine(engine) == []
+
+
+def test_build_during_eviction_is_kept():
+    engine = Engine()
+    engine.command(CMD_EVICT, 30)
+    engine.accept(True, [make(30, 2, 0, rowid=1)])
+    engine.settle()
+    engine.command(CMD_RELOAD, 30)
+    engine.settle()
+    engine.accept(False, [make(30, 2, 0, rowid=2)])
+    assert len(engine.results) == 1
+    assert check_engine(engine) == []
+
+
+def test_later_build_may_or_may_not_match_a_waiting_probe():
+    engine = Engine()
+    engine.command(CMD_EVICT, 44)
+    engine.settle()
+    engine.accept(False, [make(44, 8, 0, rowid=1)])
+    engine.accept(True, [make(44, 8, 0, rowid=2)])
+    engine.command(CMD_RELOAD, 44)
+    engine.settle()
+    assert len(engine.results) == 1
+    lines = engine.finish()
+    assert model.check_lines(lines) == []
+
+    without = [line for line in lines if not line.startswith("HJE RES")]
+    assert model.check_lines(without) == []
+
+    twice = lines + []
+    result = next(line for line in lines if line.startswith("HJE RES"))
+    twice.insert(twice.index(result), result)
+    assert any("at most 1" in error for error in model.check_lines(twice))
+
+
+# ----------------------------------------------------------------------------
+# The checks catch wrong models
+# ----------------------------------------------------------------------------
+def scenario_paused_replay(engine):
+    engine.accept(True, [make(7, 7, 0, rowid=1)])
+    engine.command(CMD_EVICT, 7)
+    engine.settle()
+    for index in range(8):
+        engine.accept(False, [make(7, 7, 0, rowid=100 + index)])
+    engine.command(CMD_RELOAD, 7)
+    while engine.partitions[7].state != State.RESIDENT:
+        engine.step()
+    engine.step()
+    engine.step()
+    engine.command(CMD_EVICT, 7)
+    engine.settle()
+    engine.command(CMD_RELOAD, 7)
+
+
+def scenario_stale_tag(engine):
+    engine.accept(True, [make(3, 3, 0, rowid=1)])
+    engine.accept(False, [make(3, 3, 0, rowid=2)], tags=[3])
+
+
+def scenario_build_while_evicting(engine):
+    engine.command(CMD_EVICT, 30)
+    engine.accept(True, [make(30, 2, 0, rowid=1)])
+    engine.settle()
+    engine.command(CMD_RELOAD, 30)
+    engine.settle()
+    engine.accept(False, [make(30, 2, 0, rowid=2)])
+
+
+@pytest.mark.parametrize("fault, scenario, symptom", [
+    ("rewind_replay", scenario_paused_replay, "at most"),
+    ("match_stale", scenario_stale_tag, "at most"),
+    ("late_truncate", scenario_build_while_evicting, "required"),
+])
+def test_check_detects_wrong_model(fault, scenario, symptom):
+    good = Engine()
+    scenario(good)
+    assert check_engine(good) == []
+
+    bad = Engine(faults=[fault])
+    scenario(bad)
+    errors = check_engine(bad)
+    assert any(symptom in error for error in errors), errors
+
+
+# ----------------------------------------------------------------------------
+# Log reading
+# ----------------------------------------------------------------------------
+def test_log_must_end_and_parse():
+    engine = Engine()
+    engine.accept(True, [make(1, 1, 0, rowid=1)])
+    lines = engine.finish()
+    assert model.check_lines(lines[:-1]) == ["log has no END line"]
+    with pytest.raises(model.LogError):
+        model.parse_log(lines[:1] + ["HJE IN 1 g 00"])
+    with pytest.raises(model.LogError):
+        model.parse_log(lines[:1] + ["HJE BEAT 1"])
+
+
+def test_clear_and_reset_bound_the_pairs():
+    engine = Engine()
+    engine.accept(True, [make(1, 1, 0, rowid=1)])
+    assert engine.command(CMD_CLEAR)
+    engine.accept(False, [make(1, 1, 0, rowid=2)])
+    assert engine.results == []
+    lines = engine.finish()
+    forged = model.Result(2, 1, 0, 0).pack()
+    assert model.check_lines(lines[:-1] + [f"HJE RES 1 {forged:032x}", "HJE END"])
+
+    engine = Engine()
+    engine.accept(True, [make(1, 1, 0, rowid=1)])
+    engine.accept(False, [make(1, 1, 0, rowid=2)])
+    lines = [line for line in engine.log if not line.startswith("HJE RES")]
+    assert model.check_lines(lines + ["HJE RESET", "HJE END"]) == []
+    assert model.check_lines(lines + ["HJE STATE 1 0 0", "HJE END"])
