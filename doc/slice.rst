@@ -118,27 +118,27 @@ consecutive cycles.
 1.6 Control (``ctl_``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-====================  =====  =====  ===========================================
-Port                  Dir    Width  Description
-====================  =====  =====  ===========================================
-``ctl_cmd_valid``     in     1      One command in this cycle
-``ctl_cmd_op``        in     2      1 EVICT, 2 RELOAD, 3 CLEAR
-``ctl_cmd_part``      in     5      Local partition (not used by CLEAR)
-``ctl_cmd_done``      out    1      The command has been decided
-``ctl_cmd_result``    out    2      0 accepted, 1 refused
-``ctl_region_log2``   in     5      REGION_LOG2
-``ctl_evt_valid``     out    1      A partition changed state
-``ctl_evt_part``      out    5      Its local partition
-``ctl_evt_state``     out    3      Its new state
-``ctl_evt_epoch``     out    2      Its new epoch
-``ctl_ovf_valid``     out    1      A reload overflowed
-``ctl_ovf_bucket``    out    8      The full bucket
-``ctl_ovf_parts``     out    40     Local partition of the tuple in slot n at
-                                    bits [5n+4:5n]
-``ctl_ovf_mask``      out    8      Slot n holds a tuple
-``ctl_streams_empty`` out    1      Every stream is empty, no write outstanding
-``ctl_fatal``         out    1      A stream reached the end of its region
-====================  =====  =====  ===========================================
+=====================  =====  =====  ===========================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ===========================================
+``ctl_cmd_valid``      in     1      One command in this cycle
+``ctl_cmd_op``         in     2      1 EVICT, 2 RELOAD, 3 CLEAR
+``ctl_cmd_part``       in     5      Local partition (not used by CLEAR)
+``ctl_cmd_done``       out    1      The command has been decided
+``ctl_cmd_result``     out    2      0 accepted, 1 refused
+``ctl_region_log2``    in     5      REGION_LOG2
+``ctl_evt_valid``      out    1      A partition changed state
+``ctl_evt_part``       out    5      Its local partition
+``ctl_evt_state``      out    3      Its new state
+``ctl_evt_epoch``      out    2      Its new epoch
+``ctl_ovf_valid``      out    1      A reload overflowed
+``ctl_ovf_bucket``     out    8      The full bucket
+``ctl_ovf_parts``      out    40     Local partition of the tuple in slot n at
+                                     bits [5n+4:5n]
+``ctl_ovf_mask``       out    8      Slot n holds a tuple
+``ctl_streams_empty``  out    1      Every stream is empty, no write outstanding
+``ctl_fatal``          out    1      A stream reached the end of its region
+=====================  =====  =====  ===========================================
 
 The top sends at most one command at a time to a slice and waits for
 ``ctl_cmd_done``. CLEAR is sent to all eight slices once the top's own queues
@@ -148,3 +148,326 @@ RESIDENT with epoch 0 by events.
 
 The slice sends at most one event per cycle. The top writes each event into
 its map at partition 8 x ``ctl_evt_part`` + slice.
+
+2. Structure
+------------
+
+The slice consists of five units and the spill unit. The pipeline unit owns
+every decision and every access to the table. The residency unit owns the
+partition states and is their only writer. The spill unit holds the streams,
+the write-combining pages and the slice's AXI share, and feeds reload builds
+and replay probes back into the pipeline. It is described in Bewdley-HJE
+Spill Unit.
+
+The table below lists the units and their instances.
+
+=============  ====================  ==========================================
+Instance       Module                Contents
+=============  ====================  ==========================================
+``u_input``    ``hje_slice_input``   Port register, front register and a
+                                     7-entry store (8 tuples in all)
+``u_pipe``     ``hje_slice_pipe``    Arbitration, decision register, stage 2
+                                     and 3 registers, append register
+``u_table``    ``hje_slice_table``   Slot SRAMs ``g_slot[s].u_ram``, 256 x
+                                     ``SLOTS`` valid bits, key compare and
+                                     partition hash of every slot
+``u_result``   ``hje_slice_result``  16-entry result queue, ``mat_`` output
+                                     register, match credits
+``u_resid``    ``hje_slice_resid``   Partition states and epochs, commands,
+                                     events, scan sequencer, overflow
+                                     report, CLEAR
+``u_spill``    ``hje_slice_spill``   Streams, pages, AXI share, reload and
+                                     replay readers
+=============  ====================  ==========================================
+
+2.1 Reset and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is registered once at its pin, and that register resets every unit.
+The slice therefore leaves reset one cycle after the top. Every tuple reaches
+``tup_`` several cycles after the top leaves reset, so none is lost.
+
+Each register group of more than a few bits that loads under an enable is
+clocked through ``hje_clock_gate``. The valid bits have one gate per bucket,
+which also opens during reset and CLEAR.
+
+2.2 Spill unit interface
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spill unit's ports are fixed by the split of the slice. The table below
+gives the behaviour of the pipeline and residency units at that interface.
+
+=====================  ====  ==================================================
+Signal                 From  Behaviour
+=====================  ====  ==================================================
+``app_valid``,         A     From the append register. Held until a cycle with
+``app_stream``,              ``app_ready`` high. Appends leave in decision
+``app_data``                 order
+``trunc_valid``,       A     Registered pulse, high in the first cycle in which
+``trunc_part``               the partition is EVICTING. The first append under
+                             the new state follows one or more cycles later
+``reload_valid``,      A     Registered pulse, sent only with the pipeline and
+``reload_part``              the append register empty
+``reload_abort``       A     Registered pulse, one cycle after the reload
+                             insert that found its bucket full. It may follow
+                             ``reload_end``
+``inj_take``           A     Combinational, late in the cycle. An offer is not
+                             considered in the cycle after a take
+``resident``           A     Decoded from the state registers
+``clear_valid``        A     Registered pulse, sent once the slice has drained
+                             (section 5.6)
+``reload_end``,        B     Ignored for a partition that is not RELOADING
+``reload_error``
+``fatal``              B     Stops decisions of ``tup_`` tuples
+=====================  ====  ==================================================
+
+3. Pipeline
+-----------
+
+3.1 Stages
+~~~~~~~~~~
+
+A tuple moves one stage per clock edge unless the last stage holds the
+pipeline (section 3.4). The edges are counted as in the Design Specification,
+section 3.1, with the port register at edge 6.
+
+====  =====================  ==================================================
+Edge  Register loaded        Work in the cycle before the edge
+====  =====================  ==================================================
+6     Port register          ``tup_`` sampled
+7     Decision (``d_``)      Source chosen, state and epoch of the partition
+                             looked up, operation fixed
+8     Stage 2 (``s2_``)      SRAM read of every slot (probe, scan step). Valid
+                             bits of the bucket read, lowest free slot chosen
+                             (insert)
+9     Stage 3 (``s3_``)      Slot keys compared with the probe key, or slot
+                             partitions with the scanned partition. Insert
+                             written to its slot and its valid bit set
+10    ``mat_`` or append     Result of the lowest remaining match formed, or
+      register               one tuple appended. Scan step clears its slots
+====  =====================  ==================================================
+
+On an idle slice a probe registered at edge 6 gives ``mat_valid`` at edge 10.
+``tup_credit`` is a registered pulse in the cycle after the tuple leaves
+stage 2, so the insert's write and valid bit are already in place when the top
+sees the credit.
+
+3.2 Operations
+~~~~~~~~~~~~~~
+
+Each decision fixes one of four operations from the source and the state of
+the partition at the time of the decision. The table below gives the choice.
+
+==================  =======================  ==================================
+Source              State at the decision    Operation
+==================  =======================  ==================================
+``tup_`` probe      RESIDENT, tag = epoch    Probe
+``tup_`` probe      Any other                Append to the probe stream
+``tup_`` build      RESIDENT                 Insert
+``tup_`` build      EVICTING, SPILLED        Append to the build stream
+``tup_`` build      RELOADING, PURGING       None. The tuple and every later
+                                             one wait
+Reload build        RELOADING                Insert, whatever the tag
+Reload build        Any other                None, not taken
+Replay probe        RESIDENT                 Probe, with no tag check
+Replay probe        Any other                None, not taken
+Scan step           EVICTING, PURGING        Scan of one bucket
+==================  =======================  ==================================
+
+A probe reads every slot of its bucket and gives one result per matching
+valid slot, one per cycle from stage 3. An insert writes the lowest free slot.
+An insert that finds its bucket full is an overflow (section 5.1), and its
+tuple is then appended to the build stream if it came from ``tup_``, or
+dropped if it was a reload build. Appends leave from stage 3 through the
+append register, so the spill unit receives them in decision order.
+
+3.3 Table occupancy and hazards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline has no bypass path. Every access sees the table as the accesses
+decided before it left it, by the rules below.
+
+=======================================  ======================================
+Hazard                                   Rule
+=======================================  ======================================
+Insert followed by any access to the     The cycle after an insert's decision
+same bucket                              makes no decision. The valid bit is
+                                         set at edge 9 and the next access reads
+                                         the valid bits after it
+SRAM port: insert write and next read    Same rule. The insert writes in the
+                                         empty cycle
+Insert that overflows, followed by a     One more cycle makes no decision. The
+tuple of the same partition              state change is written in it
+Scan step clears slots at edge 10, an    No insert is decided while stage 2
+insert decided one cycle after it        holds a scan step
+would read them at edge 9
+Eviction step appends the slot words     The cycle after a scan step's decision
+from the SRAM outputs over several       makes no decision, and a stall blocks
+cycles                                   every SRAM read
+Stale tag on a probe                     Appended to the probe stream and
+                                         replayed with the current epoch
+=======================================  ======================================
+
+Valid bit sets and clears are applied while their access waits in its stage,
+and again while the pipeline stalls. Both are idempotent, and no later access
+reads the bits in between.
+
+3.4 Stall
+~~~~~~~~~
+
+Only stage 3 holds the pipeline: a probe with more than one match left, a
+result while the result queue is full, an append while the append register
+cannot move, and an eviction step with more than one tuple left. While it
+holds, every stage holds and no SRAM is read. A full result queue therefore
+stops every decision, not only those of probes.
+
+The figures below follow from sections 3.3 and 3.4, with ``res_ready`` high
+and no residency change.
+
+=====================================  =======================================
+Figure                                 Value
+=====================================  =======================================
+Probe decisions                        1 per cycle
+Insert decisions                       1 per 2 cycles
+Appends                                1 per cycle
+Probe with k matches                   k cycles in stage 3
+Scan step                              2 decision cycles, plus 1 cycle per
+                                       evicted tuple after the first
+=====================================  =======================================
+
+4. Table arbitration
+--------------------
+
+A command (section 5.2) stops all decisions until it has been executed. The
+other decisions come from three sources: the input queue, the spill unit's
+offer (reload build or replay probe) and the scan sequencer. The last two are
+background work. Background work takes every cycle in which the input queue
+has nothing that can be decided. Once it has waited seven cycles it takes the
+next free decision slot, so it gets at least one slot in eight cycles under
+full load. The offer and the scan sequencer take turns when both wait.
+
+An eviction scan under full load therefore takes about 2,048 cycles for its
+256 steps, and reload builds and replay probes arrive at least once in eight
+cycles.
+
+5. Residency
+------------
+
+5.1 State changes
+~~~~~~~~~~~~~~~~~
+
+The residency unit writes at most one partition state per cycle and sends one
+event for each write, in the next cycle. The table below lists every change.
+
+==============================  ==========  ==========  =====  ================
+Trigger                         From        To          Epoch  Other effects
+==============================  ==========  ==========  =====  ================
+EVICT command                   RESIDENT    EVICTING    +1     ``trunc_valid``
+Insert from ``tup_`` overflows  RESIDENT    EVICTING    +1     ``trunc_valid``,
+                                                               tuple appended
+RELOAD command                  SPILLED     RELOADING   kept   ``reload_valid``
+Reload insert overflows         RELOADING   PURGING     kept   ``reload_abort``,
+                                                               report armed
+``reload_error``                RELOADING   PURGING     kept
+``reload_end``, no reload       RELOADING   RESIDENT    +1
+insert left in decision or
+stage 2
+Last eviction step done         EVICTING    SPILLED     kept
+Last purge step done            PURGING     SPILLED     kept   Overflow report
+CLEAR                           Any         RESIDENT    0      32 events
+==============================  ==========  ==========  =====  ================
+
+An overflow is written in the cycle its insert leaves stage 2, in which no
+decision is made. Every other change is chosen one cycle ahead in the order
+read error, scan end, reload end, command, and is formed again if any state
+was written in between.
+
+5.2 Commands
+~~~~~~~~~~~~
+
+EVICT and RELOAD are registered at the pin. Decisions stop until the pipeline
+and the append register are empty, and the command is then executed and
+answered on ``ctl_cmd_done`` in the next cycle. A command in the wrong state
+is refused and changes nothing. Because of the drain, ``reload_valid``
+reaches the spill unit after every append decided before the RELOAD.
+
+5.3 Eviction
+~~~~~~~~~~~~
+
+EVICTING is set and the build stream truncated in the same cycle. Builds of
+the partition decided from then on are appended, after the overflowing build
+where there is one. The scan sequencer then takes the lowest-numbered
+partition that is EVICTING or PURGING and scans buckets 0 to 255, one step
+per decision slot that it is granted. Every access decided before the change
+precedes the first step in the pipeline, so the wait of the protocol needs no
+logic of its own.
+
+A step reads the bucket, recomputes the local partition (hash bits 7 to 3) of
+every valid slot and appends each slot of the partition to its build stream.
+The slots are cleared while the step is in stage 3. When the last step has
+left stage 3, the state becomes SPILLED. Only one partition is scanned at a
+time. Others wait in EVICTING or PURGING.
+
+5.4 Reload and purge
+~~~~~~~~~~~~~~~~~~~~
+
+RELOADING holds every build of the partition at the input and sends
+``reload_valid``. Reload builds are inserted as they are offered. If one finds
+its bucket full, the partition becomes PURGING and ``reload_abort`` is sent.
+The same follows a ``reload_error``. The purge is a scan that clears every
+slot of the partition without appending. All of them came from this reload,
+because the partition was SPILLED before it. The state then returns to
+SPILLED with its epoch unchanged.
+
+After ``reload_end`` the partition becomes RESIDENT once the last reload
+insert has left stage 2 without an overflow. An overflow of that last insert
+still turns the reload into a purge.
+
+The overflow report is captured when the purge reads the full bucket, before
+it removes the reload's own tuples from it. ``ctl_ovf_valid`` is sent in the
+cycle in which the partition returns to SPILLED, when a new RELOAD can be
+accepted. ``ctl_ovf_parts`` gives the local partition recomputed from each
+slot's key and ``ctl_ovf_mask`` the slots that were valid. A later overflow
+replaces a report not yet sent.
+
+5.5 Replay
+~~~~~~~~~~
+
+Replay probes are taken only while their partition is RESIDENT, and are
+matched with no tag check. Each take is the decision that advances the
+stream's head. A partition that leaves RESIDENT stops further takes, and the
+spill unit may withdraw its offer.
+
+5.6 CLEAR
+~~~~~~~~~
+
+CLEAR first waits until the input queue and the pipeline are empty, no scan
+runs, no partition is EVICTING, RELOADING or PURGING and no reload outcome is
+pending. Reloads and evictions in progress run to their end, but no replay
+probe is taken from the command on. The slice then sends ``clear_valid`` and
+waits for ``clear_done``. In the next cycle the valid bits and the partition
+states are reset and ``ctl_cmd_done`` is sent. The 32 events (RESIDENT,
+epoch 0) follow, one per cycle, and no decision or command is taken until
+they have been sent.
+
+6. Choices where the specification is silent
+--------------------------------------------
+
+The following behaviour is fixed by this design and is not required by the
+Interface Specification.
+
+* A full result queue holds the whole pipeline (section 3.4).
+* An insert or scan step takes two decision cycles instead of a valid bit
+  bypass. This keeps the build rate of one per two cycles that the Design
+  Specification, section 3.3, allows.
+* Commands wait for an empty pipeline, which takes at most a few cycles plus
+  any stall.
+* One partition is scanned at a time, so a purge can wait behind an eviction.
+* The overflow report is sent at the end of the purge, and describes the
+  bucket as the purge found it.
+* A reload whose last insert overflows after ``reload_end`` is purged.
+* CLEAR lets reloads and evictions finish and stops replay.
+* ``fatal`` stops only decisions of ``tup_`` tuples. Background work goes on.
+* A partition whose build stream holds more than ``SLOTS`` tuples of one
+  bucket overflows at every reload. The slice reports it like any other
+  reload overflow.

@@ -1,0 +1,382 @@
+Bewdley-HJE Spill Unit
+======================
+
+1. Design
+---------
+
+The spill unit ``hje_slice_spill`` keeps the 64 spill streams of one slice. It
+takes the tuples that the slice pipeline appends to a stream, combines them
+two by two into 32-byte rows in four 1 KiB write-combining pages, and writes a
+page to memory when it is full or when its page is needed elsewhere. For a
+reload or a replay it reads a stream back one 1 KiB slot at a time and offers
+its tuples to the pipeline in order. The unit owns the slice's ``rd_`` and
+``wr_`` ports (Slice Interface, sections 1.4 and 1.5) and drives
+``ctl_streams_empty`` and ``ctl_fatal``.
+
+The unit is split into the modules below.
+
+==============================  ===============================================
+Module                          Contents
+==============================  ===============================================
+``hje_slice_spill``             Units, REGION_LOG2 register, CLEAR, status
+``hje_slice_spill_streams``     Stream tails, replay heads, empty flags
+``hje_slice_spill_pages``       Append queue, page records, staging rows, both
+                                page SRAMs and their port selection
+``hje_slice_spill_axi``         AW requests, W pulls, B counting, AR requests,
+                                R landing
+``hje_slice_spill_fetch``       Reload queue, replay choice, slot reads, read
+                                buffers, tuple offer
+==============================  ===============================================
+
+2. Interface to the pipeline
+----------------------------
+
+Every signal is synchronous to ``clk``. An append is taken at an edge at which
+``app_valid`` and ``app_ready`` are both high, and ``app_ready`` is a
+register. An offer on ``inj_`` is taken at an edge at which ``inj_valid`` and
+``inj_take`` are both high.
+
+The ports toward the pipeline are listed below.
+
+===================  =====  =====  ============================================
+Port                 Dir    Width  Description
+===================  =====  =====  ============================================
+``region_log2``      in     5      REGION_LOG2, registered in the unit
+``app_valid``        in     1      Append ``app_data`` to ``app_stream``
+``app_stream``       in     6      {local partition, kind}, kind 1 for probes
+``app_data``         in     128    Tuple
+``app_ready``        out    1      Register. Low while the append queue is
+                                   full and from a fatal error on
+``trunc_valid``      in     1      Empty the build stream of ``trunc_part``
+``trunc_part``       in     5      Local partition
+``reload_valid``     in     1      Reload the build stream of ``reload_part``
+``reload_part``      in     5      Local partition
+``reload_abort``     in     1      The active reload overflowed
+``reload_end``       out    1      Pulse, every tuple of the reload was taken
+``reload_error``     out    1      Pulse, a read of the reload failed
+``reload_end_part``  out    5      Partition of ``reload_end``, ``reload_error``
+``inj_valid``        out    1      A tuple is offered
+``inj_build``        out    1      1 for a reload build, 0 for a replay probe
+``inj_part``         out    5      Local partition of the offer
+``inj_data``         out    128    Tuple
+``inj_take``         in     1      The pipeline decided the offer
+``resident``         in     32     Partition n is RESIDENT
+``clear_valid``      in     1      CLEAR
+``clear_done``       out    1      Pulse, every stream is empty
+``streams_empty``    out    1      Register, drives ``ctl_streams_empty``
+``fatal``            out    1      Register, drives ``ctl_fatal``
+===================  =====  =====  ============================================
+
+An offer is held until it is taken, with three exceptions. A replay probe is
+withdrawn one or two cycles after its partition leaves RESIDENT. A reload
+build is withdrawn after ``reload_abort`` and after ``reload_error``. Any offer
+is withdrawn after ``clear_valid``. The pipeline takes no offer in those cases,
+so nothing is lost.
+
+3. Streams
+----------
+
+Stream s is {local partition, kind}, so the build stream of partition p is
+stream 2p and its probe stream 2p + 1. Tail and head count tuples from the
+start of the region. Both are 23 bits wide, a 17-bit slot and a 6-bit index
+within the slot. REGION_LOG2 of 26 gives 2^22 tuples in a region, and the
+tail of a full region is 2^22, which needs the 23rd bit.
+
+The stream table holds the state below.
+
+=================  =======  ===================================================
+Item               Flops    Description
+=================  =======  ===================================================
+Tail               64 x 23  Written when a page of the stream closes
+Empty flag         64       Set by reset, CLEAR, truncation and an emptied
+                            replay. A set flag reads the tail as 0
+Head               32 x 23  Probe streams only. Written when a replay pauses
+Head zero flag     32       Set with the empty flag of the probe stream
+=================  =======  ===================================================
+
+Each tail and head has its own clock gate, so no multiplexer sits in front of
+its flops, and emptying a stream changes one flag rather than 23 flops. While
+a stream holds an open page, its current tail is in the page record, and the
+table holds the tail as of the page's start. A build stream has no head,
+because a reload always reads it from tuple 0.
+
+A build stream is not emptied when its reload succeeds. The pipeline may still
+report an overflow of the last reloaded tuple with ``reload_abort``, and the
+stream must then be complete. The next eviction of the partition truncates the
+stream, and until then ``streams_empty`` counts the build stream of a RESIDENT
+partition as empty.
+
+4. Pages
+--------
+
+4.1 Page records
+~~~~~~~~~~~~~~~~
+
+Pages 0 and 1 are in bank 0 and pages 2 and 3 in bank 1, each bank one
+``hje_ram_page``. Row r of page k is at address {k[0], r}. A page is taken by
+a stream at its tail, so its first row is the tail's row and the stream
+continues in the same slot after an early flush.
+
+Each page has the state below.
+
+============  =================================================================
+State         Meaning
+============  =================================================================
+FREE          No owner
+OPEN          Owned by a stream and taking its appends
+CLOSING       Closed on an odd tail; its staging row still has to be written
+READY         Closed and waiting for its write request
+FLUSHING      Write request sent, free after the SRAM read of its last beat
+============  =================================================================
+
+The record of a page holds the owner stream, the slot, the index of its first
+tuple, the index of its next tuple (0 to 64) and a 128-bit staging row. The
+age order of the pages (six flops) records which page was taken first.
+
+4.2 Appends
+~~~~~~~~~~~
+
+Appends wait in a two-entry queue, which lets ``app_ready`` be a register
+without halving the append rate. The head of the queue is handled as follows.
+
+- If the stream has an OPEN page and the next index is even, the tuple goes
+  into the staging row.
+- If the stream has an OPEN page and the next index is odd, the row {tuple,
+  staging row} is written to the page SRAM. The step waits for a cycle in which
+  the bank is free (section 6).
+- If the stream has no OPEN page, a page is taken. The stream's tail is read
+  from the table in the next cycle and loaded into the record, and the append
+  is then handled as above. A take waits while a tail write-back is pending.
+
+A page is taken in bank 0 first, and in bank 1 only while no reload or replay
+is active. Among free pages, one in a bank that no flush is reading is
+preferred, so that row writes of the new page do not wait for W reads.
+
+4.3 Flushes
+~~~~~~~~~~~
+
+A page that reaches index 64 becomes READY at once and is written as one burst
+of the rows it holds, 32 beats when it was taken at row 0. An early close ends
+a page that is not full. It sets CLOSING when the next index is odd, and the
+staging row is then written to its row before the page becomes READY. An early
+close has three causes, served one per cycle.
+
+- The queue head needs a page, no page is free for it and none is closing or
+  flushing. The page with the oldest first tuple is closed.
+- A reload or replay is about to read the slot that holds an open page of its
+  stream, and that page is closed.
+- A reload or replay starts, and every open page in bank 1 is closed so that
+  bank 1 can take read data.
+
+A page that has been taken but holds no tuple yet is never closed. A close
+writes the stream's tail back to the table two cycles later, from a register,
+because the tail bus fans out to 64 entries.
+
+Each write request covers the rows from the first to the last tuple of the
+page. Strobes are set per beat as given below.
+
+============================================  =================================
+Beat                                          WSTRB
+============================================  =================================
+First row, first tuple at an odd index        0xFFFF0000
+Last row, last tuple at an even index         0x0000FFFF
+Every other beat                              0xFFFFFFFF
+============================================  =================================
+
+5. AXI share
+------------
+
+5.1 Writes
+~~~~~~~~~~
+
+A READY page is requested on ``wr_aw_`` when fewer than four writes are
+without a response. ``wr_aw_row`` is the first row and ``wr_aw_len`` the last
+row minus the first. The stream of every request is queued until its response
+arrives on ``wr_b_valid``, which gives the count of writes outstanding per
+stream. Pages of one stream never write the same bytes, so requests leave in
+page order rather than close order.
+
+Each pull is answered on a fixed schedule, given below for a pull registered at
+edge E.
+
+======  =======================================================================
+Edge    Step
+======  =======================================================================
+E       ``wr_w_pull`` registered
+E + 1   Page, row, strobes and last flag of the beat registered
+E + 2   Bank and row address registered, which drive the SRAM
+E + 3   SRAM read, after which the page of a last beat is FREE
+E + 4   ``wr_w_valid``, ``wr_w_data``, ``wr_w_strb``, ``wr_w_last`` registered
+======  =======================================================================
+
+5.2 Reads
+~~~~~~~~~
+
+A read request names one slot of the stream being fetched and lands in page 2
+or 3, which serve as the two read buffers. R beats are registered at the port
+and written to bank 1 in the next cycle, row by row. ``rd_resp`` is recorded
+per burst, and the burst is reported with its error bit after its last beat.
+
+6. Bank hazards
+---------------
+
+Each bank has one port. The users of a bank are served in the order of
+priority below, highest first.
+
+====  =====================================  ==================================
+Bank  User                                   Rule
+====  =====================================  ==================================
+0, 1  W read                                 Fixed by the pull schedule
+1     R write                                Fixed by the R beats
+0, 1  Staging row of a CLOSING page          Waits for a free cycle
+0, 1  Append row write                       Waits for a free cycle
+1     Read of a buffered tuple               Waits for a free cycle
+====  =====================================  ==================================
+
+W reads and R writes never meet in bank 1. A reload or replay first closes the
+open pages of bank 1 and sends its first read only when both bank 1 pages are
+FREE, and no page of bank 1 is taken while it is active. A flush from bank 1
+is requested only while no read is outstanding. Because a waiting append holds
+only the queue head, ``app_ready`` falls when both queue entries are used, not
+for the whole length of a flush.
+
+7. Reload and replay
+--------------------
+
+7.1 Choice of work
+~~~~~~~~~~~~~~~~~~
+
+One stream is fetched at a time. Reload requests are kept as one pending bit
+per partition and served lowest partition first. After ``reload_end`` the next
+reload waits until the partition is RESIDENT or truncated, or until
+``reload_abort`` arrives, because a late abort belongs to the reload that has
+just ended. Replay serves RESIDENT partitions whose probe stream is not
+empty, in memory or in a page, lowest partition first. A queued reload
+preempts a replay once the offered probe has been taken.
+
+7.2 Slot reads
+~~~~~~~~~~~~~~
+
+A reload starts at tuple 0 and a replay at the head. Each slot is read in the
+steps below, while a read buffer is free.
+
+1. If an open page of the stream lies in the slot to be read, it is closed.
+2. The read waits until no page of the stream is CLOSING, READY or FLUSHING,
+   no write of the stream lacks its response and, for a reload, no append of
+   the stream is queued. The open page of the slot counts as a write too.
+3. The tail is read from the table.
+4. If the tail lies beyond the read position, the slot is requested. Its
+   buffer is valid up to the tail's index in the slot that holds the tail, and
+   up to 64 otherwise. The read position moves to the end of the buffer.
+   Steps 1 and 2 are checked again in this step, because a write of the
+   stream may start between them.
+5. If the tail equals the read position and every buffered tuple has been
+   taken, a reload ends with ``reload_end``. A replay ends in that case too if
+   the stream has no page, no queued append and no pending tail, and the
+   stream is then emptied. Otherwise the steps start again.
+
+Both buffers can be filled ahead, so the next slot is read while the current
+one is offered.
+
+7.3 Offer
+~~~~~~~~~
+
+The offer register is loaded from the SRAM row that holds the next tuple, one
+half or the other by the tuple's index. One row read serves both tuples of a
+row, and an R write in between makes the row read again. The offer rate is up
+to two tuples in three cycles. A replay keeps its head in the fetch unit and
+advances it at each take. The head is written back to the table when the
+replay pauses, which happens when the partition leaves RESIDENT (one cycle
+late, because residency is registered), when a reload preempts it, and on
+CLEAR. A paused replay drops its buffers, so it never holds a page that a
+reload needs, and it reads them again when it resumes.
+
+7.4 Ending early
+~~~~~~~~~~~~~~~~
+
+A read of a reload that returns SLVERR or DECERR ends the reload with
+``reload_error`` after the last beat of that burst. A failed read of a replay
+is repeated into the same buffer, after every write of the stream has its
+response. On ``reload_abort``, on a reload error, on a pause and on CLEAR the
+offer is withdrawn, the outstanding reads land, and both buffers are freed.
+
+8. Truncation, CLEAR and region end
+-----------------------------------
+
+Truncation is applied one cycle after ``trunc_valid``, before any append
+received in the same cycle. The stream's OPEN, CLOSING and READY pages are
+dropped with their staging rows, a tail write-back of the stream in flight is
+dropped, and its empty flag is set. A FLUSHING page of the stream completes,
+because its request was sent before any later request of the stream.
+
+CLEAR drops the append queue and every page that has not sent its request. It
+waits until the fetch has stopped, every flush has been read and every write
+has its response, then sets every empty flag and pulses ``clear_done``.
+
+The append that writes the last tuple of a region sets ``fatal``, and that
+tuple is written to memory with its page. ``app_ready`` is low from then on,
+and no page is taken, so a later append that the queue already holds stays
+there. Only ``rst_n`` clears ``fatal``.
+
+9. Decisions
+------------
+
+The specification leaves the points below open. They were decided as follows.
+
+====================================  =========================================
+Point                                 Decision
+====================================  =========================================
+Append handshake                      Valid and ready in the same cycle, with
+                                      ``app_ready`` a register
+Build stream after a good reload      Kept until the next truncation, counted
+                                      as empty while RESIDENT
+Order of reloads                      Lowest partition first, one at a time,
+                                      the next after RESIDENT, a truncation
+                                      or an abort
+Order of replays                      Lowest RESIDENT partition first, a
+                                      stream until it is empty or pauses
+Paused replay                         Head written back, buffers dropped
+Early flush on allocation             Only when no page is already closing or
+                                      flushing
+Fatal error                           When a region becomes full, not at the
+                                      next append
+Reload read error                     Reported after the last beat of the
+                                      burst
+Write response error                  None in the slice, because the top
+                                      sets IRQ_STATUS.AXI_ERR
+====================================  =========================================
+
+10. Size and timing
+-------------------
+
+The flops of the unit fall into the groups below.
+
+==================================  ======
+Group                               Flops
+==================================  ======
+Stream tails and empty flags        1,536
+Replay heads and zero flags         768
+Staging rows                        512
+Append queue                        270
+R data register                     256
+W data register                     256
+Offer register                      128
+Page records, fetch, AXI control    about 600
+==================================  ======
+
+A first synthesis at the slow corner (SS, RVT and LVT cells) gives about
+10,850 cells, 4,327 of them flops, 109 clock gates and about 4,980 um2,
+against an estimate of 5,000 cells for the spill unit. The unit meets 709 ps
+by the synthesis estimate of the layout, and also 600 ps, with the pipeline's
+inputs (``app_``, ``trunc_``, ``reload_``, ``inj_take``, ``resident``)
+arriving 240 ps after the clock. The stream table alone, synthesized by
+itself, is 4,039 cells: 2,304 flops, 96 clock gates and about 1,640 cells of
+read ports, write decode and flags. The figures rest on the abstract model of
+the page SRAM and are estimates until the slice is placed.
+
+Every ``rd_`` and ``wr_`` output comes from a flop, and ``wr_w_pull``,
+``wr_b_valid``, ``rd_valid`` and the R fields go straight into flops, the R
+data through a clock gate enabled by ``rd_valid``. The inputs used in the cycle
+they arrive are ``app_valid``, ``inj_take``, ``reload_abort``, ``resident``
+and ``clear_valid``. The longest paths are the take of a page through the
+64-to-1 tail read and the append step into the page SRAM.

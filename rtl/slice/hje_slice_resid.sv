@@ -1,0 +1,606 @@
+// ============================================================================
+// hje_slice_resid.sv
+// Partition states, commands, events, scans and overflow report
+// ============================================================================
+
+module hje_slice_resid
+  import hje_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // Commands, events and overflow report
+  input  logic                              ctl_cmd_valid,
+  input  logic [1:0]                        ctl_cmd_op,
+  input  logic [4:0]                        ctl_cmd_part,
+  output logic                              ctl_cmd_done,
+  output logic [1:0]                        ctl_cmd_result,
+  output logic                              ctl_evt_valid,
+  output logic [4:0]                        ctl_evt_part,
+  output logic [2:0]                        ctl_evt_state,
+  output logic [EPOCH_W-1:0]                ctl_evt_epoch,
+  output logic                              ctl_ovf_valid,
+  output logic [7:0]                        ctl_ovf_bucket,
+  output logic [8*5-1:0]                    ctl_ovf_parts,
+  output logic [7:0]                        ctl_ovf_mask,
+
+  // Partition table
+  output logic [LOCAL_PARTS-1:0][2:0]       part_state,
+  output logic [LOCAL_PARTS-1:0][EPOCH_W-1:0] part_epoch,
+  output logic [LOCAL_PARTS-1:0]            resident,
+
+  // Pipeline
+  output logic                              hold,
+  output logic                              replay_stop,
+  input  logic                              pipe_empty,
+  input  logic                              input_empty,
+  input  logic                              overflow_pending,
+  input  logic                              overflow_valid,
+  input  logic                              overflow_reload,
+  input  logic [4:0]                        overflow_part,
+  input  logic [7:0]                        overflow_bucket,
+  input  logic                              reload_busy,
+
+  // Table scan
+  output logic                              scan_valid,
+  output logic [4:0]                        scan_part,
+  output logic [7:0]                        scan_bucket,
+  output logic                              scan_purge,
+  output logic                              scan_last,
+  input  logic                              scan_take,
+  input  logic                              scan_done,
+  input  logic                              scan_row_valid,
+  input  logic [4:0]                        scan_row_part,
+  input  logic [7:0]                        scan_row_bucket,
+  input  logic [SLOTS-1:0]                  scan_row_slots,
+  input  logic [SLOTS-1:0][4:0]             scan_row_parts,
+  output logic                              table_clear,
+
+  // Spill unit
+  output logic                              trunc_valid,
+  output logic [4:0]                        trunc_part,
+  output logic                              reload_valid,
+  output logic [4:0]                        reload_part,
+  output logic                              reload_abort,
+  input  logic                              reload_end,
+  input  logic                              reload_error,
+  input  logic [4:0]                        reload_end_part,
+  output logic                              clear_valid,
+  input  logic                              clear_done
+);
+
+  // ==========================================================================
+  // Partition table
+  // ==========================================================================
+  logic [2:0]         state_q [LOCAL_PARTS];
+  logic [EPOCH_W-1:0] epoch_q [LOCAL_PARTS];
+  logic [LOCAL_PARTS-1:0] scan_wanted;
+  logic [LOCAL_PARTS-1:0] busy_parts;
+
+  for (genvar p = 0; p < LOCAL_PARTS; p++) begin : g_part
+    assign part_state[p]  = state_q[p];
+    assign part_epoch[p]  = epoch_q[p];
+    assign resident[p]    = state_q[p] == ST_RESIDENT;
+    assign scan_wanted[p] = state_q[p] == ST_EVICTING || state_q[p] == ST_PURGING;
+    assign busy_parts[p]  = state_q[p] != ST_RESIDENT && state_q[p] != ST_SPILLED;
+  end
+
+  // ==========================================================================
+  // Pending requests
+  // ==========================================================================
+  typedef enum logic [2:0] {
+    CLR_IDLE,
+    CLR_DRAIN,
+    CLR_SPILL,
+    CLR_TABLE,
+    CLR_EVENT
+  } clear_phase_t;
+
+  typedef enum logic [1:0] {
+    SCAN_IDLE,
+    SCAN_RUN,
+    SCAN_DRAIN,
+    SCAN_END
+  } scan_phase_t;
+
+  clear_phase_t clear_phase_q;
+  scan_phase_t  scan_phase_q;
+
+  logic       cmd_wait_q;
+  logic [1:0] cmd_op_q;
+  logic [4:0] cmd_part_q;
+  logic       error_pending_q;
+  logic [4:0] error_part_q;
+  logic       end_pending_q;
+  logic [4:0] end_part_q;
+
+  // ==========================================================================
+  // State write, one partition a cycle
+  // ==========================================================================
+  // An overflow is written in the cycle it leaves the pipeline, because the
+  // pipeline makes no decision in that cycle. Every other change is chosen a
+  // cycle ahead into a request register. A request is not used in the cycle
+  // after any write, because it was formed before that write and may repeat
+  // or contradict it. It is formed again from the pending flags instead.
+  typedef enum logic [1:0] {
+    SRC_ERROR,
+    SRC_SCAN,
+    SRC_END,
+    SRC_CMD
+  } source_t;
+
+  logic               error_ready;
+  logic               error_drop;
+  logic               end_ready;
+  logic               end_drop;
+  logic [2:0]         cmd_state;
+  logic               cmd_accept;
+
+  assign cmd_state   = state_q[cmd_part_q];
+  assign cmd_accept  = (cmd_op_q == CMD_EVICT && cmd_state == ST_RESIDENT) || (cmd_op_q == CMD_RELOAD && cmd_state == ST_SPILLED);
+  assign error_ready = error_pending_q && state_q[error_part_q] == ST_RELOADING;
+  assign error_drop  = error_pending_q && state_q[error_part_q] != ST_RELOADING;
+  assign end_ready   = end_pending_q && state_q[end_part_q] == ST_RELOADING && !reload_busy;
+  assign end_drop    = end_pending_q && state_q[end_part_q] != ST_RELOADING;
+
+  // Request stage. A request names the partition, its new state and whether
+  // the epoch advances. The epoch itself is looked up in the write stage.
+  logic               request_valid;
+  source_t            request_source;
+  logic [4:0]         request_part;
+  logic [2:0]         request_state;
+  logic               request_step;
+  logic               request_valid_q;
+  source_t            request_source_q;
+  logic [4:0]         request_part_q;
+  logic [2:0]         request_state_q;
+  logic               request_step_q;
+  logic               request_accept_q;
+
+  always_comb begin
+    request_valid  = 1'b1;
+    request_source = SRC_CMD;
+    request_part   = cmd_part_q;
+    request_state  = (cmd_op_q == CMD_EVICT) ? ST_EVICTING : ST_RELOADING;
+    request_step   = cmd_op_q == CMD_EVICT;
+
+    if (error_ready) begin
+      request_source = SRC_ERROR;
+      request_part   = error_part_q;
+      request_state  = ST_PURGING;
+      request_step   = 1'b0;
+    end else if (scan_phase_q == SCAN_END) begin
+      request_source = SRC_SCAN;
+      request_part   = scan_part;
+      request_state  = ST_SPILLED;
+      request_step   = 1'b0;
+    end else if (end_ready) begin
+      request_source = SRC_END;
+      request_part   = end_part_q;
+      request_state  = ST_RESIDENT;
+      request_step   = 1'b1;
+    end else if (!(cmd_wait_q && pipe_empty && clear_phase_q != CLR_EVENT)) begin
+      request_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_source_q <= request_source;
+    request_part_q   <= request_part;
+    request_state_q  <= request_state;
+    request_step_q   <= request_step;
+    request_accept_q <= cmd_accept;
+  end
+
+  // Write stage. The partition is chosen by the overflow still waiting in
+  // stage 2, ahead of the stall, and a request waits behind it.
+  logic               request_take;
+  logic               wrote_q;
+  logic               write_valid;
+  logic [4:0]         write_part;
+  logic [2:0]         write_state;
+  logic               write_step;
+  logic [EPOCH_W-1:0] write_epoch;
+  logic               error_take;
+  logic               end_take;
+  logic               scan_end_take;
+  logic               cmd_exec;
+
+  assign request_take  = request_valid_q && !wrote_q && !overflow_pending;
+  assign error_take    = request_take && request_source_q == SRC_ERROR;
+  assign scan_end_take = request_take && request_source_q == SRC_SCAN;
+  assign end_take      = request_take && request_source_q == SRC_END;
+  assign cmd_exec      = request_take && request_source_q == SRC_CMD;
+
+  assign write_valid = overflow_valid || (request_take && (request_source_q != SRC_CMD || request_accept_q));
+  assign write_part  = overflow_pending ? overflow_part : request_part_q;
+  assign write_epoch = epoch_q[write_part] + EPOCH_W'(write_step);
+
+  always_comb begin
+    if (overflow_pending) begin
+      write_state = overflow_reload ? ST_PURGING : ST_EVICTING;
+      write_step  = !overflow_reload;
+    end else begin
+      write_state = request_state_q;
+      write_step  = request_step_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrote_q <= 1'b0;
+    end else begin
+      wrote_q <= overflow_valid || request_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_phase_q == CLR_TABLE) begin
+      for (int p = 0; p < LOCAL_PARTS; p++) begin
+        state_q[p] <= ST_RESIDENT;
+        epoch_q[p] <= '0;
+      end
+    end else if (write_valid) begin
+      state_q[write_part] <= write_state;
+      epoch_q[write_part] <= write_epoch;
+    end
+  end
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+  // EVICT and RELOAD wait for an empty pipeline. The RELOAD therefore reaches
+  // the spill unit after every append that was decided before it.
+  logic       clear_finish;
+  logic       cmd_valid_q;
+  logic [1:0] cmd_in_op_q;
+  logic [4:0] cmd_in_part_q;
+  logic       cmd_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= ctl_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_in_op_q   <= ctl_cmd_op;
+    cmd_in_part_q <= ctl_cmd_part;
+  end
+
+  assign cmd_clear = cmd_valid_q && cmd_in_op_q == CMD_CLEAR;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_wait_q <= 1'b0;
+    end else if (cmd_valid_q && !cmd_clear) begin
+      cmd_wait_q <= 1'b1;
+    end else if (cmd_exec) begin
+      cmd_wait_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid_q) begin
+      cmd_op_q   <= cmd_in_op_q;
+      cmd_part_q <= cmd_in_part_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_cmd_done <= 1'b0;
+    end else begin
+      ctl_cmd_done <= cmd_exec || clear_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_exec || clear_finish) begin
+      ctl_cmd_result <= (clear_finish || request_accept_q) ? CMD_ACCEPTED : CMD_REFUSED;
+    end
+  end
+
+  // ==========================================================================
+  // Reload outcome from the spill unit
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_pending_q <= 1'b0;
+      end_pending_q   <= 1'b0;
+    end else begin
+      if (reload_error) begin
+        error_pending_q <= 1'b1;
+      end else if (error_take || error_drop) begin
+        error_pending_q <= 1'b0;
+      end
+      if (reload_end) begin
+        end_pending_q <= 1'b1;
+      end else if (end_take || end_drop) begin
+        end_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reload_error) begin
+      error_part_q <= reload_end_part;
+    end
+    if (reload_end) begin
+      end_part_q <= reload_end_part;
+    end
+  end
+
+  // ==========================================================================
+  // Spill unit requests
+  // ==========================================================================
+  logic evict_start;
+  logic reload_start;
+
+  assign evict_start  = cmd_exec && request_accept_q && cmd_op_q == CMD_EVICT;
+  assign reload_start = cmd_exec && request_accept_q && cmd_op_q == CMD_RELOAD;
+
+  // The build stream is cut in the cycle that sets EVICTING. Appends decided
+  // under the new state are at least two stages behind, so they follow it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trunc_valid  <= 1'b0;
+      reload_valid <= 1'b0;
+      reload_abort <= 1'b0;
+    end else begin
+      trunc_valid  <= evict_start || (overflow_valid && !overflow_reload);
+      reload_valid <= reload_start;
+      reload_abort <= overflow_valid && overflow_reload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (overflow_valid) begin
+      trunc_part <= overflow_part;
+    end else if (evict_start) begin
+      trunc_part <= cmd_part_q;
+    end
+    if (reload_start) begin
+      reload_part <= cmd_part_q;
+    end
+  end
+
+  // ==========================================================================
+  // Eviction and purge scan
+  // ==========================================================================
+  // One partition is scanned at a time, the lowest pending one first. A scan
+  // step reads one bucket. The state changes only after the last step has
+  // handed its tuples to the spill unit.
+  logic [4:0] scan_pick;
+  logic [7:0] scan_bucket_q;
+  logic [4:0] scan_part_q;
+  logic       scan_purge_q;
+
+  always_comb begin
+    scan_pick = 5'd0;
+    for (int p = LOCAL_PARTS - 1; p >= 0; p--) begin
+      if (scan_wanted[p]) begin
+        scan_pick = 5'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_phase_q <= SCAN_IDLE;
+    end else begin
+      case (scan_phase_q)
+        SCAN_IDLE: begin
+          if (|scan_wanted) begin
+            scan_phase_q <= SCAN_RUN;
+          end
+        end
+        SCAN_RUN: begin
+          if (scan_take && scan_last) begin
+            scan_phase_q <= SCAN_DRAIN;
+          end
+        end
+        SCAN_DRAIN: begin
+          if (scan_done) begin
+            scan_phase_q <= SCAN_END;
+          end
+        end
+        default: begin
+          if (scan_end_take) begin
+            scan_phase_q <= SCAN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_phase_q == SCAN_IDLE) begin
+      scan_part_q   <= scan_pick;
+      scan_purge_q  <= state_q[scan_pick] == ST_PURGING;
+      scan_bucket_q <= 8'd0;
+    end else if (scan_take) begin
+      scan_bucket_q <= scan_bucket_q + 8'd1;
+    end
+  end
+
+  assign scan_valid  = scan_phase_q == SCAN_RUN;
+  assign scan_part   = scan_part_q;
+  assign scan_bucket = scan_bucket_q;
+  assign scan_purge  = scan_purge_q;
+  assign scan_last   = scan_bucket_q == 8'(BUCKETS - 1);
+
+  // ==========================================================================
+  // Reload overflow report
+  // ==========================================================================
+  // The full bucket is described when the purge scan reads it, before the
+  // purge removes the reload's own tuples from it. The report goes out with
+  // the return to SPILLED, when a new RELOAD can be accepted.
+  logic       report_pending_q;
+  logic [4:0] report_part_q;
+  logic [7:0] report_bucket_q;
+  logic       report_capture;
+  logic       report_send;
+
+  assign report_capture = scan_row_valid && report_pending_q && scan_row_part == report_part_q && scan_row_bucket == report_bucket_q;
+  assign report_send    = scan_end_take && scan_purge_q && report_pending_q && scan_part_q == report_part_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_pending_q <= 1'b0;
+    end else if (overflow_valid && overflow_reload) begin
+      report_pending_q <= 1'b1;
+    end else if (report_send) begin
+      report_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (overflow_valid && overflow_reload) begin
+      report_part_q   <= overflow_part;
+      report_bucket_q <= overflow_bucket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_capture) begin
+      ctl_ovf_bucket <= scan_row_bucket;
+      ctl_ovf_mask   <= 8'(scan_row_slots);
+      ctl_ovf_parts  <= 40'(scan_row_parts);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_ovf_valid <= 1'b0;
+    end else begin
+      ctl_ovf_valid <= report_send;
+    end
+  end
+
+  // ==========================================================================
+  // CLEAR
+  // ==========================================================================
+  // The slice drains its own work first: queued tuples, scans and reloads run
+  // to their end, and replay stops. The spill unit then empties its streams,
+  // the table and states are reset and the command is answered. The 32 events
+  // follow, and a command that arrives meanwhile waits for them.
+  logic       clear_ready;
+  logic [4:0] clear_count_q;
+
+  assign clear_ready  = input_empty && pipe_empty && !(|busy_parts) && scan_phase_q == SCAN_IDLE && !cmd_wait_q && !error_pending_q && !end_pending_q;
+  assign clear_finish = clear_phase_q == CLR_TABLE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_phase_q <= CLR_IDLE;
+    end else begin
+      case (clear_phase_q)
+        CLR_IDLE: begin
+          if (cmd_clear) begin
+            clear_phase_q <= CLR_DRAIN;
+          end
+        end
+        CLR_DRAIN: begin
+          if (clear_ready) begin
+            clear_phase_q <= CLR_SPILL;
+          end
+        end
+        CLR_SPILL: begin
+          if (clear_done) begin
+            clear_phase_q <= CLR_TABLE;
+          end
+        end
+        CLR_TABLE: begin
+          clear_phase_q <= CLR_EVENT;
+        end
+        default: begin
+          if (clear_count_q == 5'(LOCAL_PARTS - 1)) begin
+            clear_phase_q <= CLR_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_phase_q != CLR_EVENT) begin
+      clear_count_q <= 5'd0;
+    end else begin
+      clear_count_q <= clear_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= clear_phase_q == CLR_DRAIN && clear_ready;
+    end
+  end
+
+  assign table_clear = clear_phase_q == CLR_TABLE;
+  assign replay_stop = clear_phase_q != CLR_IDLE;
+  assign hold        = cmd_wait_q || clear_phase_q == CLR_SPILL || clear_phase_q == CLR_TABLE || clear_phase_q == CLR_EVENT;
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_evt_valid <= 1'b0;
+    end else begin
+      ctl_evt_valid <= write_valid || clear_phase_q == CLR_EVENT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_phase_q == CLR_EVENT) begin
+      ctl_evt_part  <= clear_count_q;
+      ctl_evt_state <= ST_RESIDENT;
+      ctl_evt_epoch <= '0;
+    end else if (write_valid) begin
+      ctl_evt_part  <= write_part;
+      ctl_evt_state <= write_state;
+      ctl_evt_epoch <= write_epoch;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cmd_valid_q && (cmd_wait_q || (clear_phase_q != CLR_IDLE && clear_phase_q != CLR_EVENT))))
+        else $error("command while another is pending");
+      assert (!(overflow_valid && !overflow_reload && state_q[overflow_part] != ST_RESIDENT))
+        else $error("build overflow outside RESIDENT");
+      assert (!(overflow_valid && overflow_reload && state_q[overflow_part] != ST_RELOADING))
+        else $error("reload overflow outside RELOADING");
+      assert (!(reload_end && end_pending_q))
+        else $error("second reload end before the first was taken");
+      assert (!(write_valid && clear_phase_q == CLR_EVENT))
+        else $error("state change during the CLEAR events");
+    end
+  end
+
+  for (genvar p = 0; p < LOCAL_PARTS; p++) begin : g_parity
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ((state_q[p] == ST_RESIDENT) == !epoch_q[p][0])
+          else $error("epoch parity does not match the state");
+      end
+    end
+  end
+
+endmodule
