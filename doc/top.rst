@@ -1,0 +1,349 @@
+Bewdley-HJE Top Level
+=====================
+
+1. Design
+---------
+
+The top ``hje_top`` is a strip of logic along the south edge of the die under
+the eight slices. It registers the probe port, hashes four keys per cycle,
+tags each tuple with its partition's epoch from the residency map and queues
+it for the slice that owns the partition. Results come back from the slices
+into one receive FIFO per slice, and a selection takes up to four of them per
+cycle to the result port. The AXI merge under the AXI pins arbitrates the
+slices' spill requests and carries their write data and read data. The APB
+slave runs on ``apb_pclk`` and reaches the core-domain registers through a
+request and acknowledge handshake.
+
+Every link to a slice is registered at both ends and passes one column
+station, as the Slice Interface, section 1, requires. The stations of a
+column's two slices, and the column's part of the AR, AW and W chains, are
+held in one module per column so that the floorplan can place it under its
+column. Column c holds the stations of the south slice c and the north
+slice c + 4.
+
+2. Units
+--------
+
+The table below lists the units of the strip and where the floorplan is
+expected to place them.
+
+====================  ==============================  ==========================================  ==================
+Instance              Module                          Function                                    Placement
+====================  ==============================  ==========================================  ==================
+``u_reset``           ``hje_top_reset``               Reset synchronizers of both domains         West edge
+``u_port_gate``       ``hje_top_port_gate``           Raw ``rst_n`` gate of seven outputs         At their pins
+``u_input``           ``hje_top_input``               Port registers, input buffer, op barrier    Probe pins
+``u_tag``             ``hje_top_tag``                 Four key hashes, slice decode, tagging      Probe pins
+``u_map``             ``hje_top_map``                 Residency map, 256 entries                  Probe pins
+``u_crossbar``        ``hje_top_crossbar``            Slice tuple queues and tuple credits        Probe pins
+``u_column0`` to 3    ``hje_top_column``              Stations and chain registers of a column    Under each column
+``u_result``          ``hje_top_result``              Receive FIFOs and result selection          Result pins
+``u_output``          ``hje_top_pin_fifo``            Output register and skid entries            Result pins
+``u_axi``             ``hje_top_axi``                 AR and AW arbiters, W pulls, R and B        AXI pins
+``u_apb``             ``hje_top_apb``                 APB slave, ID and IRQ_ENABLE                West edge
+``u_control``         ``hje_top_control``             Core registers, commands, counters          West edge
+====================  ==============================  ==========================================  ==================
+
+The slices are instantiated explicitly as ``u_slice0`` to ``u_slice7``. Their
+``scan_in`` inputs and the top's ``scan_out`` are tied to 0 in the RTL,
+because the chains are stitched in the layout.
+
+3. Pipeline and latency
+-----------------------
+
+A resident-hit probe passes the stages below, counted from edge 0 at which
+its beat is accepted. The slice stages are those of the Design
+Specification, section 3.1, moved one edge earlier.
+
+=====  =====================================================================
+Edge   Stage
+=====  =====================================================================
+0      Port registers at the probe pins
+1      Head of the input buffer (a beat passes through an empty buffer)
+2      Hash stage: four keys hashed, slice of each lane decoded
+3      Map read, tag and write into the slice queue
+4      Column station toward the slice
+5      Slice input register at ``tup_``
+9      Slice output register at ``mat_``
+10     Column station from the slice
+11     Receive FIFO of the slice
+12     Selection: claims of up to four results registered
+13     Output register, ``res_valid`` high
+14     Handshake with ``res_ready`` high
+=====  =====================================================================
+
+The path takes 14 cycles against the limit of 17, so three cycles remain for
+stations that layout may need. The map is read in the cycle before edge 3 and
+its epoch is written into the queue entry together with the tuple, which
+removes the separate tag register of the plan. The claims of edge 12 select
+the FIFO heads straight into the output register, so no separate station
+toward the result pins is used. The selection and the output register both
+sit under the result pins.
+
+4. Flow control and queue depths
+--------------------------------
+
+4.1 Input buffer and ``in_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer holds four beats, a head register and a ring of three
+behind it. ``in_ready`` is a flop. Set at edge t, it admits a beat at edge
+t+1, which enters the buffer at edge t+2. It is therefore set only if the
+beats in the buffer after this cycle's dispatch, the beat in the port
+register and the beat that the present ``in_ready`` may still admit leave
+room for one more. At full rate the buffer holds one beat and ``in_ready``
+stays high, and a single cycle without dispatch does not lower it. No path
+runs from ``in_data`` or ``in_build`` to ``in_ready``.
+
+A beat leaves the buffer (dispatch) when the hash stage is free or moving on
+and, if its ``in_build`` differs from that of the previous dispatched beat,
+when the engine is drained. Drained means that the hash stage is empty, every
+slice queue is empty and every slice holds all eight of its tuple credits
+again. This is the op barrier. A beat with ``in_keep`` zero is dropped at the
+port register and never reaches the buffer.
+
+4.2 Slice queues and the room check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has one two-entry FIFO per lane, 32 FIFOs in all. Order only has
+to hold within a lane and a slice (Interface Specification, section 4.3), so
+a lane always writes its own FIFO and no multiplexer sits in front of any
+entry. The slice pops one FIFO per cycle while it holds a tuple credit. A
+full FIFO is popped first, the lowest lane first, and otherwise the lanes take
+turns.
+
+The beat in the hash stage is written at edge 3 only if every FIFO that its
+lanes hit has room after this cycle's pop. Otherwise it waits in the hash
+stage, and the buffer keeps its head. The check uses only flops of the
+current cycle: the decoded slice of each lane, the full flags and the
+credits.
+
+4.3 Credit loops
+~~~~~~~~~~~~~~~~
+
+The credit loops and queues of the top are listed below with the reason for
+each depth.
+
+====================  =======  ==============================================================
+Loop or queue         Depth    Derivation
+====================  =======  ==============================================================
+Tuple credits         8        ``TUP_CREDITS``. A credit spent at edge 4 comes back six or
+                               seven edges later, after the slice's decision and table
+                               access, so eight cover one tuple per cycle
+Receive FIFO          8        ``MAT_CREDITS``. The slice may send eight results before any
+                               credit returns, and all eight must fit while the selection
+                               serves other slices
+Output stage          3        A claim at edge t fills the output register at t+1, the
+                               earliest handshake is at t+2 and its credit is used at t+3,
+                               so three entries keep four results per cycle
+Input buffer          4        Section 4.1
+Slice queue FIFOs     2        Section 4.2. One entry gives a full FIFO on every second
+                               beat to the same slice and lane
+====================  =======  ==============================================================
+
+The result credit is sent toward the station in the cycle that ends with the
+result leaving its FIFO, so the result credit loop is six to seven cycles
+long with the slice's own registers.
+
+4.4 Result selection
+~~~~~~~~~~~~~~~~~~~~
+
+A slice is ready when its FIFO holds a result that no claim has taken. The
+ready slices are ranked by a strict order in which more unclaimed results
+come first and the lower slice index wins a tie. The order is computed from
+the counts of the previous cycle, which keeps the comparisons off the
+selection path. A ready slice of rank 0 to 3 claims the lane of its rank, so
+the four lanes never collide and the kept lanes need no compaction. Claims
+are made only while an output credit is free.
+
+5. AXI merge
+------------
+
+5.1 AR and AW
+~~~~~~~~~~~~~
+
+Each station queues its slice's read requests (two entries) and write
+requests (four entries), because the slice keeps at most two reads and four
+writes outstanding. A one-bit pulse per new request reaches the merge, which
+counts the requests of each slice that have no grant yet. The AR and AW
+arbiters grant round-robin, one burst per grant, while the pin stage has
+room for every request in flight. The pin stages hold two AR and four AW
+requests.
+
+The AR and AW buses run as chains from east to west with one register per
+column. The grant to a slice in column c is delayed 3 - c cycles before the
+column pops its queue onto the chain, so every granted request reaches the
+register of column 0 exactly four edges after its grant. Grants are at most
+one per cycle, so no two requests ever meet on the chain, and requests reach
+the pins in grant order.
+
+The address is formed in two registered stages after the chain, in 1 KiB
+units: the stream index 2p + kind, which is {local partition, slice, kind},
+shifted by REGION_LOG2 - 10, then added to SPILL_BASE[39:10] and the slot.
+The row fills address bits [9:5]. ARLEN is 31, and AWLEN is the slice's
+``wr_aw_len``. The ID is {0, slice}. The other AXI fields are the constants of
+the Interface Specification, section 2.4.
+
+5.2 W
+~~~~~
+
+A write request enters the grant FIFO (32 entries, enough for four writes of
+every slice) when it enters the AW pin stage, so W follows AW order. The pull
+engine pulls the beats of the burst at the head of the grant FIFO, one per
+cycle, while the W FIFO has a credit. A pull registered at the merge at edge
+e reaches the column station at e+1 and the slice at e+2. The slice answers
+at e+6, and the beat passes the chain registers of its column and of every
+column further west, so it enters the W FIFO at e + 8 + c.
+
+Because the answer latency depends on the column, the pull engine computes
+the offsets instead of draining one burst before the next. A pull to a
+column further west than the previous pull waits for as many idle cycles as
+the two columns differ, which keeps every beat behind the one pulled before
+it. The W FIFO returns a credit one cycle after a beat leaves through the
+pins, so a credit spent at edge e is spent again at e + 10 + c at the
+earliest. The W FIFO therefore has 13 entries, which keeps one beat per
+cycle from every column.
+
+The slice writes whole 16-byte halves of a row (Interface Specification,
+section 5.4), so the chain and the W FIFO carry one strobe bit per half and
+the pins widen it to ``m_axi_wstrb``.
+
+5.3 R and B
+~~~~~~~~~~~
+
+R and B are registered at the pins and broadcast along the strip. Each column
+station takes a beat whose ID bit 3 is 0 and whose bits [1:0] name the
+column, and passes it to the south or north slice by ID bit 2. The R data
+register of a column is shared by its two slices. ``m_axi_rready`` and
+``m_axi_bready`` are high whenever the core is out of reset, because every
+slice accepts a beat in every cycle. An SLVERR or DECERR on either channel
+sets IRQ_STATUS.AXI_ERR.
+
+6. Control
+----------
+
+6.1 APB and the handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave registers its outputs, so every access has at least one wait
+state. ID and IRQ_ENABLE are answered in the APB domain. An access to a core
+register raises ``request`` with the address, direction and data held in APB
+flops until the access ends. The core side synchronizes ``request``, copies
+the fields and runs the access. It then holds the response in flops and shows
+``done`` until ``request`` falls, and shows ``busy`` from the start of the
+access until then. Both return through synchronizers.
+
+The APB side raises ``request`` only while ``busy`` and ``done`` are both low
+as seen in its domain, and the core side takes a request only after it has
+seen ``request`` low since its last access or its reset. A request that is
+still high when the core leaves reset was cut by that reset, so it is
+answered with PSLVERR and not executed. A request therefore runs at most
+once whichever reset cuts it.
+
+The APB side also synchronizes the raw ``rst_n``. An access to a core
+register that starts, or is waiting, while it is low ends with PSLVERR.
+
+6.2 Registers and commands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core registers follow the Interface Specification, section 6. EVICT and
+RELOAD go to slice PART[2:0] as local partition PART[7:3], and the access
+ends when that slice reports ``ctl_cmd_done``, with PSLVERR if it refused.
+CLEAR is refused unless ENABLE and BUSY are both 0. Otherwise the core waits
+until the input buffer, the hash stage and every slice queue are empty, sends
+CLEAR to all eight slices in one cycle and ends the access when all eight
+have answered. STATUS.BUSY is the OR over the map of the states EVICTING,
+RELOADING and PURGING, and PART_STATE reads the map.
+
+6.3 Interrupts and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IRQ_STATUS.AXI_ERR is set by an error response, RELOAD_OVF by any slice's
+``ctl_ovf_valid`` and FATAL by any slice's ``ctl_fatal`` rising. An event
+wins over a write of 1 in the same cycle. When several slices report an
+overflow in one cycle, the OVF registers take the lowest slice. Each status
+bit passes a two-flop synchronizer, and ``apb_irq`` is a flop of the
+synchronized bits ANDed with IRQ_ENABLE. The counters add the kept lanes of
+each accepted beat and of each result beat taken at the pins.
+
+7. Resets, scan and clock gating
+--------------------------------
+
+``rst_n`` passes a two-flop synchronizer and one register in ``u_reset``, and
+each unit and each column registers it once more. The top and the slices
+therefore leave reset four ``clk`` edges after ``rst_n`` rises. ``apb_presetn``
+passes its own synchronizer in the APB domain. ``in_ready``, ``res_valid``,
+``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and
+``m_axi_bready`` are ANDed with the raw ``rst_n`` in ``u_port_gate``, whose
+path the constraints bound.
+
+Wide data registers are clock-gated through ``hje_clock_gate`` with
+``scan_en`` as test enable and have no reset. Control registers use the
+synchronous reset. Gated registers that need a reset value, the map entries,
+enable their gate during reset.
+
+8. Decisions
+------------
+
+The table below gives what the top decides where the specification is
+silent, and where it departs from the architecture plan.
+
+=======================================  =====================================================================
+Item                                     Decision and reason
+=======================================  =====================================================================
+Queue room check                         Made on the beat in the hash stage with the room left after the
+                                         current pop, in place of four free entries per queue checked at the
+                                         buffer. In a cycle model of the queues the plan's rule needed 12
+                                         entries per slice for 3.96 probes per cycle, which does not fit the
+                                         top's cell limit. The check still starts from flops, and
+                                         ``in_ready`` stays a flop fed by the buffer occupancy
+Slice queue organization                 One two-entry FIFO per lane and slice. The same model gives 3.99
+                                         probes per cycle with a six-cycle tuple credit loop and 3.93 with
+                                         an eight-cycle loop
+Map read and tag                         In the cycle before edge 3, written with the tuple (section 3)
+Station toward the result pins           Not used (section 3)
+Result ranking                           One cycle old, ties to the lower slice (section 4.4)
+W pull order                             Offsets computed per column (section 5.2)
+W strobes                                One bit per row half on the strip (section 5.2)
+Write request order                      A burst enters the grant FIFO when its AW enters the pin stage,
+                                         so W may reach the pins before its AW handshake, as AXI4 allows
+Writes to read-only registers            Ignored without PSLVERR. A read of CMD returns 0
+FATAL interrupt                          Set on a slice's ``ctl_fatal`` rising, so it can be cleared while
+                                         STATUS.FATAL stays set
+R or B with ID bit 3 set                 Dropped
+=======================================  =====================================================================
+
+9. Size and checks
+------------------
+
+A trial synthesis of ``hje_top`` at the slow corner, with the slices as black
+boxes, gave the counts below (estimates, no layout). The register count is
+set by the queue depths of section 4 and by the stations.
+
+=============================================  ==========  ===============
+Unit                                           Cells       Plan estimate
+=============================================  ==========  ===============
+Input registers, buffer and hashes             7,300       4,000
+Residency map                                  4,400       5,000
+Crossbar and slice queues                      15,200      10,000
+Column stations (four)                         14,700      6,000
+Receive FIFOs, selection and output stage      19,800      5,000
+AXI merge                                      8,700       2,000
+APB, control, resets                           1,900       2,000
+Whole top, flattened                           70,400      34,000
+=============================================  ==========  ===============
+
+The flattened count has 35,300 flip-flops, of which 8,192 are the receive
+FIFOs required by ``MAT_CREDITS`` and 9,216 the slice queues. The counts keep
+every register in its own polarity, which costs an inverter behind most
+pass-through flops. Letting synthesis store complements gives 66,300 cells.
+The first count is above the top's cell limit of 68,000 and the second just
+below it. The estimate of 34,000 is not reachable with these queues.
+
+Register-to-register paths met 709 ps in that estimate. The paths from the
+raw-reset gates to their output pins missed it by up to 20 ps, because a
+flop, one gate and 355 ps of output delay leave no room for the estimated
+clock tree. The RTL passes the synthesis lint under its rules for
+hand-written RTL. ``verilator --lint-only -Wall`` warns only of the unused
+``scan_in``, the slices' unused ``scan_out``, ``apb_paddr[1:0]`` and the three
+outputs of the AR unit that only the AW unit uses.

@@ -1,0 +1,136 @@
+// ============================================================================
+// hje_top_crossbar.sv
+// Four-to-eight tuple crossbar, slice queues and credits
+// ============================================================================
+
+// Each slice has one small FIFO per lane. Order only has to hold within a
+// lane, so a lane always writes its own FIFO and no tuple is ever moved
+// between lanes, which leaves the crossbar without write multiplexers.
+module hje_top_crossbar
+  import hje_pkg::*;
+  import hje_top_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  input  logic [SLICES-1:0][LANES-1:0]  tag_hit,
+  input  tagged_tuple_t [LANES-1:0]     tag_tuple,
+  output logic                          tag_stall,
+
+  output logic [SLICES-1:0]             send_valid,
+  output tagged_tuple_t [SLICES-1:0]    send_tuple,
+  input  logic [SLICES-1:0]             credit_return,
+
+  output logic                          queues_empty,
+  output logic                          idle
+);
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  logic [SLICES-1:0][LANES-1:0] nonempty;
+  logic [SLICES-1:0][LANES-1:0] full;
+  logic [SLICES-1:0][LANES-1:0] full_popped;
+  logic [SLICES-1:0][LANES-1:0] blocked;
+  logic [SLICES-1:0]            credits_home;
+
+  // ---------------------------------------------------------------------------
+  // Room check of the beat in the hash stage
+  // ---------------------------------------------------------------------------
+  // The beat is written only when every FIFO that its lanes hit has room
+  // after this cycle's pop, and waits otherwise. A full FIFO is always the
+  // one popped, the lowest lane first, so the check needs only the full flags
+  // and the credits.
+  assign blocked   = tag_hit & full & ~full_popped;
+  assign tag_stall = |blocked;
+
+  // ---------------------------------------------------------------------------
+  // Per slice: one FIFO per lane (edge 3), credits and the send to the station
+  // ---------------------------------------------------------------------------
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    tagged_tuple_t [LANES-1:0] head;
+    logic [LANES-1:0]          lower_full;
+    logic [LANES-1:0]          choose;
+    logic [LANES-1:0]          rotated;
+    logic [1:0]                next_lane;
+    logic [3:0]                credits;
+    logic                      credit_ok;
+    logic                      pop;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      hje_top_tuple_queue u_queue (
+        .clk         (clk),
+        .rst_n       (rst_q),
+        .scan_en     (scan_en),
+        .write       (tag_hit[slice][lane] & ~tag_stall),
+        .write_tuple (tag_tuple[lane]),
+        .pop         (choose[lane]),
+        .head        (head[lane]),
+        .nonempty    (nonempty[slice][lane]),
+        .full        (full[slice][lane])
+      );
+
+      if (lane == 0) begin : g_first
+        assign lower_full[lane] = 1'b0;
+      end else begin : g_next
+        assign lower_full[lane] = lower_full[lane - 1] | full[slice][lane - 1];
+      end
+
+      assign full_popped[slice][lane] = credit_ok & full[slice][lane] & ~lower_full[lane];
+    end
+
+    // Without a full FIFO the lanes take turns.
+    always_comb begin
+      logic found;
+      logic [1:0] lane;
+      rotated = '0;
+      found   = 1'b0;
+      for (int step = 0; step < LANES; step++) begin
+        lane = next_lane + 2'(step);
+        if (!found && nonempty[slice][lane]) begin
+          rotated[lane] = 1'b1;
+          found         = 1'b1;
+        end
+      end
+    end
+
+    assign credit_ok = (credits != 4'd0);
+    assign pop       = credit_ok & (|nonempty[slice]);
+    assign choose    = (|full[slice]) ? full_popped[slice] : (rotated & {LANES{credit_ok}});
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        next_lane <= 2'd0;
+        credits   <= 4'(TUP_CREDITS);
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (choose[lane]) begin
+            next_lane <= 2'(lane + 1);
+          end
+        end
+        credits <= credits - 4'(pop) + 4'(credit_return[slice]);
+      end
+    end
+
+    always_comb begin
+      send_tuple[slice] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_tuple[slice] = send_tuple[slice] | ({$bits(tagged_tuple_t){choose[lane]}} & head[lane]);
+      end
+    end
+
+    assign send_valid[slice]   = pop;
+    assign credits_home[slice] = (credits == 4'(TUP_CREDITS));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status for the op barrier and CLEAR
+  // ---------------------------------------------------------------------------
+  assign queues_empty = ~(|nonempty);
+  assign idle         = queues_empty & (&credits_home);
+
+endmodule

@@ -1,0 +1,61 @@
+// ============================================================================
+// hje_top_request_queue.sv
+// Spill requests of one slice waiting for a grant
+// ============================================================================
+
+// The slice keeps no more requests outstanding than DEPTH, so a write never
+// finds the queue full and the link needs no flow control.
+module hje_top_request_queue
+  import hje_top_pkg::*;
+#(
+  parameter int DEPTH = 2
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  input  logic           write,
+  input  spill_request_t write_request,
+
+  input  logic           pop,
+  output spill_request_t head
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+
+  spill_request_t entry [DEPTH];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      write_ptr <= write_ptr + PTR_W'(write);
+      read_ptr  <= read_ptr + PTR_W'(pop);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    hje_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (write && write_ptr == PTR_W'(e)),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    spill_request_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_request;
+    end
+
+    assign entry[e] = stored;
+  end
+
+  assign head = entry[read_ptr];
+
+endmodule
