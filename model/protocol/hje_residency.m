@@ -1,0 +1,853 @@
+-- ============================================================================
+-- hje_residency.m
+-- Residency protocol messages between top, slice and APB
+-- ============================================================================
+
+-- One slice, two partitions sharing one bucket. A tuple's key is its
+-- partition, so equal keys mean equal partitions.
+
+const
+  SLOTS         : 2;
+  PARTITIONS    : 2;
+  TUPLES        : 3;
+  KEY_BUILDS    : 2;
+  QUEUE_DEPTH   : 1;
+  EVENT_DEPTH   : 2;
+  STREAM_DEPTH  : 3;
+  BURSTS        : 2;
+  CORE_RESETS   : 0;
+  APB_RESETS    : 0;
+  READ_ERRORS   : 1;
+
+  -- rule switches, as specified unless a counterexample run changes them
+  TRUNCATE_LATE : 0;
+  CANCEL_WAIT   : 1;
+  WRITE_WAIT    : 1;
+
+  -- commands through the APB handshake, or straight to the slice
+  HANDSHAKE     : 0;
+
+type
+  partition_t : scalarset(PARTITIONS);
+  epoch_t     : 0..3;
+  tuple_t     : 0..TUPLES;
+  id_t        : 1..TUPLES;
+  slot_t      : 0..SLOTS-1;
+  index_t     : 0..STREAM_DEPTH;
+  burst_t     : 0..BURSTS;
+  state_t     : enum { RESIDENT, EVICTING, SPILLED, RELOADING, PURGING };
+  kind_t      : enum { BUILD, PROBE };
+  op_t        : enum { EVICT, RELOAD };
+
+  -- Memory holds 0 where a write of discarded data landed
+  burst_r : record
+    first : index_t;
+    last  : index_t;
+    stale : boolean;
+  end;
+
+  stream_r : record
+    data        : array [0..STREAM_DEPTH-1] of tuple_t;
+    memory      : array [0..STREAM_DEPTH-1] of tuple_t;
+    tail        : index_t;
+    flushed     : index_t;
+    bursts      : array [0..BURSTS-1] of burst_r;
+    outstanding : burst_t;
+    head        : index_t;
+    read_end    : index_t;
+  end;
+
+  partition_r : record
+    state       : state_t;
+    epoch       : epoch_t;
+    builds      : stream_r;
+    probes      : stream_r;
+    scan        : 0..SLOTS;
+    reload_next : index_t;
+    overflowed  : tuple_t;
+    truncated   : boolean;
+  end;
+
+  slot_r : record
+    valid    : boolean;
+    tuple    : tuple_t;
+    reloaded : boolean;
+  end;
+
+  entry_r : record
+    tuple : id_t;
+    tag   : epoch_t;
+  end;
+
+  event_r : record
+    part  : partition_t;
+    state : state_t;
+    epoch : epoch_t;
+  end;
+
+  map_r : record
+    state : state_t;
+    epoch : epoch_t;
+  end;
+
+  command_r : record
+    op   : op_t;
+    part : partition_t;
+  end;
+
+var
+  -- tuples as issued, and the probes that have been matched
+  kinds        : array [id_t] of kind_t;
+  parts        : array [id_t] of partition_t;
+  issued       : 0..TUPLES;
+  last_kind    : kind_t;
+  discarded    : 0..TUPLES;
+  matched      : array [id_t] of boolean;
+
+  -- top
+  map          : array [partition_t] of map_r;
+  queue        : array [0..QUEUE_DEPTH-1] of entry_r;
+  queue_count  : 0..QUEUE_DEPTH;
+  events       : array [0..EVENT_DEPTH-1] of event_r;
+  event_count  : 0..EVENT_DEPTH;
+
+  -- slice
+  partition    : array [partition_t] of partition_r;
+  bucket       : array [slot_t] of slot_r;
+  read_errors  : 0..READ_ERRORS;
+
+  -- APB side of the command handshake
+  apb_request  : boolean;
+  apb_command  : command_r;
+  apb_ack_seen : boolean;
+  apb_ready_seen : boolean;
+  apb_waiting  : boolean;
+  apb_resets   : 0..APB_RESETS;
+
+  -- core side of the command handshake
+  core_sync1   : boolean;
+  core_sync2   : boolean;
+  core_ack     : boolean;
+  core_ready   : boolean;
+  core_resets  : 0..CORE_RESETS;
+
+  -- checks only: executions of the current request, core reset count at issue
+  executions   : 0..2;
+  issue_resets : 0..CORE_RESETS;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function next_epoch(e : epoch_t) : epoch_t;
+begin
+  if e = 3 then
+    return 0;
+  else
+    return e + 1;
+  end;
+end;
+
+function key_of(t : tuple_t) : partition_t;
+begin
+  return parts[t];
+end;
+
+-- Builds of one key are limited to keep the partition reloadable.
+function build_count(p : partition_t) : 0..TUPLES;
+var
+  count : 0..TUPLES;
+begin
+  count := 0;
+  for b : id_t do
+    if b <= issued & b > discarded then
+      if kinds[b] = BUILD & parts[b] = p then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function event_room() : boolean;
+begin
+  return event_count < EVENT_DEPTH;
+end;
+
+procedure send_event(p : partition_t);
+begin
+  assert event_count < EVENT_DEPTH "event queue overflow";
+  events[event_count].part := p;
+  events[event_count].state := partition[p].state;
+  events[event_count].epoch := partition[p].epoch;
+  event_count := event_count + 1;
+end;
+
+procedure clear_stream(var s : stream_r);
+begin
+  undefine s.data;
+  undefine s.memory;
+  s.tail := 0;
+  s.flushed := 0;
+  s.head := 0;
+  undefine s.read_end;
+end;
+
+procedure append(var s : stream_r; t : id_t);
+begin
+  assert s.tail < STREAM_DEPTH "stream reached the end of its region";
+  s.data[s.tail] := t;
+  s.tail := s.tail + 1;
+end;
+
+-- Writes already issued still land after a truncation, so they are marked
+-- stale instead of being dropped.
+procedure truncate(var s : stream_r);
+begin
+  for i : 0..BURSTS-1 do
+    if i < s.outstanding then
+      s.bursts[i].stale := true;
+    end;
+  end;
+  clear_stream(s);
+end;
+
+-- A probe is matched once against the whole bucket, so it yields each result
+-- at most once if no build is stored twice. Every build accepted before it
+-- must be in the table at that moment.
+procedure match(q : id_t);
+begin
+  assert !matched[q] "probe matched twice";
+  matched[q] := true;
+  for b : id_t do
+    if b < q & b > discarded then
+      if kinds[b] = BUILD & parts[b] = parts[q] then
+        assert exists i : slot_t do bucket[i].valid & bucket[i].tuple = b end
+          "probe missed a build accepted before it";
+      end;
+    end;
+  end;
+end;
+
+function free_slot() : slot_t;
+begin
+  for i : slot_t do
+    if !bucket[i].valid then
+      return i;
+    end;
+  end;
+  error "no free slot";
+end;
+
+function bucket_full() : boolean;
+begin
+  return forall i : slot_t do bucket[i].valid end;
+end;
+
+procedure insert(t : id_t; reload : boolean);
+var
+  i : slot_t;
+begin
+  assert !exists j : slot_t do bucket[j].valid & bucket[j].tuple = t end
+    "build stored twice";
+  i := free_slot();
+  bucket[i].valid := true;
+  bucket[i].tuple := t;
+  bucket[i].reloaded := reload;
+end;
+
+procedure start_eviction(p : partition_t; t : tuple_t);
+begin
+  partition[p].state := EVICTING;
+  partition[p].epoch := next_epoch(partition[p].epoch);
+  partition[p].scan := 0;
+  undefine partition[p].probes.read_end;
+  if TRUNCATE_LATE = 1 then
+    partition[p].truncated := false;
+    if t != 0 then
+      partition[p].overflowed := t;
+    end;
+  else
+    truncate(partition[p].builds);
+    if t != 0 then
+      append(partition[p].builds, t);
+    end;
+  end;
+  send_event(p);
+end;
+
+procedure reset_core();
+begin
+  for p : partition_t do
+    partition[p].state := RESIDENT;
+    partition[p].epoch := 0;
+    clear_stream(partition[p].builds);
+    clear_stream(partition[p].probes);
+    undefine partition[p].builds.bursts;
+    undefine partition[p].probes.bursts;
+    partition[p].builds.outstanding := 0;
+    partition[p].probes.outstanding := 0;
+    undefine partition[p].scan;
+    undefine partition[p].reload_next;
+    undefine partition[p].overflowed;
+    undefine partition[p].truncated;
+    map[p].state := RESIDENT;
+    map[p].epoch := 0;
+  end;
+  for i : slot_t do
+    bucket[i].valid := false;
+    undefine bucket[i].tuple;
+    undefine bucket[i].reloaded;
+  end;
+  undefine queue;
+  queue_count := 0;
+  undefine events;
+  event_count := 0;
+  undefine last_kind;
+  discarded := issued;
+
+  -- Synchronizer flops reset to the busy value, so the core takes no request
+  -- until it has seen the request line low.
+  core_sync1 := true;
+  core_sync2 := true;
+  core_ack := false;
+  core_ready := false;
+end;
+
+procedure execute(c : command_r);
+begin
+  if c.op = EVICT & partition[c.part].state = RESIDENT then
+    start_eviction(c.part, 0);
+  elsif c.op = RELOAD & partition[c.part].state = SPILLED then
+    partition[c.part].state := RELOADING;
+    partition[c.part].reload_next := 0;
+    send_event(c.part);
+  end;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+startstate "reset"
+begin
+  undefine kinds;
+  undefine parts;
+  issued := 0;
+  discarded := 0;
+  for q : id_t do
+    matched[q] := false;
+  end;
+  read_errors := 0;
+  core_resets := 0;
+  apb_resets := 0;
+  reset_core();
+  core_sync1 := false;
+  core_sync2 := false;
+  core_ready := true;
+  apb_request := false;
+  undefine apb_command;
+  apb_ack_seen := false;
+  apb_ready_seen := true;
+  apb_waiting := false;
+  executions := 0;
+  issue_resets := 0;
+end;
+
+-- ============================================================================
+-- Top: tuple entry with tag, and map update
+-- ============================================================================
+
+ruleset p : partition_t; k : kind_t do
+  rule "top accepts tuple"
+    issued < TUPLES
+    & queue_count < QUEUE_DEPTH
+    & (isundefined(last_kind) | last_kind = k | queue_count = 0)
+    & (k = PROBE | build_count(p) < KEY_BUILDS)
+  ==>
+  var
+    t : id_t;
+  begin
+    issued := issued + 1;
+    t := issued;
+    kinds[t] := k;
+    parts[t] := p;
+    last_kind := k;
+    queue[queue_count].tuple := t;
+    queue[queue_count].tag := map[p].epoch;
+    queue_count := queue_count + 1;
+  end;
+end;
+
+rule "top applies event"
+  event_count > 0
+==>
+var
+  e : event_r;
+  m : map_r;
+begin
+  e := events[0];
+  m := map[e.part];
+  if m.state = RESIDENT then
+    assert e.state = EVICTING & e.epoch = next_epoch(m.epoch) "unexpected event after RESIDENT";
+  elsif m.state = EVICTING then
+    assert e.state = SPILLED & e.epoch = m.epoch "unexpected event after EVICTING";
+  elsif m.state = SPILLED then
+    assert e.state = RELOADING & e.epoch = m.epoch "unexpected event after SPILLED";
+  elsif m.state = RELOADING then
+    assert (e.state = RESIDENT & e.epoch = next_epoch(m.epoch))
+         | (e.state = PURGING & e.epoch = m.epoch) "unexpected event after RELOADING";
+  else
+    assert e.state = SPILLED & e.epoch = m.epoch "unexpected event after PURGING";
+  end;
+  map[e.part].state := e.state;
+  map[e.part].epoch := e.epoch;
+  for i : 0..EVENT_DEPTH-1 do
+    if i < EVENT_DEPTH - 1 then
+      events[i] := events[i + 1];
+    end;
+  end;
+  undefine events[EVENT_DEPTH - 1];
+  event_count := event_count - 1;
+end;
+
+-- ============================================================================
+-- Slice: decision of the tuple at its input
+-- ============================================================================
+
+rule "slice decides tuple"
+  queue_count > 0
+  & event_room()
+  & !(kinds[queue[0].tuple] = BUILD
+      & (partition[parts[queue[0].tuple]].state = RELOADING
+         | partition[parts[queue[0].tuple]].state = PURGING))
+==>
+var
+  t : id_t;
+  p : partition_t;
+begin
+  t := queue[0].tuple;
+  p := parts[t];
+  if kinds[t] = BUILD then
+    if partition[p].state = RESIDENT then
+      if bucket_full() then
+        start_eviction(p, t);
+      else
+        insert(t, false);
+      end;
+    else
+      append(partition[p].builds, t);
+    end;
+  else
+    if partition[p].state = RESIDENT & queue[0].tag = partition[p].epoch then
+      match(t);
+    else
+      append(partition[p].probes, t);
+    end;
+  end;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < QUEUE_DEPTH - 1 then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  undefine queue[QUEUE_DEPTH - 1];
+  queue_count := queue_count - 1;
+end;
+
+-- ============================================================================
+-- Slice: streams, write bursts and responses
+-- ============================================================================
+
+procedure flush(var s : stream_r);
+begin
+  s.bursts[s.outstanding].first := s.flushed;
+  s.bursts[s.outstanding].last := s.tail;
+  s.bursts[s.outstanding].stale := false;
+  s.outstanding := s.outstanding + 1;
+  s.flushed := s.tail;
+end;
+
+procedure respond(var s : stream_r);
+var
+  b : burst_r;
+begin
+  b := s.bursts[0];
+  for i : 0..STREAM_DEPTH-1 do
+    if i >= b.first & i < b.last & i < s.tail then
+      if b.stale then
+        s.memory[i] := 0;
+      else
+        s.memory[i] := s.data[i];
+      end;
+    end;
+  end;
+  for i : 0..BURSTS-1 do
+    if i < BURSTS - 1 then
+      s.bursts[i] := s.bursts[i + 1];
+    end;
+  end;
+  undefine s.bursts[BURSTS - 1];
+  s.outstanding := s.outstanding - 1;
+end;
+
+-- A flush stands for both a full page and an early flush of a partial page.
+ruleset p : partition_t do
+  rule "flush build page"
+    partition[p].builds.flushed < partition[p].builds.tail
+    & partition[p].builds.outstanding < BURSTS
+  ==>
+  begin
+    flush(partition[p].builds);
+  end;
+
+  rule "flush probe page"
+    partition[p].probes.flushed < partition[p].probes.tail
+    & partition[p].probes.outstanding < BURSTS
+  ==>
+  begin
+    flush(partition[p].probes);
+  end;
+
+  rule "build write response"
+    partition[p].builds.outstanding > 0
+  ==>
+  begin
+    respond(partition[p].builds);
+  end;
+
+  rule "probe write response"
+    partition[p].probes.outstanding > 0
+  ==>
+  begin
+    respond(partition[p].probes);
+  end;
+end;
+
+-- ============================================================================
+-- Slice: eviction scan
+-- ============================================================================
+
+ruleset p : partition_t do
+  rule "eviction scan step"
+    partition[p].state = EVICTING & partition[p].scan < SLOTS
+  ==>
+  var
+    i : slot_t;
+  begin
+    if TRUNCATE_LATE = 1 & !partition[p].truncated then
+      truncate(partition[p].builds);
+      if !isundefined(partition[p].overflowed) then
+        append(partition[p].builds, partition[p].overflowed);
+      end;
+      partition[p].truncated := true;
+      undefine partition[p].overflowed;
+    end;
+    i := partition[p].scan;
+    if bucket[i].valid & key_of(bucket[i].tuple) = p then
+      append(partition[p].builds, bucket[i].tuple);
+      bucket[i].valid := false;
+      undefine bucket[i].tuple;
+      undefine bucket[i].reloaded;
+    end;
+    partition[p].scan := partition[p].scan + 1;
+  end;
+
+  rule "eviction scan done"
+    partition[p].state = EVICTING & partition[p].scan = SLOTS & event_room()
+  ==>
+  begin
+    assert !exists i : slot_t do bucket[i].valid & key_of(bucket[i].tuple) = p end
+      "tuple of an evicted partition left in the table";
+    partition[p].state := SPILLED;
+    undefine partition[p].scan;
+    undefine partition[p].truncated;
+    send_event(p);
+  end;
+end;
+
+-- ============================================================================
+-- Slice: reload and purge
+-- ============================================================================
+
+ruleset p : partition_t do
+  alias s : partition[p].builds do
+
+  rule "reload insert"
+    partition[p].state = RELOADING
+    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+    & partition[p].reload_next < s.tail
+    & event_room()
+  ==>
+  var
+    t : tuple_t;
+  begin
+    assert !isundefined(s.memory[partition[p].reload_next])
+      "reload read data that was not appended";
+    t := s.memory[partition[p].reload_next];
+    assert t = s.data[partition[p].reload_next] "reload read data that was not appended";
+    if bucket_full() then
+      partition[p].state := PURGING;
+      undefine partition[p].reload_next;
+      send_event(p);
+    else
+      insert(t, true);
+      partition[p].reload_next := partition[p].reload_next + 1;
+    end;
+  end;
+
+  rule "reload read error"
+    partition[p].state = RELOADING
+    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+    & partition[p].reload_next < s.tail
+    & read_errors < READ_ERRORS
+    & event_room()
+  ==>
+  begin
+    read_errors := read_errors + 1;
+    partition[p].state := PURGING;
+    undefine partition[p].reload_next;
+    send_event(p);
+  end;
+
+  rule "reload done"
+    partition[p].state = RELOADING
+    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+    & partition[p].reload_next = s.tail
+    & event_room()
+  ==>
+  begin
+    for i : slot_t do
+      if bucket[i].valid & key_of(bucket[i].tuple) = p then
+        bucket[i].reloaded := false;
+      end;
+    end;
+    partition[p].state := RESIDENT;
+    partition[p].epoch := next_epoch(partition[p].epoch);
+    undefine partition[p].reload_next;
+    send_event(p);
+  end;
+
+  end;
+
+  rule "purge step"
+    partition[p].state = PURGING
+    & exists i : slot_t do bucket[i].valid & key_of(bucket[i].tuple) = p end
+  ==>
+  begin
+    for i : slot_t do
+      if bucket[i].valid & key_of(bucket[i].tuple) = p then
+        assert bucket[i].reloaded "purge removed a tuple that the reload did not insert";
+        bucket[i].valid := false;
+        undefine bucket[i].tuple;
+        undefine bucket[i].reloaded;
+        return;
+      end;
+    end;
+  end;
+
+  rule "purge done"
+    partition[p].state = PURGING
+    & !exists i : slot_t do bucket[i].valid & key_of(bucket[i].tuple) = p end
+    & event_room()
+  ==>
+  begin
+    partition[p].state := SPILLED;
+    send_event(p);
+  end;
+end;
+
+-- ============================================================================
+-- Slice: probe replay
+-- ============================================================================
+
+ruleset p : partition_t do
+  alias s : partition[p].probes do
+
+  rule "replay read"
+    partition[p].state = RESIDENT
+    & isundefined(s.read_end)
+    & s.head < s.tail
+    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+  ==>
+  begin
+    s.read_end := s.tail;
+  end;
+
+  rule "replay probe"
+    partition[p].state = RESIDENT
+    & !isundefined(s.read_end)
+    & s.head < s.read_end
+  ==>
+  var
+    q : tuple_t;
+  begin
+    assert !isundefined(s.memory[s.head]) "replay read data that was not appended";
+    q := s.memory[s.head];
+    assert q = s.data[s.head] "replay read data that was not appended";
+    match(q);
+    s.head := s.head + 1;
+    if s.head = s.read_end then
+      undefine s.read_end;
+    end;
+    if s.head = s.tail then
+      assert s.outstanding = 0 "probe stream emptied with a write outstanding";
+      clear_stream(s);
+    end;
+  end;
+
+  end;
+end;
+
+-- ============================================================================
+-- Command handshake
+-- ============================================================================
+
+-- Without the handshake a command reaches the slice in one step.
+ruleset o : op_t; p : partition_t do
+  rule "command without handshake"
+    HANDSHAKE = 0 & event_room()
+  ==>
+  var
+    c : command_r;
+  begin
+    c.op := o;
+    c.part := p;
+    execute(c);
+  end;
+end;
+
+ruleset o : op_t; p : partition_t do
+  rule "apb sends command"
+    HANDSHAKE = 1
+    & !apb_request & !apb_waiting & !apb_ack_seen & apb_ready_seen
+  ==>
+  begin
+    assert !(core_ready & (core_sync1 | core_sync2)) "command fields changed while the core saw a request";
+    apb_command.op := o;
+    apb_command.part := p;
+    apb_request := true;
+    executions := 0;
+    issue_resets := core_resets;
+  end;
+end;
+
+rule "apb samples core"
+  HANDSHAKE = 1
+  & !apb_waiting
+  & (apb_ack_seen != core_ack | apb_ready_seen != core_ready)
+==>
+begin
+  apb_ack_seen := core_ack;
+  apb_ready_seen := core_ready;
+end;
+
+rule "apb completes command"
+  apb_request & apb_ack_seen
+==>
+begin
+  assert executions = 1 "command completed without being executed exactly once";
+  apb_request := false;
+end;
+
+rule "apb cancels on core reset"
+  apb_request & !apb_ready_seen & !apb_ack_seen
+==>
+begin
+  apb_request := false;
+  apb_waiting := CANCEL_WAIT = 1;
+end;
+
+-- The APB side waits three apb_pclk cycles after it drops a request without
+-- an acknowledge. The core clock is more than ten times faster, so both core
+-- synchronizer flops have taken the low request by then.
+rule "apb wait ends"
+  apb_waiting & !core_sync1 & !core_sync2
+==>
+begin
+  apb_waiting := false;
+  apb_ack_seen := core_ack;
+  apb_ready_seen := core_ready;
+end;
+
+rule "apb reset"
+  HANDSHAKE = 1 & apb_resets < APB_RESETS
+==>
+begin
+  apb_resets := apb_resets + 1;
+  apb_request := false;
+  apb_waiting := CANCEL_WAIT = 1;
+  apb_ack_seen := true;
+  apb_ready_seen := false;
+end;
+
+rule "core samples request"
+  core_sync1 != apb_request | core_sync2 != core_sync1
+==>
+begin
+  core_sync2 := core_sync1;
+  core_sync1 := apb_request;
+end;
+
+rule "core arms after reset"
+  !core_ready & !core_sync2
+==>
+begin
+  core_ready := true;
+end;
+
+rule "core executes command"
+  core_ready & core_sync2 & !core_ack & event_room()
+==>
+begin
+  assert executions = 0 "command executed twice";
+  assert issue_resets = core_resets "command from before a core reset executed after it";
+  executions := executions + 1;
+  execute(apb_command);
+  core_ack := true;
+end;
+
+rule "core releases acknowledge"
+  core_ack & !core_sync2
+==>
+begin
+  core_ack := false;
+end;
+
+rule "core reset"
+  core_resets < CORE_RESETS
+==>
+begin
+  core_resets := core_resets + 1;
+  reset_core();
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+function quiet() : boolean;
+begin
+  return issued = TUPLES
+       & queue_count = 0
+       & forall p : partition_t do partition[p].probes.tail = 0 end;
+end;
+
+invariant "map is a delayed copy of the slice state"
+  forall p : partition_t do
+    (exists i : 0..EVENT_DEPTH-1 do i < event_count & events[i].part = p end)
+    | (map[p].state = partition[p].state & map[p].epoch = partition[p].epoch)
+  end;
+
+invariant "resident epoch is even"
+  forall p : partition_t do
+    (partition[p].state = RESIDENT) = (partition[p].epoch = 0 | partition[p].epoch = 2)
+  end;
+
+invariant "every probe matched once"
+  quiet() ->
+  forall q : id_t do
+    (q > discarded & kinds[q] = PROBE) -> matched[q]
+  end;
+
+liveness "every probe is decided"
+  quiet();

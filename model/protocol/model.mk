@@ -1,0 +1,53 @@
+# ============================================================================
+# model.mk
+# Protocol model checks run by make model
+# ============================================================================
+
+MODEL_SOURCE  := model/protocol
+MODEL_OUT     := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+
+# Sed edit that sets one constant of a model
+model_set = -e 's/^\(  $(1) *:\).*;/\1 $(2);/'
+
+# Result checks on a verifier's exit code and log
+model_expect_pass = if [ $$rc -eq 0 ] && grep -q 'No error found' $(MODEL_OUT)/$(1).log; then echo "PASS $(1)"; else echo "FAIL $(1): exit $$rc, see $(MODEL_OUT)/$(1).log"; exit 1; fi
+model_expect_failure = if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -qF '$(2)' $(MODEL_OUT)/$(1).log; then echo "PASS $(1): counterexample found as expected"; else echo "FAIL $(1): no counterexample, exit $$rc, see $(MODEL_OUT)/$(1).log"; exit 1; fi
+
+# $(1) run name, $(2) model file, $(3) constant edits, $(4) rumur options,
+# $(5) message that the run must report, or empty for a clean pass
+define model_run
+	@echo "== model $(1)"
+	sed -e '' $(3) $(MODEL_SOURCE)/$(2) > $(MODEL_OUT)/$(1).m
+	$(if $(strip $(3)),! cmp -s $(MODEL_SOURCE)/$(2) $(MODEL_OUT)/$(1).m)
+	rumur --threads $(MODEL_THREADS) --colour off $(4) --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
+	cc -O2 -mcx16 -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
+	@rc=0; timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$(1) > $(MODEL_OUT)/$(1).log 2>&1 || rc=$$?; \
+	grep -E '^\s+[0-9]+ states, ' $(MODEL_OUT)/$(1).log || true; \
+	$(if $(5),$(call model_expect_failure,$(1),$(5)),$(call model_expect_pass,$(1)))
+endef
+
+RESIDENCY_ONE_SLOT := $(call model_set,SLOTS,1) $(call model_set,KEY_BUILDS,1)
+
+.PHONY: model
+model:
+	mkdir -p $(MODEL_OUT)
+
+# Residency messages
+	$(call model_run,residency,hje_residency.m,,,)
+	$(call model_run,residency_one_slot,hje_residency.m,$(RESIDENCY_ONE_SLOT),,)
+	$(call model_run,handshake,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1),,)
+
+# Residency counterexamples
+	$(call model_run,overfull_bucket,hje_residency.m,$(call model_set,SLOTS,1),,liveness property "every probe is decided" violated)
+	$(call model_run,late_truncation,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TRUNCATE_LATE,1),,probe missed a build accepted before it)
+	$(call model_run,early_read,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,WRITE_WAIT,0),,reload read data that was not appended)
+	$(call model_run,resend_after_reset,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1) $(call model_set,CANCEL_WAIT,0),,command fields changed while the core saw a request)
+
+# Slice pipeline
+	$(call model_run,pipeline,hje_pipeline.m,,--deadlock-detection off,)
+
+# Pipeline counterexamples
+	$(call model_run,single_cycle_insert,hje_pipeline.m,$(call model_set,BUILD_CYCLES,1),--deadlock-detection off,access decided before an earlier insert set its valid bit)
+	$(call model_run,no_op_barrier,hje_pipeline.m,$(call model_set,OP_BARRIER,0),--deadlock-detection off,probe missed a build accepted before it)
