@@ -1,0 +1,77 @@
+# ============================================================================
+# settings.tcl
+# Top layout settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Two rows of four slices over a strip of top logic along the south edge.
+# The strip is at least 66 um high and grows to bring the die to 1.30:1.
+set die_ratio         1.30
+set slice_master      hje_slice
+set slice_columns     4
+set slice_channel     12.0
+set strip_min         66.0
+set side_margin       5.0
+set north_margin      5.0     ;# least space above the north row
+
+# South pins on M5 from flow/top/south_pins.txt, west pins on M4
+set south_layer       M5
+set west_layer        M4
+set pin_clearance     0.06
+set west_pins         {apb_ clk rst_n scan_}
+
+set tap_master        TAPCELL_ASAP7_75t_L
+set tap_distance      25
+set macro_halo        2.0
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# Rails and M5 straps feed the strip and channels. M8 and M9 run over the
+# whole die, and via stacks take M9 down to the slices' M6 pins. Each rail's
+# bumps lie on a 35 um lattice, the two lattices half a pitch apart, and
+# every M9 strap runs under one column of bumps.
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          5.4
+set m5_offset         0.3
+set bump_pitch        35.0
+set bump_offset       17.5
+set m8_width          1.6
+set m8_pitch          17.5
+set m9_width          1.6
+
+# ============================================================================
+# Power for the grid-only drop
+# ============================================================================
+# 6 mW per fakeram_256x128 and 4 mW per fakeram7_64x256 give 56 mW of SRAM
+# in each slice. The logic is taken at 1.56 uW a cell (56 mW for the 36,000
+# cells of a slice, 53 mW for the 34,000 of the top), so the die draws
+# 8 x 112 + 53 = 949 mW.
+set supply_voltage    0.63
+set slice_sram_power  0.056
+set slice_logic_power 0.056
+set top_logic_power   0.053
+set drop_limit_pct    2.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density     0.60
+set scan_band         5.0
+set slice_chains      8
+set setup_margin      0.0
+
+# Routing layers, also for the estimates of placement. M8 and M9 carry
+# power only.
+set min_layer         M2
+set min_clock_layer   M4
+set max_layer         M7
+
+# The global route of the floorplan reports these layers at its cuts
+set cut_layers        {M4 M6}
+set cut_step          10.0
