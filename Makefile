@@ -144,4 +144,6 @@ clean-top:
 # ============================================================================
 # Checks
 # ============================================================================
--include checks/checks.mk
+include checks/checks.mk
+include model/protocol/model.mk
+include tests/ci.mk
