@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py
+# Flat timing of the top with every slice, by mode and corner
+# ============================================================================
+"""usage: flat_timing.py [--top NAME] [--netlist V] [--spef SPEF] [--block-netlist V]
+                      [--block-spef SPEF] [--blocks NAMES] [--sdc SDC] [--modes M,M]
+                      [--corners C,C] [--out DIR] [--threads N] [--timeout SECONDS]
+
+The defaults are the final netlists and extracted parasitics of both levels
+as the sign-off runs leave them, and the top's SDC. In a SPEF path, {corner}
+stands for the corner. Setup is judged at SS, hold at SS and FF.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = "checks/flat_timing.tcl"
+SETUP_CORNERS = ("SS",)
+KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
+
+
+def read_summary(path):
+    values = {}
+    ended = False
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if words == ["end"]:
+                ended = True
+            elif len(words) == 2 and words[0] in KEYS:
+                values[words[0]] = float(words[1])
+            elif len(words) == 2 and words[0] in ("mode", "corner"):
+                continue
+            else:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+    if not ended or any(key not in values for key in KEYS):
+        raise ValueError(f"{path} is incomplete")
+    return values
+
+
+def unannotated(path):
+    """Drivers with no or only partial parasitics, from the annotation report."""
+    counts = []
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "Found" and words[2] in ("unannotated", "partially"):
+                counts.append(int(words[1]))
+    if len(counts) != 2:
+        raise ValueError(f"no counts of unannotated drivers in {path}")
+    return sum(counts)
+
+
+def main():
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("--top", default="hje_top")
+    parser.add_argument("--netlist", default="build/signoff/hje_top/layout/final.v")
+    parser.add_argument("--spef", default="build/signoff/hje_top/parasitics/{corner}.spef")
+    parser.add_argument("--block-netlist", default="build/signoff/hje_slice/layout/final.v")
+    parser.add_argument("--block-spef", default="build/signoff/hje_slice/parasitics/{corner}.spef")
+    parser.add_argument("--blocks", default=" ".join(f"u_slice{index}" for index in range(8)))
+    parser.add_argument("--sdc", default="flow/constraints/hje_top.sdc")
+    parser.add_argument("--modes", default="func,shift")
+    parser.add_argument("--corners", default="SS,FF")
+    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=float, default=1800.0)
+    arguments = parser.parse_args()
+    for name in ("netlist", "spef", "block_netlist", "block_spef", "sdc", "out"):
+        setattr(arguments, name, os.path.relpath(os.path.abspath(getattr(arguments, name)), ROOT))
+    os.chdir(ROOT)
+
+    top = arguments.top
+    blocks = arguments.blocks.split()
+    modes = arguments.modes.split(",")
+    corners = arguments.corners.split(",")
+
+    # Every input must be there: a missing one fails the check
+    needed = [arguments.netlist, arguments.sdc, SCRIPT]
+    if blocks:
+        needed.append(arguments.block_netlist)
+    for corner in corners:
+        needed.append(arguments.spef.format(corner=corner))
+        if blocks:
+            needed.append(arguments.block_spef.format(corner=corner))
+    missing = [path for path in needed if not os.path.isfile(path)]
+    if missing:
+        print(f"flat_timing {top}: FAIL, missing input {missing[0]}"
+              f"{f' and {len(missing) - 1} more' if len(missing) > 1 else ''} "
+              "(both levels must be routed and extracted first)")
+        return 1
+
+    os.makedirs(arguments.out, exist_ok=True)
+    netlists = ([arguments.block_netlist] if blocks else []) + [arguments.netlist]
+    rows = []
+    failures = []
+    for mode in modes:
+        for corner in corners:
+            label = f"{mode} {corner}"
+            prefix = os.path.join(arguments.out, f"{mode}_{corner}")
+            log = prefix + ".log"
+            for stale in (prefix + ".summary", prefix + ".annotation.rpt"):
+                if os.path.exists(stale):
+                    os.remove(stale)
+            environment = dict(os.environ)
+            environment.update({
+                "FLAT_TOP": top,
+                "FLAT_NETLISTS": " ".join(netlists),
+                "FLAT_SPEF": arguments.spef.format(corner=corner),
+                "FLAT_BLOCK_SPEF": arguments.block_spef.format(corner=corner) if blocks else "",
+                "FLAT_BLOCKS": " ".join(blocks),
+                "FLAT_SDC": arguments.sdc,
+                "FLAT_MODE": mode,
+                "FLAT_CORNER": corner,
+                "FLAT_OUT": arguments.out,
+                "FLAT_THREADS": str(arguments.threads),
+            })
+            try:
+                run = subprocess.run(["tools/timing_session.sh", SCRIPT, log, str(arguments.threads)],
+                                     env=environment, timeout=arguments.timeout, check=False)
+            except subprocess.TimeoutExpired:
+                failures.append(f"{label} ran past {arguments.timeout:.0f} s")
+                rows.append((mode, corner, None, None))
+                continue
+            if run.returncode != 0:
+                failures.append(f"{label} ended with status {run.returncode} (log {log})")
+                rows.append((mode, corner, None, None))
+                continue
+            try:
+                values = read_summary(prefix + ".summary")
+                count = unannotated(prefix + ".annotation.rpt")
+            except (OSError, ValueError) as error:
+                failures.append(f"{label}: {error}")
+                rows.append((mode, corner, None, None))
+                continue
+            rows.append((mode, corner, values, count))
+            if corner in SETUP_CORNERS and values["setup_wns_ps"] < 0:
+                failures.append(f"{label} setup {values['setup_wns_ps']:.1f} ps")
+            if values["hold_wns_ps"] < 0:
+                failures.append(f"{label} hold {values['hold_wns_ps']:.1f} ps")
+            if count:
+                failures.append(f"{label}: {count} drivers without parasitics")
+
+    report = os.path.join(arguments.out, "flat_timing.rpt")
+    with open(report, "w", encoding="utf-8") as handle:
+        handle.write(f"Flat timing of {top}")
+        handle.write(f" with {len(blocks)} blocks ({' '.join(blocks)})\n" if blocks else "\n")
+        handle.write(f"Netlists: {' '.join(netlists)}\nConstraints: {arguments.sdc}\n\n")
+        handle.write(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} "
+                     f"{'hold TNS':>12} {'unannotated':>11}\n")
+        for mode, corner, values, count in rows:
+            if values is None:
+                handle.write(f"{mode:6} {corner:6} {'no result':>10}\n")
+                continue
+            if corner in SETUP_CORNERS:
+                setup = f"{values['setup_wns_ps']:10.1f} {values['setup_tns_ps']:12.1f}"
+            else:
+                setup = f"{'-':>10} {'-':>12}"
+            handle.write(f"{mode:6} {corner:6} {setup} {values['hold_wns_ps']:10.1f} "
+                         f"{values['hold_tns_ps']:12.1f} {count:11d}\n")
+        handle.write("\nTimes in ps. Setup is judged at SS only.\n")
+        for failure in failures:
+            handle.write(f"fault: {failure}\n")
+
+    if failures:
+        print(f"flat_timing {top}: FAIL, {'; '.join(failures[:3])}"
+              f"{f' and {len(failures) - 3} more' if len(failures) > 3 else ''} (report {report})")
+        return 1
+    worst_setup = min(values["setup_wns_ps"] for _, corner, values, _ in rows if corner in SETUP_CORNERS) \
+        if any(corner in SETUP_CORNERS for corner in corners) else float("nan")
+    worst_hold = min(values["hold_wns_ps"] for _, _, values, _ in rows)
+    print(f"flat_timing {top}: PASS, {len(rows)} mode and corner runs, worst setup {worst_setup:.1f} ps, "
+          f"worst hold {worst_hold:.1f} ps (report {report})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,89 @@
+# ============================================================================
+# flat_timing.tcl
+# Timing of one mode and corner across both levels
+# ============================================================================
+# Inputs come from the environment, set by checks/flat_timing.py.
+
+foreach name {FLAT_TOP FLAT_NETLISTS FLAT_SPEF FLAT_SDC FLAT_MODE FLAT_CORNER FLAT_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat_timing: $name is not set"
+  }
+}
+set top $::env(FLAT_TOP)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set blocks {}
+if {[info exists ::env(FLAT_BLOCKS)]} {
+  set blocks $::env(FLAT_BLOCKS)
+}
+file mkdir $out
+set prefix $out/${mode}_$corner
+
+source flow/common/kit.tcl
+if {[info exists ::env(FLAT_THREADS)]} {
+  set_thread_count $::env(FLAT_THREADS)
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+foreach lef [kit_lefs] {
+  read_lef $lef
+}
+foreach lib [kit_libs $corner] {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+# The blocks' parasitics are read at their instances, which needs the
+# hierarchy kept in the linked design.
+if {[llength $blocks]} {
+  link_design -hier $top
+} else {
+  link_design $top
+}
+
+read_spef $::env(FLAT_SPEF)
+foreach instance $blocks {
+  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+# The top's SDC is read as sign-off reads it, after the clock tree
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The slices' SRAMs have a typical view only. The slice's SDC derates them
+# by 10%, and the top's SDC, which has no SRAM of its own, does not.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_64x256}]
+if {[llength $typical_only]} {
+  set_timing_derate -early -cell_delay 0.90 $typical_only
+  set_timing_derate -late  -cell_delay 1.10 $typical_only
+  set_timing_derate -early -cell_check 1.10 $typical_only
+  set_timing_derate -late  -cell_check 1.10 $typical_only
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $prefix.hold.rpt
+check_setup -unconstrained_endpoints > $prefix.unconstrained.rpt
+
+set summary [open $prefix.summary w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $summary "end"
+close $summary
+puts "flat_timing: $mode $corner done"

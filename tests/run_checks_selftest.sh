@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_checks_selftest.sh
+# Each check on its good and deliberately bad inputs
+# ============================================================================
+# A bad input must fail its check with the expected reason, a good one pass.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${BUILD:-build}/checks/selftest
+mkdir -p "$out"
+cases=tests/cases
+python=${PYTHON:-python3}
+passed=0
+failed=0
+
+# expect NAME pass|fail TEXT COMMAND...: the verdict, and TEXT in the output
+expect() {
+  local name=$1 wanted=$2 text=$3
+  shift 3
+  local output status
+  output=$("$@" 2>&1)
+  status=$?
+  local verdict=pass
+  if [ "$status" -ne 0 ]; then
+    verdict=fail
+  fi
+  if [ "$verdict" = "$wanted" ] && grep -qF -- "$text" <<< "$output"; then
+    echo "ok    $name: $(tail -1 <<< "$output")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: wanted $wanted with '$text', got status $status:"
+    sed 's/^/      /' <<< "$output" | tail -5
+    failed=$((failed + 1))
+  fi
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+floorplan=$cases/floorplan
+expect "floorplan, good slice" pass "PASS" \
+  "$python" checks/floorplan.py $floorplan/slice_good.def --netlist $floorplan/slice_synth.v \
+  --settings $floorplan/slice_settings.tcl
+expect "floorplan, slice pin on the north edge" fail "(pins)" \
+  "$python" checks/floorplan.py $floorplan/slice_pin_north.def --netlist $floorplan/slice_synth.v \
+  --settings $floorplan/slice_settings.tcl
+expect "floorplan, slice without its netlist" fail "(utilization)" \
+  "$python" checks/floorplan.py $floorplan/slice_good.def --settings $floorplan/slice_settings.tcl
+expect "floorplan, good top" pass "PASS" \
+  "$python" checks/floorplan.py $floorplan/top_good.def --lef $floorplan/hje_slice.lef \
+  --slice-def $floorplan/slice_good.def --settings $floorplan/top_settings.tcl
+expect "floorplan, top with two slices swapped" fail "(slices)" \
+  "$python" checks/floorplan.py $floorplan/top_slices_swapped.def --lef $floorplan/hje_slice.lef \
+  --slice-def $floorplan/slice_good.def --settings $floorplan/top_settings.tcl
+expect "floorplan, missing DEF" fail "missing file" \
+  "$python" checks/floorplan.py $floorplan/absent.def
+
+# ============================================================================
+# Pin order
+# ============================================================================
+expect "pin_order, listed order" pass "PASS" \
+  "$python" checks/pin_order.py $floorplan/top_good.def $cases/pin_order/south_pins.txt
+expect "pin_order, two names swapped" fail "position 4 from the west" \
+  "$python" checks/pin_order.py $floorplan/top_good.def $cases/pin_order/south_pins_swapped.txt
+
+# ============================================================================
+# Threshold voltages
+# ============================================================================
+expect "vt_share, a quarter SLVT" pass "PASS" \
+  "$python" checks/vt_share.py $cases/vt_share/vt_mixed.v
+expect "vt_share, half SLVT" fail "SLVT 50.0%" \
+  "$python" checks/vt_share.py $cases/vt_share/vt_slvt_heavy.v
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+flat=$cases/flat_timing
+flat_inputs=(--top tiny_top --netlist $flat/tiny_top.v --spef $flat/tiny_top.spef
+  --block-netlist $flat/tiny_block.v --block-spef $flat/tiny_block.spef --blocks "u_block0 u_block1")
+expect "flat_timing, met" pass "PASS" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --sdc $flat/tiny.sdc --out "$out/flat_met"
+expect "flat_timing, period too short" fail "func SS setup" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --sdc $flat/tiny_short_period.sdc --modes func \
+  --corners SS --out "$out/flat_short"
+expect "flat_timing, missing parasitics" fail "missing input" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --block-spef $flat/absent.spef --sdc $flat/tiny.sdc \
+  --out "$out/flat_missing"
+
+# ============================================================================
+# Simulations
+# ============================================================================
+expect "reset_x, every control output reset" pass "PASS" \
+  "$python" checks/reset_x.py --source $cases/reset_x/hje_top_reset.sv --out "$out/reset_good"
+expect "reset_x, interrupt without reset" fail "first on apb_irq" \
+  "$python" checks/reset_x.py --source $cases/reset_x/hje_top_unreset.sv --out "$out/reset_bad"
+expect "scan_shift, good chains" pass "PASS" \
+  "$python" checks/scan_shift.py hje_slice $cases/scan_shift/slice_good.v --out "$out/scan_good"
+expect "scan_shift, one flop skipped" fail "the chains hold 23 flops" \
+  "$python" checks/scan_shift.py hje_slice $cases/scan_shift/slice_broken.v --out "$out/scan_broken"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
