@@ -8,22 +8,22 @@ The architecture was reviewed against the requirements before design work
 began, by engineers who had no part in it. Each finding was shown with a
 failing case, and the architecture was changed as the table below gives.
 
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 DR-01   An EVICT made the partition SPILLED while     serious   EVICTING lasts until the scan ends,     testbench run residency,
-        its scan still ran, so a RELOAD issued soon             and RELOAD is accepted only in SPILLED  protocol model 1
+        its scan still ran, so a RELOAD issued soon             and RELOAD is accepted only in SPILLED  protocol model run residency
         after read a stream that the scan was still             (R3, R6).
         filling. Tuples appended after its flush
         were lost or later doubled.
-DR-02   A replay read the slot holding the tail of    serious   The open page and staging row are       testbench run residency
-        its probe stream while the newest probes                flushed, and the write response
-        were still in the open page. It injected old            awaited, before the tail slot is read
+DR-02   A replay read the slot holding the tail of    serious   The open page and staging row are       testbench run residency,
+        its probe stream while the newest probes                flushed, and the write response         protocol model runs residency
+        were still in the open page. It injected old            awaited, before the tail slot is read   and early_read
         words from memory and lost or doubled the               (R4, R5).
         buffered probes.
-DR-03   A read error part way through a reload left   serious   A read error purges as a reload         testbench run axi,
-        the partition either holding the input for              overflow does and returns to SPILLED    reference model test of
-        good or with half its builds in the table,              with the epoch unchanged (R4).          read errors
+DR-03   A read error part way through a reload left   serious   A read error purges as a reload         testbench run axi, reference
+        the partition either holding the input for              overflow does and returns to SPILLED    model test of read errors,
+        good or with half its builds in the table,              with the epoch unchanged (R4).          protocol model run residency
         which a retry then inserted again.
 DR-04   apb_presetn alone reset SPILL_BASE and        serious   Both registers and ENABLE are in the    testbench runs resets and
         REGION_LOG2 while spilled data was in                   core domain and reset by rst_n only.    apb
@@ -39,9 +39,10 @@ DR-06   Early flushes always sent 32 beats. With      serious   An early flush s
         pages, W needed several beats per cycle and
         the build rate fell far below 2 per cycle.
 DR-07   A bucket full of other partitions' tuples     serious   A reload overflow reports the bucket    testbench run overflow,
-        made each reload of the partition that                  and the partitions in it. Software      reference model test of
-        overflowed it fail again, so its probes                 evicts one of them and retries.         reload overflow
-        never replayed.
+        made each reload of the partition that                  and the partitions in it. Software      reference model test of reload
+        overflowed it fail again, so its probes                 evicts one of them and retries.         overflow, protocol model run
+        never replayed.                                                                                 residency (retry after an
+                                                                                                        evict)
 DR-08   A read waited for all writes of its slice.    serious   A read waits only for the writes of     testbench run spill
         With steady spilling and write responses                its own stream.
         slower than the flush interval, a reload
@@ -51,24 +52,28 @@ DR-09   With each probe matching once, the result     serious   A 16-entry resul
         than four slices offer a result loses a                 probe-rate goal of 3.96 with its
         slot. With no room for the backlog, the                 reason written down.
         probe rate fell below 4.
-DR-10   At the power density of the die, a 50 um      serious   Each rail has bumps on a 35 um          not yet run (grid-only IR
-        bump lattice gives the top 2.2% to 2.8% of              lattice, offset by half a pitch, and    run of the top floorplan)
-        static drop against its 2% share.                       the M8 and M9 straps are sized from a
-                                                                grid-only IR run.
-DR-11   With the AXI merge at the west end, one cut   serious   AR, AW and W are chained through the    not yet run (global route
-        of a 66 um strip carried 2,600 to 2,850                 column stations and R is broadcast,     of the top floorplan)
-        wires against about 2,400 tracks.                       which brings the cut to about 1,400. A
-                                                                110 um strip is the fallback.
+DR-10   At the power density of the die, a 50 um      serious   Each rail has bumps on a 35 um          grid-only IR run top_ir_3:
+        bump lattice gives the top 2.2% to 2.8% of              lattice, offset by half a pitch, and    1.59% VDD, 1.44% VSS against
+        static drop against its 2% share.                       the M8 and M9 straps are sized from a   2%. Drop inside the slices not
+                                                                grid-only IR run.                       yet run
+DR-11   With the AXI merge at the west end, one cut   serious   AR, AW and W are chained through the    global route top_groute_1:
+        of a 66 um strip carried 2,600 to 2,850                 column stations and R is broadcast,     busiest cuts M4 984 of 1,980
+        wires against about 2,400 tracks.                       which brings the cut to about 1,400. A  tracks, M6 688 of 1,485, no
+                                                                110 um strip is the fallback.           cut over. Local gcell overflow
+                                                                                                        left to detailed routing, not
+                                                                                                        yet run
 DR-12   Accepting a beat only when the queues of its  serious   in_ready is a register driven by the    testbench run barrier.
         lanes had room put the hash between in_data             input buffer, and a beat is dispatched  Timing of in_data to
         and in_ready, with about 120 ps left between            only when each slice queue has four     in_ready not yet run
         the two port budgets.                                   free entries.
-DR-13   Two-entry skid buffers at each station came   serious   Credit flow control with                not yet run (first
-        to about 12,800 flip-flops, and the top                 single-register stations, and the unit  synthesis of hje_top)
-        exceeded its estimate of 34,000 cells.                  estimates recounted.
-DR-14   A die of 666 x 507 um is 1.314:1, not 1.3:1.  minor     666 x 512 um.                           not yet run (floorplan
-                                                                                                        check in CI)
-======  ============================================  ========  ======================================  ==========================
+DR-13   Two-entry skid buffers at each station came   serious   Credit flow control with                first synthesis top_synth_1:
+        to about 12,800 flip-flops, and the top                 single-register stations, and the unit  72,144 cells, still over the
+        exceeded its estimate of 34,000 cells.                  estimates recounted.                    estimate (Design
+                                                                                                        Specification, section 1.2)
+DR-14   A die of 666 x 507 um is 1.314:1, not 1.3:1.  minor     666 x 512 um.                           floorplan check on run
+                                                                                                        top_place_4: 1.3001:1 (die
+                                                                                                        677.808 x 521.370 um)
+======  ============================================  ========  ======================================  ==============================
 
 The review also worked cases that it found safe: the wrap of the two-bit
 epoch, the SRAM read stage, the 230 um M7 crossing of the north row, the
@@ -81,16 +86,17 @@ A second review worked through the residency protocol and the command
 handshake as the Interface Specification gives them. Its cases are listed in
 the table below.
 
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 R2-1    A partition with more build tuples in one     serious   None yet. Listed as a limitation        testbench run overflow,
-        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    reference model test of a
-        and is purged, so it never becomes resident             The fix would be a reload in several    full bucket
-        again and its probes stay in memory.                    passes.
+        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    reference model test of a full
+        and is purged, so it never becomes resident             The fix would be a reload in several    bucket, protocol model run
+        again and its probes stay in memory.                    passes.                                 overfull_bucket
 R2-2    Builds appended to the build stream after     serious   The stream is truncated in the cycle    testbench run residency,
         EVICTING was set were discarded when the                that sets EVICTING.                     reference model fault
-        stream was truncated at the end of the wait.                                                    late_truncate
+        stream was truncated at the end of the wait.                                                    late_truncate, protocol model
+                                                                                                        run late_truncation
 R2-3    Whether a probe matched a build accepted      minor     Either outcome is allowed, and each     testbench run residency,
         after it depended on whether the probe was              pair still gives at most one result.    reference model test of
         diverted and replayed, and the rules did not            The testbench and the reference model   later builds
@@ -99,11 +105,11 @@ R2-4    Read data and a flush or an append needed     serious   Both read-buffer
         one single-port page SRAM in the same cycle,            SRAM. It is not flushed while a read
         and neither the read beat nor the flush                 into it is outstanding, and appends to
         could wait.                                             the other SRAM wait for its flush.
-R2-5    A core reset during a command handshake left  serious   Either reset cancels a command that     testbench run resets
-        the request pending on the APB side, and the            the core has not accepted, and a new
-        command ran again once the core left reset.             request waits until both sides are
+R2-5    A core reset during a command handshake left  serious   Either reset cancels a command that     testbench run resets, protocol
+        the request pending on the APB side, and the            the core has not accepted, and a new    model runs handshake and
+        command ran again once the core left reset.             request waits until both sides are      resend_after_reset
                                                                 idle.
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 
 3. Weaker cases
 ---------------
@@ -111,26 +117,43 @@ R2-5    A core reset during a command handshake left  serious   Either reset can
 The first review also noted three cases that it did not work through to a
 failure. Their status is given in the table below.
 
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 W-1     A replay paused by an eviction kept its       serious   A paused replay releases its page and   testbench run residency
         read-buffer page. Two such replays held both            reads the slot again when it resumes
         read buffers, and a reload of their                     (Design Specification, section 4.2).
         partitions could not start.
-W-2     A command pending when rst_n alone was        serious   Closed by the fix of R2-5.              testbench run resets
-        asserted could run again after the reset.
+W-2     A command pending when rst_n alone was        serious   Closed by the fix of R2-5.              testbench run resets, protocol
+        asserted could run again after the reset.                                                       model run handshake
 W-3     An eviction scan and a replay in one slice    minor     Accepted. Both advance within the       testbench run residency
         compete for the background share of the                 background share and both end (Design
         table, so a long scan slows the replay under            Specification, section 4.3).
         full load.
-======  ============================================  ========  ======================================  ==========================
+======  ============================================  ========  ======================================  ==============================
 
 4. Coverage status
 ------------------
 
-The last column of each table names where the case is to be covered: a run of
-the top-level testbench, a protocol model or a test of the reference model.
-The tests of the reference model have been run and pass. No testbench run or
-protocol model has been run yet, and a case marked "not yet run" has no
-covering test written so far.
+The last column of each table names where the case is covered: a run of the
+top-level testbench, a run of the protocol models, a test of the reference
+model or a run of the layout flow. The tests of the reference model pass. The
+protocol model runs residency, residency_one_slot, handshake and pipeline
+pass, and each run that takes a rule away still finds its counterexample
+(Design Specification, section 11.3). No testbench run is recorded yet.
+
+Two cases stay open after their runs. The top came to 72,144 cells in its
+first synthesis (run top_synth_1), more than twice the estimate of DR-13,
+because the queue depths that its credit loops need hold about 28,000
+flip-flops (Design Specification, section 1.2). The global route of DR-11
+found no cut over its tracks, but the router listed local gcell overflow that
+only detailed routing can show to clear. The outline of DR-14 meets 1.3:1 at
+677.808 x 521.370 um in place of 666 x 512 um, because the slices came out
+wider and lower than planned.
+
+The built top departs from the fix of DR-12. A beat is not dispatched on four
+free entries in every slice queue, but waits in the hash stage until the lane
+FIFOs that it hits have room (Design Specification, section 3.2). ``in_ready``
+stays a flop fed by the buffer occupancy, and no timing report from
+``in_data`` to ``in_ready`` has been made yet. No review of this change is
+recorded.

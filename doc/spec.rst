@@ -54,19 +54,75 @@ netlist and one abstract.
 1.2 Size
 ~~~~~~~~
 
-The sizes below are estimates until the first synthesis. ``SLOTS`` is then set
-within 4 to 8 to come nearest them.
+The plan estimated 36,000 cells for a slice and 34,000 for the top. The first
+synthesis of each level at the slow corner counted its cells per unit against
+those estimates. The counts rest on the abstract models of the SRAMs.
 
-==============  ===========  ==========  ==========================================
-Level           Cells        SRAMs       Note
-==============  ===========  ==========  ==========================================
-``hje_slice``   36,000       10          About 3,250 cells per slot
-``hje_top``     34,000       0
-Engine          322,000      80          Eight slices and the top
-==============  ===========  ==========  ==========================================
+The slice came to 33,898 cells, 11,366 of them flip-flops, and 19,695 um2
+with its ten SRAMs (first synthesis, run slice_synth_1). ``SLOTS`` therefore
+stays at 8, which is nearest the estimate. The units are counted in the table
+below.
 
-At ``SLOTS`` = 4 a slice loses four SRAMs and about 13,000 cells. A slice
-holds 256 x ``SLOTS`` build tuples, and the rates of section 3 do not change.
+==========================================  ====================  ======  ======
+Unit                                        Instances             Cells   Plan
+==========================================  ====================  ======  ======
+Table, valid bits and key compare           ``u_table``            9,461  26,000
+Input store, pipeline, result queue,        ``u_input``,          13,893   5,000
+residency control and glue                  ``u_pipe``,
+                                            ``u_result``,
+                                            ``u_resid``
+Spill pages, stream table, reload, replay   ``u_spill``           10,544   5,000
+and AXI share
+Slice                                                             33,898  36,000
+==========================================  ====================  ======  ======
+
+The table with its key compare came to about 1,180 cells a slot against the
+plan's 3,250, while the pipeline and the spill unit are each about twice their
+estimates. The plan
+also gave ``SLOTS`` = 4 as saving four SRAMs and about 13,000 cells a slice.
+No synthesis at ``SLOTS`` = 4 has been run.
+
+The top came to 72,144 cells, 35,597 of them flip-flops, with the slices as
+hardened blocks (first synthesis, run top_synth_1). Its units are counted in
+the table below.
+
+==========================================  ====================  ======  ======
+Unit                                        Instances             Cells   Plan
+==========================================  ====================  ======  ======
+Input registers and buffer, four hashes     ``u_input``,           6,834   4,000
+                                            ``u_tag``
+Residency map                               ``u_map``              2,152   5,000
+4-to-8 crossbar and slice queues            ``u_crossbar``        11,739  10,000
+Receive FIFOs, selection and output stage   ``u_result``,         20,445   5,000
+                                            ``u_output``
+Column stations                             ``u_column0`` to 3    14,912   6,000
+AXI arbiters, chains, W FIFO                ``u_axi``              8,965   2,000
+APB, crossings, resets                      ``u_apb``,             2,944   2,000
+                                            ``u_control``,
+                                            ``u_reset``
+Glue at the top's own level                                        4,153
+Top                                                               72,144  34,000
+==========================================  ====================  ======  ======
+
+The top is 2.1 times its estimate because of storage whose size the credit
+protocols fix. The eight receive FIFOs hold the eight results that
+``MAT_CREDITS`` lets each slice send (8,240 flip-flops), the 32 lane FIFOs of
+the slice queues hold two tuples each (9,344), the write side of the AXI merge
+holds the W FIFO that covers the pull round trip (3,675), and the column
+stations hold one register stage of every link (4 x 1,706). The plan put no
+result storage in the top and counted about 4,500 flip-flops for the
+stations. The depths are
+derived in Bewdley-HJE Top Level, section 4.3, and a shallower queue lowers
+the rate of section 3.3. Later edits of the control and APB RTL brought the
+top to 72,353 cells (run top_place_4).
+
+The cell figure in the top's sign-off limits (68,000) is twice the planned
+estimate. It is a planned size, not a bound on the function, and sign-off
+holds a synthesized netlist to 1.5 times it (102,000 cells). No function is
+removed to bring the top under 68,000.
+
+The engine comes to 343,328 cells (8 x 33,898 + 72,144) and 80 SRAMs, against
+the plan's 322,000 cells.
 
 
 2. Targets
@@ -110,35 +166,44 @@ port runs at full capacity when each probe matches once (section 3.3).
 
 Latency is counted as in the Interface Specification, section 4.2. Edge 0 is
 the edge at which the probe's beat is accepted. The stages of a resident hit
-are given in the table below.
+on an idle engine are given in the table below.
 
 =====  ========  ==============================================================
 Edge   Level     Stage
 =====  ========  ==============================================================
 0      top       Port registers at the probe pins
-1      top       Input buffer (four beats, passed through when empty) and
-                 dispatch check
-2      top       Hash of four keys
-3      top       Map read, tag, slice select
-4      top       Slice tuple queue
-5      top       Column station in the strip below the slice's column
-6      slice     Input register at ``tup_``
-7      slice     Decision (state, epoch, hazards), SRAM address and enables
-8      slice     SRAM read and key compare
-9      slice     Match vector and matched slot
-10     slice     Result formed, result queue, output register at ``mat_``
-11     top       Column station in the strip
-12     top       Result selection, four of eight
-13     top       Station toward the result pins
-14     top       Output register, ``res_valid`` high
-15     top       Handshake with ``res_ready`` high
+1      top       Head of the input buffer (a beat passes through an empty
+                 buffer)
+2      top       Hash stage: four keys hashed, slice of each lane decoded
+3      top       Map read, epoch tag, write into the lane FIFO of the slice
+                 queue
+4      top       Column station toward the slice
+5      slice     Input register at ``tup_``
+6      slice     Decision: source, state and epoch, operation
+7      slice     SRAM read of every slot, valid bits of the bucket (stage 2)
+8      slice     Keys compared, match vector registered (stage 3)
+9      slice     Result of the lowest match, output register at ``mat_``
+10     top       Column station from the slice
+11     top       Receive FIFO of the slice
+12     top       Selection: claims of up to four results registered
+13     top       Output register, ``res_valid`` high
+14     top       Handshake with ``res_ready`` high
 =====  ========  ==============================================================
 
-The planned path takes 15 cycles against the limit of 17. The two spare
-cycles can take stations where layout needs them. Edge 8 is the tightest slice
-stage. The SRAM gives its data 218 ps after the clock, or 240 ps with a 10%
-derate because its model is typical only, and the compare of eight keys takes
-about 150 ps (estimate). That is 390 ps of the 709 ps period.
+The path takes 14 cycles against the limit of 17, so three cycles remain for
+stations that layout may need. The plan had 15. The map is read in the cycle
+before edge 3 and its epoch is written into the queue entry with the tuple,
+which merges the plan's tag and slice queue stages. The claims of edge 12
+select the FIFO heads straight into the output register, which removes the
+plan's station toward the result pins. The receive FIFO at edge 11 is the
+one stage added.
+
+The stage that ends at edge 8 is the tightest of the slice. The slot SRAM
+gives its data 239.8 ps after the clock, which is its 218 ps under the 10%
+derate of its typical-only model, and the key compare follows. The worst path
+of the placed slice, from the SRAM of slot 2 to ``u_pipe.s3_vector_q[2]``,
+has 38.2 ps of slack with ideal clocks (run slice_place_1, an estimate on the
+abstract SRAM model).
 
 3.2 Flow control
 ~~~~~~~~~~~~~~~~
@@ -149,13 +214,45 @@ sections 1.2 and 1.3). A station is then one plain register stage, and the
 queue at the receiving end covers the credit round trip. No combinational path
 crosses a slice boundary.
 
-``in_ready`` is a register driven by the occupancy of the input buffer. A beat
-leaves the buffer only when each slice queue has four free entries beyond the
-tuples already in edges 2 to 4. This keeps the hash off the path from
-``in_data`` to ``in_ready``. A beat whose kind differs from the previous beat
-waits until the top's stages hold no earlier tuple and each slice holds all of
-its tuple credits again (op barrier). A probe therefore sees all builds that
-entered before it, in the table or in the reloaded table before its replay.
+``in_ready`` is a flop driven by the occupancy of the four-beat input buffer.
+It is set only if the buffer keeps room for every beat that may still arrive,
+so no path runs from ``in_data`` or ``in_build`` to ``in_ready``. A beat with
+``in_keep`` zero is dropped at the port register.
+
+A beat leaves the buffer when the hash stage is free or moving on. A beat
+whose ``in_build`` differs from that of the previous beat to leave also waits
+until the engine has drained (op barrier). Drained means that the hash stage
+is empty, every slice queue is empty and every slice holds all eight of its
+tuple credits again. A probe therefore sees all builds that entered before it,
+in the table or in the reloaded table before its replay.
+
+The slice queue of each slice is one two-entry FIFO per lane, 32 FIFOs in
+all, because order has to hold only within a lane and a slice. The beat in the
+hash stage is written at edge 3 only if every FIFO that its lanes hit has room
+after this cycle's pop. Otherwise it waits in the hash stage, and the buffer
+keeps its head. The check uses only flops of the current cycle. Each slice
+pops one of its FIFOs per cycle while it holds a tuple credit, a full FIFO
+first and the lowest lane first among them, and otherwise the lanes take
+turns.
+
+The plan dispatched a beat only when every slice queue had four free entries.
+In a cycle model of the queues that rule needed 12 entries per slice for 3.96
+probes per cycle (estimate), which does not fit the top. The queues and credit
+loops as built are listed in the table below, and their depths are derived in
+Bewdley-HJE Top Level, section 4.3.
+
+=====================  ===========  ===========================================
+Queue or loop          Depth        Place
+=====================  ===========  ===========================================
+Input buffer           4 beats      Top, at the probe pins
+Slice queue            2 tuples     Top, one FIFO per lane and slice
+Tuple credits          8            ``TUP_CREDITS``, the slice's input store
+Result queue           16 results   Slice, ahead of ``mat_``
+Receive FIFO           8 results    Top, one per slice (``MAT_CREDITS``)
+Output stage           3 beats      Top, output register and skid entries
+W FIFO                 13 beats     Top, AXI merge
+Grant FIFO             32 bursts    Top, AXI merge
+=====================  ===========  ===========================================
 
 3.3 Rates
 ~~~~~~~~~
@@ -164,14 +261,20 @@ A slice decides at most one tuple per cycle. A probe uses the table for one
 cycle and a build for two. With keys spread evenly, 4 probes per cycle give
 each slice half a probe per cycle, and 2 builds per cycle give each slice a
 quarter of a build. In both cases the table is busy half of the time. The
-queues absorb the collisions between lanes.
+queues absorb the collisions between lanes. In the cycle model of the queues,
+the two-entry lane FIFOs give 3.99 probes per cycle with a six-cycle tuple
+credit loop and 3.93 with an eight-cycle loop (estimates). The built loop
+takes six or seven cycles, and the ``workload`` run of the testbench measures
+the rate.
 
 When each probe matches once, 4 probes per cycle make 4 results per cycle,
 which is the full capacity of the result port. Any cycle in which fewer than
 four slices offer a result loses a slot. Each slice therefore has a 16-entry
-result queue, and the selection takes one result from each of the four slices
-with the most queued. The goal of 3.96 probes per cycle allows for the slots
-that are still lost.
+result queue, and the top keeps up to eight results of each slice in its
+receive FIFOs. The selection ranks the slices by their unclaimed results,
+using the counts of the previous cycle with ties to the lower slice, and the
+first four claim one lane each. The goal of 3.96 probes per cycle allows for
+the slots that are still lost.
 
 
 4. Residency protocol
@@ -304,9 +407,12 @@ Writes                          1 to 32 beats within one 1 KiB slot, INCR
 ID                              ``{0, slice}``
 AR and AW arbitration           Round-robin over the slices, one burst a grant
 W order                         AW order, through a grant FIFO
-Bus structure                   AR, AW and W as one chain through the column
-                                stations with a multiplexer at each column.
-                                R broadcast along the strip
+Bus structure                   AR and AW as chains from east to west, one
+                                register a column. W pulled beat by beat
+                                through the column chain. R and B broadcast
+                                along the strip
+W strobes                       One bit per 16-byte half on the strip,
+                                widened to ``m_axi_wstrb`` at the pins
 Response routing                R and B by ID
 RREADY and BREADY               High whenever the core is out of reset
 Outstanding per slice           Two reads, four writes
@@ -378,17 +484,29 @@ reset synchronizer is not timed, because ``rst_n`` is asserted asynchronously.
 7. Scan and clock gating
 ------------------------
 
-Every flip-flop is a mux-D scan flop. The SRAMs are not scanned. The chains
-are given in the table below.
+Every flip-flop is a mux-D scan flop. The flow swaps each flop for its scan
+twin after the floorplan and stitches the chains by location after the first
+global placement. The SRAMs are not scanned. The chains as built are given in
+the table below (floorplan check of runs slice_place_1 and top_place_4).
 
 ========  =======  ===========================================================
 Level     Chains   Contents
 ========  =======  ===========================================================
-Slice     8        The slice's flops, about equal in length, ``clk`` only
-Top       15       ``scan_in[14:0]``: the top's ``clk`` flops and the 64 slice
-                   chains, four or five slice chains each, balanced by length
-Top       1        ``scan_in[15]``: the ``apb_pclk`` flops alone
+Slice     8        The slice's 11,366 ``clk`` flops, 1,420 or 1,421 a chain
+Top       15       ``scan_in[14:0]``: four or five slice chains each and the
+                   top's ``clk`` flops, 8,422 to 8,429 flops a chain
+Top       1        ``scan_in[15]``: the 100 ``apb_pclk`` flops alone
 ========  =======  ===========================================================
+
+Chains 0 to 14 take the 64 slice chains in order, visiting the slices east
+along the south row (``u_slice0`` to ``u_slice3``) and back west along the
+north row (``u_slice7`` to ``u_slice4``). A chain that leaves one slice then
+enters its neighbour. A chain across the die would be timed in mode ``func``,
+because the slice's timing view does not show that ``scan_en`` holds the scan
+inputs out of use. The top's own flops are shared out from west to east to
+bring each chain to the mean length. The slices' ``scan_in`` and the top's
+``scan_out`` are tied off in the RTL, because the chains are stitched in the
+layout.
 
 Each chain holds flops of one clock domain, because the design has no lockup
 latches. A register group with an enable is clock-gated through an
@@ -402,26 +520,43 @@ then shift in mode ``shift``.
 8.1 Slice
 ~~~~~~~~~
 
-The slice size follows from its SRAM area and the 62% utilization, as the
-table below derives.
+The slice outline follows from its synthesized area at 62% utilization, with
+its width held at the least that the slot SRAMs need. The table below derives
+it from the netlist of the first placement (run slice_place_1).
 
-=================================  ===========================================
-Item                               Area
-=================================  ===========================================
-Slot SRAMs, 8 x 16.72 x 84 um      11,236 um2
-Page SRAMs, 2 x 33.25 x 46.8 um    3,112 um2
-Cells, 36,000 (estimate)           6,000 um2
-Total                              20,348 um2
-At 62% utilization                 32,820 um2
-Slice outline, 155 x 212 um        32,860 um2
-=================================  ===========================================
+===================================  =========================================
+Item                                 Value
+===================================  =========================================
+Slot SRAMs, 8 x 16.72 x 84 um        11,236 um2
+Page SRAMs, 2 x 33.25 x 46.8 um      3,112 um2
+Cells of the synthesized netlist     5,652 um2
+Total                                20,000 um2
+At 62% utilization                   32,258 um2
+Width that makes the die 1.30:1      153.7 um
+with a 66 um strip
+Width of four SRAM pairs             8 x 16.72 + 4 x 6 um = 157.8 um
+with 6 um channels
+Outline                              158.112 x 205.200 um = 32,445 um2
+Utilization of the netlist           61.6%
+===================================  =========================================
 
-The slot SRAMs stand in four back-to-back pairs across the north part of the
-slice, 84 um high, with their pin edges facing logic channels and the compare
-logic beside each pin edge. The page SRAMs and the spill and AXI logic sit in
-the south-west corner. The tuple and result pipeline sits in the south centre,
-next to the pins. All slice ports are on the south edge, and all slices are
-placed R0.
+The SRAM pairs need more width than the 1.30:1 die would give the slice, so
+the width is held at 157.8 um and the height is the area over that width. The
+width is rounded up to the 0.432 um placement grid and the height to the
+2.16 um grid. The slice is therefore wider and lower than the plan's
+155 x 212 um, and the top's strip takes up the height (section 8.2). The
+floorplan check measures the utilization of the synthesized netlist within
+its tolerance of one point. As placed, with scan flops, taps and repair
+buffers, it is 65.5%.
+
+The slot SRAMs stand in four back-to-back pairs along the north edge, slot 0
+in the west. Each pair is placed R0 and MY, so every pin edge faces a logic
+channel, about 6 um wide between pairs and 3 um at the outer edges. The
+page SRAMs stand side by side in the south-west corner, 19.4 um above the
+south edge, MY and R0 with their pins facing each other across a 10 um channel
+that holds the spill logic. The 991 signal pins lie on M5 along the south
+edge, from west to east in the order ``ctl_``, ``rd_``, ``wr_``, clock and
+scan, ``tup_``, ``mat_``. All slices are placed R0.
 
 8.2 Die
 ~~~~~~~
@@ -429,41 +564,74 @@ placed R0.
 The eight slices stand in two rows of four. The south row is ``u_slice0`` to
 ``u_slice3`` from west to east, and the north row ``u_slice4`` to
 ``u_slice7``. A strip of top logic runs along the south edge under the four
-columns. The die is derived in the table below.
+columns. The column and row pitches are the slice size plus 12 um, rounded
+down to the placement grid so that no channel grows past 12 um. The strip
+takes the height that the 1.30:1 outline leaves below the slices. The die is
+derived in the table below (floorplan of run top_place_4).
 
 ================================  ============================================
 Item                              Size
 ================================  ============================================
-Width                             4 x 155 + 3 x 12 + 2 x 5 um margin = 666 um
-Height at 1.3:1                   666 / 1.3 = 512 um
-Slice rows and row channel        2 x 212 + 12 = 436 um
-Top strip                         512 - 436 - 2 x 5 um margin = 66 um
-Channels                          12 um between columns and between rows
+Column pitch                      158.112 + 12 um, rounded down = 169.776 um
+Row pitch                         205.200 + 12 um, rounded down = 216.000 um
+Channels                          11.664 um between columns, 10.800 um
+                                  between rows
+Width                             3 x 169.776 + 158.112 + 2 x 5 um margin,
+                                  rounded up = 677.808 um
+Height at 1.30:1                  677.808 / 1.30 = 521.370 um
+Slice rows                        216.000 + 205.200 = 421.200 um
+Top strip                         521.370 - 421.200 - 5.130 um margin
+                                  = 95.040 um
+Ratio (floorplan check)           1.3001:1, long side south
 ================================  ============================================
 
+The plan's die was 666 x 512 um with a 66 um strip. The wider slices make the
+die wider and, at the same ratio, taller, while the lower slices leave 29 um
+more for the strip.
+
 The channels hold rows for the clock, reset and ``scan_en`` buffers that reach
-the north row. The strip follows the south pin order. The AXI merge lies under
+the north row. The strip follows the south pin order, with the AXI merge under
 the AXI pins at the west, the input registers, hashes, map and slice queues
 under the probe pins, and the result selection and output registers under the
-result pins at the east. Each column has its stations in the strip directly
-below it.
+result pins at the east. The flow leaves the placement of the strip's units to
+the placer. It puts most of the strip's logic under the probe pins and leaves
+the west end sparse (run top_place_4).
 
-The busiest cut of the strip carries about 1,400 horizontal wires once the AXI
-buses are chained. A 66 um strip has 1,375 M4 tracks (48 nm pitch) and 1,031
-M6 tracks (64 nm pitch), about 2,400 together. The strip is global-routed at
-its busiest cuts before the outline is frozen. If it overflows, the fallback
-is a strip of 110 um, which makes the die 723 x 556 um at the same ratio.
+The strip was global-routed on the floorplan, with its logic placed without
+timing repair (run top_groute_1). The nets that cross vertical cuts every
+10 um through the strip were counted on M4 and M6, the strip's horizontal
+layers for long wires, against the tracks that each layer has in the strip's
+height. The busiest cut of each layer is given in the table below.
+
+=====  ======  ======  ======  =====
+Layer  Cut     Nets    Tracks  Used
+=====  ======  ======  ======  =====
+M4     440 um  984     1,980   50%
+M6     520 um  688     1,485   46%
+=====  ======  ======  ======  =====
+
+No cut carries more nets than tracks, so the 110 um fallback strip is not
+needed. The busiest cuts of the two layers add up to about 1,670 nets,
+against the plan's estimate of 1,400 wires. The count is of nets whose guides cross a cut, not of
+the tracks that detailed routing will use, and M2 is not counted. The router's
+summary warns of two gcell edges with more wires than free tracks, and its
+congestion report lists 1,864 gcells over capacity by 1 to 10 tracks (1,292 of
+them by one). The largest group, 683 of them, lies where the strip meets the
+channel between the second and third columns (x 320 to 360 um, y 80 to
+120 um), and the rest are spread along the strip and the channels. Detailed
+routing has not been run.
 
 8.3 North-row crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The north row's signals cross the south row on M7, the one layer that the
-slices leave free, over about 230 um (a 212 um slice and the 12 um channel)
-with no buffer. A north slice has 988 signal and scan ports (Slice Interface,
-section 1), and a south slice is crossed by 2,420 M7 tracks (64 nm pitch).
-The crossing fills about 41% of them. The wire takes about 140 ps with a
-BUFx4 driver (estimate), and both ends are registered. The clock, reset and
-``scan_en`` reach the north row through buffers in the channels.
+slices leave free, over about 216 um (a 205.2 um slice and the 10.8 um row
+channel) with no buffer. A north slice has 991 signal pins, and a south slice
+is crossed by about 2,470 M7 tracks (64 nm pitch over 158.112 um). The
+crossing fills about 40% of them. The plan's wire of 230 um took about 140 ps
+with a BUFx4 driver (estimate), and both ends are registered. The clock,
+reset and ``scan_en`` reach the north row through buffers in the channels.
+The crossing has not been routed yet.
 
 8.4 Pins
 ~~~~~~~~
@@ -480,8 +648,9 @@ Position    Interface     Pins     Ports
 4 (east)    Result out    518      ``res_*``
 ==========  ============  =======  ============================================
 
-The 1,743 pins give an average pitch of 0.38 um along the 666 um edge. The
-west edge holds the clocks, resets, APB and scan ports (119 pins).
+The 1,743 pins lie on M5 at an average pitch of 0.39 um along the 678 um
+edge. The west edge holds the clocks, resets, APB and scan ports (119 pins) on
+M4, within the height of the strip.
 
 
 9. Timing budgets
@@ -491,26 +660,60 @@ west edge holds the clocks, resets, APB and scan ports (119 pins).
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One abstract serves all eight placements, and one budget holds for each
-slice port. The top gets about 60% of the period from its station to a slice
-input pin, and the slice gets about 30% from its output flop to its pin. The
-budgets are derived in the table below.
+slice port. Every slice port is registered within one buffer of its pin, and
+the top reaches the pin from a column station in the strip. The slice's
+constraints share the period T at the pin as the table below derives, for
+T = 709 ps in mode ``func``. The same shares hold in mode ``shift``, scaled to
+its 10 ns period.
 
-=========================  =========================  =========================
-Item                       Into a slice               Out of a slice
-=========================  =========================  =========================
-Top share                  0.60 x 709 = 425 ps        709 - 213 - 21 = 475 ps
-Slice share                709 - 425 - 21 = 263 ps    0.30 x 709 = 213 ps
-Slice constraint           Input delay 425 ps         Output delay 496 ps
-Top need (estimate)        255 ps                     210 ps
-Slice need (estimate)      70 ps                      115 ps
-=========================  =========================  =========================
+=========================  ============================  ========================
+Setup                      Into a slice                  Out of a slice
+=========================  ============================  ========================
+Top's part                 Station flop to slice pin,    Slice pin to station
+                           0.60 T = 425 ps               flop, 0.70 T = 496 ps
+Slice constraint           Input delay max 425 ps        Output delay max 496 ps
+Slice's part               Pin to first flop,            Flop to pin,
+                           0.40 T = 284 ps               0.30 T = 213 ps
+Slice's part less the      263 ps, less the flop's       192 ps
+21 ps setup uncertainty    setup
+=========================  ============================  ========================
 
 The shares are uneven because the top's side of a link carries the long wire,
-up to the 230 um crossing of section 8.3, while the slice's side is one buffer
-between pin and register. The needs assume 85 ps from clock to flop output,
-40 ps of setup, 30 ps a buffer and 140 ps for the crossing, at SS. What is
-left covers the difference in clock insertion delay between the levels, which
-only the flat timing check of section 11.4 measures.
+up to the 216 um crossing of section 8.3, while the slice's side is one buffer
+between pin and register. The delays count from the clock at the slice
+register nearest the mean clock arrival, so they stay valid once the clock
+tree is built. The slice's tree is bounded to 25 ps of skew, which keeps its
+port registers within 30 ps of that mean.
+
+Hold is split at the pin too, at the FF corner, as the table below derives.
+
+=========================  ============================  ========================
+Hold                       Into a slice                  Out of a slice
+=========================  ============================  ========================
+Launch                     Top station flop, 28 ps       Slice flop
+                           clock to output (27 ps with
+                           the 5% early derate)
+Slice constraint           Input delay min 20 ps         Output delay min -15 ps
+Capture                    Slice flop, its own hold      Top station flop, under
+                           plus 8 ps uncertainty         3 ps hold plus 8 ps
+                                                         uncertainty
+Left for skew between      7 ps                          4 ps
+the levels
+=========================  ============================  ========================
+
+The slice counts on 20 ps of the station's launch before its pin. Its outputs
+must hold for 15 ps after its own clock, against the 11 ps that the top's
+station flop needs, so the top adds no hold delay on these paths. The slice
+repairs hold with 5 ps in hand beyond its uncertainty, because hold inside a
+slice reads 4 to 6 ps worse in flat timing than alone (estimate).
+
+Both placements meet these budgets with ideal clocks. The placed slice has
++38.2 ps of setup slack and +10.0 ps of hold slack (run slice_place_1), and the
+early sign-off check of its constraints passed in both modes with these
+budgets in a trial configuration. The one failing endpoint of the placed top
+lies inside the AXI merge, at -15.5 ps (run top_place_4). The difference in clock insertion delay between the levels is
+measured only by the flat timing check of section 11.4, which needs both
+levels routed and extracted and has not run yet.
 
 9.2 Top port budgets
 ~~~~~~~~~~~~~~~~~~~~
@@ -518,7 +721,7 @@ only the flat timing check of section 11.4 measures.
 The top's ports are registered next to their pins. The input and output delays
 of section 2 leave the path inside the top 709 ps less the delay and the 21 ps
 setup uncertainty: 404 ps on the probe port, 368 ps on the result port and
-333 ps on the AXI master.
+333 ps on the AXI master. The minimum delays are 0 on every interface.
 
 
 10. Power and IR drop
@@ -527,23 +730,26 @@ setup uncertainty: 404 ps on the probe port, 368 ps on the result port and
 10.1 Power
 ~~~~~~~~~~
 
-The IR analysis uses 6 mW for each ``fakeram_256x128`` and 4 mW for each
-``fakeram7_64x256`` at full rate, and 1.4 uW per cell for the logic, as the
-table below shows. All of its figures are estimates until the sustained
-testbench run gives the activity.
+The IR analysis takes 6 mW for each ``fakeram_256x128`` and 4 mW for each
+``fakeram7_64x256`` at full rate, and 1.56 uW per cell for the logic, which
+makes the logic of a slice draw as much as its SRAMs. The table below gives
+the load of the grid-only run (run top_ir_3). All of its figures are estimates
+until the sustained testbench run gives the activity.
 
 ========================  ========  ==========  ============
 Source                    Count     Each        Total
 ========================  ========  ==========  ============
 ``fakeram_256x128``       64        6 mW        384 mW
 ``fakeram7_64x256``       16        4 mW        64 mW
-Logic in the slices       288,000   1.4 uW      403 mW
-Logic in the top          34,000    1.4 uW      48 mW
-Die                                             about 0.9 W
+Logic in the slices       288,000   1.56 uW     448 mW
+Logic in the top          34,000    1.56 uW     53 mW
+Die                                             949 mW
 ========================  ========  ==========  ============
 
-On the 0.341 mm2 die this is 2.6 W/mm2. A slice draws about 106 mW on
-0.0329 mm2, or 3.2 W/mm2, and half of it is SRAM.
+The logic is counted at the planned cell counts. At the synthesized counts of
+section 1.2 the slices draw 25 mW less and the top 60 mW more, 984 mW in all,
+which no run has analysed yet. On the 0.353 mm2 die, 949 mW is 2.7 W/mm2. A
+slice draws 112 mW on 0.0324 mm2, or 3.5 W/mm2, and half of it is SRAM.
 
 10.2 IR drop
 ~~~~~~~~~~~~
@@ -554,19 +760,45 @@ and 2% (12.6 mV) at the top, from the bumps to the slice pins.
 
 The package is taken to give VDD and VSS bumps each on a 35 um square lattice,
 with the VSS lattice offset from the VDD lattice by half a pitch in both
-directions. The sources of the IR analysis are points on the M9 straps under
-each bump. The drop from a bump to the farthest point it feeds grows with the
-area per bump. A 50 um lattice gives the top 2.2% to 2.8% at this density
-(estimate), against its 2% share. A 35 um lattice feeds 0.49 times the area
-per bump, which brings the estimate to 1.1% to 1.4%. The half-pitch offset
-places each VSS bump at the centre of a square of VDD bumps, 24.7 um from the
-nearest four, and lets the M9 straps of the two rails alternate 17.5 um apart,
-each strap under bumps of its rail. Each rail has about 280 bumps, about
-5 mA each.
+directions. A 50 um lattice would give the top 2.2% to 2.8% at this density
+(estimate), and a 35 um lattice feeds 0.49 times the area per bump. The
+sources of the IR analysis are points on the M9 straps under each bump, about
+5 mA each. The top's grid is given in the table below.
 
-The top's grid uses M8 and M9 over the whole die, with via stacks down to the
-slices' M6 power pins. The M8 and M9 straps are sized from a grid-only IR run
-of the floorplan before placement.
+==================  ===========================================================
+Layer               Straps
+==================  ===========================================================
+M9                  1.6 um wide, one under each bump column, 35 um apart per
+                    rail and 17.5 um between the rails
+M8                  1.6 um wide, 17.5 um apart per rail, over the whole die.
+                    Each row of slices has M8 straps of its own on the same
+                    tracks, so M8 runs unbroken across the die
+M5 and rails        Strip and channels, 0.12 um straps on a 5.4 um pitch
+Via stacks          M9 down to the slices' M6 power pins
+==================  ===========================================================
+
+The grid was sized from grid-only runs of the floorplan before placement, with
+each slice drawn as loads on the M9 straps at its via stacks and each SRAM's
+power at the loads nearest it. The first run (top_ir_1) placed most bump
+points on straps of the other net. In the second (top_ir_2) the M8 straps
+stopped at every slice, so the channels reached M9 only through short M8
+pieces, and cells in the channels dropped up to 44.7 mV. The slice rows then
+got M8 straps of their own and the bump rows were centred on the die. The result of the third run is
+given in the table below.
+
+=====  ========  =====  ==================================================
+Net    Worst     Share  Where
+=====  ========  =====  ==================================================
+VDD    10.0 mV   1.59%  Load of ``u_slice0`` at (130, 236) um
+VSS    9.1 mV    1.44%  Load of ``u_slice7`` at (603, 463) um
+=====  ========  =====  ==================================================
+
+Both nets meet the top's share of 12.6 mV with at least 0.4% in hand (run
+top_ir_3), so the M8 and M9 straps stay as they are. The cells of the strip
+and channels drop at most 9.1 mV on VDD and 6.4 mV on VSS. The drop inside the
+slices has not been analysed. The M8 and M9 resistances are those of the extraction
+rules, the vias of the M6 to M9 stacks have not been checked against the
+deck's spacing rules, and the bumps model a package that has not been chosen.
 
 
 11. Verification plan
@@ -681,17 +913,53 @@ detect.
 11.3 Protocol models
 ~~~~~~~~~~~~~~~~~~~~
 
-The residency protocol is model-checked in Murphi before the slice RTL is
-written, at the smallest size at which requests collide. Protocol model 1
-holds the messages between the map, the slice and the stream memory, and
-treats a message that a state does not expect as an error. Protocol model 2
-runs the slice pipeline cycle by cycle, with its tables and only the stalls
-and bypasses of sections 3 and 4. Both check that each tuple has one owner
-(the table, a stream or a pipeline stage), that no pair is lost or matched
-twice, the order of appends and replay, and freedom from deadlock. Each
-counterexample becomes a testbench case. A model that runs past five minutes
-is cut down, and what it leaves out is recorded here. No result of either
-model is recorded yet.
+The residency protocol is model-checked in Murphi at the smallest size at
+which requests collide. The message model holds the map, the slice and the
+stream memory, and treats a message that a state does not expect as an error.
+The pipeline model runs the slice's decision and SRAM stages cycle by cycle,
+with its tables and only the stalls and bypasses of sections 3 and 4. Both
+check that each tuple has one owner (the table, a stream or a pipeline stage),
+that no pair is lost or matched twice, the order of appends and replay, and
+freedom from deadlock. The runs of ``make model`` are given in the table
+below. The four checking runs pass, and each run that takes one rule away
+still finds its counterexample.
+
+====================  ==============================================  ==========  ==========================
+Run                   Size, or rule taken away                        States      Result
+====================  ==============================================  ==========  ==========================
+residency             ``SLOTS`` 2, two partitions in one bucket,      5,908,358   Pass
+                      three tuples, one read error
+residency_one_slot    As residency with ``SLOTS`` 1                   2,762,499   Pass
+handshake             ``SLOTS`` 1, one tuple, one reset of each       2,727,801   Pass
+                      domain, command handshake
+pipeline              ``SLOTS`` 2, two partitions, four tuples, two   155,719     Pass
+                      lanes
+overfull_bucket       ``SLOTS`` 1 with two builds of one key          3,726,287   Liveness fails
+                                                                                  (section 4.4)
+late_truncation       Truncation at the end of the EVICTING wait                  Probe misses a build
+early_read            Reload read before the write response                       Stale read
+resend_after_reset    New request at once after a dropped one                     Command fields change
+single_cycle_insert   Insert holding the table for one cycle                      No valid bit yet
+no_op_barrier         Op barrier removed                                          Probe misses a build
+====================  ==============================================  ==========  ==========================
+
+Every run ends within its limit of five minutes. Each counterexample is a case
+of the testbench (Protocol Model Cases for the Testbench, section 2). The
+models needed the decisions below, which the slice follows.
+
+- An EVICT command takes a decision slot of its own, so it never meets an
+  overflow of the same partition in one cycle, and the epoch advances once.
+- The eviction scan clears valid bits and leaves the SRAM words. With the
+  stalls of section 3 no table access is in flight when a scan step is
+  decided, so the wait of R3 takes no cycle. The model asserts this.
+- The count of writes without a response is kept per stream across a
+  truncation, so a reload that waits for it reads only new data.
+
+The decisions on the command handshake are listed in Residency Protocol
+Models, section 4, and what each model leaves out in section 6 of that
+document. The message model leaves out the page pool, the 1 KiB slots, several
+buckets and slices, CLEAR, results and credits, and the background share of
+one cycle in eight.
 
 11.4 Other checks
 ~~~~~~~~~~~~~~~~~
