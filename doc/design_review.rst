@@ -157,3 +157,114 @@ FIFOs that it hits have room (Design Specification, section 3.2). ``in_ready``
 stays a flop fed by the buffer occupancy, and no timing report from
 ``in_data`` to ``in_ready`` has been made yet. No review of this change is
 recorded.
+
+5. Review of the built top
+--------------------------
+
+While it was built, the top departed from the reviewed plan in its slice
+queues and room check, its stage table, its W strobes and its result path
+(Bewdley-HJE Top Level, sections 3, 4 and 8). These changes were reviewed in
+the same way, by working cases cycle by cycle through the rules of the
+Interface Specification, the Slice Interface (section 1), the Top Level and
+the Design Specification (section 3). The faults found are listed in the
+table below.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+R3-1    Two beats send lanes 0 and 1 to slice 0 and   serious   A FIFO whose head has waited eight      testbench case of this pattern
+        lanes 2 and 3 to slices 2 and 3, and every              cycles is popped first, then the full   with a bound on the latency of
+        later beat, one per cycle, sends lane n to              FIFOs and then the others in turn. The  every result, not yet run
+        slice n. From the third beat on, the lane 0             room check reads the same wait
+        FIFO of slice 0 is full at every pop and is             counters. This keeps 3.996 probes per
+        refilled in the same cycle. A full FIFO is              cycle, and the worst latency of the
+        always popped first, so the tuple left in               case falls to 33 cycles.
+        the lane 1 FIFO is never popped while the
+        stream lasts (2,013 cycles for a stream of
+        2,000 beats).
+R3-2    For 2,000 beats, one per cycle, lane n goes   serious   A ready slice that has been passed      testbench case of this pattern
+        to slice n, each probe matches once, and                over for eight cycles ranks first,      with a bound on the wait of
+        res_ready is low for one cycle. From then on            ahead of the count order. This keeps    every result, not yet run
+        slices 0 to 3 each hold one more result,                3.996 results per cycle, and the
+        because each gains and loses one per cycle.             result of slice 7 is taken 22 cycles
+        A probe to slice 7 accepted at edge 150                 after its beat.
+        gives one result, and slices 0 to 3 rank
+        above it in every cycle (more results, or a
+        tie won by the lower index). It is taken at
+        edge 2,015, after the stream ends. With
+        res_ready low for two cycles, slice 0
+        starves in the same way behind slices 4 to
+        7.
+R3-3    Every build goes to a spilled partition (two  minor     Delay each pull by 3 - c cycles, as     testbench run spill with 16
+        per slice, keys spread evenly over the                  the AR and AW grants are, so every      spilled partitions and builds
+        slices), so W must carry one beat per cycle             beat enters the W FIFO 11 cycles after  to them, printing the idle W
+        with wready high. The first beat of a burst             its pull and no change of column costs  cycles, not yet run
+        from column c2, east of the previous burst's            a cycle. W still has no margin at 2
+        column c1, arrives c2 - c1 cycles late, and             builds per cycle, so the build figure
+        W idles for as many cycles. With round-robin            should be stated for resident
+        grants over columns 0 to 3 this is 3 idle               partitions.
+        cycles per 128 beats, so W carries at most
+        0.977 beats and the engine at most 1.95
+        builds per cycle, below 1.98.
+R3-4    Partitions 1 and 2 (slices 1 and 2) are       minor     Keep the first report until RELOAD_OVF  testbench run overflow with
+        reloaded one after the other, and each                  is cleared and add an overrun bit to    two reloads that overflow in
+        reload overflows a bucket of its slice that             OVF_INFO. Software then reads           one cycle and a cycle apart,
+        is full of tuples of partition 9 or 10. In              PART_STATE and retries each failed      not yet run
+        one cycle the OVF registers keep slice 1                reload to get its report.
+        only, and a cycle apart the later report
+        overwrites the earlier. RELOAD_OVF is set
+        once, and the other partition stays SPILLED
+        with no report of the bucket that software
+        must clear.
+R3-5    With REGION_LOG2 = 10, partition 3 is         minor     Refuse CLEAR with PSLVERR while any     testbench run apb, not yet run
+        evicted and sent 65 probes, so slice 3 sets             STATUS.FATAL bit is set, because only
+        FATAL and stops its input while tuples for              rst_n recovers the slice.
+        it wait in the top. ENABLE is written 0 and
+        CLEAR is sent. CLEAR is accepted because
+        BUSY is 0, and it waits for slice queues
+        that never empty, so apb_pready stays low
+        until rst_n.
+======  ============================================  ========  ======================================  ==============================
+
+The review also worked cases that it found safe. ``in_ready`` is computed from
+the buffer count, the port register, its own value and this cycle's dispatch,
+and dispatch from the hash stage's decoded slices, the full flags, the credits
+and the op barrier, so no path runs from ``in_data``. The four-beat buffer
+absorbs the worst case of no dispatch in the two cycles after ``in_ready`` is
+set, and after a single stall it settles at two beats with ``in_ready`` high.
+No lane FIFO can overflow, because each has one writing lane and one pop that
+the room check predicts from the same flops. This held with all four lanes to
+one slice (one beat every four cycles), with beats alternating between two
+slices and with a slice that keeps its credits, where the hash stage stops
+once a lane FIFO of that slice is full. A tuple credit spent at edge 4 returns
+as a pulse registered at edge 7 at the earliest (edge 8 for a build), passes
+the station at edge 8 and the top's end register at edge 9, and is spent again
+at edge 10. The loop is therefore six cycles for a probe and seven for a
+build, and eight credits keep a slice at one tuple per cycle for any loop up
+to eight. The op barrier sees tuples in the station and the slice through the
+credits, and each lane FIFO keeps the order of its lane and slice. The
+14-cycle path holds for every slice and lane on an idle engine. The receive
+FIFOs, the claims and the output register all sit under the result pins and
+``res_data`` comes from a flop, so removing the station leaves no unregistered
+path. The longest one-cycle link is from the column 0 station to the receive
+FIFOs, about 400 to 550 um by the south pin order (estimate), registered at
+both ends as the plan's link into the selection was. With ``res_ready`` low
+for 1,000 cycles no queue overflows, the input stops after about 200 tuples,
+and results resume at 4 per cycle. The slices write whole row halves only, so
+two strobe bits per beat lose nothing. W ahead of AW cannot deadlock, because
+the AW of the burst at the head of the grant FIFO has either been taken or is
+the head of the AW pin stage. W beats enter the W FIFO at e + 8 + c in
+strictly rising order, so none meet on the chain, and 13 entries cover the
+loop of 10 + c. FATAL is set on each slice's own rising edge, so a second
+slice's error is still reported, and an R or B beat with ID bit 3 set cannot
+come from a compliant fabric.
+
+The rates, the traces of R3-1 and R3-2 and the effect of their fixes were
+checked in a cycle model of the documented queues, credits, pop rule and
+selection, written for this review and not kept in the repository. With keys
+spread evenly it gives 3.996 probes and results per cycle for tuple credit
+loops of six to eight cycles, 3.97 at ten and 3.92 at eleven, and about 3.4
+builds per cycle. The 3.93 probes per cycle that the top's own model gave for
+an eight-cycle loop is not reproduced. No testbench run covers these cases
+yet, and the timing of the room check and of ``in_ready`` was not part of this
+review.
