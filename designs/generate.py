@@ -18,6 +18,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 def listed(folder, first=None):
     files = sorted(str(p.relative_to(ROOT)) for p in (ROOT / folder).glob("*.sv"))
+    packages = [f for f in files if f.endswith("_pkg.sv")]
+    files = packages + [f for f in files if f not in packages]
     if first:
         files.remove(first)
         files.insert(0, first)
@@ -29,9 +31,6 @@ slice_rtl = listed("rtl/slice")
 top_rtl = listed("rtl/top")
 models = ["sim/fakeram_256x128.sv", "sim/fakeram7_64x256.sv"]
 bench_files = listed("tb")
-if "tb/hje_tb_pkg.sv" in bench_files:
-    bench_files.remove("tb/hje_tb_pkg.sv")
-    bench_files.insert(0, "tb/hje_tb_pkg.sv")
 bench_files.remove("tb/hje_tb.sv")
 bench_files.append("tb/hje_tb.sv")
 
