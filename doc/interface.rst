@@ -453,7 +453,8 @@ are lost.
 
 An APB access that needs the core ends with ``apb_pslverr`` high while the
 core is in reset, including one that was waiting when the reset started. A
-command that was waiting is cancelled and has no effect.
+command that was waiting is cancelled and has no effect. It never runs after
+the reset.
 
 7.2 APB reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -461,17 +462,42 @@ command that was waiting is cancelled and has no effect.
 ``apb_presetn`` resets IRQ_ENABLE and the APB side of the handshake. The
 core's registers, tables and streams are unchanged, and tuple traffic goes on.
 A command in progress is cancelled if the core has not yet accepted it. One
-that the core has accepted runs to its end.
+that the core has accepted runs to its end, and the next access to a core
+register waits until it has ended (section 7.3).
 
 7.3 Core register access
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 An access to a core register is carried to the ``clk`` domain by a request
-and acknowledge handshake through two-flop synchronizers. The address, data
-and command fields are held stable until the acknowledge. The access then
-completes with ``apb_pready`` high. A new request is sent only when both sides
-have seen the previous handshake return to idle, so a request that was
-interrupted by either reset is never taken twice.
+and acknowledge handshake through two-flop synchronizers. The APB side writes
+the address, data and command fields only when it raises the request, and
+holds them until the acknowledge. The access then completes with
+``apb_pready`` high. ``apb_presetn`` does not reset the fields.
+
+The core side takes a request only after it has seen the request low since
+its last access or its reset, and shows busy to the APB side until then. The
+APB side raises a request only while it sees the core neither busy nor
+acknowledging. After it has dropped a request without an acknowledge, because
+of ``apb_presetn`` or ``rst_n``, it raises no request for three ``apb_pclk``
+cycles, so that the core has seen the request low before the fields change. A
+request that is still high when the core leaves reset was cut by that reset.
+It is answered with ``apb_pslverr`` high and is not executed.
+
+An access to a core register can therefore wait longer than usual. The cases
+are listed in the table below.
+
+================================================  ==============================================
+Case                                              Added wait before the request
+================================================  ==============================================
+First access after ``apb_presetn`` rises          Up to three ``apb_pclk`` cycles
+First access after ``apb_presetn`` cut an         Until the core has ended that access, or up
+access that the core had taken                    to three ``apb_pclk`` cycles if that is longer
+First access after one that ended with            Up to three ``apb_pclk`` cycles
+``apb_pslverr`` high because of ``rst_n``
+================================================  ==============================================
+
+Each access runs at most once, whichever reset cuts it, and a command always
+runs with the fields of a single access.
 
 8. Requests that meet
 ---------------------

@@ -346,9 +346,44 @@ are always matched once the probe is decided in RESIDENT.
 
 Either reset alone cancels a command that the core has not yet accepted.
 Under ``apb_presetn`` alone, a command that the core has accepted runs to its
-end. The handshake sends a new request only when both sides have seen the
-previous one return to idle (Interface Specification, section 7.3), so an
-interrupted request is never taken twice.
+end. Sending a new request only when both sides have seen the previous one
+return to idle is not enough after an APB reset alone, because the APB side
+cannot tell whether the core's synchronizer has seen the request fall. Without
+further rules the protocol model of the residency messages finds a new command
+that changes the held fields while the core still sees the old request (case
+resend_after_reset), and a request pending across a core reset that either
+runs after the reset or is never answered. The handshake keeps the rules
+below, with which the model passes (Interface Specification, section 7.3).
+
+- After it drops a request without an acknowledge, the APB side waits three
+  ``apb_pclk`` cycles before it raises another. That is over 40 ``clk``
+  cycles, so both flops of the core's request synchronizer are low by then.
+- The APB side writes the request fields only when it raises a request, and
+  ``apb_presetn`` does not reset them.
+- The core's request synchronizer resets high, and the core takes a request
+  only after it has seen it low once. Until then it shows busy, which is the
+  model's ready level, and the APB side raises no request.
+- A request still high when the core leaves reset is answered with PSLVERR
+  and not executed. The model cancels it on the ready level instead. Both end
+  the access without running the command, and the answer also covers an
+  ``rst_n`` pulse too short for the APB side to see.
+
+Two rules of the slice are settled by the same model. An EVICT command is
+decided in a slot of its own, in which no tuple is decided, because the slice
+holds its pipeline while a command waits and applies the command once the
+pipeline is empty. It therefore never meets an overflow of the same partition
+in one cycle, and the epoch advances once. The count of writes without a
+response is kept per stream across a truncation, as the stream numbers of the
+AW bursts that wait for BRESP. Writes issued before the truncation still land,
+and a reload that waits for the count to reach zero reads only new data.
+
+The model is small. The handshake is checked with one slot, one tuple, one
+core reset and one APB reset, with EVICT and RELOAD only (no CLEAR and no
+register access), and with synchronizers as two sampling steps without
+metastability. The three-cycle wait is modeled as a wait until both core
+synchronizer flops are low, which relies on ``clk`` being over ten times
+faster than ``apb_pclk``. Liveness is reachability, not progress under a fair
+arbiter.
 
 Read data is written into its page as each beat arrives, because RREADY stays
 high, and a flush must read its beats from the page SRAM on consecutive
@@ -450,9 +485,15 @@ Clock         Logic
 
 Register accesses and commands cross by a request and acknowledge handshake
 through two-flop synchronizers, with the address, data and command fields held
-stable until the acknowledge. IRQ_STATUS reaches the APB domain through a
-two-flop synchronizer. These are the only crossings, and each synchronizer is
-an instance of ``hje_sync``.
+stable until the acknowledge. The fields are written only as a request is
+raised and are not reset by ``apb_presetn``. The core returns two levels,
+busy and done. Busy comes from a single flop and is high from reset until the
+core has seen the request low, and from the start of each access until the
+request has fallen after done. A request is raised only while both are seen
+low, and not within three ``apb_pclk`` cycles of a request dropped without
+done (section 4.2). IRQ_STATUS reaches the APB domain through a two-flop
+synchronizer. These are the only crossings, and each synchronizer is an
+instance of ``hje_sync``.
 
 6.2 Resets
 ~~~~~~~~~~

@@ -101,23 +101,35 @@ module hje_top_apb (
   // Access sequencer
   // ---------------------------------------------------------------------------
   // Each access takes at least one wait state because the outputs are
-  // registered. A request is raised only while the core side is idle, so a
-  // request cut by either reset is never taken twice.
+  // registered. A request is raised only while the core shows neither busy
+  // nor done, and busy stays high from a core reset until the core has seen
+  // the request low.
   state_t     state;
   logic [2:0] irq_enable;
+  logic [1:0] resend_wait;
+  logic       send;
+
+  // A request dropped without done (APB reset, or the core reset seen here)
+  // holds off the next one for three apb_pclk cycles. The core's request
+  // synchronizer has then seen the drop, and busy_sync and done_sync show the
+  // core again, so held fields never change under a request the core still
+  // sees high.
+  assign send = (state == IDLE) & apb_psel & apb_penable & ~local_reg & core_reg & apb_core_up
+              & ~busy_sync & ~done_sync & (resend_wait == 2'd0);
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
-      state         <= IDLE;
-      apb_pready    <= 1'b0;
-      apb_pslverr   <= 1'b0;
-      apb_prdata    <= 32'd0;
-      request       <= 1'b0;
-      request_addr  <= 10'd0;
-      request_write <= 1'b0;
-      request_wdata <= 32'd0;
-      irq_enable    <= 3'd0;
+      state       <= IDLE;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= 32'd0;
+      request     <= 1'b0;
+      irq_enable  <= 3'd0;
+      resend_wait <= 2'd3;
     end else begin
+      if (resend_wait != 2'd0) begin
+        resend_wait <= resend_wait - 2'd1;
+      end
       case (state)
         IDLE: begin
           if (apb_psel && apb_penable) begin
@@ -134,12 +146,9 @@ module hje_top_apb (
               apb_pslverr <= 1'b1;
               apb_pready  <= 1'b1;
               state       <= RESPOND;
-            end else if (!busy_sync && !done_sync) begin
-              request       <= 1'b1;
-              request_addr  <= word;
-              request_write <= apb_pwrite;
-              request_wdata <= apb_pwdata;
-              state         <= WAIT;
+            end else if (send) begin
+              request <= 1'b1;
+              state   <= WAIT;
             end
           end
         end
@@ -147,6 +156,7 @@ module hje_top_apb (
         WAIT: begin
           if (!apb_core_up) begin
             request     <= 1'b0;
+            resend_wait <= 2'd3;
             apb_prdata  <= 32'd0;
             apb_pslverr <= 1'b1;
             apb_pready  <= 1'b1;
@@ -170,6 +180,16 @@ module hje_top_apb (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Request fields are written only as a request is raised. No reset, because
+  // the core may be copying them while apb_presetn is low.
+  always_ff @(posedge apb_pclk) begin
+    if (send) begin
+      request_addr  <= word;
+      request_write <= apb_pwrite;
+      request_wdata <= apb_pwdata;
     end
   end
 

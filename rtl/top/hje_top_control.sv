@@ -97,8 +97,10 @@ module hje_top_control
   logic        write;
   logic [31:0] wdata;
 
+  // Resets high. A low reset value would arm the sequencer by itself and let
+  // a request left high from before the reset run after it.
   hje_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_q),
@@ -106,7 +108,7 @@ module hje_top_control
     .q     (request_sync)
   );
 
-  assign core_busy   = (state != IDLE);
+  assign core_busy   = ~armed;
   assign core_done   = (state == DONE);
   assign status_part = addr[7:0];
 
@@ -165,7 +167,9 @@ module hje_top_control
   // ---------------------------------------------------------------------------
   // A request that is already high when the core leaves reset was cut by
   // that reset. It is answered with an error and not executed, and the core
-  // takes requests again only after it has seen the line low.
+  // takes requests again only after it has seen the line low. busy is the
+  // inverse of armed, which is set only in IDLE, so it is high in every other
+  // state and from reset until the line is seen low, and crosses from one flop.
   logic [2:0]        command_slice;
   logic [SLICES-1:0] clear_done;
   logic              clear_refused;
