@@ -72,13 +72,15 @@
       "+test=workload",
       "+test=latency",
       "+test=barrier",
+      "+test=streams",
       "+test=residency",
       "+test=overflow",
       "+test=spill",
       "+test=axi",
       "+test=axi_reset",
       "+test=apb",
-      "+test=resets"
+      "+test=resets",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -238,11 +238,12 @@ Edge  Register loaded        Work in the cycle before the edge
 7     Decision (``d_``)      Source chosen, state and epoch of the partition
                              looked up, operation fixed
 8     Stage 2 (``s2_``)      SRAM read of every slot (probe, scan step). Valid
-                             bits of the bucket read, lowest free slot chosen
-                             (insert)
+                             bits of the bucket read
 9     Stage 3 (``s3_``)      Slot keys compared with the probe key, or slot
                              partitions with the scanned partition. Insert
-                             written to its slot and its valid bit set
+                             written to the lowest free slot, which is chosen
+                             from the registered valid bits, and its valid
+                             bit set
 10    ``mat_`` or append     Result of the lowest remaining match formed, or
       register               one tuple appended. Scan step clears its slots
 ====  =====================  ==================================================

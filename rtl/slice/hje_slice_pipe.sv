@@ -110,7 +110,7 @@ module hje_slice_pipe
   logic [7:0]             d_bucket_q;
   logic [TUPLE_W-1:0]     d_data_q;
 
-  // SRAM read, slot choice (edge 8)
+  // SRAM read and valid bits (edge 8), and the slot choice made from them
   logic                   s2_valid_q;
   op_t                    s2_op_q;
   logic                   s2_from_tup_q;
@@ -122,8 +122,8 @@ module hje_slice_pipe
   logic [7:0]             s2_bucket_q;
   logic [TUPLE_W-1:0]     s2_data_q;
   logic [SLOTS-1:0]       s2_row_q;
-  logic [SLOTS-1:0]       s2_slot_q;
-  logic                   s2_full_q;
+  logic [SLOTS-1:0]       s2_slot;
+  logic                   s2_full;
 
   // Match or scan vector (edge 9)
   logic                   s3_valid_q;
@@ -191,7 +191,7 @@ module hje_slice_pipe
   logic insert_hazard;
   logic decide;
 
-  assign s2_overflow   = s2_valid_q && s2_op_q == OP_INSERT && s2_full_q;
+  assign s2_overflow   = s2_valid_q && s2_op_q == OP_INSERT && s2_full;
   assign slot_blocked  = (d_valid_q && (d_op_q == OP_INSERT || d_op_q == OP_SCAN)) || s2_overflow;
   assign decide        = advance && !slot_blocked && !hold;
 
@@ -334,15 +334,10 @@ module hje_slice_pipe
   // ==========================================================================
   // Stage 2: SRAM read and slot choice
   // ==========================================================================
-  // Probes and scan steps read every slot of the bucket. Inserts take the
-  // lowest free slot from the valid bits.
-  logic [SLOTS-1:0] free_slots;
-  logic [SLOTS-1:0] lowest_free;
-
+  // Probes and scan steps read every slot of the bucket. The valid bits of
+  // the bucket are registered for every operation.
   assign read_enable = d_valid_q && (d_op_q == OP_PROBE || d_op_q == OP_SCAN) && advance;
   assign read_bucket = d_bucket_q;
-  assign free_slots  = ~read_valid;
-  assign lowest_free = free_slots & (~free_slots + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,15 +370,26 @@ module hje_slice_pipe
     s2_bucket_q     <= d_bucket_q;
     s2_data_q       <= d_data_q;
     s2_row_q        <= read_valid;
-    s2_slot_q       <= lowest_free;
-    s2_full_q       <= &read_valid;
   end
 
-  // Insert: SRAM write and valid bit
-  assign write_pending = s2_valid_q && s2_op_q == OP_INSERT && !s2_full_q;
-  assign write_enable  = write_pending && advance;
+  // Slot choice of an insert. It is made from the registered valid bits,
+  // because after the 256-way read of the bits no time is left for it.
+  assign s2_slot[0] = !s2_row_q[0];
+
+  for (genvar s = 1; s < SLOTS; s++) begin : g_slot
+    assign s2_slot[s] = !s2_row_q[s] && (&s2_row_q[s-1:0]);
+  end
+
+  assign s2_full = &s2_row_q;
+
+  // Insert: SRAM write and valid bit. write_pending leaves out the full
+  // bucket, which comes late. With a full bucket no slot is chosen, so the
+  // valid bits stay as they are, and no read uses the SRAM port in that
+  // cycle.
+  assign write_pending = s2_valid_q && s2_op_q == OP_INSERT;
+  assign write_enable  = write_pending && !s2_full && advance;
   assign write_bucket = s2_bucket_q;
-  assign write_slot   = s2_slot_q;
+  assign write_slot   = s2_slot;
   assign write_data   = s2_data_q;
 
   // Full bucket: the state change is written as the insert leaves stage 2
@@ -418,7 +424,7 @@ module hje_slice_pipe
   // ==========================================================================
   logic s2_to_s3;
 
-  assign s2_to_s3 = s2_valid_q && (s2_op_q != OP_INSERT || (s2_full_q && s2_from_tup_q));
+  assign s2_to_s3 = s2_valid_q && (s2_op_q != OP_INSERT || (s2_full && s2_from_tup_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

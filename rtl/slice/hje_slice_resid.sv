@@ -207,8 +207,9 @@ module hje_slice_resid
   logic               write_valid;
   logic [4:0]         write_part;
   logic [2:0]         write_state;
-  logic               write_step;
   logic [EPOCH_W-1:0] write_epoch;
+  logic [EPOCH_W-1:0] overflow_epoch;
+  logic [EPOCH_W-1:0] request_epoch;
   logic               error_take;
   logic               end_take;
   logic               scan_end_take;
@@ -222,17 +223,13 @@ module hje_slice_resid
 
   assign write_valid = overflow_valid || (request_take && (request_source_q != SRC_CMD || request_accept_q));
   assign write_part  = overflow_pending ? overflow_part : request_part_q;
-  assign write_epoch = epoch_q[write_part] + EPOCH_W'(write_step);
+  assign write_state = overflow_pending ? (overflow_reload ? ST_PURGING : ST_EVICTING) : request_state_q;
 
-  always_comb begin
-    if (overflow_pending) begin
-      write_state = overflow_reload ? ST_PURGING : ST_EVICTING;
-      write_step  = !overflow_reload;
-    end else begin
-      write_state = request_state_q;
-      write_step  = request_step_q;
-    end
-  end
+  // Both epochs are looked up ahead of overflow_pending, which comes late
+  // from the valid bits of stage 2.
+  assign overflow_epoch = epoch_q[overflow_part] + EPOCH_W'(!overflow_reload);
+  assign request_epoch  = epoch_q[request_part_q] + EPOCH_W'(request_step_q);
+  assign write_epoch    = overflow_pending ? overflow_epoch : request_epoch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -381,19 +378,52 @@ module hje_slice_resid
   // One partition is scanned at a time, the lowest pending one first. A scan
   // step reads one bucket. The state changes only after the last step has
   // handed its tuples to the spill unit.
-  logic [4:0] scan_pick;
-  logic [7:0] scan_bucket_q;
-  logic [4:0] scan_part_q;
-  logic       scan_purge_q;
+  logic [3:0]      group_wanted;
+  logic [3:0]      group_first;
+  logic [3:0][2:0] group_pick;
+  logic [3:0]      group_purge;
+  logic [4:0]      scan_pick;
+  logic            scan_pick_purge;
+  logic [7:0]      scan_bucket_q;
+  logic [4:0]      scan_part_q;
+  logic            scan_purge_q;
 
-  always_comb begin
-    scan_pick = 5'd0;
-    for (int p = LOCAL_PARTS - 1; p >= 0; p--) begin
-      if (scan_wanted[p]) begin
-        scan_pick = 5'(p);
-      end
+  // The lowest wanted partition is found in two levels, inside each group of
+  // eight and then among the four groups. Synthesis built a flat search over
+  // 32 partitions as one long priority chain.
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    logic [7:0] wanted;
+    logic [7:0] first;
+    logic [7:0] purging;
+
+    assign wanted   = scan_wanted[g*8 +: 8];
+    assign first[0] = wanted[0];
+
+    for (genvar i = 1; i < 8; i++) begin : g_first
+      assign first[i] = wanted[i] && !(|wanted[i-1:0]);
     end
+
+    for (genvar i = 0; i < 8; i++) begin : g_purging
+      assign purging[i] = state_q[g*8 + i] == ST_PURGING;
+    end
+
+    assign group_wanted[g]  = |wanted;
+    assign group_pick[g][0] = first[1] | first[3] | first[5] | first[7];
+    assign group_pick[g][1] = first[2] | first[3] | first[6] | first[7];
+    assign group_pick[g][2] = first[4] | first[5] | first[6] | first[7];
+    assign group_purge[g]   = |(first & purging);
   end
+
+  assign group_first[0] = group_wanted[0];
+  assign group_first[1] = group_wanted[1] && !group_wanted[0];
+  assign group_first[2] = group_wanted[2] && !(|group_wanted[1:0]);
+  assign group_first[3] = group_wanted[3] && !(|group_wanted[2:0]);
+
+  assign scan_pick[4]    = group_first[2] | group_first[3];
+  assign scan_pick[3]    = group_first[1] | group_first[3];
+  assign scan_pick[2:0]  = ({3{group_first[0]}} & group_pick[0]) | ({3{group_first[1]}} & group_pick[1]) |
+                           ({3{group_first[2]}} & group_pick[2]) | ({3{group_first[3]}} & group_pick[3]);
+  assign scan_pick_purge = |(group_first & group_purge);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,7 +457,7 @@ module hje_slice_resid
   always_ff @(posedge clk) begin
     if (scan_phase_q == SCAN_IDLE) begin
       scan_part_q   <= scan_pick;
-      scan_purge_q  <= state_q[scan_pick] == ST_PURGING;
+      scan_purge_q  <= scan_pick_purge;
       scan_bucket_q <= 8'd0;
     end else if (scan_take) begin
       scan_bucket_q <= scan_bucket_q + 8'd1;

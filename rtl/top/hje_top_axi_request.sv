@@ -54,8 +54,8 @@ module hje_top_axi_request
   logic [SLICES-1:0]             grant_next;
   logic [CREDIT_W-1:0]           credits;
   logic                          credit_ok;
+  logic                          grant_any;
   logic                          out_taken;
-  logic [2:0]                    first;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_pending
     assign eligible[slice] = (pending[slice] != '0);
@@ -72,22 +72,34 @@ module hje_top_axi_request
   // ---------------------------------------------------------------------------
   // Round-robin arbiter, one burst per grant
   // ---------------------------------------------------------------------------
-  // Grants stop while the pin stage could not take every request in flight.
-  assign credit_ok = (credits != '0) | out_taken;
+  // The slices after the last grant are held as a mask. The lowest eligible
+  // slice inside the mask wins, or the lowest eligible slice when none is
+  // inside it. Grants stop while the pin stage could not take every request
+  // in flight. The credit count needs only whether any slice is eligible, so
+  // it does not wait for the search.
+  logic [SLICES-1:0] after_last;
+  logic [SLICES-1:0] masked;
+  logic [SLICES-1:0] masked_first;
+  logic [SLICES-1:0] eligible_first;
+  logic [SLICES-1:0] choice;
+  logic [SLICES-1:0] after_choice;
 
-  always_comb begin
-    logic found;
-    logic [2:0] candidate;
-    grant_next = '0;
-    found = 1'b0;
-    for (int step = 0; step < SLICES; step++) begin
-      candidate = first + 3'(step);
-      if (!found && credit_ok && eligible[candidate]) begin
-        grant_next[candidate] = 1'b1;
-        found = 1'b1;
-      end
-    end
+  assign masked = eligible & after_last;
+
+  assign masked_first[0]   = masked[0];
+  assign eligible_first[0] = eligible[0];
+  assign after_choice[0]   = 1'b0;
+
+  for (genvar slice = 1; slice < SLICES; slice++) begin : g_first
+    assign masked_first[slice]   = masked[slice] && !(|masked[slice-1:0]);
+    assign eligible_first[slice] = eligible[slice] && !(|eligible[slice-1:0]);
+    assign after_choice[slice]   = |choice[slice-1:0];
   end
+
+  assign choice     = (|masked) ? masked_first : eligible_first;
+  assign credit_ok  = (credits != '0) | out_taken;
+  assign grant_next = credit_ok ? choice : '0;
+  assign grant_any  = credit_ok & (|eligible);
 
   // ---------------------------------------------------------------------------
   // Grant delay line
@@ -99,19 +111,17 @@ module hje_top_axi_request
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      granted <= '0;
-      credits <= CREDIT_W'(OUT_DEPTH);
-      first   <= 3'd0;
+      granted    <= '0;
+      credits    <= CREDIT_W'(OUT_DEPTH);
+      after_last <= '0;
     end else begin
       granted[0] <= grant_next;
       for (int stage = 1; stage <= GRANT_DELAY; stage++) begin
         granted[stage] <= granted[stage - 1];
       end
-      credits <= credits + CREDIT_W'(out_taken) - CREDIT_W'(|grant_next);
-      for (int slice = 0; slice < SLICES; slice++) begin
-        if (grant_next[slice]) begin
-          first <= 3'(slice + 1);
-        end
+      credits <= credits + CREDIT_W'(out_taken) - CREDIT_W'(grant_any);
+      if (grant_any) begin
+        after_last <= after_choice;
       end
     end
   end
@@ -121,20 +131,23 @@ module hje_top_axi_request
   end
 
   // ---------------------------------------------------------------------------
-  // Address, stage 1: region index shifted to 1 KiB units
+  // Address, stage 1: region index shifted, base and slot added
   // ---------------------------------------------------------------------------
   // The stream index 2p + kind is {local partition, slice, kind}. SPILL_BASE
   // is 1 KiB aligned and REGION_LOG2 is at least 10, so the sum is formed in
-  // 1 KiB units and the row fills address bits [9:5].
-  logic                 stage_valid;
-  logic [2:0]           stage_slice;
-  logic [SLOT_IDX_W-1:0] stage_slot;
-  logic [4:0]           stage_row;
-  logic [4:0]           stage_len;
-  logic [29:0]          stage_region;
-  logic                 stage_clk;
-  logic [2:0]           arrived_slice;
-  logic [8:0]           stream_index;
+  // 1 KiB units and the row fills address bits [9:5]. SPILL_BASE is added in
+  // this stage, together with the slot, so that stage 2 adds only two terms.
+  // Like REGION_LOG2 it can change only while every stream is empty, when no
+  // request is in these stages.
+  logic        stage_valid;
+  logic [2:0]  stage_slice;
+  logic [4:0]  stage_row;
+  logic [4:0]  stage_len;
+  logic [29:0] stage_region;
+  logic [29:0] stage_base_slot;
+  logic        stage_clk;
+  logic [2:0]  arrived_slice;
+  logic [8:0]  stream_index;
 
   always_comb begin
     arrived_slice = 3'd0;
@@ -163,21 +176,21 @@ module hje_top_axi_request
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_slice  <= arrived_slice;
-    stage_slot   <= chain_request.slot;
-    stage_row    <= chain_request.row;
-    stage_len    <= chain_request.len;
-    stage_region <= 30'(stream_index) << (region_log2 - 5'd10);
+    stage_slice     <= arrived_slice;
+    stage_row       <= chain_request.row;
+    stage_len       <= chain_request.len;
+    stage_region    <= 30'(stream_index) << (region_log2 - 5'd10);
+    stage_base_slot <= spill_base + 30'(chain_request.slot);
   end
 
   // ---------------------------------------------------------------------------
-  // Address, stage 2: base added, into the pin stage
+  // Address, stage 2: region added, into the pin stage
   // ---------------------------------------------------------------------------
   logic [29:0]      address_kib;
   logic [OUT_W-1:0] out_word;
   logic [OUT_W-1:0] out_head;
 
-  assign address_kib = spill_base + stage_region + 30'(stage_slot);
+  assign address_kib = stage_base_slot + stage_region;
   assign out_word    = {1'b0, stage_slice, address_kib, stage_row, 5'd0, 3'd0, stage_len};
 
   hje_top_pin_fifo #(

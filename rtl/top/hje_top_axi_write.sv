@@ -41,31 +41,86 @@ module hje_top_axi_write
   // ---------------------------------------------------------------------------
   // Grant FIFO: slice and length of every burst that still owes beats
   // ---------------------------------------------------------------------------
-  logic [2:0]             grant_slice [GRANT_FIFO_DEPTH];
-  logic [4:0]             grant_len   [GRANT_FIFO_DEPTH];
-  logic [GRANT_PTR_W-1:0] grant_write_ptr;
-  logic [GRANT_PTR_W-1:0] grant_read_ptr;
-  logic [GRANT_PTR_W:0]   grant_count;
+  // The head is a register of its own, so the pull decision starts from flops
+  // and not from a 32-way read behind the read pointer. The ring behind it
+  // holds the other 31 bursts.
+  localparam int RING = GRANT_FIFO_DEPTH - 1;
+
+  logic                   head_valid;
+  logic [2:0]             head_slice;
+  logic [4:0]             head_len;
   logic                   grant_pop;
+  logic                   head_free;
+  logic                   head_load;
+  logic                   ring_empty;
+  logic                   ring_push;
+  logic                   ring_pop;
+  logic [GRANT_PTR_W-1:0] ring_write_ptr;
+  logic [GRANT_PTR_W-1:0] ring_read_ptr;
+  logic [GRANT_PTR_W-1:0] ring_count;
+  logic [2:0]             ring_slice [RING];
+  logic [4:0]             ring_len   [RING];
+  logic [2:0]             ring_head_slice;
+  logic [4:0]             ring_head_len;
+
+  function automatic logic [GRANT_PTR_W-1:0] next_ptr(input logic [GRANT_PTR_W-1:0] ptr);
+    if (ptr == GRANT_PTR_W'(RING - 1)) begin
+      return '0;
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  assign head_free  = !head_valid || grant_pop;
+  assign ring_empty = (ring_count == '0);
+  assign ring_pop   = head_free && !ring_empty;
+  assign ring_push  = issued && !(head_free && ring_empty);
+  assign head_load  = head_free && (issued || !ring_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      grant_write_ptr <= '0;
-      grant_read_ptr  <= '0;
-      grant_count     <= '0;
+      head_valid     <= 1'b0;
+      ring_write_ptr <= '0;
+      ring_read_ptr  <= '0;
+      ring_count     <= '0;
     end else begin
-      grant_write_ptr <= grant_write_ptr + GRANT_PTR_W'(issued);
-      grant_read_ptr  <= grant_read_ptr + GRANT_PTR_W'(grant_pop);
-      grant_count     <= grant_count + (GRANT_PTR_W + 1)'(issued) - (GRANT_PTR_W + 1)'(grant_pop);
+      head_valid <= !head_free || issued || !ring_empty;
+      if (ring_push) begin
+        ring_write_ptr <= next_ptr(ring_write_ptr);
+      end
+      if (ring_pop) begin
+        ring_read_ptr <= next_ptr(ring_read_ptr);
+      end
+      // A step, not a sum, so that the late pop only selects
+      if (ring_push && !ring_pop) begin
+        ring_count <= ring_count + 1'b1;
+      end else if (ring_pop && !ring_push) begin
+        ring_count <= ring_count - 1'b1;
+      end
     end
   end
 
-  for (genvar e = 0; e < GRANT_FIFO_DEPTH; e++) begin : g_grant
+  always_comb begin
+    ring_head_slice = '0;
+    ring_head_len   = '0;
+    for (int e = 0; e < RING; e++) begin
+      ring_head_slice = ring_head_slice | ({3{ring_read_ptr == GRANT_PTR_W'(e)}} & ring_slice[e]);
+      ring_head_len   = ring_head_len | ({5{ring_read_ptr == GRANT_PTR_W'(e)}} & ring_len[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_slice <= ring_empty ? issued_slice : ring_head_slice;
+      head_len   <= ring_empty ? issued_len : ring_head_len;
+    end
+  end
+
+  for (genvar e = 0; e < RING; e++) begin : g_grant
     logic entry_clk;
 
     hje_clock_gate u_gate (
       .clk     (clk),
-      .enable  (issued && grant_write_ptr == GRANT_PTR_W'(e)),
+      .enable  (ring_push && ring_write_ptr == GRANT_PTR_W'(e)),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -78,8 +133,8 @@ module hje_top_axi_write
       stored_len   <= issued_len;
     end
 
-    assign grant_slice[e] = stored_slice;
-    assign grant_len[e]   = stored_len;
+    assign ring_slice[e] = stored_slice;
+    assign ring_len[e]   = stored_len;
   end
 
   // ---------------------------------------------------------------------------
@@ -91,9 +146,6 @@ module hje_top_axi_write
   // the previous pull must therefore leave at least the difference of the
   // two columns in idle cycles after it, or its beat would overtake the
   // earlier one on the chain.
-  logic                head_valid;
-  logic [2:0]          head_slice;
-  logic [4:0]          head_len;
   logic [1:0]          head_column;
   logic [4:0]          pulled;
   logic [1:0]          last_column;
@@ -104,9 +156,6 @@ module hje_top_axi_write
   logic                do_pull;
   logic                fifo_taken;
 
-  assign head_valid  = (grant_count != '0);
-  assign head_slice  = grant_slice[grant_read_ptr];
-  assign head_len    = grant_len[grant_read_ptr];
   assign head_column = head_slice[1:0];
 
   assign gap_ok    = (head_column >= last_column) | (idle >= last_column - head_column);
@@ -141,7 +190,7 @@ module hje_top_axi_write
   // ---------------------------------------------------------------------------
   write_beat_t head_beat;
 
-  hje_top_pin_fifo #(
+  hje_top_axi_w_fifo #(
     .WIDTH ($bits(write_beat_t)),
     .DEPTH (W_FIFO_DEPTH)
   ) u_fifo (
