@@ -211,7 +211,7 @@ R3-4    Partitions 1 and 2 (slices 1 and 2) are       minor     Keep the first r
         reload overflows a bucket of its slice that             OVF_INFO. Software then reads           one cycle and a cycle apart,
         is full of tuples of partition 9 or 10. In              PART_STATE and retries each failed      not yet run
         one cycle the OVF registers keep slice 1                reload to get its report.
-        only, and a cycle apart the later report
+        only, and a cycle apart the later report                Done: OVERRUN is OVF_INFO bit 30.
         overwrites the earlier. RELOAD_OVF is set
         once, and the other partition stays SPILLED
         with no report of the bucket that software
@@ -219,9 +219,9 @@ R3-4    Partitions 1 and 2 (slices 1 and 2) are       minor     Keep the first r
 R3-5    With REGION_LOG2 = 10, partition 3 is         minor     Refuse CLEAR with PSLVERR while any     testbench run apb, not yet run
         evicted and sent 65 probes, so slice 3 sets             STATUS.FATAL bit is set, because only
         FATAL and stops its input while tuples for              rst_n recovers the slice.
-        it wait in the top. ENABLE is written 0 and
-        CLEAR is sent. CLEAR is accepted because
-        BUSY is 0, and it waits for slice queues
+        it wait in the top. ENABLE is written 0 and             Done. A FATAL bit set while an
+        CLEAR is sent. CLEAR is accepted because                accepted CLEAR waits also ends it
+        BUSY is 0, and it waits for slice queues                with PSLVERR.
         that never empty, so apb_pready stays low
         until rst_n.
 ======  ============================================  ========  ======================================  ==============================

@@ -385,7 +385,7 @@ Offset   Name              Access  Domain  Fields
 0x018    CMD               WO      core    [7:0] PART, [9:8] OP (1 EVICT, 2 RELOAD, 3 CLEAR)
 0x01C    IRQ_STATUS        RW1C    core    [0] AXI_ERR, [1] RELOAD_OVF, [2] FATAL
 0x020    IRQ_ENABLE        RW      APB     [2:0] one enable per IRQ_STATUS bit
-0x024    OVF_INFO          RO      core    [31] VALID, [10:8] SLICE, [7:0] BUCKET
+0x024    OVF_INFO          RO      core    [31] VALID, [30] OVERRUN, [10:8] SLICE, [7:0] BUCKET
 0x028    OVF_PARTS_LO      RO      core    Partition of slot n in bits [8n+7:8n], n = 0 to 3
 0x02C    OVF_PARTS_HI      RO      core    Partition of slot n in bits [8n-25:8n-32], n = 4 to 7
 0x030    OVF_MASK          RO      core    [7:0] slot n of the bucket holds a tuple
@@ -417,12 +417,19 @@ REGION_LOG2 outside 10 to 26 also ends with an error.
 A write to CMD sends one command. The access completes when the owning slice
 has accepted or refused it. EVICT is accepted only for a RESIDENT partition
 and RELOAD only for a SPILLED one. CLEAR is accepted only while CTRL.ENABLE is
-0 and STATUS.BUSY is 0, and then applies to every partition: it waits until
-every tuple inside the engine has been decided and every AXI transaction has
-completed, empties the table and every stream, and makes every partition
-RESIDENT with epoch 0. Results already formed are still delivered. A refused
-command, or OP 0, ends the access with ``apb_pslverr`` high and changes
-nothing.
+0, STATUS.BUSY is 0 and no STATUS.FATAL bit is set, and then applies to every
+partition: it waits until every tuple inside the engine has been decided and
+every AXI transaction has completed, empties the table and every stream, and
+makes every partition RESIDENT with epoch 0. Results already formed are still
+delivered. A refused command, or OP 0, ends the access with ``apb_pslverr``
+high and changes nothing.
+
+A slice that has set STATUS.FATAL takes no more tuples, so a CLEAR could wait
+for it forever. A FATAL bit that is set while an accepted CLEAR waits
+therefore ends the access with ``apb_pslverr`` high. Nothing has changed if
+this happens while tuples are still queued in the top level, but after that
+some slices may already be cleared. Only ``rst_n`` recovers the engine in
+either case (section 5.4).
 
 IRQ_STATUS bits are set by the core and cleared by writing 1.
 ``apb_irq`` is high while any IRQ_STATUS bit and its IRQ_ENABLE bit are both
@@ -431,7 +438,16 @@ IRQ_STATUS bits are set by the core and cleared by writing 1.
 handshake.
 
 OVF_INFO.VALID is set with IRQ_STATUS.RELOAD_OVF, and is cleared with it. The
-other OVF fields describe the most recent reload overflow.
+other OVF fields describe the first reload overflow reported while VALID was
+0, and keep it until RELOAD_OVF is cleared. When several slices report an
+overflow in the same cycle, the lowest slice is kept. OVF_INFO.OVERRUN is set
+when a report is not kept, either because VALID is already 1 or because a
+lower slice reported in the same cycle, and it is cleared with VALID. A
+report that arrives in the cycle in which a write clears RELOAD_OVF is kept
+and leaves VALID at 1. With OVERRUN set, software should handle the kept
+report, clear RELOAD_OVF, and then read PART_STATE. A partition whose reload
+it started and that is still SPILLED is sent RELOAD again, which reports its
+overflow anew.
 
 The counters count tuples and results at the ports. PART_STATE reads the
 engine's map.

@@ -58,6 +58,7 @@ module hje_top_control
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     COMMAND,
     CLEAR_DRAIN,
@@ -81,6 +82,31 @@ module hje_top_control
   localparam logic [9:0] CNT_BUILDS    = 10'h011;
   localparam logic [9:0] CNT_RESULTS   = 10'h012;
 
+  // Port counters
+  localparam int COUNTERS      = 3;
+  localparam int COUNT_PROBES  = 0;
+  localparam int COUNT_BUILDS  = 1;
+  localparam int COUNT_RESULTS = 2;
+
+  // One bit per core register
+  typedef struct packed {
+    logic ctrl;
+    logic status;
+    logic spill_base_lo;
+    logic spill_base_hi;
+    logic region_log2;
+    logic cmd;
+    logic irq_status;
+    logic ovf_info;
+    logic ovf_parts_lo;
+    logic ovf_parts_hi;
+    logic ovf_mask;
+    logic cnt_probes;
+    logic cnt_builds;
+    logic cnt_results;
+    logic part_state;
+  } select_t;
+
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -92,7 +118,6 @@ module hje_top_control
   // ---------------------------------------------------------------------------
   logic        request_sync;
   state_t      state;
-  logic        armed;
   logic [9:0]  addr;
   logic        write;
   logic [31:0] wdata;
@@ -108,78 +133,107 @@ module hje_top_control
     .q     (request_sync)
   );
 
-  assign core_busy   = ~armed;
-  assign core_done   = (state == DONE);
   assign status_part = addr[7:0];
 
   // ---------------------------------------------------------------------------
   // Register file
   // ---------------------------------------------------------------------------
-  logic [31:0]       cnt_probes;
-  logic [31:0]       cnt_builds;
-  logic [31:0]       cnt_results;
-  logic [2:0]        delivered;
-  logic              axi_err;
-  logic              reload_ovf;
-  logic              fatal_irq;
-  logic [SLICES-1:0] fatal_seen;
-  logic [2:0]        ovf_slice;
-  logic [7:0]        ovf_bucket;
-  logic [63:0]       ovf_parts;
-  logic [7:0]        ovf_mask;
-  logic              all_streams_empty;
-  logic              config_writable;
-  logic [31:0]       read_value;
-  logic              read_known;
+  logic [COUNTERS-1:0][31:0] count;
+  logic                      axi_err;
+  logic                      reload_ovf;
+  logic                      ovf_overrun;
+  logic                      fatal_irq;
+  logic [SLICES-1:0]         fatal_seen;
+  logic [2:0]                ovf_slice;
+  logic [7:0]                ovf_bucket;
+  logic [63:0]               ovf_parts;
+  logic [7:0]                ovf_mask;
+  logic                      all_streams_empty;
+  logic                      config_writable;
 
   assign all_streams_empty = &streams_empty;
   assign config_writable   = ~enable & all_streams_empty;
   assign irq_status        = {fatal_irq, reload_ovf, axi_err};
 
+  // ---------------------------------------------------------------------------
+  // Address decode and read multiplexer
+  // ---------------------------------------------------------------------------
+  // The decode is registered in DECODE and the map's entry on every cycle,
+  // so that EXECUTE reads through an AND-OR of flops.
+  select_t     decode;
+  select_t     select;
+  logic [4:0]  part_status;
+  logic        read_known;
+  logic [31:0] read_value;
+
   always_comb begin
-    read_known = 1'b1;
-    read_value = 32'd0;
-    if (addr[9:8] == 2'b01) begin
-      read_value = {26'd0, status_epoch, 1'b0, status_state};
-    end else begin
-      case (addr)
-        CTRL:          read_value = {31'd0, enable};
-        STATUS:        read_value = {16'd0, fatal, 5'd0, any_busy, all_streams_empty, enable};
-        SPILL_BASE_LO: read_value = {spill_base[31:10], 10'd0};
-        SPILL_BASE_HI: read_value = {24'd0, spill_base[39:32]};
-        REGION_LOG2:   read_value = {27'd0, region_log2};
-        CMD:           read_value = 32'd0;
-        IRQ_STATUS:    read_value = {29'd0, irq_status};
-        OVF_INFO:      read_value = {reload_ovf, 20'd0, ovf_slice, ovf_bucket};
-        OVF_PARTS_LO:  read_value = ovf_parts[31:0];
-        OVF_PARTS_HI:  read_value = ovf_parts[63:32];
-        OVF_MASK:      read_value = {24'd0, ovf_mask};
-        CNT_PROBES:    read_value = cnt_probes;
-        CNT_BUILDS:    read_value = cnt_builds;
-        CNT_RESULTS:   read_value = cnt_results;
-        default:       read_known = 1'b0;
-      endcase
-    end
+    decode               = '0;
+    decode.ctrl          = (addr == CTRL);
+    decode.status        = (addr == STATUS);
+    decode.spill_base_lo = (addr == SPILL_BASE_LO);
+    decode.spill_base_hi = (addr == SPILL_BASE_HI);
+    decode.region_log2   = (addr == REGION_LOG2);
+    decode.cmd           = (addr == CMD);
+    decode.irq_status    = (addr == IRQ_STATUS);
+    decode.ovf_info      = (addr == OVF_INFO);
+    decode.ovf_parts_lo  = (addr == OVF_PARTS_LO);
+    decode.ovf_parts_hi  = (addr == OVF_PARTS_HI);
+    decode.ovf_mask      = (addr == OVF_MASK);
+    decode.cnt_probes    = (addr == CNT_PROBES);
+    decode.cnt_builds    = (addr == CNT_BUILDS);
+    decode.cnt_results   = (addr == CNT_RESULTS);
+    decode.part_state    = (addr[9:8] == 2'b01);
   end
+
+  always_ff @(posedge clk) begin
+    part_status <= {status_epoch, status_state};
+  end
+
+  assign read_known = |select;
+
+  assign read_value = ({32{select.ctrl}}          & {31'd0, enable})
+                    | ({32{select.status}}        & {16'd0, fatal, 5'd0, any_busy, all_streams_empty, enable})
+                    | ({32{select.spill_base_lo}} & {spill_base[31:10], 10'd0})
+                    | ({32{select.spill_base_hi}} & {24'd0, spill_base[39:32]})
+                    | ({32{select.region_log2}}   & {27'd0, region_log2})
+                    | ({32{select.irq_status}}    & {29'd0, irq_status})
+                    | ({32{select.ovf_info}}      & {reload_ovf, ovf_overrun, 19'd0, ovf_slice, ovf_bucket})
+                    | ({32{select.ovf_parts_lo}}  & ovf_parts[31:0])
+                    | ({32{select.ovf_parts_hi}}  & ovf_parts[63:32])
+                    | ({32{select.ovf_mask}}      & {24'd0, ovf_mask})
+                    | ({32{select.cnt_probes}}    & count[COUNT_PROBES])
+                    | ({32{select.cnt_builds}}    & count[COUNT_BUILDS])
+                    | ({32{select.cnt_results}}   & count[COUNT_RESULTS])
+                    | ({32{select.part_state}}    & {26'd0, part_status[4:3], 1'b0, part_status[2:0]});
 
   // ---------------------------------------------------------------------------
   // Access sequencer
   // ---------------------------------------------------------------------------
   // A request that is already high when the core leaves reset was cut by
   // that reset. It is answered with an error and not executed, and the core
-  // takes requests again only after it has seen the line low. busy is the
-  // inverse of armed, which is set only in IDLE, so it is high in every other
-  // state and from reset until the line is seen low, and crosses from one flop.
+  // takes requests again only after it has seen the line low. core_busy is
+  // cleared only in IDLE and DONE, so it is high in every other state and
+  // from reset until the line is seen low. core_busy and core_done are flops
+  // of their own because each feeds a synchronizer in the APB domain.
   logic [2:0]        command_slice;
   logic [SLICES-1:0] clear_done;
   logic              clear_refused;
   logic [1:0]        op;
   logic              region_ok;
-
+  logic              any_fatal;
+  logic              command_start;
+  logic              clear_start;
   logic              refused_now;
+  logic [2:0]        clear_mask;
 
-  assign op        = wdata[9:8];
-  assign region_ok = (wdata[4:0] >= 5'd10) & (wdata[4:0] <= 5'd26);
+  assign op            = wdata[9:8];
+  assign region_ok     = (wdata[4:0] >= 5'd10) & (wdata[4:0] <= 5'd26);
+  assign any_fatal     = |fatal;
+  assign command_start = write & select.cmd & ((op == CMD_EVICT) | (op == CMD_RELOAD));
+
+  // CLEAR is refused while a slice is stopped by FATAL, because the tuples
+  // queued for that slice would never drain.
+  assign clear_start   = write & select.cmd & (op == CMD_CLEAR) & ~enable & ~any_busy & ~any_fatal;
 
   always_comb begin
     refused_now = 1'b0;
@@ -193,10 +247,12 @@ module hje_top_control
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       state          <= IDLE;
-      armed          <= 1'b0;
+      core_busy      <= 1'b1;
+      core_done      <= 1'b0;
       addr           <= 10'd0;
       write          <= 1'b0;
       wdata          <= 32'd0;
+      select         <= '0;
       response_rdata <= 32'd0;
       response_error <= 1'b0;
       enable         <= 1'b0;
@@ -208,94 +264,112 @@ module hje_top_control
       command_slice  <= 3'd0;
       clear_done     <= '0;
       clear_refused  <= 1'b0;
+      clear_mask     <= 3'd0;
     end else begin
       command_valid <= '0;
+      clear_mask    <= 3'd0;
       case (state)
         IDLE: begin
           if (!request_sync) begin
-            armed <= 1'b1;
-          end else if (armed) begin
-            armed <= 1'b0;
-            addr  <= request_addr;
-            write <= request_write;
-            wdata <= request_wdata;
-            state <= EXECUTE;
+            core_busy <= 1'b0;
+          end else if (!core_busy) begin
+            core_busy <= 1'b1;
+            addr      <= request_addr;
+            write     <= request_write;
+            wdata     <= request_wdata;
+            state     <= DECODE;
           end else begin
             response_rdata <= 32'd0;
             response_error <= 1'b1;
+            core_done      <= 1'b1;
             state          <= DONE;
+          end
+        end
+
+        // Write-1 mask of IRQ_STATUS, applied in EXECUTE
+        DECODE: begin
+          select <= decode;
+          state  <= EXECUTE;
+          if (write && decode.irq_status) begin
+            clear_mask <= wdata[2:0];
           end
         end
 
         EXECUTE: begin
           response_rdata <= 32'd0;
-          response_error <= 1'b0;
-          state          <= DONE;
+          response_error <= ~read_known;
           if (!write) begin
             response_rdata <= read_value;
-            response_error <= ~read_known;
+          end
+
+          // Writes
+          if (write && select.ctrl) begin
+            enable <= wdata[0];
+          end
+          if (write && select.spill_base_lo) begin
+            if (config_writable) begin
+              spill_base[31:10] <= wdata[31:10];
+            end else begin
+              response_error <= 1'b1;
+            end
+          end
+          if (write && select.spill_base_hi) begin
+            if (config_writable) begin
+              spill_base[39:32] <= wdata[7:0];
+            end else begin
+              response_error <= 1'b1;
+            end
+          end
+          if (write && select.region_log2) begin
+            if (config_writable && region_ok) begin
+              region_log2 <= wdata[4:0];
+            end else begin
+              response_error <= 1'b1;
+            end
+          end
+          if (write && select.cmd) begin
+            command_op    <= op;
+            command_part  <= wdata[7:3];
+            command_slice <= wdata[2:0];
+            if (command_start) begin
+              command_valid[wdata[2:0]] <= 1'b1;
+            end
+            if (!command_start && !clear_start) begin
+              response_error <= 1'b1;
+            end
+          end
+
+          if (command_start) begin
+            state <= COMMAND;
+          end else if (clear_start) begin
+            clear_done    <= '0;
+            clear_refused <= 1'b0;
+            state         <= CLEAR_DRAIN;
           end else begin
-            case (addr)
-              CTRL: begin
-                enable <= wdata[0];
-              end
-              SPILL_BASE_LO: begin
-                if (config_writable) begin
-                  spill_base[31:10] <= wdata[31:10];
-                end else begin
-                  response_error <= 1'b1;
-                end
-              end
-              SPILL_BASE_HI: begin
-                if (config_writable) begin
-                  spill_base[39:32] <= wdata[7:0];
-                end else begin
-                  response_error <= 1'b1;
-                end
-              end
-              REGION_LOG2: begin
-                if (config_writable & region_ok) begin
-                  region_log2 <= wdata[4:0];
-                end else begin
-                  response_error <= 1'b1;
-                end
-              end
-              CMD: begin
-                command_op    <= op;
-                command_part  <= wdata[7:3];
-                command_slice <= wdata[2:0];
-                if (op == CMD_EVICT || op == CMD_RELOAD) begin
-                  command_valid[wdata[2:0]] <= 1'b1;
-                  state <= COMMAND;
-                end else if (op == CMD_CLEAR && !enable && !any_busy) begin
-                  clear_done    <= '0;
-                  clear_refused <= 1'b0;
-                  state         <= CLEAR_DRAIN;
-                end else begin
-                  response_error <= 1'b1;
-                end
-              end
-              IRQ_STATUS, STATUS, OVF_INFO, OVF_PARTS_LO, OVF_PARTS_HI, OVF_MASK,
-              CNT_PROBES, CNT_BUILDS, CNT_RESULTS: begin
-              end
-              default: begin
-                response_error <= ~read_known;
-              end
-            endcase
+            core_done <= 1'b1;
+            state     <= DONE;
           end
         end
 
         COMMAND: begin
           if (command_done[command_slice]) begin
             response_error <= (command_result[command_slice] != CMD_ACCEPTED);
+            core_done      <= 1'b1;
             state          <= DONE;
           end
         end
 
         // CLEAR goes to every slice once no tuple is left in the top's stages
-        // and queues, so that none reaches a slice after its CLEAR.
+        // and queues, so that none reaches a slice after its CLEAR. A FATAL
+        // bit set while it waits ends the access with an error instead,
+        // because a stopped slice never drains. Before CLEAR_WAIT nothing has
+        // been cleared yet.
         CLEAR_DRAIN: begin
-          if (tuple_path_empty) begin
+          if (any_fatal) begin
+            response_error <= 1'b1;
+            core_done      <= 1'b1;
+            state          <= DONE;
+          end else if (tuple_path_empty) begin
             command_valid <= '1;
             state         <= CLEAR_WAIT;
           end
@@ -306,19 +380,26 @@ module hje_top_control
           clear_refused <= clear_refused | refused_now;
           if (&(clear_done | command_done)) begin
             response_error <= clear_refused | refused_now;
+            core_done      <= 1'b1;
+            state          <= DONE;
+          end else if (any_fatal) begin
+            response_error <= 1'b1;
+            core_done      <= 1'b1;
             state          <= DONE;
           end
         end
 
         DONE: begin
           if (!request_sync) begin
-            armed <= 1'b1;
-            state <= IDLE;
+            core_busy <= 1'b0;
+            core_done <= 1'b0;
+            state     <= IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          core_done <= 1'b0;
+          state     <= IDLE;
         end
       endcase
     end
@@ -328,16 +409,19 @@ module hje_top_control
   // Interrupt status and the overflow report
   // ---------------------------------------------------------------------------
   // A new event wins over a write of 1 in the same cycle, so none is lost.
-  logic       status_write;
-  logic [2:0] clear_mask;
-  logic [2:0] ovf_source;
-  logic       any_overflow;
+  // The OVF registers keep the first report until RELOAD_OVF is cleared. A
+  // report that finds them held, or that loses to a lower slice in the same
+  // cycle, sets the overrun bit instead.
+  logic [2:0]        ovf_source;
+  logic              any_overflow;
+  logic              several_overflows;
+  logic              ovf_open;
   logic [SLICES-1:0] fatal_rise;
 
-  assign status_write = (state == EXECUTE) & write & (addr == IRQ_STATUS);
-  assign clear_mask   = status_write ? wdata[2:0] : 3'd0;
-  assign any_overflow = |overflow_valid;
-  assign fatal_rise   = fatal & ~fatal_seen;
+  assign any_overflow      = |overflow_valid;
+  assign several_overflows = |(overflow_valid & (overflow_valid - SLICES'(1)));
+  assign ovf_open          = ~reload_ovf | clear_mask[1];
+  assign fatal_rise        = fatal & ~fatal_seen;
 
   always_comb begin
     ovf_source = 3'd0;
@@ -350,20 +434,22 @@ module hje_top_control
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      axi_err    <= 1'b0;
-      reload_ovf <= 1'b0;
-      fatal_irq  <= 1'b0;
-      fatal_seen <= '0;
-      ovf_slice  <= 3'd0;
-      ovf_bucket <= 8'd0;
-      ovf_parts  <= 64'd0;
-      ovf_mask   <= 8'd0;
+      axi_err     <= 1'b0;
+      reload_ovf  <= 1'b0;
+      ovf_overrun <= 1'b0;
+      fatal_irq   <= 1'b0;
+      fatal_seen  <= '0;
+      ovf_slice   <= 3'd0;
+      ovf_bucket  <= 8'd0;
+      ovf_parts   <= 64'd0;
+      ovf_mask    <= 8'd0;
     end else begin
-      axi_err    <= axi_error | (axi_err & ~clear_mask[0]);
-      reload_ovf <= any_overflow | (reload_ovf & ~clear_mask[1]);
-      fatal_irq  <= (|fatal_rise) | (fatal_irq & ~clear_mask[2]);
-      fatal_seen <= fatal;
-      if (any_overflow) begin
+      axi_err     <= axi_error | (axi_err & ~clear_mask[0]);
+      reload_ovf  <= any_overflow | (reload_ovf & ~clear_mask[1]);
+      ovf_overrun <= ovf_open ? several_overflows : (ovf_overrun | any_overflow);
+      fatal_irq   <= (|fatal_rise) | (fatal_irq & ~clear_mask[2]);
+      fatal_seen  <= fatal;
+      if (any_overflow && ovf_open) begin
         ovf_slice  <= ovf_source;
         ovf_bucket <= overflow[ovf_source].bucket;
         ovf_mask   <= overflow[ovf_source].mask;
@@ -377,25 +463,68 @@ module hje_top_control
   // ---------------------------------------------------------------------------
   // Counters of tuples and results at the ports
   // ---------------------------------------------------------------------------
-  logic [2:0] kept;
+  // Each counter adds a registered increment of at most 4. Only the lowest
+  // nibble takes a sum, and a nibble above it steps by one when the lowest
+  // nibble carries out and every nibble between them is 0xF. Those nibble
+  // flags are registered and lag the count by up to two cycles. This is
+  // safe because the lowest nibble carries out at most every fourth cycle,
+  // and it keeps the carry out of a chain through the count. Every nibble
+  // changes in the same cycle, so a read always sees a whole count.
+  localparam int NIBBLES = 8;
+
+  logic [COUNTERS-1:0][2:0]         increment;
+  logic [COUNTERS-1:0][4:0]         low_sum;
+  logic [COUNTERS-1:0][NIBBLES-2:1] nibble_full;
+  logic [COUNTERS-1:0][NIBBLES-1:2] below_full;
+  logic [COUNTERS-1:0][NIBBLES-1:1] step;
+  logic [2:0]                       kept;
 
   assign kept = 3'(result_keep[0]) + 3'(result_keep[1]) + 3'(result_keep[2]) + 3'(result_keep[3]);
 
+  always_comb begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      low_sum[counter] = {1'b0, count[counter][3:0]} + 5'(increment[counter]);
+      step[counter][1] = low_sum[counter][4];
+      for (int nibble = 2; nibble < NIBBLES; nibble++) begin
+        step[counter][nibble] = low_sum[counter][4] & below_full[counter][nibble];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      cnt_probes  <= 32'd0;
-      cnt_builds  <= 32'd0;
-      cnt_results <= 32'd0;
-      delivered   <= 3'd0;
+      increment   <= '0;
+      count       <= '0;
+      nibble_full <= '0;
+      below_full  <= '0;
     end else begin
-      if (accept_valid && !accept_build) begin
-        cnt_probes <= cnt_probes + 32'(accept_count);
+      increment[COUNT_PROBES]  <= (accept_valid && !accept_build) ? accept_count : 3'd0;
+      increment[COUNT_BUILDS]  <= (accept_valid && accept_build) ? accept_count : 3'd0;
+      increment[COUNT_RESULTS] <= result_taken ? kept : 3'd0;
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        count[counter][3:0] <= low_sum[counter][3:0];
+        for (int nibble = 1; nibble < NIBBLES; nibble++) begin
+          if (step[counter][nibble]) begin
+            count[counter][4*nibble +: 4] <= count[counter][4*nibble +: 4] + 4'd1;
+          end
+        end
+        for (int nibble = 1; nibble < NIBBLES - 1; nibble++) begin
+          nibble_full[counter][nibble] <= (count[counter][4*nibble +: 4] == 4'hF);
+        end
+        for (int nibble = 2; nibble < NIBBLES; nibble++) begin
+          below_full[counter][nibble] <= &(nibble_full[counter] | ~(NIBBLES-2)'((1 << (nibble - 1)) - 1));
+        end
       end
-      if (accept_valid && accept_build) begin
-        cnt_builds <= cnt_builds + 32'(accept_count);
+    end
+  end
+
+  // The nibble flags rely on this bound
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        assert (increment[counter] <= 3'd4)
+          else $error("counter increment above 4");
       end
-      delivered   <= result_taken ? kept : 3'd0;
-      cnt_results <= cnt_results + 32'(delivered);
     end
   end
 
