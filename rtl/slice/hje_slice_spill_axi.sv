@@ -301,7 +301,7 @@ module hje_slice_spill_axi
   // already outstanding hold off a flush from bank 1.
   assign bank1_reading = q_valid != 2'b00;
 
-  bank1_read_or_flush : assert property (@(posedge clk) disable iff (!rst_n)
+  bank1_read_or_flush : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(aw_send && aw_page[1] && ar_request));
 
   always_ff @(posedge clk) begin

@@ -578,12 +578,12 @@ module hje_slice_spill_pages
 
   assign bank1_taken = bank_ce[1] && !inject_grant;
 
-  bank1_single_use : assert property (@(posedge clk) disable iff (!rst_n)
+  bank1_single_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(w_read && w_read_page[1] && r_write));
 
   // Truncation comes only as a partition leaves RESIDENT, when no build of
   // it can be waiting to be appended.
-  trunc_behind_queue : assert property (@(posedge clk) disable iff (!rst_n)
+  trunc_behind_queue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(trunc_valid && queue_valid[0] && (queue_stream[0] == {trunc_part, 1'b0})));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
