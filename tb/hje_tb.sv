@@ -1,0 +1,2536 @@
+// ============================================================================
+// hje_tb.sv
+// Self-checking top-level testbench of hje_top
+// ============================================================================
+
+module hje_tb;
+  import hje_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real clk_period_ns = 0.709;
+  real apb_period_ns = 10.0;
+
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.709;
+    end
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an odd offset and stays asynchronous to clk
+  initial begin
+    #3.137;
+    forever begin
+      #(apb_period_ns / 2.0);
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // ===========================================================================
+  // Design and models
+  // ===========================================================================
+  logic          in_valid;
+  logic          in_ready;
+  logic [511:0]  in_data;
+  logic [3:0]    in_keep;
+  logic          in_build;
+  logic          res_valid;
+  logic          res_ready;
+  logic [511:0]  res_data;
+  logic [3:0]    res_keep;
+
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic          apb_irq;
+
+  logic [3:0]    m_axi_arid;
+  logic [39:0]   m_axi_araddr;
+  logic [7:0]    m_axi_arlen;
+  logic [2:0]    m_axi_arsize;
+  logic [1:0]    m_axi_arburst;
+  logic          m_axi_arlock;
+  logic [3:0]    m_axi_arcache;
+  logic [2:0]    m_axi_arprot;
+  logic [3:0]    m_axi_arqos;
+  logic          m_axi_arvalid;
+  logic          m_axi_arready;
+  logic [3:0]    m_axi_rid;
+  logic [255:0]  m_axi_rdata;
+  logic [1:0]    m_axi_rresp;
+  logic          m_axi_rlast;
+  logic          m_axi_rvalid;
+  logic          m_axi_rready;
+  logic [3:0]    m_axi_awid;
+  logic [39:0]   m_axi_awaddr;
+  logic [7:0]    m_axi_awlen;
+  logic [2:0]    m_axi_awsize;
+  logic [1:0]    m_axi_awburst;
+  logic          m_axi_awlock;
+  logic [3:0]    m_axi_awcache;
+  logic [2:0]    m_axi_awprot;
+  logic [3:0]    m_axi_awqos;
+  logic          m_axi_awvalid;
+  logic          m_axi_awready;
+  logic [255:0]  m_axi_wdata;
+  logic [31:0]   m_axi_wstrb;
+  logic          m_axi_wlast;
+  logic          m_axi_wvalid;
+  logic          m_axi_wready;
+  logic [3:0]    m_axi_bid;
+  logic [1:0]    m_axi_bresp;
+  logic          m_axi_bvalid;
+  logic          m_axi_bready;
+
+  logic [15:0]   scan_out;
+
+  hje_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arlock   (m_axi_arlock),
+    .m_axi_arcache  (m_axi_arcache),
+    .m_axi_arprot   (m_axi_arprot),
+    .m_axi_arqos    (m_axi_arqos),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_awid     (m_axi_awid),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_awsize   (m_axi_awsize),
+    .m_axi_awburst  (m_axi_awburst),
+    .m_axi_awlock   (m_axi_awlock),
+    .m_axi_awcache  (m_axi_awcache),
+    .m_axi_awprot   (m_axi_awprot),
+    .m_axi_awqos    (m_axi_awqos),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_bid      (m_axi_bid),
+    .m_axi_bresp    (m_axi_bresp),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_keep        (in_keep),
+    .in_build       (in_build),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_data       (res_data),
+    .res_keep       (res_keep)
+  );
+
+  hje_tb_apb_driver u_apb (
+    .pclk     (apb_pclk),
+    .presetn  (apb_presetn),
+    .psel     (apb_psel),
+    .penable  (apb_penable),
+    .pwrite   (apb_pwrite),
+    .paddr    (apb_paddr),
+    .pwdata   (apb_pwdata),
+    .prdata   (apb_prdata),
+    .pready   (apb_pready),
+    .pslverr  (apb_pslverr)
+  );
+
+  hje_tb_tuple_driver u_driver (
+    .clk      (clk),
+    .in_valid (in_valid),
+    .in_ready (in_ready),
+    .in_data  (in_data),
+    .in_keep  (in_keep),
+    .in_build (in_build)
+  );
+
+  hje_tb_scoreboard u_scoreboard (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_keep   (in_keep),
+    .in_build  (in_build),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .res_keep  (res_keep)
+  );
+
+  hje_tb_axi_memory u_memory (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .arid     (m_axi_arid),
+    .araddr   (m_axi_araddr),
+    .arlen    (m_axi_arlen),
+    .arsize   (m_axi_arsize),
+    .arburst  (m_axi_arburst),
+    .arlock   (m_axi_arlock),
+    .arcache  (m_axi_arcache),
+    .arprot   (m_axi_arprot),
+    .arqos    (m_axi_arqos),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .rid      (m_axi_rid),
+    .rdata    (m_axi_rdata),
+    .rresp    (m_axi_rresp),
+    .rlast    (m_axi_rlast),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready),
+    .awid     (m_axi_awid),
+    .awaddr   (m_axi_awaddr),
+    .awlen    (m_axi_awlen),
+    .awsize   (m_axi_awsize),
+    .awburst  (m_axi_awburst),
+    .awlock   (m_axi_awlock),
+    .awcache  (m_axi_awcache),
+    .awprot   (m_axi_awprot),
+    .awqos    (m_axi_awqos),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .wlast    (m_axi_wlast),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready)
+  );
+
+  // ===========================================================================
+  // Port checks that hold in every run
+  // ===========================================================================
+  // Checks start once the first reset has acted, because a gate-level
+  // start state is random.
+  bit  checks_on = 1'b0;
+  real last_clk_rise = 0.0;
+  real last_rst_change = 0.0;
+
+  function automatic bit gated_outputs_low();
+    return !in_ready && !res_valid && !m_axi_arvalid && !m_axi_awvalid && !m_axi_wvalid
+           && !m_axi_rready && !m_axi_bready;
+  endfunction
+
+  function automatic string gated_outputs_text();
+    return $sformatf("in_ready %b res_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                     in_ready, res_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid, m_axi_rready,
+                     m_axi_bready);
+  endfunction
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+  end
+
+  always @(rst_n) begin
+    last_rst_change = $realtime;
+  end
+
+  // rst_n gates these outputs directly, so they must be low 1 ps after it
+  // falls and at every edge while it is low
+  always @(negedge rst_n) begin
+    #0.001;
+    if (checks_on && !rst_n && !gated_outputs_low()) begin
+      fail($sformatf("outputs not low 1 ps after rst_n fell: %s", gated_outputs_text()));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && !rst_n && !gated_outputs_low()) begin
+      fail($sformatf("outputs not low during core reset: %s", gated_outputs_text()));
+    end
+    if (checks_on && rst_n && ($isunknown({in_ready, res_valid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid,
+                                           m_axi_rready, m_axi_bready}) || (res_valid && $isunknown(res_keep)))) begin
+      fail($sformatf("unknown value on a control output: %s res_keep %b", gated_outputs_text(), res_keep));
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (checks_on && apb_presetn && $isunknown({apb_pready, apb_irq})) begin
+      fail("unknown value on apb_pready or apb_irq");
+    end
+  end
+
+  // in_ready is a register output: it changes only at a clock edge, or
+  // when rst_n gates it
+  always @(in_ready) begin
+    if (checks_on && rst_n && $realtime != last_clk_rise && $realtime != last_rst_change) begin
+      fail("in_ready changed between clock edges");
+    end
+  end
+
+  // ===========================================================================
+  // Keys and tuples
+  // ===========================================================================
+  key_book book = new();
+
+  function automatic int fill_of(input int partition, input int bucket);
+    return book.fill_of(partition, bucket);
+  endfunction
+
+  function automatic logic [63:0] fresh_key(input int partition, input int bucket);
+    return book.fresh_key(partition, bucket);
+  endfunction
+
+  function automatic logic [63:0] lone_key();
+    return book.lone_key();
+  endfunction
+
+  function automatic tuple_t tuple_of(input logic [63:0] key);
+    return book.tuple_of(key);
+  endfunction
+
+  // Its key also becomes a stale key of the memory model
+  function automatic tuple_t new_build(input int partition, input int bucket);
+    tuple_t tuple;
+    tuple = book.new_build(partition, bucket);
+    u_memory.add_stale_key(partition, tuple.key);
+    return tuple;
+  endfunction
+
+  function automatic tuple_t new_build_in(input int partition);
+    return new_build(partition, book.roomy_bucket(partition, SLOTS));
+  endfunction
+
+  function automatic int roomy_bucket(input int partition, input int limit);
+    return book.roomy_bucket(partition, limit);
+  endfunction
+
+  function automatic logic [63:0] built_key(input int partition);
+    return book.built_key(partition);
+  endfunction
+
+  function automatic void forget_builds();
+    book.forget();
+  endfunction
+
+  // ===========================================================================
+  // Beats
+  // ===========================================================================
+  // Full beats in order, the last one partial, each in random lanes when
+  // scatter is set
+  function automatic void send(input bit build, input tuple_t tuples [$], input bit scatter);
+    tuple_t     lanes [4];
+    logic [3:0] keep;
+    int         count;
+    int         order [4];
+    for (int first = 0; first < tuples.size(); first += LANES) begin
+      count = (tuples.size() - first < LANES) ? tuples.size() - first : LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        order[lane] = lane;
+        lanes[lane] = '0;
+      end
+      if (scatter) begin
+        order.shuffle();
+      end
+      keep = '0;
+      for (int i = 0; i < count; i++) begin
+        lanes[order[i]] = tuples[first + i];
+        keep[order[i]] = 1'b1;
+      end
+      u_driver.push_tuples(build, keep, lanes);
+    end
+  endfunction
+
+  // One tuple a beat, all in one lane, so they are decided in this order
+  function automatic void send_in_lane(input bit build, input tuple_t tuples [$], input int lane);
+    tuple_t     lanes [4];
+    for (int i = 0; i < tuples.size(); i++) begin
+      lanes[0] = '0;
+      lanes[1] = '0;
+      lanes[2] = '0;
+      lanes[3] = '0;
+      lanes[lane] = tuples[i];
+      u_driver.push_tuples(build, 4'(1 << lane), lanes);
+    end
+  endfunction
+
+  function automatic void send_probes_of(input int partition, input int count);
+    tuple_t tuples [$];
+    for (int i = 0; i < count; i++) begin
+      tuples.push_back(tuple_of(built_key(partition)));
+    end
+    send(1'b0, tuples, 1'b1);
+  endfunction
+
+  // Probes of every key built in the partitions
+  function automatic void send_probes_of_all(input int partitions [$]);
+    tuple_t tuples [$];
+    foreach (partitions[i]) begin
+      for (int k = 0; k < book.keys_of[partitions[i]].size(); k++) begin
+        tuples.push_back(tuple_of(book.keys_of[partitions[i]][k]));
+      end
+    end
+    tuples.shuffle();
+    send(1'b0, tuples, 1'b1);
+  endfunction
+
+  // ===========================================================================
+  // Background probe load
+  // ===========================================================================
+  // Probes of keys in load_partitions keep the driver queue full while
+  // load_on is set. One probe in eight has a key that no build uses.
+  bit load_on = 1'b0;
+  int load_partitions [$];
+
+  task automatic load_process();
+    tuple_t tuples [$];
+    int     partition;
+    while (load_on) begin
+      if (u_driver.pending() < 8) begin
+        tuples.delete();
+        for (int lane = 0; lane < LANES; lane++) begin
+          partition = load_partitions[$urandom_range(load_partitions.size() - 1)];
+          if ($urandom_range(7) == 0 || book.keys_of[partition].size() == 0) begin
+            tuples.push_back(tuple_of(lone_key()));
+          end else begin
+            tuples.push_back(tuple_of(built_key(partition)));
+          end
+        end
+        send(1'b0, tuples, 1'b0);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic load_start(input int partitions [$]);
+    load_partitions = partitions;
+    load_on = 1'b1;
+    fork
+      load_process();
+    join_none
+  endtask
+
+  task automatic load_stop();
+    load_on = 1'b0;
+    @(posedge clk);
+    u_driver.wait_sent();
+  endtask
+
+  function automatic void all_partitions(output int partitions [$]);
+    partitions.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      partitions.push_back(p);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Registers and commands
+  // ===========================================================================
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_apb.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    u_apb.write(address, data);
+  endtask
+
+  task automatic command(input int op, input int partition, output bit refused);
+    logic [31:0] unused;
+    bit          aborted;
+    u_apb.access(1'b1, REG_CMD, {22'd0, 2'(op), 8'(partition)}, unused, refused, aborted);
+    if (aborted) begin
+      fail($sformatf("command %0d for partition %0d was aborted", op, partition));
+    end
+  endtask
+
+  task automatic command_accepted(input int op, input int partition);
+    bit refused;
+    command(op, partition, refused);
+    if (refused) begin
+      fail($sformatf("command %0d for partition %0d refused", op, partition));
+    end
+  endtask
+
+  task automatic command_refused(input int op, input int partition);
+    bit refused;
+    command(op, partition, refused);
+    if (!refused) begin
+      fail($sformatf("command %0d for partition %0d accepted, expected PSLVERR", op, partition));
+    end
+  endtask
+
+  task automatic part_state(input int partition, output int state, output int epoch);
+    logic [31:0] data;
+    reg_read(REG_PART_STATE + 12'(4 * partition), data);
+    state = int'(data[2:0]);
+    epoch = int'(data[5:4]);
+  endtask
+
+  task automatic wait_state(input int partition, input int state, input int timeout_cycles);
+    int seen_epoch;
+    wait_state_epoch(partition, state, timeout_cycles, seen_epoch);
+  endtask
+
+  task automatic wait_state_epoch(input int partition, input int state, input int timeout_cycles,
+                                  output int epoch);
+    int     seen_state;
+    longint start;
+    start = cycle;
+    forever begin
+      part_state(partition, seen_state, epoch);
+      if (seen_state == state) begin
+        break;
+      end
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("partition %0d still in state %0d after %0d cycles, waiting for state %0d",
+                       partition, seen_state, timeout_cycles, state));
+        break;
+      end
+    end
+  endtask
+
+  // Waits for the state, then checks the epoch read with it
+  task automatic expect_state(input int partition, input int state, input int epoch, input int timeout_cycles);
+    int seen_epoch;
+    wait_state_epoch(partition, state, timeout_cycles, seen_epoch);
+    if (seen_epoch != epoch) begin
+      fail($sformatf("partition %0d in state %0d with epoch %0d, expected epoch %0d",
+                     partition, state, seen_epoch, epoch));
+    end
+  endtask
+
+  // Commands for several partitions are sent back to back, then each is
+  // waited for
+  task automatic evict_all(input int partitions [$]);
+    foreach (partitions[i]) begin
+      command_accepted(OP_EVICT, partitions[i]);
+      u_scoreboard.expect_results(partitions[i], 1'b0);
+    end
+    foreach (partitions[i]) begin
+      wait_state(partitions[i], ST_SPILLED, 20000);
+    end
+  endtask
+
+  task automatic reload_all(input int partitions [$]);
+    foreach (partitions[i]) begin
+      command_accepted(OP_RELOAD, partitions[i]);
+    end
+    foreach (partitions[i]) begin
+      wait_state(partitions[i], ST_RESIDENT, 20000);
+      u_scoreboard.expect_results(partitions[i], 1'b1);
+    end
+  endtask
+
+  task automatic evict(input int partition);
+    int partitions [$];
+    partitions.push_back(partition);
+    evict_all(partitions);
+  endtask
+
+  task automatic reload(input int partition);
+    int partitions [$];
+    partitions.push_back(partition);
+    reload_all(partitions);
+  endtask
+
+  task automatic wait_irq_status(input int irq_bit, input int timeout_cycles);
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    forever begin
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[irq_bit]) begin
+        break;
+      end
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("IRQ_STATUS bit %0d not set after %0d cycles", irq_bit, timeout_cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_status(input int status_bit, input bit value, input int timeout_cycles);
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[status_bit] == value) begin
+        break;
+      end
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("STATUS bit %0d not %0d after %0d cycles", status_bit, value, timeout_cycles));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_not_busy(input int timeout_cycles);
+    wait_status(STATUS_BUSY, 1'b0, timeout_cycles);
+  endtask
+
+  // ===========================================================================
+  // Reset, start and drain
+  // ===========================================================================
+  // rst_n falls and rises away from clock edges, as an asynchronous reset.
+  // It is held for eight edges: the specification gives no shortest pulse,
+  // and the synchronized reset needs several edges to reach every flop.
+  localparam int RESET_EDGES = 8;
+
+  task automatic core_reset(input int cycles = RESET_EDGES);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    u_driver.flush();
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.6);
+    rst_n = 1'b1;
+    forget_builds();
+    u_memory.spill_base = '0;
+    u_memory.region_log2 = REGION_LOG2_RESET;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    @(posedge apb_pclk);
+    #(apb_period_ns * 0.4);
+    apb_presetn = 1'b0;
+    repeat (cycles) begin
+      @(posedge apb_pclk);
+    end
+    #(apb_period_ns * 0.3);
+    apb_presetn = 1'b1;
+  endtask
+
+  // A core register write repeated while the synchronized reset still
+  // refuses it
+  task automatic write_after_reset(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      u_apb.access(1'b1, address, data, unused, error, aborted);
+      if (!error && !aborted) begin
+        return;
+      end
+    end
+    fail($sformatf("write to 0x%03h refused 50 times after reset", address));
+  endtask
+
+  task automatic configure_spill(input logic [39:0] base, input int region_log2);
+    write_after_reset(REG_SPILL_BASE_LO, base[31:0]);
+    reg_write(REG_SPILL_BASE_HI, {24'd0, base[39:32]});
+    reg_write(REG_REGION_LOG2, region_log2);
+    u_memory.spill_base = base;
+    u_memory.region_log2 = region_log2;
+  endtask
+
+  task automatic enable_engine();
+    write_after_reset(REG_CTRL, 32'd1);
+  endtask
+
+  // Waits for every owed result, then quiet cycles longer for stray ones
+  task automatic drain(input int timeout_cycles, input int quiet = 40);
+    longint start;
+    u_driver.wait_sent();
+    start = cycle;
+    while (u_scoreboard.missing() != 0 && cycle - start < timeout_cycles) begin
+      @(posedge clk);
+    end
+    if (u_scoreboard.missing() != 0) begin
+      fail($sformatf("%0d results missing %0d cycles after the last beat", u_scoreboard.missing(),
+                     timeout_cycles));
+      u_scoreboard.report_missing(8);
+    end
+    repeat (quiet) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    reg_read(REG_CNT_PROBES, data);
+    if (data != 32'(u_scoreboard.probes_since_reset)) begin
+      fail($sformatf("CNT_PROBES %0d, %0d probes accepted", data, u_scoreboard.probes_since_reset));
+    end
+    reg_read(REG_CNT_BUILDS, data);
+    if (data != 32'(u_scoreboard.builds_since_reset)) begin
+      fail($sformatf("CNT_BUILDS %0d, %0d builds accepted", data, u_scoreboard.builds_since_reset));
+    end
+    reg_read(REG_CNT_RESULTS, data);
+    if (data != 32'(u_scoreboard.results_since_reset)) begin
+      fail($sformatf("CNT_RESULTS %0d, %0d results taken", data, u_scoreboard.results_since_reset));
+    end
+  endtask
+
+  function automatic void figure(input string name, input string value);
+    $display("FIGURE %s %s", name, value);
+  endfunction
+
+  // ===========================================================================
+  // Run workload: sustained builds, then probes, at full rate
+  // ===========================================================================
+  // The table holds 16,384 builds. 3,840 build beats keep the build window
+  // above 4,096 cycles up to 3.75 builds a cycle, and 4,100 probe beats keep
+  // the probe window there at any rate the port allows.
+  localparam int WORKLOAD_BUILD_BEATS = 3840;
+  localparam int WORKLOAD_PROBE_BEATS = 4100;
+  localparam int RATE_WINDOW_CYCLES   = 4096;
+
+  task automatic run_workload();
+    tuple_t      builds [$];
+    tuple_t      probes [$];
+    logic [63:0] keys [$];
+    tuple_t      tuple;
+    real         build_rate;
+    real         probe_rate;
+    longint      build_cycles;
+    longint      probe_cycles;
+
+    enable_engine();
+
+    // Unique keys over every partition, no bucket above its slots
+    for (int i = 0; i < WORKLOAD_BUILD_BEATS * LANES; i++) begin
+      tuple = new_build_in($urandom_range(PARTITIONS - 1));
+      builds.push_back(tuple);
+      keys.push_back(tuple.key);
+    end
+    for (int i = 0; i < WORKLOAD_PROBE_BEATS * LANES; i++) begin
+      probes.push_back(tuple_of(keys[$urandom_range(keys.size() - 1)]));
+    end
+
+    u_scoreboard.window_start();
+    send(1'b1, builds, 1'b0);
+    u_driver.wait_sent();
+    u_scoreboard.window_stop();
+    build_rate = u_scoreboard.window_rate();
+    build_cycles = u_scoreboard.window_cycles();
+
+    u_scoreboard.window_start();
+    send(1'b0, probes, 1'b0);
+    u_driver.wait_sent();
+    u_scoreboard.window_stop();
+    probe_rate = u_scoreboard.window_rate();
+    probe_cycles = u_scoreboard.window_cycles();
+
+    drain(4000, 100);
+    check_counters();
+
+    figure("build_rate", $sformatf("%0.4f", build_rate));
+    figure("probe_rate", $sformatf("%0.4f", probe_rate));
+    figure("result_backlog_max", $sformatf("%0d", u_scoreboard.window_backlog_max));
+    figure("probe_ready_low_cycles", $sformatf("%0d", u_scoreboard.window_ready_low));
+    figure("cycles", $sformatf("%0d", cycle));
+    $display("build window %0d cycles, probe window %0d cycles", build_cycles, probe_cycles);
+
+    if (build_cycles < RATE_WINDOW_CYCLES || probe_cycles < RATE_WINDOW_CYCLES) begin
+      fail("a rate window is shorter than 4,096 cycles");
+    end
+    if (build_rate < 1.98) begin
+      fail($sformatf("build rate %0.4f below 1.98 tuples a cycle", build_rate));
+    end
+    if (probe_rate < 3.96) begin
+      fail($sformatf("probe rate %0.4f below 3.96 tuples a cycle", probe_rate));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run latency: resident hits on an idle engine
+  // ===========================================================================
+  localparam int HIT_LATENCY_LIMIT = 17;
+
+  task automatic wait_paid(input int timeout_cycles);
+    longint start;
+    u_driver.wait_sent();
+    start = cycle;
+    while (u_scoreboard.missing() != 0 && cycle - start < timeout_cycles) begin
+      @(posedge clk);
+    end
+    if (u_scoreboard.missing() != 0) begin
+      fail($sformatf("no result %0d cycles after the probe", timeout_cycles));
+    end
+  endtask
+
+  task automatic run_latency();
+    tuple_t      builds [$];
+    tuple_t      probes [$];
+    logic [63:0] key_of [SLICES][LANES];
+    tuple_t      tuple;
+
+    enable_engine();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tuple = new_build_in(slice + SLICES * $urandom_range(PARTITIONS / SLICES - 1));
+        key_of[slice][lane] = tuple.key;
+        builds.push_back(tuple);
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    drain(1000);
+    u_scoreboard.latency_restart();
+
+    // One probe at a time, every slice from every lane
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        probes.delete();
+        probes.push_back(tuple_of(key_of[slice][lane]));
+        send_in_lane(1'b0, probes, lane);
+        wait_paid(100);
+        repeat (8) begin
+          @(posedge clk);
+        end
+      end
+    end
+
+    // Four probes in one beat, each lane to its own slice
+    for (int first = 0; first < SLICES; first++) begin
+      probes.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        probes.push_back(tuple_of(key_of[(first + 2 * lane) % SLICES][lane]));
+      end
+      send(1'b0, probes, 1'b0);
+      wait_paid(100);
+      repeat (8) begin
+        @(posedge clk);
+      end
+    end
+
+    drain(500, 100);
+    figure("hit_latency_max", $sformatf("%0d", u_scoreboard.latency_max));
+    $display("hit latency %0d to %0d cycles over %0d probes", u_scoreboard.latency_min,
+             u_scoreboard.latency_max, u_scoreboard.latency_count);
+    if (u_scoreboard.latency_count != 2 * SLICES * LANES) begin
+      fail($sformatf("%0d latencies measured, expected %0d", u_scoreboard.latency_count, 2 * SLICES * LANES));
+    end
+    if (u_scoreboard.latency_max > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("resident-hit latency %0d cycles above %0d", u_scoreboard.latency_max, HIT_LATENCY_LIMIT));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run barrier: probes in the beat after builds of their keys
+  // ===========================================================================
+  task automatic run_barrier();
+    tuple_t builds [$];
+    tuple_t probes [$];
+    tuple_t tuple;
+    int     partition;
+    int     bucket;
+    int     slice;
+    int     partitions [$];
+
+    enable_engine();
+    u_driver.valid_percent = 80;
+    u_scoreboard.ready_percent = 70;
+
+    // Builds that collide on slice, bucket and key, probed in the next beat
+    for (int round = 0; round < 100; round++) begin
+      builds.delete();
+      probes.delete();
+      partition = $urandom_range(PARTITIONS - 1);
+      bucket = roomy_bucket(partition, SLOTS - LANES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        case ($urandom_range(3))
+          0: tuple = new_build_in($urandom_range(PARTITIONS - 1));
+          1: tuple = new_build_in(partition_slice(partition) + SLICES * $urandom_range(PARTITIONS / SLICES - 1));
+          2: tuple = new_build(partition, bucket);
+          default: begin
+            if (lane == 0) begin
+              tuple = new_build(partition, bucket);
+            end else begin
+              // A second build of the previous key
+              tuple = tuple_of(builds[lane - 1].key);
+              book.add_fill(tuple.key, 1);
+            end
+          end
+        endcase
+        builds.push_back(tuple);
+        probes.push_back(tuple_of(tuple.key));
+      end
+      if ($urandom_range(1) == 0 && round > 0) begin
+        probes.push_back(tuple_of(built_key(key_partition(builds[0].key))));
+      end
+      send(1'b1, builds, 1'b1);
+      send(1'b0, probes, 1'b1);
+    end
+    drain(3000);
+
+    // DR-12: every lane to one slice, whose queue fills at once
+    u_driver.valid_percent = 100;
+    u_scoreboard.ready_percent = 100;
+    slice = $urandom_range(SLICES - 1);
+    builds.delete();
+    partitions.delete();
+    for (int i = 0; i < 16; i++) begin
+      partitions.push_back(slice + SLICES * $urandom_range(PARTITIONS / SLICES - 1));
+    end
+    for (int i = 0; i < 64; i++) begin
+      builds.push_back(new_build_in(partitions[i % partitions.size()]));
+    end
+    send(1'b1, builds, 1'b1);
+    probes.delete();
+    for (int i = 0; i < 100 * LANES; i++) begin
+      probes.push_back(tuple_of(builds[$urandom_range(builds.size() - 1)].key));
+    end
+    u_scoreboard.window_start();
+    send(1'b0, probes, 1'b0);
+    u_driver.wait_sent();
+    u_scoreboard.window_stop();
+    $display("one-slice probes: %0d beats in %0d cycles, in_ready low in %0d", u_scoreboard.window_beats,
+             u_scoreboard.window_cycles(), u_scoreboard.window_ready_low);
+    if (u_scoreboard.window_ready_low == 0) begin
+      fail("in_ready never fell while every lane went to one slice");
+    end
+
+    // Builds and probes of one slice alternating beat by beat
+    for (int round = 0; round < 16; round++) begin
+      builds.delete();
+      probes.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        tuple = new_build_in(partitions[$urandom_range(partitions.size() - 1)]);
+        builds.push_back(tuple);
+        probes.push_back(tuple_of(tuple.key));
+      end
+      send(1'b1, builds, 1'b0);
+      send(1'b0, probes, 1'b1);
+    end
+    drain(3000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run streams: review cases R3-1 and R3-2
+  // ===========================================================================
+  // Lane n to slice n, one beat a cycle, after two beats that crowd slice
+  // 0, and with res_ready low for one or two cycles while a lone probe
+  // waits on another slice. Every result must come within the bound, where
+  // starvation would take about as long as the stream.
+  localparam int STREAM_BEATS         = 600;
+  localparam int STREAM_LATENCY_LIMIT = 64;
+
+  task automatic run_streams();
+    tuple_t builds [$];
+    tuple_t probes [$];
+    int     slice;
+    int     pools [SLICES];
+
+    enable_engine();
+    for (int owner = 0; owner < SLICES; owner++) begin
+      pools[owner] = owner + SLICES * $urandom_range(PARTITIONS / SLICES - 1);
+      builds.delete();
+      repeat (8) begin
+        builds.push_back(new_build_in(pools[owner]));
+      end
+      send(1'b1, builds, 1'b1);
+    end
+    drain(2000);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      u_scoreboard.latency_restart();
+      for (int beat = 0; beat < STREAM_BEATS; beat++) begin
+        probes.delete();
+        for (int lane = 0; lane < LANES; lane++) begin
+          slice = (pattern == 2) ? lane + 4 : lane;
+          if (pattern == 0 && beat < 2) begin
+            slice = (lane < 2) ? 0 : lane;
+          end else if (pattern == 1 && beat == 150 && lane == 3) begin
+            slice = 7;
+          end else if (pattern == 2 && beat == 150 && lane == 0) begin
+            slice = 0;
+          end
+          probes.push_back(tuple_of(built_key(pools[slice])));
+        end
+        send(1'b0, probes, 1'b0);
+      end
+      if (pattern != 0) begin
+        repeat (100) begin
+          @(posedge clk);
+        end
+        u_scoreboard.ready_low_cycles = pattern;
+      end
+      drain(3000);
+      $display("stream pattern %0d: results within %0d cycles", pattern, u_scoreboard.latency_max);
+      if (u_scoreboard.latency_max > STREAM_LATENCY_LIMIT) begin
+        fail($sformatf("stream pattern %0d: a result took %0d cycles, limit %0d", pattern,
+                       u_scoreboard.latency_max, STREAM_LATENCY_LIMIT));
+      end
+    end
+    drain(1000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run residency: EVICT and RELOAD while probes flow
+  // ===========================================================================
+  // DR-01: EVICT then RELOAD of one partition 0, 1, 10 and 100 APB cycles
+  // apart. A RELOAD that finds the partition still EVICTING is refused and
+  // sent again once it is SPILLED.
+  task automatic evict_then_reload(input int partitions [4]);
+    int delays [4];
+    bit refused [4];
+    delays = '{0, 1, 10, 100};
+    for (int i = 0; i < 4; i++) begin
+      command_accepted(OP_EVICT, partitions[i]);
+      u_scoreboard.expect_results(partitions[i], 1'b0);
+      u_apb.idle(delays[i]);
+      command(OP_RELOAD, partitions[i], refused[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (refused[i]) begin
+        wait_state(partitions[i], ST_SPILLED, 20000);
+        command_accepted(OP_RELOAD, partitions[i]);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_state(partitions[i], ST_RESIDENT, 40000);
+      u_scoreboard.expect_results(partitions[i], 1'b1);
+    end
+  endtask
+
+  task automatic run_residency();
+    int     loaded [4];
+    int     stores [$];
+    int     paused [$];
+    int     counts [4];
+    int     partitions [$];
+    tuple_t builds [$];
+
+    configure_spill(40'h23_8000_0000, 16);
+    enable_engine();
+    u_scoreboard.ready_percent = 90;
+
+    for (int i = 0; i < 4; i++) begin
+      loaded[i] = i + SLICES * 3;
+      stores.push_back(i + 4 + SLICES * 11);
+    end
+    paused.push_back(5 + SLICES * 17);
+    paused.push_back(5 + SLICES * 18);
+
+    // Two stream slots of builds for each partition under test
+    for (int i = 0; i < 4; i++) begin
+      repeat (70) begin
+        builds.push_back(new_build_in(loaded[i]));
+      end
+      repeat (20) begin
+        builds.push_back(new_build_in(stores[i]));
+      end
+    end
+    foreach (paused[i]) begin
+      repeat (10) begin
+        builds.push_back(new_build_in(paused[i]));
+      end
+    end
+    repeat (600) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    builds.shuffle();
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+
+    // DR-01 under full probe load
+    all_partitions(partitions);
+    load_start(partitions);
+    repeat (200) begin
+      @(posedge clk);
+    end
+    evict_then_reload(loaded);
+    repeat (300) begin
+      @(posedge clk);
+    end
+    load_stop();
+    drain(20000);
+    for (int i = 0; i < 4; i++) begin
+      expect_state(loaded[i], ST_RESIDENT, 2, 1000);
+    end
+
+    // DR-01 on an idle engine; the epoch wraps from 3 to 0
+    evict_then_reload(loaded);
+    partitions.delete();
+    for (int i = 0; i < 4; i++) begin
+      expect_state(loaded[i], ST_RESIDENT, 0, 1000);
+      partitions.push_back(loaded[i]);
+    end
+    send_probes_of_all(partitions);
+    drain(5000);
+
+    // DR-02. Builds and 130 probes while spilled, which leaves real old
+    // probes in slot 1 of each probe stream.
+    evict_all(stores);
+    builds.delete();
+    foreach (stores[i]) begin
+      repeat (6) begin
+        builds.push_back(new_build_in(stores[i]));
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    foreach (stores[i]) begin
+      send_probes_of(stores[i], 130);
+    end
+    u_driver.wait_sent();
+    reload_all(stores);
+    drain(10000);
+
+    // Then 100, 101 and 40 probes, whose replays must not read past the
+    // tail, and 100 more with probes diverted while the replay runs
+    counts = '{100, 101, 40, 100};
+    evict_all(stores);
+    foreach (stores[i]) begin
+      send_probes_of(stores[i], counts[i]);
+    end
+    u_driver.wait_sent();
+    repeat (100) begin
+      @(posedge clk);
+    end
+    partitions.delete();
+    partitions.push_back(stores[3]);
+    load_start(partitions);
+    reload_all(stores);
+    repeat (300) begin
+      @(posedge clk);
+    end
+    load_stop();
+    drain(10000);
+
+    // Review case W-1: two replays in one slice, slowed by read latency,
+    // are paused by evictions and resume after the next reloads
+    evict_all(paused);
+    foreach (paused[i]) begin
+      send_probes_of(paused[i], 200);
+    end
+    u_driver.wait_sent();
+    u_memory.read_latency_min = 300;
+    u_memory.read_latency_max = 300;
+    reload_all(paused);
+    evict_all(paused);
+    $display("replays paused with %0d and %0d results owed", u_scoreboard.missing_in(paused[0]),
+             u_scoreboard.missing_in(paused[1]));
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    reload_all(paused);
+    drain(10000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run overflow: bucket overflow and reload overflow
+  // ===========================================================================
+  function automatic void leave_table(input int partition);
+    book.move(partition, -1);
+  endfunction
+
+  function automatic void enter_table(input int partition);
+    book.move(partition, 1);
+  endfunction
+
+  function automatic int empty_bucket(input int slice, input int start);
+    return book.empty_bucket(slice, start);
+  endfunction
+
+  task automatic check_overflow(input int slice, input int bucket, input int slot_partitions [8],
+                                input bit overrun = 1'b0);
+    logic [31:0] low;
+    logic [31:0] high;
+    u_apb.check(REG_OVF_INFO, {1'b1, overrun, 19'd0, 3'(slice), 8'(bucket)}, 32'hC000_07FF);
+    for (int n = 0; n < 4; n++) begin
+      low[8 * n +: 8] = 8'(slot_partitions[n]);
+      high[8 * n +: 8] = 8'(slot_partitions[n + 4]);
+    end
+    u_apb.check(REG_OVF_PARTS_LO, low, '1);
+    u_apb.check(REG_OVF_PARTS_HI, high, '1);
+    u_apb.check(REG_OVF_MASK, 32'h0000_00FF, 32'h0000_00FF);
+  endtask
+
+  // A RELOAD that must end in a reload overflow, back in SPILLED with the
+  // epoch unchanged
+  task automatic reload_overflows(input int partition, input int epoch);
+    command_accepted(OP_RELOAD, partition);
+    wait_irq_status(IRQ_RELOAD_OVF, 20000);
+    expect_state(partition, ST_SPILLED, epoch, 20000);
+  endtask
+
+  task automatic clear_reload_overflow();
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF));
+    u_apb.check(REG_OVF_INFO, 32'd0, 32'hC000_0000);
+  endtask
+
+  task automatic check_irq_line(input bit level);
+    u_apb.idle(6);
+    if (apb_irq !== level) begin
+      fail($sformatf("apb_irq is %0d, expected %0d", apb_irq, level));
+    end
+  endtask
+
+  task automatic run_overflow();
+    int     slice;
+    int     bucket;
+    int     occupants [8];
+    int     slot_partitions [8];
+    int     spilled;
+    int     crowd [7];
+    int     purged;
+    int     intruder;
+    int     crowd_bucket;
+    int     other;
+    int     pair [2];
+    int     pair_bucket [2];
+    int     pair_slots [2][8];
+    tuple_t in_order [$];
+    tuple_t builds [$];
+    int     partitions [$];
+
+    enable_engine();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    slice = 5;
+    bucket = 17;
+    for (int j = 0; j < 8; j++) begin
+      occupants[j] = slice + SLICES * j;
+    end
+    spilled = slice + SLICES * 8;
+
+    // DR-07: eight partitions fill bucket 17 of slice 5, in slot order
+    for (int j = 0; j < 8; j++) begin
+      in_order.push_back(new_build(occupants[j], bucket));
+    end
+    for (int j = 0; j < 8; j++) begin
+      repeat (3) begin
+        builds.push_back(new_build_in(occupants[j]));
+      end
+    end
+    repeat (6) begin
+      builds.push_back(new_build_in(spilled));
+    end
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    send_in_lane(1'b1, in_order, 0);
+
+    // The ninth build spills its own partition
+    in_order.delete();
+    in_order.push_back(new_build(spilled, bucket));
+    send_in_lane(1'b1, in_order, 0);
+    u_driver.wait_sent();
+    u_scoreboard.expect_results(spilled, 1'b0);
+    expect_state(spilled, ST_SPILLED, 1, 20000);
+    leave_table(spilled);
+    expect_state(occupants[0], ST_RESIDENT, 0, 0);
+    expect_state(occupants[7], ST_RESIDENT, 0, 0);
+
+    partitions.delete();
+    for (int j = 0; j < 8; j++) begin
+      partitions.push_back(occupants[j]);
+    end
+    partitions.push_back(spilled);
+    send_probes_of_all(partitions);
+    drain(3000);
+
+    // The reload finds bucket 17 full
+    reload_overflows(spilled, 1);
+    check_overflow(slice, bucket, occupants);
+    u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF), '1);
+    check_irq_line(1'b1);
+    clear_reload_overflow();
+    check_irq_line(1'b0);
+
+    // Evict an occupant and retry
+    evict(occupants[3]);
+    leave_table(occupants[3]);
+    reload(spilled);
+    enter_table(spilled);
+    drain(5000);
+
+    // A reload that inserts some tuples ahead of its overflow, and must
+    // remove exactly those
+    crowd_bucket = empty_bucket(slice, 99);
+    purged = slice + SLICES * 9;
+    intruder = slice + SLICES * 20;
+    in_order.delete();
+    builds.delete();
+    for (int j = 0; j < 7; j++) begin
+      crowd[j] = slice + SLICES * (10 + j);
+      in_order.push_back(new_build(crowd[j], crowd_bucket));
+    end
+    in_order.push_back(new_build(purged, crowd_bucket));
+    for (int j = 0; j < 10; j++) begin
+      other = (j < 5) ? empty_bucket(slice, 10 + 7 * j) : empty_bucket(slice, 150 + 9 * j);
+      builds.push_back(new_build(purged, other));
+    end
+    send(1'b1, builds, 1'b1);
+    send_in_lane(1'b1, in_order, 0);
+    partitions.delete();
+    partitions.push_back(purged);
+    send_probes_of_all(partitions);
+    drain(3000);
+
+    evict(purged);
+    leave_table(purged);
+    in_order.delete();
+    in_order.push_back(new_build(intruder, crowd_bucket));
+    send_in_lane(1'b1, in_order, 0);
+    u_driver.wait_sent();
+    reload_overflows(purged, 1);
+    for (int j = 0; j < 7; j++) begin
+      slot_partitions[j] = crowd[j];
+    end
+    slot_partitions[7] = intruder;
+    check_overflow(slice, crowd_bucket, slot_partitions);
+    clear_reload_overflow();
+
+    // Leftovers of the failed reload would answer these probes twice
+    send_probes_of_all(partitions);
+    u_driver.wait_sent();
+    evict(intruder);
+    leave_table(intruder);
+    reload(purged);
+    enter_table(purged);
+    drain(5000);
+
+    // Review case R3-4: two reloads overflow one after the other. The
+    // first report is kept with OVERRUN set, and the second partition
+    // reports anew when it is sent RELOAD again.
+    for (int k = 0; k < 2; k++) begin
+      pair[k] = k + 1;
+      pair_bucket[k] = empty_bucket(k + 1, 33);
+      in_order.delete();
+      for (int j = 0; j < SLOTS; j++) begin
+        pair_slots[k][j] = (k + 1) + SLICES * (9 + j);
+        in_order.push_back(new_build(pair_slots[k][j], pair_bucket[k]));
+      end
+      in_order.push_back(new_build(pair[k], pair_bucket[k]));
+      send_in_lane(1'b1, in_order, 3);
+      u_scoreboard.expect_results(pair[k], 1'b0);
+    end
+    u_driver.wait_sent();
+    for (int k = 0; k < 2; k++) begin
+      wait_state(pair[k], ST_SPILLED, 20000);
+    end
+    for (int k = 0; k < 2; k++) begin
+      command_accepted(OP_RELOAD, pair[k]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      wait_state(pair[k], ST_SPILLED, 20000);
+    end
+    check_overflow(1, pair_bucket[0], pair_slots[0], 1'b1);
+    clear_reload_overflow();
+    reload_overflows(pair[1], 1);
+    check_overflow(2, pair_bucket[1], pair_slots[1]);
+    clear_reload_overflow();
+    drain(5000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run spill: sustained builds while many partitions are spilled
+  // ===========================================================================
+  // DR-06. Six partitions in each of four slices are spilled first, each by
+  // nine builds of its own into one bucket, which also keeps them from ever
+  // being reloaded. Uniform random builds then append to six streams a
+  // slice against four write pages, so pages are flushed early.
+  localparam int SPILL_BUILD_BEATS = 1024;
+  localparam int SPILL_PROBE_BEATS = 512;
+
+  task automatic run_spill();
+    tuple_t builds [$];
+    tuple_t probes [$];
+    tuple_t in_order [$];
+    int     spilled [$];
+    int     partition;
+    int     bucket;
+    int     two_a_slice [$];
+    longint w_beats_before;
+    longint words_before;
+    longint w_idle_before;
+    real    build_rate;
+    real    beats_per_tuple;
+
+    enable_engine();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 6; k++) begin
+        partition = slice * 2 + SLICES * (3 + 4 * k);
+        bucket = empty_bucket(partition_slice(partition), 30 * k + 7);
+        spilled.push_back(partition);
+        u_scoreboard.expect_results(partition, 1'b0);
+        in_order.delete();
+        for (int j = 0; j < SLOTS + 1; j++) begin
+          in_order.push_back(new_build(partition, bucket));
+        end
+        send_in_lane(1'b1, in_order, k % LANES);
+      end
+    end
+    u_driver.wait_sent();
+    foreach (spilled[i]) begin
+      wait_state(spilled[i], ST_SPILLED, 20000);
+    end
+
+    for (int i = 0; i < SPILL_BUILD_BEATS * LANES; i++) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    w_beats_before = u_memory.w_beats;
+    words_before = u_memory.words_written;
+    u_scoreboard.window_start();
+    send(1'b1, builds, 1'b0);
+    u_driver.wait_sent();
+    u_scoreboard.window_stop();
+    build_rate = u_scoreboard.window_rate();
+    beats_per_tuple = 0.0;
+    if (u_memory.words_written != words_before) begin
+      beats_per_tuple = real'(u_memory.w_beats - w_beats_before) / real'(u_memory.words_written - words_before);
+    end
+
+    figure("spill_build_rate", $sformatf("%0.4f", build_rate));
+    figure("spill_w_beats_per_tuple", $sformatf("%0.4f", beats_per_tuple));
+    $display("%0d W beats carried %0d spilled tuples", u_memory.w_beats - w_beats_before,
+             u_memory.words_written - words_before);
+    if (u_memory.words_written == words_before) begin
+      fail("no spilled tuple was written, so the case did not happen");
+    end
+
+    for (int i = 0; i < SPILL_PROBE_BEATS * LANES; i++) begin
+      probes.push_back(tuple_of(builds[$urandom_range(builds.size() - 1)].key));
+    end
+    send(1'b0, probes, 1'b0);
+    drain(5000);
+
+    // Review case R3-3: every build to a spilled partition, two a slice, so
+    // W must carry one beat a cycle
+    two_a_slice.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice % 2 == 0) begin
+        two_a_slice.push_back(spilled[3 * slice]);
+        two_a_slice.push_back(spilled[3 * slice + 1]);
+      end else begin
+        for (int k = 0; k < 2; k++) begin
+          two_a_slice.push_back(slice + SLICES * (3 + 4 * k));
+          spill_for_good(two_a_slice[$], k);
+        end
+      end
+    end
+    u_driver.wait_sent();
+    foreach (two_a_slice[i]) begin
+      wait_state(two_a_slice[i], ST_SPILLED, 20000);
+    end
+    builds.delete();
+    for (int i = 0; i < SPILL_BUILD_BEATS * LANES / 2; i++) begin
+      builds.push_back(new_build(two_a_slice[i % two_a_slice.size()], $urandom_range(BUCKETS - 1)));
+    end
+    w_idle_before = u_memory.w_idle_cycles;
+    u_scoreboard.window_start();
+    send(1'b1, builds, 1'b0);
+    u_driver.wait_sent();
+    u_scoreboard.window_stop();
+    figure("spilled_only_build_rate", $sformatf("%0.4f", u_scoreboard.window_rate()));
+    figure("spilled_only_w_idle_cycles", $sformatf("%0d", u_memory.w_idle_cycles - w_idle_before));
+    $display("spilled-only builds over %0d cycles", u_scoreboard.window_cycles());
+    drain(5000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run axi: latency, interleaving, read and write errors
+  // ===========================================================================
+  // DR-08 bound: the reload of a partition with four builds, under probe
+  // load and with write responses 200 to 250 cycles late, must finish in
+  // 8,000 cycles. Without the per-stream wait it never issues its read.
+  localparam int RELOAD_UNDER_LOAD_LIMIT = 8000;
+
+  // Nine builds of one partition into one bucket spill that partition for
+  // good
+  task automatic spill_for_good(input int partition, input int lane);
+    tuple_t in_order [$];
+    int     bucket;
+    bucket = empty_bucket(partition_slice(partition), $urandom_range(BUCKETS - 1));
+    u_scoreboard.expect_results(partition, 1'b0);
+    for (int j = 0; j < SLOTS + 1; j++) begin
+      in_order.push_back(new_build(partition, bucket));
+    end
+    send_in_lane(1'b1, in_order, lane);
+  endtask
+
+  task automatic run_axi();
+    int     group [$];
+    int     failing [$];
+    int     replayed;
+    int     pressed;
+    int     crowd [$];
+    int     lost;
+    int     partitions [$];
+    tuple_t builds [$];
+    longint start;
+    longint reload_cycles;
+
+    configure_spill(40'h00_4000_0000, 18);
+    enable_engine();
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_AXI_ERR));
+    u_scoreboard.ready_percent = 85;
+    u_memory.read_latency_min = 100;
+    u_memory.read_latency_max = 250;
+    u_memory.write_latency_min = 5;
+    u_memory.write_latency_max = 150;
+    u_memory.arready_percent = 60;
+    u_memory.awready_percent = 60;
+    u_memory.wready_percent = 70;
+    u_memory.rvalid_percent = 80;
+    u_memory.interleave = 1'b1;
+
+    for (int i = 0; i < 4; i++) begin
+      group.push_back(2 * i + 1 + SLICES * 7);
+    end
+    failing.push_back(3 + SLICES * 12);
+    failing.push_back(6 + SLICES * 12);
+    replayed = 1 + SLICES * 13;
+    lost = 2 + SLICES * 15;
+    pressed = 4 + SLICES * 14;
+
+    foreach (group[i]) begin
+      repeat (70) begin
+        builds.push_back(new_build_in(group[i]));
+      end
+    end
+    repeat (70) begin
+      builds.push_back(new_build_in(failing[0]));
+    end
+    repeat (20) begin
+      builds.push_back(new_build_in(failing[1]));
+      builds.push_back(new_build_in(replayed));
+      builds.push_back(new_build_in(lost));
+    end
+    repeat (4) begin
+      builds.push_back(new_build_in(pressed));
+    end
+    repeat (300) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    builds.shuffle();
+    send(1'b1, builds, 1'b1);
+    drain(3000);
+
+    // Four slices reloading at once, with slow and interleaved read data
+    evict_all(group);
+    foreach (group[i]) begin
+      send_probes_of(group[i], 40);
+    end
+    u_driver.wait_sent();
+    reload_all(group);
+    drain(10000);
+    $display("read IDs seen %0d, interleaved beats %0d", u_memory.distinct_read_ids(), u_memory.interleaved_beats);
+    if (u_memory.distinct_read_ids() < 4 || u_memory.interleaved_beats == 0) begin
+      fail("read data of several IDs was never interleaved, so the case did not happen");
+    end
+
+    // DR-03: SLVERR on the second read of one reload, DECERR on the first
+    // read of another. Both end SPILLED with the epoch unchanged, and a
+    // retry gives one result per probe.
+    evict_all(failing);
+    foreach (failing[i]) begin
+      send_probes_of(failing[i], 20);
+    end
+    u_driver.wait_sent();
+    u_memory.arm_read_fault(2 * failing[0], 2, RESP_SLVERR);
+    u_memory.arm_read_fault(2 * failing[1], 1, RESP_DECERR);
+    foreach (failing[i]) begin
+      command_accepted(OP_RELOAD, failing[i]);
+    end
+    wait_irq_status(IRQ_AXI_ERR, 20000);
+    foreach (failing[i]) begin
+      expect_state(failing[i], ST_SPILLED, 1, 20000);
+    end
+    u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR), '1);
+    check_irq_line(1'b1);
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR));
+    check_irq_line(1'b0);
+    reload_all(failing);
+    drain(10000);
+
+    // A failed replay read is retried
+    evict(replayed);
+    send_probes_of(replayed, 90);
+    u_driver.wait_sent();
+    u_memory.arm_read_fault(2 * replayed + 1, 1, RESP_SLVERR);
+    reload(replayed);
+    drain(10000);
+    wait_irq_status(IRQ_AXI_ERR, 1000);
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR));
+    if (u_memory.faults_pending() != 0) begin
+      fail("an armed read fault was never used");
+    end
+
+    // DR-08: six spilled partitions in one slice under probe load, write
+    // responses slower than the page flushes, and a reload that must not
+    // wait for the other streams
+    u_memory.read_latency_min = 10;
+    u_memory.read_latency_max = 40;
+    u_memory.write_latency_min = 200;
+    u_memory.write_latency_max = 250;
+    u_memory.arready_percent = 100;
+    u_memory.awready_percent = 100;
+    u_memory.wready_percent = 100;
+    u_memory.rvalid_percent = 100;
+    u_scoreboard.ready_percent = 100;
+    for (int i = 0; i < 5; i++) begin
+      crowd.push_back(4 + SLICES * (20 + i));
+      spill_for_good(crowd[i], i % LANES);
+    end
+    evict(pressed);
+    partitions = crowd;
+    partitions.push_back(pressed);
+    load_start(partitions);
+    repeat (400) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    command_accepted(OP_RELOAD, pressed);
+    wait_state(pressed, ST_RESIDENT, 20000);
+    reload_cycles = cycle - start;
+    u_scoreboard.expect_results(pressed, 1'b1);
+    load_stop();
+    figure("reload_cycles_under_load", $sformatf("%0d", reload_cycles));
+    if (reload_cycles > RELOAD_UNDER_LOAD_LIMIT) begin
+      fail($sformatf("reload under load took %0d cycles, limit %0d", reload_cycles, RELOAD_UNDER_LOAD_LIMIT));
+    end
+    drain(10000);
+    u_memory.write_latency_min = 5;
+    u_memory.write_latency_max = 60;
+
+    // A failed write loses its stream. Software disables the engine and
+    // sends CLEAR, after which the engine works from empty.
+    evict(lost);
+    u_memory.arm_write_fault(2 * lost + 1, 1, RESP_SLVERR);
+    send_probes_of(lost, 70);
+    u_driver.wait_sent();
+    wait_irq_status(IRQ_AXI_ERR, 10000);
+    drain(5000);
+    reg_write(REG_CTRL, 32'd0);
+    wait_not_busy(10000);
+    command_accepted(OP_CLEAR, 0);
+    u_scoreboard.clear_event();
+    forget_builds();
+    wait_status(STATUS_STREAMS_EMPTY, 1'b1, 20000);
+    expect_state(lost, ST_RESIDENT, 0, 0);
+    expect_state(crowd[0], ST_RESIDENT, 0, 0);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_CTRL, 32'd1);
+    builds.delete();
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    repeat (10) begin
+      builds.push_back(new_build_in(lost));
+    end
+    send(1'b1, builds, 1'b1);
+    all_partitions(partitions);
+    send_probes_of_all(partitions);
+    drain(5000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run axi_reset: rst_n at every beat of a burst
+  // ===========================================================================
+  // DR-05. The outputs gated by rst_n are checked 1 ps after it falls by
+  // the port checks above.
+  task automatic reset_mid_cycle();
+    #(clk_period_ns * 0.25);
+    rst_n = 1'b0;
+    u_driver.flush();
+    u_memory.stall_w_beat = -1;
+    u_memory.mark_r_beat = -1;
+    u_memory.arready_percent = 100;
+    u_memory.awready_percent = 100;
+    repeat (RESET_EDGES) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.5);
+    rst_n = 1'b1;
+    forget_builds();
+    u_memory.spill_base = '0;
+    u_memory.region_log2 = REGION_LOG2_RESET;
+  endtask
+
+  // Probes of new keys to one partition
+  function automatic void send_unmatched(input int partition, input int count);
+    tuple_t tuples [$];
+    for (int i = 0; i < count; i++) begin
+      tuples.push_back(tuple_of(fresh_key(partition, $urandom_range(BUCKETS - 1))));
+    end
+    send(1'b0, tuples, 1'b0);
+  endfunction
+
+  // Waits until the memory model has seen the event: 0 a stalled W beat,
+  // 1 the marked R beat, 2 a waiting AR, 3 a waiting AW. It polls at the
+  // falling edge, so a reset a quarter cycle later falls inside the cycle
+  // in which the marked R beat is offered.
+  function automatic longint memory_events(input int kind);
+    case (kind)
+      0:       return u_memory.w_stalls;
+      1:       return u_memory.r_marks;
+      2:       return u_memory.ar_waits;
+      default: return u_memory.aw_waits;
+    endcase
+  endfunction
+
+  task automatic wait_for(input string what, input int kind, input longint earlier);
+    longint start;
+    start = cycle;
+    while (memory_events(kind) == earlier && cycle - start < 5000) begin
+      @(negedge clk);
+    end
+    if (memory_events(kind) == earlier) begin
+      fail($sformatf("%s never happened", what));
+    end
+  endtask
+
+  // The partition spills itself on its ninth build and then takes 64
+  // probes, which fill a page and flush it as one 32-beat burst
+  task automatic start_burst(input int partition);
+    enable_engine();
+    spill_for_good(partition, 0);
+    send_unmatched(partition, 64);
+  endtask
+
+  task automatic run_axi_reset();
+    int     partition;
+    int     beats [2];
+    longint earlier;
+    tuple_t builds [$];
+    int     partitions [$];
+
+    partition = 2 + SLICES * 4;
+
+    // Reset while beat n of a write burst waits
+    for (int beat = 0; beat < 32; beat++) begin
+      u_memory.stall_w_beat = beat;
+      earlier = memory_events(0);
+      start_burst(partition);
+      wait_for($sformatf("write beat %0d", beat), 0, earlier);
+      reset_mid_cycle();
+    end
+
+    // Reset while AW waits for awready
+    u_memory.awready_percent = 0;
+    earlier = memory_events(3);
+    start_burst(partition);
+    wait_for("a waiting AW", 3, earlier);
+    reset_mid_cycle();
+
+    // Reset while the first and the last beat of a read burst are offered,
+    // and while AR waits for arready
+    beats = '{0, 31};
+    for (int i = 0; i < 3; i++) begin
+      enable_engine();
+      builds.delete();
+      repeat (70) begin
+        builds.push_back(new_build_in(partition));
+      end
+      send(1'b1, builds, 1'b0);
+      u_driver.wait_sent();
+      evict(partition);
+      if (i < 2) begin
+        u_memory.mark_r_beat = beats[i];
+        earlier = memory_events(1);
+      end else begin
+        u_memory.arready_percent = 0;
+        earlier = memory_events(2);
+      end
+      command_accepted(OP_RELOAD, partition);
+      wait_for("the read beat or a waiting AR", (i < 2) ? 1 : 2, earlier);
+      reset_mid_cycle();
+    end
+
+    // The engine works after all that
+    enable_engine();
+    builds.delete();
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    all_partitions(partitions);
+    send_probes_of_all(partitions);
+    drain(5000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run apb: registers, errors, refused commands and the APB reset
+  // ===========================================================================
+  task automatic run_apb();
+    logic [39:0] base;
+    int          kept;
+    int          busy_part;
+    int          flagged;
+    int          partitions [$];
+    tuple_t      builds [$];
+
+    // Reset values, once the core answers
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.check(REG_ID, ID_VALUE, '1);
+    u_apb.check(12'h003, ID_VALUE, '1);
+    u_apb.check(REG_CTRL, 32'd0, '1);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_STREAMS_EMPTY), '1);
+    u_apb.check(REG_SPILL_BASE_LO, 32'd0, '1);
+    u_apb.check(REG_SPILL_BASE_HI, 32'd0, '1);
+    u_apb.check(REG_REGION_LOG2, 32'(REGION_LOG2_RESET), '1);
+    u_apb.check(REG_IRQ_STATUS, 32'd0, '1);
+    u_apb.check(REG_IRQ_ENABLE, 32'd0, '1);
+    u_apb.check(REG_OVF_INFO, 32'd0, 32'h8000_0000);
+    u_apb.check(REG_CNT_PROBES, 32'd0, '1);
+    u_apb.check(REG_PART_STATE, 32'd0, '1);
+    u_apb.check(REG_PART_STATE + 12'(4 * 255), 32'd0, '1);
+
+    // Writable fields, and fields that read as zero
+    reg_write(REG_ID, 32'h0);
+    u_apb.check(REG_ID, ID_VALUE, '1);
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    u_apb.check(REG_CTRL, 32'd0, '1);
+    reg_write(REG_SPILL_BASE_LO, 32'hFFFF_FFFF);
+    u_apb.check(REG_SPILL_BASE_LO, 32'hFFFF_FC00, '1);
+    reg_write(REG_SPILL_BASE_HI, 32'hFFFF_FFFF);
+    u_apb.check(REG_SPILL_BASE_HI, 32'h0000_00FF, '1);
+    reg_write(REG_REGION_LOG2, 32'd26);
+    u_apb.write_refused(REG_REGION_LOG2, 32'd9);
+    u_apb.write_refused(REG_REGION_LOG2, 32'd27);
+    u_apb.check(REG_REGION_LOG2, 32'd26, '1);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    u_apb.check(REG_IRQ_ENABLE, 32'h0000_0007, '1);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    u_apb.check(REG_IRQ_STATUS, 32'h0, '1);
+
+    // Addresses that are not listed
+    u_apb.read_refused(12'h034);
+    u_apb.write_refused(12'h04C, 32'hFFFF_FFFF);
+    u_apb.read_refused(12'h3FC);
+    u_apb.write_refused(12'h800, 32'hFFFF_FFFF);
+    u_apb.read_refused(12'hFFC);
+
+    // Enabled, the region registers refuse writes
+    base = 40'h31_2345_6400;
+    configure_spill(base, 14);
+    enable_engine();
+    u_apb.write_refused(REG_SPILL_BASE_LO, 32'h0);
+    u_apb.write_refused(REG_REGION_LOG2, 32'd20);
+
+    // Commands refused, and EVICT of a spilled partition
+    kept = 0 + SLICES * 6;
+    busy_part = 3 + SLICES * 6;
+    flagged = 5 + SLICES * 6;
+    repeat (80) begin
+      builds.push_back(new_build_in(kept));
+      builds.push_back(new_build_in(busy_part));
+    end
+    repeat (20) begin
+      builds.push_back(new_build_in(flagged));
+    end
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    u_driver.wait_sent();
+    command_refused(OP_NONE, kept);
+    command_refused(OP_RELOAD, kept);
+    command_refused(OP_CLEAR, 0);
+    partitions.push_back(kept);
+    partitions.push_back(busy_part);
+    evict_all(partitions);
+    command_refused(OP_EVICT, kept);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_ENABLE), 32'h0000_FF07);
+
+    // Disabled with streams in memory: still refused
+    reg_write(REG_CTRL, 32'd0);
+    u_apb.write_refused(REG_SPILL_BASE_HI, 32'h0);
+
+    // BUSY during a slow reload, and CLEAR refused while busy
+    u_memory.read_latency_min = 800;
+    u_memory.read_latency_max = 800;
+    command_accepted(OP_RELOAD, busy_part);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_BUSY), 32'(1 << STATUS_BUSY | 1 << STATUS_ENABLE));
+    command_refused(OP_CLEAR, 0);
+    wait_state(busy_part, ST_RESIDENT, 20000);
+    u_scoreboard.expect_results(busy_part, 1'b1);
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    reg_write(REG_CTRL, 32'd1);
+
+    // DR-04: the APB reset alone, with a partition spilled and probes
+    // flowing, keeps the spill registers and the streams
+    send_probes_of(kept, 40);
+    all_partitions(partitions);
+    load_start(partitions);
+    repeat (100) begin
+      @(posedge clk);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    apb_reset(3);
+    u_apb.check(REG_CTRL, 32'd1, '1);
+    u_apb.check(REG_IRQ_ENABLE, 32'd0, '1);
+    u_apb.check(REG_SPILL_BASE_LO, base[31:0], '1);
+    u_apb.check(REG_SPILL_BASE_HI, {24'd0, base[39:32]}, '1);
+    u_apb.check(REG_REGION_LOG2, 32'd14, '1);
+    load_stop();
+    reload(kept);
+    partitions.delete();
+    partitions.push_back(kept);
+    send_probes_of_all(partitions);
+    drain(5000);
+    u_apb.write_refused(REG_SPILL_BASE_LO, 32'h0);
+
+    // AXI_ERR from a failed replay read: the enables and write-one-to-clear
+    evict(flagged);
+    send_probes_of(flagged, 20);
+    u_driver.wait_sent();
+    u_memory.arm_read_fault(2 * flagged + 1, 1, RESP_DECERR);
+    reload(flagged);
+    wait_irq_status(IRQ_AXI_ERR, 10000);
+    check_irq_line(1'b0);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_AXI_ERR));
+    check_irq_line(1'b1);
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_RELOAD_OVF | 1 << IRQ_FATAL));
+    check_irq_line(1'b0);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF | 1 << IRQ_FATAL));
+    u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR), '1);
+    check_irq_line(1'b1);
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR));
+    check_irq_line(1'b0);
+    drain(5000);
+    check_counters();
+
+    // CLEAR empties the table and every stream. Probes of the old keys
+    // find nothing.
+    reg_write(REG_CTRL, 32'd0);
+    command_accepted(OP_CLEAR, 0);
+    u_scoreboard.clear_event();
+    wait_status(STATUS_STREAMS_EMPTY, 1'b1, 20000);
+    expect_state(kept, ST_RESIDENT, 0, 0);
+    reg_write(REG_SPILL_BASE_HI, 32'h0);
+    u_memory.spill_base = {8'h00, base[31:0]};
+    reg_write(REG_CTRL, 32'd1);
+    partitions.delete();
+    partitions.push_back(kept);
+    partitions.push_back(busy_part);
+    partitions.push_back(flagged);
+    send_probes_of_all(partitions);
+    forget_builds();
+    builds.delete();
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    all_partitions(partitions);
+    send_probes_of_all(partitions);
+    drain(5000, 200);
+  endtask
+
+  // ===========================================================================
+  // Run resets: each reset alone in mid-traffic
+  // ===========================================================================
+  task automatic run_resets();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          evicting;
+    int          spilled;
+    int          state;
+    int          epoch;
+    int          partitions [$];
+    int          interrupted [4];
+    int          offsets [4];
+    int          fatal_part;
+    logic [63:0] old_keys [$];
+    tuple_t      builds [$];
+    tuple_t      probes [$];
+
+    configure_spill(40'h05_0000_0000, 20);
+    enable_engine();
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    spilled = 1 + SLICES * 2;
+    evicting = 6 + SLICES * 2;
+    for (int k = 0; k < 4; k++) begin
+      interrupted[k] = 2 * k + SLICES * 9;
+    end
+    repeat (70) begin
+      builds.push_back(new_build_in(spilled));
+      builds.push_back(new_build_in(evicting));
+    end
+    for (int k = 0; k < 4; k++) begin
+      repeat (20) begin
+        builds.push_back(new_build_in(interrupted[k]));
+      end
+    end
+    repeat (300) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+
+    // The APB reset alone, at four points of an EVICT access, while tuples
+    // flow. A command that the core took runs to its end; one it did not
+    // take has no effect. The first access after each reset reads CTRL.
+    all_partitions(partitions);
+    load_start(partitions);
+    offsets = '{0, 1, 2, 4};
+    for (int k = 0; k < 4; k++) begin
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      fork
+        begin
+          u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_EVICT), 8'(interrupted[k])}, data, error, aborted);
+        end
+        begin
+          @(posedge apb_pclk iff apb_psel);
+          repeat (offsets[k]) begin
+            @(posedge apb_pclk);
+          end
+          #(apb_period_ns * 0.3);
+          apb_presetn = 1'b0;
+          repeat (3) begin
+            @(posedge apb_pclk);
+          end
+          #(apb_period_ns * 0.3);
+          apb_presetn = 1'b1;
+        end
+      join
+      u_apb.check(REG_CTRL, 32'd1, '1);
+      u_apb.check(REG_IRQ_ENABLE, 32'd0, '1);
+      part_state(interrupted[k], state, epoch);
+      $display("APB reset %0d cycles into an EVICT: partition in state %0d", offsets[k], state);
+      if (state != ST_RESIDENT) begin
+        u_scoreboard.expect_results(interrupted[k], 1'b0);
+        wait_state(interrupted[k], ST_SPILLED, 20000);
+        reload(interrupted[k]);
+      end
+    end
+    load_stop();
+    u_apb.check(REG_SPILL_BASE_HI, 32'h05, '1);
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    drain(10000);
+    check_counters();
+
+    // rst_n alone, while probes flow, one partition is spilled and another
+    // is being evicted
+    evict(spilled);
+    send_probes_of(spilled, 100);
+    load_start(partitions);
+    command_accepted(OP_EVICT, evicting);
+    repeat (100) begin
+      @(posedge clk);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int i = 0; i < book.keys_of[p].size(); i++) begin
+        old_keys.push_back(book.keys_of[p][i]);
+      end
+    end
+    load_on = 1'b0;
+    @(posedge clk);
+    #(clk_period_ns * 0.37);
+    rst_n = 1'b0;
+    u_driver.flush();
+
+    // During the reset a core register refuses access and an APB register
+    // does not
+    u_apb.read_refused(REG_CTRL);
+    u_apb.check(REG_ID, ID_VALUE, '1);
+
+    // Probes wait on the port across the end of the reset
+    probes.delete();
+    repeat (16) begin
+      probes.push_back(tuple_of(old_keys[$urandom_range(old_keys.size() - 1)]));
+    end
+    send(1'b0, probes, 1'b0);
+    repeat (3) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    forget_builds();
+    u_memory.spill_base = '0;
+    u_memory.region_log2 = REGION_LOG2_RESET;
+
+    // The first access after the reset, then the reset values
+    u_apb.access(1'b0, REG_CTRL, '0, data, error, aborted);
+    if (!error && data != 32'd0) begin
+      fail($sformatf("CTRL reads 0x%08h in the first access after rst_n", data));
+    end
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.check(REG_CTRL, 32'd0, '1);
+    u_apb.check(REG_SPILL_BASE_HI, 32'd0, '1);
+    u_apb.check(REG_IRQ_STATUS, 32'd0, '1);
+    u_apb.check(REG_IRQ_ENABLE, 32'h5, '1);
+    u_apb.check(REG_CNT_PROBES, 32'd0, '1);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_STREAMS_EMPTY), '1);
+    expect_state(spilled, ST_RESIDENT, 0, 0);
+    expect_state(evicting, ST_RESIDENT, 0, 0);
+    if (u_scoreboard.probes_since_reset != 0) begin
+      fail("probes accepted while CTRL.ENABLE was 0 after the reset");
+    end
+
+    // The engine is empty: old keys find nothing, new ones do
+    enable_engine();
+    probes.delete();
+    repeat (100) begin
+      probes.push_back(tuple_of(old_keys[$urandom_range(old_keys.size() - 1)]));
+    end
+    send(1'b0, probes, 1'b1);
+    builds.delete();
+    repeat (100) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    send_probes_of_all(partitions);
+    drain(5000);
+
+    // A command that waits for the core when rst_n falls ends with PSLVERR
+    // and never runs after the reset
+    fork
+      begin
+        u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_EVICT), 8'(evicting)}, data, error, aborted);
+      end
+      begin
+        @(posedge apb_pclk iff apb_penable);
+        #(apb_period_ns * 0.2);
+        rst_n = 1'b0;
+      end
+    join
+    if (!error || aborted) begin
+      fail("a command waiting when rst_n fell did not end with PSLVERR");
+    end
+    repeat (RESET_EDGES) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.5);
+    rst_n = 1'b1;
+    forget_builds();
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.idle(20);
+    expect_state(evicting, ST_RESIDENT, 0, 0);
+
+    // A stream that reaches the end of its region stops its slice with
+    // STATUS.FATAL until rst_n
+    fatal_part = 4 + SLICES * 10;
+    configure_spill(40'h00_0010_0000, 10);
+    enable_engine();
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_FATAL));
+    command_accepted(OP_EVICT, fatal_part);
+    u_scoreboard.expect_results(fatal_part, 1'b0);
+    send_unmatched(fatal_part, 96);
+    wait_status(8 + partition_slice(fatal_part), 1'b1, 20000);
+    u_apb.check(REG_STATUS, 32'(1 << (8 + partition_slice(fatal_part))), 32'h0000_FF00);
+    u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_FATAL), 32'(1 << IRQ_FATAL));
+    check_irq_line(1'b1);
+    reg_write(REG_CTRL, 32'd0);
+    command_refused(OP_CLEAR, 0);
+    core_reset();
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
+    u_apb.check(REG_IRQ_STATUS, 32'd0, '1);
+    check_irq_line(1'b0);
+
+    // And the engine works again
+    enable_engine();
+    builds.delete();
+    repeat (50) begin
+      builds.push_back(new_build_in($urandom_range(PARTITIONS - 1)));
+    end
+    send(1'b1, builds, 1'b1);
+    send_probes_of_all(partitions);
+    drain(5000, 200);
+  endtask
+
+  // ===========================================================================
+  // Run cases: counterexamples of the protocol models
+  // ===========================================================================
+  // Each case is named as in the protocol model's list of cases. K0 and K1
+  // are keys of partitions P0 and P1 of one slice in one bucket B.
+
+  // Nine builds of one key overflow bucket B and spill P0. Two builds of P1
+  // then take slots 0 and 1, so each RELOAD of P0 inserts six and purges
+  // them, leaving P1 alone.
+  task automatic case_overfull_bucket();
+    int          p0;
+    int          p1;
+    int          bucket;
+    int          slot_partitions [8];
+    logic [63:0] key0;
+    tuple_t      in_order [$];
+    int          partitions [$];
+
+    p0 = 0 + SLICES * 1;
+    p1 = 0 + SLICES * 2;
+    bucket = empty_bucket(0, 40);
+    in_order.push_back(new_build(p0, bucket));
+    key0 = in_order[0].key;
+    for (int j = 0; j < SLOTS; j++) begin
+      in_order.push_back(tuple_of(key0));
+    end
+    book.add_fill(key0, SLOTS);
+    u_scoreboard.expect_results(p0, 1'b0);
+    send_in_lane(1'b1, in_order, 0);
+    u_driver.wait_sent();
+    expect_state(p0, ST_SPILLED, 1, 20000);
+
+    in_order.delete();
+    in_order.push_back(new_build(p1, bucket));
+    in_order.push_back(new_build(p1, bucket));
+    send_in_lane(1'b1, in_order, 1);
+    in_order.delete();
+    in_order.push_back(tuple_of(key0));
+    send_in_lane(1'b0, in_order, 2);
+    u_driver.wait_sent();
+
+    reload_overflows(p0, 1);
+    slot_partitions = '{p1, p1, p0, p0, p0, p0, p0, p0};
+    check_overflow(0, bucket, slot_partitions);
+    clear_reload_overflow();
+    reload_overflows(p0, 1);
+    clear_reload_overflow();
+
+    partitions.push_back(p1);
+    send_probes_of_all(partitions);
+    drain(3000);
+    if (u_scoreboard.paid_in_partition[p0] != 0) begin
+      fail("a probe of a partition that cannot be reloaded gave a result");
+    end
+  endtask
+
+  // Builds of P0 stream in, one every two cycles, from before the EVICT
+  // reaches the slice until well after it, so some are decided in the
+  // first cycles of EVICTING ahead of the scan of bucket B. After the
+  // reload, K0 has two builds and every other key one.
+  task automatic case_late_truncation();
+    int          p0;
+    int          bucket;
+    logic [63:0] key0;
+    tuple_t      builds [$];
+    tuple_t      first [$];
+    int          partitions [$];
+
+    p0 = 1 + SLICES * 1;
+    bucket = empty_bucket(1, 128);
+    first.push_back(new_build(p0, bucket));
+    key0 = first[0].key;
+    send(1'b1, first, 1'b0);
+    u_driver.wait_sent();
+    repeat (20) begin
+      @(posedge clk);
+    end
+
+    builds.push_back(tuple_of(key0));
+    book.add_fill(key0, 1);
+    repeat (150) begin
+      builds.push_back(new_build_in(p0));
+    end
+    fork
+      begin
+        command_accepted(OP_EVICT, p0);
+      end
+      begin
+        @(posedge apb_pclk iff apb_psel);
+        send(1'b1, builds, 1'b0);
+      end
+    join
+    u_scoreboard.expect_results(p0, 1'b0);
+    u_driver.wait_sent();
+    wait_state(p0, ST_SPILLED, 20000);
+    reload(p0);
+    partitions.push_back(p0);
+    send_probes_of_all(partitions);
+    drain(3000);
+  endtask
+
+  // The reload of a stream whose last write has no response yet must wait
+  // for it: once for a full page flushed just before the RELOAD, once for
+  // the reload's own flush
+  task automatic case_early_read();
+    int     p0;
+    int     p0b;
+    tuple_t builds [$];
+    int     partitions [$];
+    longint earlier;
+
+    p0 = 2 + SLICES * 1;
+    p0b = 2 + SLICES * 2;
+    partitions.push_back(p0);
+    partitions.push_back(p0b);
+    evict_all(partitions);
+    u_memory.write_latency_min = 500;
+    u_memory.write_latency_max = 500;
+
+    repeat (64) begin
+      builds.push_back(new_build_in(p0));
+    end
+    builds.push_back(new_build_in(p0b));
+    earlier = u_memory.writes_of_stream(2 * p0);
+    send(1'b1, builds, 1'b1);
+    while (u_memory.writes_of_stream(2 * p0) == earlier) begin
+      @(posedge clk);
+    end
+    reload_all(partitions);
+    u_memory.write_latency_min = 3;
+    u_memory.write_latency_max = 20;
+    send_probes_of_all(partitions);
+    drain(3000);
+  endtask
+
+  // apb_presetn pulses at several points of a RELOAD access, given in APB
+  // cycles after the access phase starts, and an EVICT of another
+  // partition follows in the first access after it. The EVICT
+  // must complete once, without PSLVERR, and act on its own partition.
+  task automatic case_resend_after_reset();
+    int          first [8];
+    int          second [8];
+    real         offsets [8];
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          state;
+    int          epoch;
+
+    offsets = '{0.0, 0.3, 0.65, 1.0, 1.35, 1.7, 2.0, 2.5};
+    for (int k = 0; k < 8; k++) begin
+      first[k] = k + SLICES * 3;
+      second[k] = 3 + SLICES * (20 + k);
+      spill_for_good(first[k], k % LANES);
+    end
+    u_driver.wait_sent();
+    repeat (400) begin
+      @(posedge clk);
+    end
+
+    for (int k = 0; k < 8; k++) begin
+      fork
+        begin
+          u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_RELOAD), 8'(first[k])}, data, error, aborted);
+        end
+        begin
+          @(posedge apb_pclk iff apb_penable);
+          #(offsets[k] * apb_period_ns);
+          apb_presetn = 1'b0;
+          repeat (3) begin
+            @(posedge apb_pclk);
+          end
+          #(apb_period_ns * 0.3);
+          apb_presetn = 1'b1;
+        end
+      join
+      u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_EVICT), 8'(second[k])}, data, error, aborted);
+      if (error || aborted) begin
+        fail($sformatf("EVICT of partition %0d after an APB reset %0.2f cycles into RELOAD ended with %s",
+                       second[k], offsets[k], aborted ? "an abort" : "PSLVERR"));
+      end
+      u_scoreboard.expect_results(second[k], 1'b0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      part_state(second[k], state, epoch);
+      if (state == ST_RESIDENT) begin
+        fail($sformatf("partition %0d still RESIDENT after its EVICT", second[k]));
+      end
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Two builds to one bucket in consecutive beats take two slots
+  task automatic case_single_cycle_insert();
+    int     p0;
+    int     p1;
+    int     bucket;
+    int     lanes [4][2];
+    tuple_t pair [$];
+    tuple_t probes [$];
+
+    p0 = 6 + SLICES * 20;
+    p1 = 6 + SLICES * 21;
+    bucket = empty_bucket(6, 60);
+    lanes = '{'{0, 0}, '{0, 1}, '{2, 3}, '{3, 0}};
+    for (int k = 0; k < 4; k++) begin
+      pair.delete();
+      pair.push_back(new_build(p0, bucket));
+      send_in_lane(1'b1, pair, lanes[k][0]);
+      probes.push_back(tuple_of(pair[0].key));
+      pair.delete();
+      pair.push_back(new_build(p1, bucket));
+      send_in_lane(1'b1, pair, lanes[k][1]);
+      probes.push_back(tuple_of(pair[0].key));
+    end
+    send(1'b0, probes, 1'b1);
+    drain(2000);
+  endtask
+
+  // A probe in the beat after a build of its key, both in one slice
+  task automatic case_no_op_barrier();
+    tuple_t one [$];
+    tuple_t build;
+    int     lanes [4][2];
+
+    lanes = '{'{0, 1}, '{1, 0}, '{2, 3}, '{3, 3}};
+    for (int k = 0; k < 8; k++) begin
+      build = new_build_in(7 + SLICES * $urandom_range(PARTITIONS / SLICES - 1));
+      one.delete();
+      one.push_back(build);
+      send_in_lane(1'b1, one, lanes[k % 4][0]);
+      one.delete();
+      one.push_back(tuple_of(build.key));
+      send_in_lane(1'b0, one, lanes[k % 4][1]);
+    end
+    drain(2000);
+  endtask
+
+  // Probes of K1 flow while P0, which shares bucket B, is evicted, so one
+  // of them is decided in the cycle in which the scan clears bucket B
+  task automatic case_scan_beside_lookup();
+    int     p0;
+    int     p1;
+    int     bucket;
+    tuple_t pair [$];
+    int     partitions [$];
+
+    p0 = 0 + SLICES * 5;
+    p1 = 0 + SLICES * 6;
+    bucket = empty_bucket(0, 200);
+    pair.push_back(new_build(p1, bucket));
+    pair.push_back(new_build(p0, bucket));
+    send(1'b1, pair, 1'b0);
+    u_driver.wait_sent();
+    partitions.push_back(p1);
+    load_start(partitions);
+    evict(p0);
+    load_stop();
+    partitions.delete();
+    partitions.push_back(p0);
+    send_probes_of_all(partitions);
+    u_driver.wait_sent();
+    reload(p0);
+    drain(3000);
+  endtask
+
+  task automatic run_cases();
+    enable_engine();
+    case_overfull_bucket();
+    case_late_truncation();
+    case_early_read();
+    case_resend_after_reset();
+    case_single_cycle_insert();
+    case_no_op_barrier();
+    case_scan_beside_lookup();
+    drain(3000, 200);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  string  test_name = "workload";
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "workload") begin
+      watchdog_cycles = 60000;
+    end
+  end
+
+  initial begin
+    while (cycle < watchdog_cycles && error_count < 200) begin
+      @(posedge clk);
+    end
+    if (error_count >= 200) begin
+      $display("ERROR: stopped after %0d errors", error_count);
+    end else begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    end
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("cycles %0d, APB accesses %0d, results %0d (%0d with a later build)", cycle, u_apb.accesses,
+             u_scoreboard.results_total, u_scoreboard.late_results);
+    $display("AXI reads %0d, writes %0d, R beats %0d, W beats %0d, error responses %0d", u_memory.ar_count,
+             u_memory.aw_count, u_memory.r_beats, u_memory.w_beats,
+             u_memory.read_errors_sent + u_memory.write_errors_sent);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  // Both resets start low and are held long enough for the synchronizers
+  // of both clocks
+  initial begin
+    repeat (12) begin
+      @(posedge clk);
+    end
+    checks_on = 1'b1;
+    repeat (3) begin
+      @(posedge apb_pclk);
+    end
+    #(apb_period_ns * 0.3);
+    apb_presetn = 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.45);
+    rst_n = 1'b1;
+
+    case (test_name)
+      "workload":  run_workload();
+      "latency":   run_latency();
+      "barrier":   run_barrier();
+      "streams":   run_streams();
+      "residency": run_residency();
+      "overflow":  run_overflow();
+      "spill":     run_spill();
+      "axi":       run_axi();
+      "axi_reset": run_axi_reset();
+      "apb":       run_apb();
+      "resets":    run_resets();
+      "cases":     run_cases();
+      default:     fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
