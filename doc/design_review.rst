@@ -25,8 +25,8 @@ DR-03   A read error part way through a reload left   serious   A read error pur
         the partition either holding the input for              overflow does and returns to SPILLED    model test of read errors,
         good or with half its builds in the table,              with the epoch unchanged (R4).          protocol model run residency
         which a retry then inserted again.
-DR-04   apb_presetn alone reset SPILL_BASE and        serious   Both registers and ENABLE are in the    testbench runs resets and
-        REGION_LOG2 while spilled data was in                   core domain and reset by rst_n only.    apb
+DR-04   apb_presetn alone reset SPILL_BASE and        serious   Both registers and ENABLE are in the    testbench run apb
+        REGION_LOG2 while spilled data was in                   core domain and reset by rst_n only.
         memory, so later flushes and reloads used               They can be written only while the
         the wrong region.                                       engine is disabled with all streams
                                                                 empty.
@@ -43,7 +43,7 @@ DR-07   A bucket full of other partitions' tuples     serious   A reload overflo
         overflowed it fail again, so its probes                 evicts one of them and retries.         overflow, protocol model run
         never replayed.                                                                                 residency (retry after an
                                                                                                         evict)
-DR-08   A read waited for all writes of its slice.    serious   A read waits only for the writes of     testbench run spill
+DR-08   A read waited for all writes of its slice.    serious   A read waits only for the writes of     testbench run axi
         With steady spilling and write responses                its own stream.
         slower than the flush interval, a reload
         never issued its read.
@@ -89,12 +89,12 @@ the table below.
 ======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
 ======  ============================================  ========  ======================================  ==============================
-R2-1    A partition with more build tuples in one     serious   None yet. Listed as a limitation        testbench run overflow,
-        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    reference model test of a full
-        and is purged, so it never becomes resident             The fix would be a reload in several    bucket, protocol model run
-        again and its probes stay in memory.                    passes.                                 overfull_bucket
-R2-2    Builds appended to the build stream after     serious   The stream is truncated in the cycle    testbench run residency,
-        EVICTING was set were discarded when the                that sets EVICTING.                     reference model fault
+R2-1    A partition with more build tuples in one     serious   None yet. Listed as a limitation        testbench runs overflow and
+        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    cases, reference model test of
+        and is purged, so it never becomes resident             The fix would be a reload in several    a full bucket, protocol model
+        again and its probes stay in memory.                    passes.                                 run overfull_bucket
+R2-2    Builds appended to the build stream after     serious   The stream is truncated in the cycle    testbench runs residency and
+        EVICTING was set were discarded when the                that sets EVICTING.                     cases, reference model fault
         stream was truncated at the end of the wait.                                                    late_truncate, protocol model
                                                                                                         run late_truncation
 R2-3    Whether a probe matched a build accepted      minor     Either outcome is allowed, and each     testbench run residency,
