@@ -38,8 +38,8 @@
       "rtl/top/hje_top.sv",
       "rtl/top/hje_top_apb.sv",
       "rtl/top/hje_top_axi.sv",
+      "rtl/top/hje_top_axi_pin_stage.sv",
       "rtl/top/hje_top_axi_request.sv",
-      "rtl/top/hje_top_axi_w_fifo.sv",
       "rtl/top/hje_top_axi_write.sv",
       "rtl/top/hje_top_column.sv",
       "rtl/top/hje_top_control.sv",

@@ -75,7 +75,10 @@ Edge   Stage
 The path takes 14 cycles against the limit of 17, so three cycles remain for
 stations that layout may need. The map is read in the cycle before edge 3 and
 its epoch is written into the queue entry together with the tuple, which
-removes the separate tag register of the plan. The claims of edge 12 select
+removes the separate tag register of the plan. The hash stage registers the
+partition h[7:0] of each lane as two one-hot halves, of bits [7:4] and
+[3:0], so the 256-way read starts from flops and not from a decode of eight
+bits with a fan-out of 256. The claims of edge 12 select
 the FIFO heads straight into the output register, so no separate station
 toward the result pins is used. The selection and the output register both
 sit under the result pins.
@@ -164,11 +167,16 @@ are made only while an output credit is free.
 
 Each station queues its slice's read requests (two entries) and write
 requests (four entries), because the slice keeps at most two reads and four
-writes outstanding. A one-bit pulse per new request reaches the merge, which
+writes outstanding. The free entry at a queue's write pointer copies the
+request fields in every cycle, so ``rd_ar_valid`` and ``wr_aw_valid`` reach
+only the pointers and the count and never a clock-gate enable. A one-bit pulse per new request reaches the merge, which
 counts the requests of each slice that have no grant yet. The AR and AW
 arbiters grant round-robin, one burst per grant, while the pin stage has
 room for every request in flight. The pin stages hold two AR and four AW
-requests.
+requests and are built like the W FIFO of section 5.2, so ``m_axi_arready``
+and ``m_axi_awready`` reach no pointer, count or clock-gate enable. The slices after the last grant are kept as a registered mask.
+The credit count of the pin stage follows whether any slice is eligible, not
+the grant itself, so it does not wait for the round-robin search.
 
 The AR and AW buses run as chains from east to west with one register per
 column. The grant to a slice in column c is delayed 3 - c cycles before the
@@ -178,22 +186,31 @@ one per cycle, so no two requests ever meet on the chain, and requests reach
 the pins in grant order.
 
 The address is formed in two registered stages after the chain, in 1 KiB
-units: the stream index 2p + kind, which is {local partition, slice, kind},
-shifted by REGION_LOG2 - 10, then added to SPILL_BASE[39:10] and the slot.
-The row fills address bits [9:5]. ARLEN is 31, and AWLEN is the slice's
-``wr_aw_len``. The ID is {0, slice}. The other AXI fields are the constants of
-the Interface Specification, section 2.4.
+units. The first stage shifts the stream index 2p + kind, which is {local
+partition, slice, kind}, by REGION_LOG2 - 10, and adds the slot to
+SPILL_BASE[39:10]. The second stage adds the two results, so each stage has
+a sum of two terms. SPILL_BASE and REGION_LOG2 are both read in the first
+stage. They can be written only while every stream is empty, when no request
+is in these stages. The row fills address bits [9:5]. ARLEN is 31, and AWLEN
+is the slice's ``wr_aw_len``. The ID is {0, slice}. The other AXI fields are
+the constants of the Interface Specification, section 2.4.
 
 5.2 W
 ~~~~~
 
 A write request enters the grant FIFO (32 entries, enough for four writes of
-every slice) when it enters the AW pin stage, so W follows AW order. The pull
-engine pulls the beats of the burst at the head of the grant FIFO, one per
-cycle, while the W FIFO has a credit. A pull registered at the merge at edge
-e reaches the column station at e+1 and the slice at e+2. The slice answers
-at e+6, and the beat passes the chain registers of its column and of every
-column further west, so it enters the W FIFO at e + 8 + c.
+every slice) when it enters the AW pin stage, so W follows AW order. Its
+head is a register of its own in front of a ring of 31, so the pull decision
+starts from flops. The pull engine pulls the beats of the burst at the head
+of the grant FIFO, one per cycle, while the W FIFO has a credit. A pull
+registered at the merge at edge e reaches the column station at e+1 and the
+slice at e+2. The slice answers at e+6, and the beat passes the chain
+registers of its column and of every column further west, so it enters the
+W FIFO at e + 8 + c. The slice answers a pull exactly ``W_PULL_LAT`` edges
+after its input register takes it (Slice Interface, section 1.5), so each
+column delays its own copy of the pulls by as much and uses it to select and
+clock-gate its W chain register. ``wr_w_valid`` arrives too late in the cycle
+for either, and an assertion checks that it matches the copy.
 
 Because the answer latency depends on the column, the pull engine computes
 the offsets instead of draining one burst before the next. A pull to a
@@ -201,8 +218,21 @@ column further west than the previous pull waits for as many idle cycles as
 the two columns differ, which keeps every beat behind the one pulled before
 it. The W FIFO returns a credit one cycle after a beat leaves through the
 pins, so a credit spent at edge e is spent again at e + 10 + c at the
-earliest. The W FIFO therefore has 13 entries, which keeps one beat per
+earliest. The W FIFO therefore has 13 credits, which keeps one beat per
 cycle from every column.
+
+``m_axi_wready`` arrives late in the cycle (355 ps of input delay), so it
+reaches only the load of the output register at the pins, its valid flag,
+the flag of a skid register behind it and the registered credit return. The
+output register's clock gate opens whenever a beat is offered, and WREADY
+acts as a plain load enable behind it. The ring behind the two registers
+moves its head forward whenever the skid register is empty, and its pointers
+and count are set by flops alone. The skid register keeps the beat that the
+ring released while the output register was not taken. The ring grows only
+while the skid register is full, when the two registers already hold two of
+the 13 beats, so it needs 11 entries, and the W FIFO stores exactly its 13
+credits. The beats at the pins are those of a FIFO of 13 entries, cycle for
+cycle.
 
 The slice writes whole 16-byte halves of a row (Interface Specification,
 section 5.4), so the chain and the W FIFO carry one strobe bit per half and
@@ -211,7 +241,9 @@ the pins widen it to ``m_axi_wstrb``.
 5.3 R and B
 ~~~~~~~~~~~
 
-R and B are registered at the pins and broadcast along the strip. Each column
+R and B are registered at the pins and broadcast along the strip. The R
+register is loaded in every cycle without a clock gate, because
+``m_axi_rvalid`` arrives too late for a gate enable. Each column
 station takes a beat whose ID bit 3 is 0 and whose bits [1:0] name the
 column, and passes it to the south or north slice by ID bit 2. The R data
 register of a column is shared by its two slices. ``m_axi_rready`` and
@@ -228,10 +260,14 @@ sets IRQ_STATUS.AXI_ERR.
 The APB slave registers its outputs, so every access has at least one wait
 state. ID and IRQ_ENABLE are answered in the APB domain. An access to a core
 register raises ``request`` with the address, direction and data held in APB
-flops until the access ends. The core side synchronizes ``request``, copies
-the fields and runs the access. It then holds the response in flops and shows
-``done`` until ``request`` falls, and shows ``busy`` from the start of the
-access until then. Both return through synchronizers.
+flops until the access ends. The core side synchronizes ``request`` and
+copies the fields. In the next cycle it registers the address decode, one
+select bit per register, and then runs the access, so a read passes only an
+AND-OR of flops into the response register. It then holds the response in
+flops and shows ``done`` until ``request`` falls, and shows ``busy`` from the
+start of the access until then. Both return through synchronizers, and each
+is a flop of its own, so that no decode of the state can glitch into the
+first synchronizer stage.
 
 The APB side raises ``request`` only while ``busy`` and ``done`` are both low
 as seen in its domain, and the core side takes a request only after it has
@@ -249,22 +285,36 @@ register that starts, or is waiting, while it is low ends with PSLVERR.
 The core registers follow the Interface Specification, section 6. EVICT and
 RELOAD go to slice PART[2:0] as local partition PART[7:3], and the access
 ends when that slice reports ``ctl_cmd_done``, with PSLVERR if it refused.
-CLEAR is refused unless ENABLE and BUSY are both 0. Otherwise the core waits
-until the input buffer, the hash stage and every slice queue are empty, sends
-CLEAR to all eight slices in one cycle and ends the access when all eight
-have answered. STATUS.BUSY is the OR over the map of the states EVICTING,
-RELOADING and PURGING, and PART_STATE reads the map.
+CLEAR is refused unless ENABLE and BUSY are both 0 and no FATAL bit is set.
+Otherwise the core waits until the input buffer, the hash stage and every
+slice queue are empty, sends CLEAR to all eight slices in one cycle and ends
+the access when all eight have answered. A slice that sets FATAL stops its
+input, so its queue never empties and it may never answer. A FATAL bit set
+during either wait therefore ends the access with PSLVERR. STATUS.BUSY is the
+OR over the map of the states EVICTING, RELOADING and PURGING. PART_STATE
+reads the map at the held address on every cycle into a register of its own.
 
 6.3 Interrupts and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 IRQ_STATUS.AXI_ERR is set by an error response, RELOAD_OVF by any slice's
 ``ctl_ovf_valid`` and FATAL by any slice's ``ctl_fatal`` rising. An event
-wins over a write of 1 in the same cycle. When several slices report an
-overflow in one cycle, the OVF registers take the lowest slice. Each status
+wins over a write of 1 in the same cycle. The OVF registers load a report
+only while RELOAD_OVF is 0 or is being cleared, and take the lowest slice
+when several report in one cycle. Every report that they do not load sets
+OVF_INFO.OVERRUN. The write-1 mask of IRQ_STATUS is registered in the decode
+cycle, so the load enable of the OVF registers starts from flops. Each status
 bit passes a two-flop synchronizer, and ``apb_irq`` is a flop of the
-synchronized bits ANDed with IRQ_ENABLE. The counters add the kept lanes of
-each accepted beat and of each result beat taken at the pins.
+synchronized bits ANDed with IRQ_ENABLE.
+
+The counters add the kept lanes of each accepted beat and of each result beat
+taken at the pins. The increment, at most 4, is registered first. Only the
+lowest nibble of a count takes a sum, and each nibble above it steps by one
+when the lowest nibble carries out and every nibble between them is 0xF. The
+0xF flags are registered from the count and lag it by two cycles, which is
+safe because the lowest nibble carries out at most every fourth cycle. No
+carry therefore runs through the 32 bits, and since every nibble changes in
+the same cycle a read never sees a partly updated count.
 
 7. Resets, scan and clock gating
 --------------------------------
@@ -281,6 +331,32 @@ Wide data registers are clock-gated through ``hje_clock_gate`` with
 ``scan_en`` as test enable and have no reset. Control registers use the
 synchronous reset. Gated registers that need a reset value, the map entries,
 enable their gate during reset.
+
+A clock-gate enable comes from flops of the core domain or a shallow function
+of them, never from an input port or a slice output. At the slow corner the
+gate needs about 115 ps of setup and its clock arrives 150 to 200 ps ahead of
+the registers' clock, so an enable that arrives late in the cycle cannot meet
+709 ps. The table below lists the registers that load behind such a late
+signal, where registering the signal first would cost a cycle, and how each
+is built.
+
+====================================  =========================================
+Registers                             Late signal and treatment
+====================================  =========================================
+R data at the pins                    ``m_axi_rvalid``, loaded in every cycle
+AR, AW and W output registers         The ready, a plain load enable behind a
+                                      gate that opens when a beat is offered
+Station result register               ``mat_valid``, loaded in every cycle
+Station overflow report               ``ctl_ovf_valid``, loaded in every cycle
+Free entry of a request queue         ``rd_ar_valid`` or ``wr_aw_valid``,
+                                      loaded in every cycle while not full
+W chain register of a column          ``wr_w_valid``, replaced by the delayed
+                                      copy of the pulls (section 5.2)
+====================================  =========================================
+
+A register that loads in every cycle is read only while its valid flag, a
+flop of its own, is set, or for a queue entry only after a write has moved
+the pointer past it.
 
 8. Decisions
 ------------
@@ -305,6 +381,13 @@ Station toward the result pins           Not used (section 3)
 Result ranking                           One cycle old, ties to the lower slice (section 4.4)
 W pull order                             Offsets computed per column (section 5.2)
 W strobes                                One bit per row half on the strip (section 5.2)
+AXI pin stages                           A skid register behind the output register and a ring of two entries
+                                         fewer than the credits, so that a ready reaches no pointer, count or
+                                         clock-gate enable (sections 5.1 and 5.2)
+W chain select                           A copy of the pulls delayed by ``W_PULL_LAT``, not ``wr_w_valid``
+                                         (section 5.2)
+Late inputs at the pins and stations     Registers loaded without a clock gate (section 7)
+SPILL_BASE in the address                Added in the first address stage with the slot (section 5.1)
 Write request order                      A burst enters the grant FIFO when its AW enters the pin stage,
                                          so W may reach the pins before its AW handshake, as AXI4 allows
 Writes to read-only registers            Ignored without PSLVERR. A read of CMD returns 0

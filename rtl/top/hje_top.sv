@@ -210,7 +210,8 @@ module hje_top
   logic                                 hash_valid;
   logic                                 hash_hold;
   logic                                 drained;
-  logic [LANES-1:0][7:0]                lookup_part;
+  logic [LANES-1:0][15:0]               lookup_high;
+  logic [LANES-1:0][15:0]               lookup_low;
   logic [LANES-1:0][EPOCH_W-1:0]        lookup_epoch;
   logic                                 tag_stall;
   logic [SLICES-1:0][LANES-1:0]         tag_hit;
@@ -258,7 +259,8 @@ module hje_top
     .beat_data      (beat_data),
     .hash_valid     (hash_valid),
     .hash_hold      (hash_hold),
-    .lookup_part    (lookup_part),
+    .lookup_high    (lookup_high),
+    .lookup_low     (lookup_low),
     .lookup_epoch   (lookup_epoch),
     .tag_stall      (tag_stall),
     .tag_hit        (tag_hit),
@@ -271,7 +273,8 @@ module hje_top
     .scan_en      (scan_en),
     .event_valid  (event_valid),
     .event_data   (event_data),
-    .lookup_part  (lookup_part),
+    .lookup_high  (lookup_high),
+    .lookup_low   (lookup_low),
     .lookup_epoch (lookup_epoch),
     .status_part  (status_part),
     .status_state (status_state),

@@ -148,8 +148,6 @@ module hje_top_axi
   // ---------------------------------------------------------------------------
   // Every slice takes a beat in every cycle, so RREADY and BREADY stay high
   // once the core is out of reset.
-  logic read_clk;
-
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       rready_core    <= 1'b0;
@@ -164,14 +162,9 @@ module hje_top_axi
     end
   end
 
-  hje_clock_gate u_read_gate (
-    .clk     (clk),
-    .enable  (m_axi_rvalid),
-    .test_en (scan_en),
-    .gclk    (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  // R is registered in every cycle without a clock gate. RVALID comes too
+  // late for a gate enable, and a registered copy would open it a cycle late.
+  always_ff @(posedge clk) begin
     read_id        <= m_axi_rid;
     read_beat.data <= m_axi_rdata;
     read_beat.resp <= m_axi_rresp;

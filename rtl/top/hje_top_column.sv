@@ -305,12 +305,30 @@ module hje_top_column
   // ---------------------------------------------------------------------------
   // W chain
   // ---------------------------------------------------------------------------
-  // The pull schedule of the merge keeps beats of different columns apart,
-  // so at most one of the three inputs is valid in a cycle.
-  logic beat_chain_clk;
-  logic beat_chain_load;
+  // The slice answers a pull exactly W_PULL_LAT edges after its input register
+  // takes it, so a copy of the pulls delayed here says when each beat
+  // arrives. That copy, not the late wr_w_valid, selects and gates the chain
+  // register. Stage 0 is the twin of the slice's pull input register. The pull
+  // schedule of the merge keeps beats of different columns apart, so at most
+  // one of the three inputs is valid in a cycle.
+  logic [1:0][W_PULL_LAT:0] pull_delay;
+  logic [1:0]               beat_due;
+  logic                     beat_chain_clk;
+  logic                     beat_chain_load;
 
-  assign beat_chain_load = wr_w_valid[0] | wr_w_valid[1] | beat_chain_valid_in;
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
+      pull_delay <= '0;
+    end else begin
+      for (int row = 0; row < 2; row++) begin
+        pull_delay[row] <= {pull_delay[row][W_PULL_LAT-1:0], wr_w_pull[row]};
+      end
+    end
+  end
+
+  assign beat_due[0]     = pull_delay[0][W_PULL_LAT];
+  assign beat_due[1]     = pull_delay[1][W_PULL_LAT];
+  assign beat_chain_load = beat_due[0] | beat_due[1] | beat_chain_valid_in;
 
   always_ff @(posedge clk) begin
     if (!slice_rst_n) begin
@@ -328,16 +346,23 @@ module hje_top_column
   );
 
   always_ff @(posedge beat_chain_clk) begin
-    if (wr_w_valid[0]) begin
+    if (beat_due[0]) begin
       beat_chain.data   <= wr_w_data[0];
       beat_chain.halves <= {&wr_w_strb[0][31:16], &wr_w_strb[0][15:0]};
       beat_chain.last   <= wr_w_last[0];
-    end else if (wr_w_valid[1]) begin
+    end else if (beat_due[1]) begin
       beat_chain.data   <= wr_w_data[1];
       beat_chain.halves <= {&wr_w_strb[1][31:16], &wr_w_strb[1][15:0]};
       beat_chain.last   <= wr_w_last[1];
     end else begin
       beat_chain <= beat_chain_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slice_rst_n) begin
+      assert (wr_w_valid == beat_due)
+        else $error("W beat outside the pull latency");
     end
   end
 

@@ -14,7 +14,8 @@ module hje_top_map
   input  logic [SLICES-1:0]             event_valid,
   input  residency_event_t [SLICES-1:0] event_data,
 
-  input  logic [LANES-1:0][7:0]         lookup_part,
+  input  logic [LANES-1:0][15:0]        lookup_high,
+  input  logic [LANES-1:0][15:0]        lookup_low,
   output logic [LANES-1:0][EPOCH_W-1:0] lookup_epoch,
 
   input  logic [7:0]                    status_part,
@@ -77,8 +78,27 @@ module hje_top_map
   // ---------------------------------------------------------------------------
   // Lookups for the tag stage
   // ---------------------------------------------------------------------------
+  // The partition comes as one-hot halves of bits [7:4] and [3:0]. The low
+  // half picks one entry of each group of 16 and the high half picks the
+  // group, so a low select bit drives 16 groups and a high one only one.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lookup
-    assign lookup_epoch[lane] = epoch[lookup_part[lane]];
+    logic [15:0][EPOCH_W-1:0] group;
+
+    always_comb begin
+      for (int high = 0; high < 16; high++) begin
+        group[high] = '0;
+        for (int low = 0; low < 16; low++) begin
+          group[high] = group[high] | ({EPOCH_W{lookup_low[lane][low]}} & epoch[16*high + low]);
+        end
+      end
+    end
+
+    always_comb begin
+      lookup_epoch[lane] = '0;
+      for (int high = 0; high < 16; high++) begin
+        lookup_epoch[lane] = lookup_epoch[lane] | ({EPOCH_W{lookup_high[lane][high]}} & group[high]);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

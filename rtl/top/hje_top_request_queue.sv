@@ -5,6 +5,12 @@
 
 // The slice keeps no more requests outstanding than DEPTH, so a write never
 // finds the queue full and the link needs no flow control.
+//
+// The write comes straight from a slice output and arrives late, so it
+// reaches only the pointers and the count. The free entry at the write
+// pointer is clocked in every cycle and copies the request fields until a
+// write moves the pointer on. Its gate enable therefore comes from flops,
+// and a full queue holds every entry.
 module hje_top_request_queue
   import hje_top_pkg::*;
 #(
@@ -22,27 +28,34 @@ module hje_top_request_queue
 );
 
   localparam int PTR_W = $clog2(DEPTH);
+  localparam int CNT_W = $clog2(DEPTH + 1);
 
-  spill_request_t entry [DEPTH];
+  spill_request_t   entry [DEPTH];
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
+  logic [CNT_W-1:0] count;
+  logic             full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
+      count     <= '0;
     end else begin
       write_ptr <= write_ptr + PTR_W'(write);
       read_ptr  <= read_ptr + PTR_W'(pop);
+      count     <= count + CNT_W'(write) - CNT_W'(pop);
     end
   end
+
+  assign full = (count == CNT_W'(DEPTH));
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     hje_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write && write_ptr == PTR_W'(e)),
+      .enable  (!full && write_ptr == PTR_W'(e)),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -57,5 +70,12 @@ module hje_top_request_queue
   end
 
   assign head = entry[read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && full))
+        else $error("spill request beyond the queue depth");
+    end
+  end
 
 endmodule

@@ -4,7 +4,9 @@
 // ============================================================================
 
 // Every register here is the top end of a slice link. The slice registers
-// the other end, so each direction takes two edges.
+// the other end, so each direction takes two edges. A slice output reaches
+// only the D pins of these registers and never a clock-gate enable, because
+// it arrives late in the cycle after crossing the slice row.
 module hje_top_station
   import hje_pkg::*;
   import hje_top_pkg::*;
@@ -77,8 +79,6 @@ module hje_top_station
 );
 
   logic tuple_clk;
-  logic result_clk;
-  logic overflow_clk;
 
   // ---------------------------------------------------------------------------
   // Handshake and status registers
@@ -144,14 +144,9 @@ module hje_top_station
   // ---------------------------------------------------------------------------
   // Result from the slice (edge 10)
   // ---------------------------------------------------------------------------
-  hje_clock_gate u_result_gate (
-    .clk     (clk),
-    .enable  (mat_valid),
-    .test_en (scan_en),
-    .gclk    (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  // Loaded in every cycle. A gate on a registered mat_valid would open a
+  // cycle after the result, and the result is read only with result_valid.
+  always_ff @(posedge clk) begin
     result_data <= mat_data;
   end
 
@@ -195,16 +190,9 @@ module hje_top_station
   );
 
   // ---------------------------------------------------------------------------
-  // Reload overflow report, held until the next one
+  // Reload overflow report, read only with overflow_valid
   // ---------------------------------------------------------------------------
-  hje_clock_gate u_overflow_gate (
-    .clk     (clk),
-    .enable  (ctl_ovf_valid),
-    .test_en (scan_en),
-    .gclk    (overflow_clk)
-  );
-
-  always_ff @(posedge overflow_clk) begin
+  always_ff @(posedge clk) begin
     overflow.bucket <= ctl_ovf_bucket;
     overflow.parts  <= ctl_ovf_parts;
     overflow.mask   <= ctl_ovf_mask;

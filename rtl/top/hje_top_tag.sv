@@ -18,7 +18,8 @@ module hje_top_tag
   output logic                          hash_valid,
   output logic                          hash_hold,
 
-  output logic [LANES-1:0][7:0]         lookup_part,
+  output logic [LANES-1:0][15:0]        lookup_high,
+  output logic [LANES-1:0][15:0]        lookup_low,
   input  logic [LANES-1:0][EPOCH_W-1:0] lookup_epoch,
 
   input  logic                          tag_stall,
@@ -38,12 +39,15 @@ module hje_top_tag
   logic [LANES-1:0][15:0]        beat_hash;
   logic                          hash_build;
   logic [LANES-1:0][TUPLE_W-1:0] hash_data;
-  logic [LANES-1:0][15:0]        hash_value;
+  logic [LANES-1:0][15:3]        hash_value;
   logic                          hash_clk;
 
+  function automatic logic [15:0] one_hot(input logic [3:0] value);
+    return 16'd1 << value;
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
-    assign beat_hash[lane]   = key_hash(beat_data[TUPLE_W*lane +: KEY_W]);
-    assign lookup_part[lane] = hash_value[lane][7:0];
+    assign beat_hash[lane] = key_hash(beat_data[TUPLE_W*lane +: KEY_W]);
   end
 
   assign hash_hold = hash_valid & tag_stall;
@@ -71,10 +75,17 @@ module hje_top_tag
     .gclk    (hash_clk)
   );
 
+  // The partition p = h[7:0] that reads the map is registered as two one-hot
+  // halves, so that the 256-way read starts from flops and not from a decode
+  // of eight bits with a fan-out of 256.
   always_ff @(posedge hash_clk) begin
     hash_build <= beat_build;
     hash_data  <= beat_data;
-    hash_value <= beat_hash;
+    for (int lane = 0; lane < LANES; lane++) begin
+      hash_value[lane]  <= beat_hash[lane][15:3];
+      lookup_high[lane] <= one_hot(beat_hash[lane][7:4]);
+      lookup_low[lane]  <= one_hot(beat_hash[lane][3:0]);
+    end
   end
 
   // ---------------------------------------------------------------------------
