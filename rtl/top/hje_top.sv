@@ -100,6 +100,18 @@ module hje_top
     .apb_core_up (apb_core_up)
   );
 
+  // Assertions look at the design only once the pin reset and the internal
+  // reset have both acted, since every flop starts at a random value. The
+  // flop has no load in the netlist and synthesis removes it.
+  logic checks_armed;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= rst_n & core_rst_n;
+  end
+
+  assign checks_on = rst_n & checks_armed;
+
   // ===========================================================================
   // Signals by slice (index = slice number) and by column
   // ===========================================================================
@@ -521,6 +533,7 @@ module hje_top
   ) u_column0 (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .checks_on            (checks_on),
     .scan_en              (scan_en),
     .slice_rst_n          (slice_rst_n[0]),
     .send_valid           ({send_valid[4], send_valid[0]}),
@@ -616,6 +629,7 @@ module hje_top
   ) u_column1 (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .checks_on            (checks_on),
     .scan_en              (scan_en),
     .slice_rst_n          (slice_rst_n[1]),
     .send_valid           ({send_valid[5], send_valid[1]}),
@@ -711,6 +725,7 @@ module hje_top
   ) u_column2 (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .checks_on            (checks_on),
     .scan_en              (scan_en),
     .slice_rst_n          (slice_rst_n[2]),
     .send_valid           ({send_valid[6], send_valid[2]}),
@@ -806,6 +821,7 @@ module hje_top
   ) u_column3 (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .checks_on            (checks_on),
     .scan_en              (scan_en),
     .slice_rst_n          (slice_rst_n[3]),
     .send_valid           ({send_valid[7], send_valid[3]}),

@@ -14,6 +14,7 @@ module hje_top_column
 ) (
   input  logic                          clk,
   input  logic                          core_rst_n,
+  input  logic                          checks_on,
   input  logic                          scan_en,
   output logic                          slice_rst_n,
 
@@ -360,7 +361,7 @@ module hje_top_column
   end
 
   always_ff @(posedge clk) begin
-    if (slice_rst_n) begin
+    if (checks_on && slice_rst_n) begin
       assert (wr_w_valid == beat_due)
         else $error("W beat outside the pull latency");
     end
