@@ -16,3 +16,6 @@ SYNTH = $(GATESYN) --run-record $(2)/synth.record.json tools/synth.tcl $(1) $(2)
 
 # Layout stage: SCRIPT LOG
 LAYOUT = tools/layout.sh $(LAYPNR) $(1) $(2)
+
+# Equivalence of a level's last netlist with its RTL: LEVEL NETLIST STAGES WORK_DIR
+EQUIV = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/equiv.sh $(1) $(2) $(3) $(4)
