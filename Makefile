@@ -11,6 +11,21 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
+# ============================================================================
+# Kit files for the GDS merge
+# ============================================================================
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEF  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_64x256.lef
+KIT_GDS  := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# DEF, GDS out, GDS of the cells and blocks, extra LEF. The kit's SRAM
+# models ship no layout and stay empty cells.
+GDS_MERGE = $(KLAYOUT_PYTHON) flow/common/gds_merge.py $(1) $(2) --technology $(KIT_DIR)/KLayout/asap7.lyt \
+            --lef $(KIT_LEF) $(4) --gds $(3) --allow-empty 'fakeram.*'
+
 SLICE := $(BUILD)/hje_slice
 TOP   := $(BUILD)/hje_top
 
@@ -18,16 +33,21 @@ RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_SLICE  := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
 RTL_TOP    := $(RTL_SLICE) $(sort $(wildcard rtl/top/*.sv))
 
-FLOW_COMMON := flow/common/kit.tcl flow/common/session.tcl flow/common/pins.tcl flow/common/scan.tcl tools/layout.sh tools/tools.mk
+FLOW_COMMON := flow/common/kit.tcl flow/common/session.tcl flow/common/report.tcl flow/common/pins.tcl \
+               flow/common/scan.tcl flow/common/clock.tcl tools/layout.sh tools/tools.mk
+
+# Layout runs take 8 threads, or 4 each when two run side by side
+export LAYOUT_THREADS ?= 8
 
 .PHONY: all slice top \
-        slice-synth slice-counts slice-floorplan slice-place slice-abstract slice-picture \
-        top-synth top-counts top-floorplan top-place top-picture top-ir top-groute \
-        clean-slice clean-top FORCE
+        slice-synth slice-counts slice-floorplan slice-place slice-cts slice-route slice-final \
+        slice-views slice-picture \
+        top-synth top-counts top-floorplan top-place top-cts top-route top-final top-picture top-ir \
+        top-groute clean-slice clean-top FORCE
 
 all: slice top
-slice: slice-place
-top: top-place
+slice: slice-final slice-views
+top: top-final
 
 # ============================================================================
 # Content stamps
@@ -48,7 +68,10 @@ endef
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-place: $(SLICE)/place.odb
-slice-abstract: $(SLICE)/hje_slice.lef
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.odb
+slice-views: $(SLICE)/hje_slice.lef
 slice-picture: runs/hje_slice_place.png
 
 $(SLICE)/synth.stamp: $(RTL_SLICE) tools/synth.tcl flow/common/kit.tcl flow/constraints/hje_slice.sdc FORCE
@@ -72,12 +95,30 @@ $(SLICE)/place.stamp: $(SLICE)/floorplan.odb flow/slice/place.tcl flow/slice/set
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(call LAYOUT,flow/slice/place.tcl,$(SLICE)/place.log)
 
-$(SLICE)/abstract.stamp: $(SLICE)/place.odb flow/slice/abstract.tcl flow/constraints/hje_slice.sdc $(FLOW_COMMON) FORCE
+$(SLICE)/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl flow/slice/settings.tcl flow/constraints/hje_slice.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
-$(SLICE)/hje_slice.lef: $(SLICE)/abstract.stamp
-	CORNER=SS $(call LAYOUT,flow/slice/abstract.tcl,$(SLICE)/abstract_ss.log)
-	CORNER=TT $(call LAYOUT,flow/slice/abstract.tcl,$(SLICE)/abstract_tt.log)
-	CORNER=FF $(call LAYOUT,flow/slice/abstract.tcl,$(SLICE)/abstract_ff.log)
+$(SLICE)/cts.odb: $(SLICE)/cts.stamp
+	$(call LAYOUT,flow/slice/cts.tcl,$(SLICE)/cts.log)
+
+$(SLICE)/route.stamp: $(SLICE)/cts.odb flow/slice/route.tcl flow/slice/settings.tcl flow/constraints/hje_slice.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	$(call LAYOUT,flow/slice/route.tcl,$(SLICE)/route.log)
+
+# Final database, netlist and parasitics, then the GDS with the cell layouts
+$(SLICE)/final.stamp: $(SLICE)/route.odb flow/slice/final.tcl flow/slice/settings.tcl flow/constraints/hje_slice.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
+	$(stamp)
+$(SLICE)/final.odb: $(SLICE)/final.stamp
+	$(call LAYOUT,flow/slice/final.tcl,$(SLICE)/final.log)
+	$(call GDS_MERGE,$(SLICE)/final.def,$(SLICE)/final.gds,$(KIT_GDS)) > $(SLICE)/gds.log 2>&1 || { tail $(SLICE)/gds.log; exit 1; }
+
+# Abstract and one timing view a corner, each corner in a session of its own
+$(SLICE)/views.stamp: $(SLICE)/final.odb flow/slice/views.tcl flow/slice/settings.tcl flow/constraints/hje_slice.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(SLICE)/hje_slice.lef: $(SLICE)/views.stamp
+	CORNER=SS $(call LAYOUT,flow/slice/views.tcl,$(SLICE)/views_ss.log)
+	CORNER=TT $(call LAYOUT,flow/slice/views.tcl,$(SLICE)/views_tt.log)
+	CORNER=FF $(call LAYOUT,flow/slice/views.tcl,$(SLICE)/views_ff.log)
 
 runs/hje_slice_place.png: $(SLICE)/place.odb flow/common/picture.tcl
 	LEVEL=hje_slice STAGE=place IMAGE=$@ openroad -exit -no_init flow/common/picture.tcl > $(SLICE)/picture.log 2>&1 || { tail $(SLICE)/picture.log; exit 1; }
@@ -91,6 +132,9 @@ clean-slice:
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
 top-picture: runs/hje_top_place.png
 top-ir: $(TOP)/reports/ir_floorplan.rpt
 top-groute: $(TOP)/reports/groute_floorplan.rpt
@@ -101,7 +145,9 @@ top-groute: $(TOP)/reports/groute_floorplan.rpt
 SLICE_VIEWS ?= $(SLICE)/hje_slice.lef
 SLICE_LIB   := $(if $(SLICE_VIEWS),$(SLICE)/hje_slice_ss.lib)
 
-$(TOP)/synth.stamp: STAMP_EXTRA = $(SLICE_LIB)
+# The extra inputs are private, since a target-specific variable would also
+# reach the slice's stamps among the prerequisites and redo the slice.
+$(TOP)/synth.stamp: private STAMP_EXTRA = $(SLICE_LIB)
 $(TOP)/synth.stamp: $(RTL_TOP) tools/synth.tcl flow/common/kit.tcl flow/constraints/hje_top.sdc $(SLICE_VIEWS) FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.stamp
@@ -125,6 +171,24 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/settings.tc
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call LAYOUT,flow/top/place.tcl,$(TOP)/place.log)
 
+$(TOP)/cts.stamp: private STAMP_EXTRA = $(SLICE)/hje_slice_ss.lib $(SLICE)/hje_slice_ff.lib
+$(TOP)/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call LAYOUT,flow/top/cts.tcl,$(TOP)/cts.log)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb flow/top/route.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call LAYOUT,flow/top/route.tcl,$(TOP)/route.log)
+
+# The slices' GDS goes into the top's at the merge
+$(TOP)/final.stamp: $(TOP)/route.odb $(SLICE)/final.gds flow/top/final.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call LAYOUT,flow/top/final.tcl,$(TOP)/final.log)
+	$(call GDS_MERGE,$(TOP)/final.def,$(TOP)/final.gds,$(KIT_GDS) $(SLICE)/final.gds,$(SLICE)/hje_slice.lef) > $(TOP)/gds.log 2>&1 || { tail $(TOP)/gds.log; exit 1; }
+
 $(TOP)/ir.stamp: $(TOP)/floorplan.odb flow/top/ir.tcl flow/top/settings.tcl $(SLICE)/hje_slice.lef $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/reports/ir_floorplan.rpt: $(TOP)/ir.stamp
@@ -140,6 +204,36 @@ runs/hje_top_place.png: $(TOP)/place.odb flow/common/picture.tcl
 
 clean-top:
 	rm -rf $(TOP)
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+# Repair on the final database's extracted parasitics, with an incremental
+# route. It is run by hand when sign-off finds the last misses, and leaves
+# eco.odb, eco.def, eco.v and eco.spef beside the final views.
+.PHONY: slice-eco top-eco
+
+slice-eco: $(SLICE)/final.odb
+	LEVEL=hje_slice $(call LAYOUT,flow/common/eco.tcl,$(SLICE)/eco.log)
+
+top-eco: $(TOP)/final.odb
+	LEVEL=hje_top $(call LAYOUT,flow/common/eco.tcl,$(TOP)/eco.log)
+
+# ============================================================================
+# Flow gate and equivalence
+# ============================================================================
+# The gate reads the figures that the routed stages of both levels wrote, and
+# the equivalence check proves each level's last netlist equal to its RTL.
+.PHONY: flow-gate equiv-slice equiv-top
+
+flow-gate:
+	$(PYTHON) checks/flow_gate.py $(foreach level,$(SLICE) $(TOP),$(level)/reports/route.gate $(level)/reports/final.gate)
+
+equiv-slice: $(SLICE)/final.odb
+	$(call EQUIV,hje_slice,$(SLICE)/final.v,$(SLICE)/synth_stages,$(BUILD)/equiv/hje_slice)
+
+equiv-top: $(TOP)/final.odb
+	$(call EQUIV,hje_top,$(TOP)/final.v,$(TOP)/synth_stages,$(BUILD)/equiv/hje_top)
 
 # ============================================================================
 # Checks

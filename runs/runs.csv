@@ -11,3 +11,20 @@ top_ir_1,hje_top,floorplan,,,,,,355531,drop 85.9 mV,top_floorplan_ir.rst
 top_ir_2,hje_top,floorplan,,,,,,355531,drop 44.7 mV,top_floorplan_ir.rst
 top_ir_3,hje_top,floorplan,,,,,,353389,drop 10.0 mV,top_floorplan_ir.rst
 top_groute_1,hje_top,floorplan global route,,,,0,,353389,M4 994 of 1980 tracks,top_floorplan_groute.rst
+slice_cts_1,hje_slice,clock tree,-291.5,-43831.2,-281.8,,,32445,46706 cells,slice_route.rst
+slice_cts_2,hje_slice,clock tree,-102.2,-5176.6,-26.6,,,32445,46806 cells,slice_route.rst
+slice_cts_3,hje_slice,clock tree,8.4,0.0,5.7,,,32445,42122 cells,slice_route.rst
+slice_route_1,hje_slice,detailed route,4.2,0.0,7.2,,4,32445,43637 cells,slice_route.rst
+slice_final_1,hje_slice,final,7.8,0.0,4.7,,0,32445,44913 cells,slice_route.rst
+slice_final_2,hje_slice,final,12.8,0.0,3.9,,0,32445,44716 cells,slice_route.rst
+slice_final_3,hje_slice,final,9.8,0.0,7.7,,0,32445,41297 cells,slice_route.rst
+top_cts_1,hje_top,clock tree,-141.5,-3377.5,-95.5,,,353389,122534 cells,top_route.rst
+top_cts_2,hje_top,clock tree,-125.7,-1917.3,4.3,,,353389,111180 cells,top_route.rst
+top_groute_1,hje_top,global route,,,,2597 nets at a channel,,353389,GRT-1285,top_route.rst
+top_cts_3,hje_top,clock tree,-190.0,-24683.8,0.7,,,353389,110897 cells,top_route.rst
+top_groute_2,hje_top,global route,-248.3,-77645.7,1.2,181 gcell edges,,353389,131747 cells,top_route.rst
+top_route_1,hje_top,detailed route,,,,181 gcell edges,34004,353389,pins blocked by the abstract,top_route.rst
+top_route_2,hje_top,detailed route,-371.8,-114329.5,1.2,181 gcell edges,38535,353389,pin slots 25 nm,top_route.rst
+top_route_3,hje_top,detailed route,-118.0,-31358.1,-1.6,181 gcell edges,4557,353389,130385 cells,top_route.rst
+top_final_1,hje_top,final,-118.0,-31358.1,-1.6,,4512,353389,130385 cells,top_route.rst
+top_final_2,hje_top,final,-158.6,-42655.0,-3.5,181 gcell edges,4312,353389,133591 cells,top_route.rst

@@ -43,10 +43,12 @@ test-function-top: test-function-slice
 	  --out $(CI_OUT)/hje_top.function
 
 # ============================================================================
-# Flow at full size, as far as it goes
+# Flow at full size through routing, its gate and equivalence
 # ============================================================================
 test-flow:
-	$(MAKE) --no-print-directory slice-place top-place
+	$(MAKE) --no-print-directory slice top
+	$(MAKE) --no-print-directory flow-gate
+	$(MAKE) --no-print-directory equiv-slice equiv-top
 
 # ============================================================================
 # Early constraint checks on the placed layouts

@@ -99,5 +99,24 @@ expect "scan_shift, good chains" pass "PASS" \
 expect "scan_shift, one flop skipped" fail "the chains hold 23 flops" \
   "$python" checks/scan_shift.py hje_slice $cases/scan_shift/slice_broken.v --out "$out/scan_broken"
 
+# ============================================================================
+# Flow gate
+# ============================================================================
+gate=$cases/flow_gate
+expect "flow_gate, routed stage met" pass "PASS" \
+  "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_good.gate
+expect "flow_gate, router violations left" fail "drc_violations 3" \
+  "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_drc.gate
+expect "flow_gate, negative slack not pending" fail "setup_wns_ps_SS -4.2 ps" \
+  "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_negative_slack.gate
+expect "flow_gate, negative slack pending" pass "PASS" \
+  "$python" checks/flow_gate.py --pending $gate/pending_slack $gate/route_negative_slack.gate
+expect "flow_gate, routed stage without unrouted nets" fail "no unrouted_nets" \
+  "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_no_unrouted.gate
+expect "flow_gate, report cut short" fail "no 'end' line" \
+  "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_cut_short.gate
+expect "flow_gate, missing report" fail "missing file" \
+  "$python" checks/flow_gate.py $gate/absent.gate
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

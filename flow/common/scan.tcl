@@ -261,3 +261,133 @@ proc slice_chain_length {} {
   }
   return $longest
 }
+
+# ----------------------------------------------------------------------------
+# Chains in clock-tree order
+# ----------------------------------------------------------------------------
+# Chains are first stitched by location, before the clock tree exists, and
+# neighbours then often hang on different branches of the tree. Each hop
+# between branches needs hold buffers on the SI pin. Once the tree is built,
+# the flops of each run between hardened-block segments are put in the
+# order of their clock leaves, so that most hops stay on one leaf.
+
+# Chain pins that a net reaches: SI pins of scan flops, scan inputs of
+# hardened blocks and the scan output ports, through buffers and inverters
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [list port $bterm]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_flop $inst] && $pin eq "SI"} {
+          lappend found [list flop $inst]
+        } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+          lappend found [list block $inst $pin]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# The elements of the chain that starts at a scan input port, in order
+proc trace_chain {in_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set elements {}
+  while 1 {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      error "trace_chain: $in_port reaches [llength $loads] chain pins after [llength $elements] elements"
+    }
+    set load [lindex $loads 0]
+    switch [lindex $load 0] {
+      port {
+        return $elements
+      }
+      flop {
+        set inst [lindex $load 1]
+        lappend elements [list $inst SI QN]
+        set net [[$inst findITerm QN] getNet]
+      }
+      block {
+        lassign $load kind inst pin
+        set out_pin [string map {scan_in scan_out} $pin]
+        lappend elements [list $inst $pin $out_pin]
+        set net [[$inst findITerm $out_pin] getNet]
+      }
+    }
+    if {[llength $elements] > 200000} {
+      error "trace_chain: $in_port does not end"
+    }
+  }
+}
+
+# Flops in the order of their clock leaves, the leaves visited along a path
+# through their drivers, and the flops of a leaf along their own path
+proc clock_order {insts band} {
+  set leaves [dict create]
+  foreach inst $insts {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  }
+  set stops {}
+  dict for {net members} $leaves {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [inst_location $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    lappend stops [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach net [chain_path $stops $band] {
+    set items [lmap inst [dict get $leaves $net] {list $inst {*}[inst_location $inst]}]
+    lappend order {*}[chain_path $items $band]
+  }
+  return $order
+}
+
+# Each chain again, with every run of flops in clock order
+proc restitch_by_clock {chains band} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set elements [trace_chain "scan_in\[$chain\]"]
+    set ordered {}
+    set run {}
+    foreach element [concat $elements [list end]] {
+      if {$element ne "end" && [lindex $element 1] eq "SI"} {
+        lappend run [lindex $element 0]
+        continue
+      }
+      foreach inst [clock_order $run $band] {
+        lappend ordered [list $inst SI QN]
+      }
+      set run {}
+      if {$element ne "end"} {
+        lappend ordered $element
+      }
+    }
+    stitch_chain "scan_in\[$chain\]" $ordered "scan_out\[$chain\]"
+  }
+  return [remove_dangling]
+}

@@ -10,14 +10,21 @@ if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
   set build_root $::env(BUILD_DIR)
 }
 
-set_thread_count 8
+# Eight threads, or four each when two runs share the machine
+set threads 8
+if {[info exists ::env(LAYOUT_THREADS)] && $::env(LAYOUT_THREADS) ne ""} {
+  set threads $::env(LAYOUT_THREADS)
+}
+set_thread_count $threads
 
-# Layout runs at the slow corner. A view of another corner (TT, FF) is made
-# in a session of its own, so that no corner's values leak into another.
+# Layout runs at the slow corner until the clock tree is built, and at the
+# slow and fast corners from then on. A view of one corner (SS, TT or FF) is
+# made in a session of its own, so that no corner's values leak into another.
 set corner SS
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
   set corner $::env(CORNER)
 }
+set corners [list $corner]
 
 # The top sees each slice through the slice's abstract and timing view
 proc block_lefs {level} {
@@ -28,27 +35,61 @@ proc block_lefs {level} {
   return {}
 }
 
-proc block_libs {level} {
-  global build_root corner
+proc block_libs {level corner} {
+  global build_root
   if {$level eq "hje_top"} {
     return [list $build_root/hje_slice/hje_slice_[string tolower $corner].lib]
   }
   return {}
 }
 
-# Kit views, block views and the cells kept out of the design
+# Kit views, block views and the cells kept out of the design. With more
+# than one corner each library is read for its own corner.
 proc load_libs {level} {
-  global kit_dont_use corner
-  foreach lib [concat [kit_libs $corner] [block_libs $level]] {
-    read_liberty $lib
+  global kit_dont_use corners
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach lib_corner $corners {
+    foreach lib [concat [kit_libs $lib_corner] [block_libs $level $lib_corner]] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $lib_corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
   set_dont_use [concat $kit_dont_use {DFF*_ASAP7_75t_SL}]
   unset_dont_use {ICG*_ASAP7_75t_R}
 }
 
+# Object queries of the constraints are counted when they match nothing, so
+# that the stage report can give the number of unmatched constraints.
+set unmatched_constraints 0
+
+proc count_unmatched {command args} {
+  set found [uplevel 1 [list ::matched_$command {*}$args]]
+  if {[llength $found] == 0 && "-quiet" ni $args} {
+    incr ::unmatched_constraints
+  }
+  return $found
+}
+
 proc load_constraints {level} {
   global kit_dir
-  read_sdc flow/constraints/$level.sdc
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach command $queries {
+    rename ::$command ::matched_$command
+    interp alias {} ::$command {} count_unmatched $command
+  }
+  set status [catch {read_sdc flow/constraints/$level.sdc} message options]
+  foreach command $queries {
+    interp alias {} ::$command {}
+    rename ::matched_$command ::$command
+  }
+  if {$status} {
+    return -options $options $message
+  }
   source $kit_dir/setRC.tcl
 }
 
@@ -102,58 +143,4 @@ proc by_name {insts} {
   return [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
 }
 
-# Setup timing of a stage at SS, with the worst paths and their depth
-proc report_stage {level stage} {
-  global build_root
-  set dir $build_root/$level/reports
-  file mkdir $dir
-  set prefix $dir/$stage
-
-  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
-  report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
-  report_design_area > $prefix.area.rpt
-
-  # Cells by threshold voltage, taps and endcaps aside
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set counts [dict create L 0 SL 0 R 0]
-  set cell_area 0.0
-  set macro_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + $area}]
-      continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match TAPCELL* [$master getName]]} {
-      continue
-    }
-    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt]} {
-      dict incr counts $vt
-    }
-  }
-  set cells [tcl::mathop::+ {*}[dict values $counts]]
-  set die [$block getCoreArea]
-  set core_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
-
-  set wns [sta::worst_slack -max]
-  set tns [sta::total_negative_slack -max]
-  set hold [sta::worst_slack -min]
-  set summary [open $prefix.summary w]
-  puts $summary [format "wns_ps %.1f" $wns]
-  puts $summary [format "tns_ps %.1f" $tns]
-  puts $summary [format "hold_ps %.1f" $hold]
-  puts $summary [format "cells %d" $cells]
-  puts $summary [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]]
-  puts $summary [format "cell_area_um2 %.0f" $cell_area]
-  puts $summary [format "macro_area_um2 %.0f" $macro_area]
-  puts $summary [format "core_area_um2 %.0f" $core_area]
-  puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-  close $summary
-  puts [format "%s %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d cells (SLVT %.1f%%), utilization %.1f%%" \
-    $level $stage $wns $tns $hold $cells [expr {100.0 * [dict get $counts SL] / max($cells, 1)}] \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-}
+source flow/common/report.tcl

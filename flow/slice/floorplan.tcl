@@ -64,7 +64,9 @@ source $kit_dir/openRoad/make_tracks.tcl
 # SRAMs
 # ============================================================================
 # Slot s goes to column s from the west. Each pair is R0 (pins west) beside
-# MY (pins east), so every pin edge faces a channel.
+# MY (pins east), so every pin edge faces a channel. The two of a pair stand
+# a small gap apart, since their M4 obstructions would otherwise come closer
+# than the M4 spacing once the second is snapped to the site grid.
 set inner_channel [expr {($width - 2 * $pairs * $slot_width) / $pairs - $pairs * $site_width}]
 set outer_channel [expr {$inner_channel / 2.0}]
 # Macro corners sit on the site grid in x and on rows and M4 tracks in y, so
@@ -78,7 +80,7 @@ foreach inst [by_name $slot_rams] {
   set orient [expr {$column % 2 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $slot_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
-  set x [expr {$x + $slot_width + ($column % 2 ? $inner_channel : 0.0)}]
+  set x [expr {$x + $slot_width + ($column % 2 ? $inner_channel : $pair_gap)}]
   incr column
 }
 if {$x - $inner_channel > $width} {

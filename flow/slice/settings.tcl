@@ -21,6 +21,7 @@ set top_margin        5.0
 set slot_master       fakeram_256x128
 set page_master       fakeram7_64x256
 set inner_channel_min 6.0
+set pair_gap          0.05
 set macro_halo        2.0
 
 # The page SRAMs stand side by side in the south-west corner, above a band of
@@ -33,6 +34,11 @@ set pin_layer         M5
 set pin_groups        {ctl_ rd_ wr_ {clk rst_n scan_} tup_ mat_}
 set pin_gap_tracks    16
 set pin_clearance     0.06
+
+# The abstract's M5 obstruction leaves each pin reachable from the south,
+# at the M5 spacing to wide metal (0.072 um) and a little more
+set pin_side_clearance 0.08
+set pin_end_clearance 0.08
 
 set tap_master        TAPCELL_ASAP7_75t_L
 set tap_distance      25
@@ -63,3 +69,34 @@ set setup_margin      0.0
 set min_layer         M2
 set min_clock_layer   M4
 set max_layer         M6
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+# The tree is estimated on M5, whose resistance (19 ohm/um) is far below
+# the platform's default for clock wires. Skew is bounded so that the port
+# registers stay within 30 ps of the mean arrival, as sign-off asks.
+set clock_layer       M5
+set clock_max_skew    25.0
+set timing_corners    {SS FF}
+
+# Each SRAM's clock pin is fed from the register tree so that it comes
+# 20 ps ahead of its nearest flops at FF, by a strong buffer at the tap and
+# one at the pin.
+set macro_clock_advance 20.0
+set macro_tap_buffer  BUFx12f_ASAP7_75t_L
+set macro_pin_buffer  BUFx12f_ASAP7_75t_L
+
+# Hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so
+# the slice keeps that much in hand on top of its hold uncertainty.
+set hold_margin       5.0
+set cts_setup_margin  10.0
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+# ASAP7 has no antenna rules and no diode cell, so the antenna check after
+# global routing is kept as a guard and repairs with metal bridges only.
+set route_setup_margin 5.0
+set route_iterations  64
+set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

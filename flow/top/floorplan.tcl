@@ -120,6 +120,60 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ============================================================================
+# Channels between columns
+# ============================================================================
+# The slices leave only M7 free, and M7 runs north to south, so a cell in a
+# channel between two slices of a row, or between a slice and the die's
+# edge, reaches the strip and the row channel through the channel's ends
+# alone. Left open, these channels filled with stations and repair buffers of
+# the north row, and global routing overflowed at their ends. Their rows, with
+# the taps and end caps on them, are removed, and the north row's buffers
+# stand in the strip and the channel between the rows.
+set channels {}
+set rows [dict create]
+foreach inst $slices {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+dict for {row_y boxes} $rows {
+  set boxes [lsort -integer -index 0 $boxes]
+  set top_y [lindex $boxes 0 2]
+  set west [$core xMin]
+  foreach box $boxes {
+    lappend channels [list $west $row_y [lindex $box 0] $top_y]
+    set west [lindex $box 1]
+  }
+  lappend channels [list $west $row_y [$core xMax] $top_y]
+}
+
+proc inside_channel {box channels} {
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [inside_channel [$inst getBBox] $channels]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_channel [$row getBBox] $channels]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "floorplan: [llength $channels] channels between columns closed, $removed_rows rows and $removed_cells taps removed"
+
+# ============================================================================
 # Power grid
 # ============================================================================
 source flow/top/power.tcl

@@ -100,6 +100,9 @@ puts "scan: removed [remove_dangling] ties and buffers left by the stitching"
 # Timing-driven placement and repair
 # ============================================================================
 global_placement -timing_driven -density $place_density
+
+# Every switching port gets a buffer of its own, which later repairs keep
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # scan_en is a constant in the functional mode, which would keep the repair

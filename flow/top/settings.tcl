@@ -44,6 +44,7 @@ set bump_offset       17.5
 set m8_width          1.6
 set m8_pitch          17.5
 set m9_width          1.6
+set upper_cut_pitch   0.114
 
 # ============================================================================
 # Power for the grid-only drop
@@ -75,3 +76,27 @@ set max_layer         M7
 # The global route of the floorplan reports these layers at its cuts
 set cut_layers        {M4 M6}
 set cut_step          10.0
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+# The tree is estimated on M5, as in the slice. It balances the top's flops
+# against the slices' own insertion delay, which their timing views give,
+# and reaches the north row through buffers in the channels.
+set clock_layer       M5
+set clock_max_skew    25.0
+set timing_corners    {SS FF}
+set hold_margin       5.0
+set cts_setup_margin  10.0
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+# The kit gives M8 and M9 no resistance, which stops the drop analysis, so
+# they take the values of the extraction rules (kilohm per um).
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+set route_setup_margin 5.0
+set route_iterations  64
+set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

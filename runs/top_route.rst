@@ -1,0 +1,144 @@
+Top clock tree and routing
+==========================
+
+The runs below took ``hje_top`` from its placement through the clock tree
+towards routing (``make top-final``), with the eight slices as blocks timed
+by the views of the routed slice. Each stage after the tree times SS and FF
+together. The top's RTL changed between several of these runs, so their
+slacks are not strictly comparable.
+
+1. Clock tree
+-------------
+
+The tree builder balances the top's flops against the slices' own tree, which
+the slice's view gives as 273 to 315 ps at SS. It reaches the slices' clock
+pins at about 414 ps and the top's flops at about 700 ps (SS), with the flops
+within 15 ps of each other::
+
+    [INFO CTS-0901]  Latency 370.4 - 666.1 ps, skew 295.8 ps, largest slew at a register 32.8 ps
+    slice pins 412.7 to 416.6 ps, top flops 695.6 to 710.5 ps (sampled, SS)
+
+The trunk from the clock pin on the west edge is a chain of about twelve
+BUFx12f stages of 30 to 40 ps each before it branches to the slices. With
+5% OCV on 700 ps of latency, early and late arrivals differ by about 70 ps.
+On the port paths, whose delays count from a reference register, no clock
+reconvergence credit is given, so every input port of the first run missed
+hold by up to 95 ps at SS, and hold repair stopped at its cap of 23,819
+buffers.
+
+Two faults of the flow made that worse and are fixed:
+
+* The constraints were read again right after the tree, before the new clock
+  nets had parasitics, so the register chosen as the reference for the port
+  delays was picked by cell delays alone. It turned out 90 ps earlier than
+  the mean (613 ps against about 700 ps). The constraints are now read again
+  after the parasitics are estimated, at every stage.
+* Half of the hold buffers (12,373) sat on the SI pins of scan flops. The
+  chains were stitched by location before the tree, so neighbours hung on
+  different branches. The tree stage now restitches every chain in the order
+  of its flops' clock leaves (see ``slice_route.rst``). Hold repair at the
+  tree then took 9,946 buffers and met hold (SS +16.2 ps, FF +4.3 ps).
+
+2. Global route
+---------------
+
+The first global routes failed with overflow at the channels::
+
+    [WARNING GRT-1285] 2597 nets must cross the edge of the area from (162.4, 95.2) to
+    (175.0, 248.5) um, but at these settings the router counts 1466 tracks across it
+
+The channel between ``u_slice0`` and ``u_slice1`` held 1,235 logic cells and
+flops and 1,647 repair buffers, mostly stations of the north row that the
+placer had pulled towards the north slices' pins. The slices leave only M7
+free and M7 runs north to south, so such a channel reaches the rest of the
+die through its two 12 um ends alone. The floorplan now removes the rows
+(with their taps) of every channel between two slices of a row and between a
+slice and the die's east or west edge. The next global route met the
+channels and then overflowed beside the die's east edge, which is now closed
+as well. The last global route ends with 181 gcell edges short of tracks,
+near the north edge of the south row on M7, and is allowed to end with that
+overflow.
+
+3. Detailed route
+-----------------
+
+The first detailed route stopped at 34,004 violations::
+
+    Violations left: 9348 Short on M6, 8017 Short on M5, 2786 Lef58EolKeepOut on M6, ...
+    [WARNING DRT-9910] 34004 violations are left after 1 rounds; this layout does not close.
+
+Two of them sat at every slice pin, within 10 um of the pin edges of both
+rows. The slice's abstract blocked M5 over the whole slice, pins included,
+and 23 nm past its south edge, so no pin could be reached without breaking
+spacing to the block. The views stage now cuts the M5 obstruction open from
+the south edge up to each pin. With a clearance of 25 nm beside each pin the
+second route still stopped, at 38,535 violations, 12,713 of them M5 spacing
+beside the pins and 9,050 M6 shorts where the router had come down onto the
+pins from M6::
+
+    violation type: Metal Spacing
+      srcs: net:_036383_ inst:u_slice0
+      bbox = (6.1670, 95.0290) - (6.1920, 95.1240) on Layer M5
+
+The router reads the obstruction as one wide shape, whose spacing on M5 is
+72 nm, so the clearance is now 80 nm beside and beyond each pin. The slots of
+neighbouring pins then merge into a band along the pin edge, in which the
+slice's own M5 supply straps stay blocked.
+
+With that abstract no violation touches a slice any more. The third route
+fell from 81,442 violations to 15,082 in four iterations, the rest mostly
+M7 shorts over the south row, where the north row's buses and the strip's
+long nets compete for the only free layer, and stopped at 4,557 after
+28 minutes::
+
+    Violations left: 886 Lef58EolKeepOut on M4, 656 Lef58EolKeepOut on M2, 475 Short on M2, ...
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (11766 to 11481 in 16 passes).
+
+The database was saved with them, and the final stage filled and wrote it
+(``final.odb``, ``final.def``, ``final.v``, ``final.gds`` with the slice's
+GDS, 4,512 markers by the rule check).
+
+4. Results
+----------
+
+The table gives the figures of the flow's own timing at each stage.
+
+======================  ========  =========  ========  ========  =======
+Run                     SS WNS    SS TNS     SS hold   FF hold   Cells
+======================  ========  =========  ========  ========  =======
+tree, first              -141.5     -3,378     -95.5     -69.0   122,534
+tree, clock-order scan   -125.7     -1,917     +16.2      +4.3   111,180
+tree, channels closed    -190.0    -24,684     +11.1      +0.7   110,897
+global route, repaired   -248.3    -77,646     +16.9      +1.2   131,747
+route, pin band          -118.0    -31,358      +9.6      -1.6   130,385
+route, new RTL           -158.6    -42,655      -3.5      +0.4   133,591
+======================  ========  =========  ========  ========  =======
+
+The setup misses at the tree are clock-gate enables driven straight from
+input ports (``m_axi_wready``, ``m_axi_awready``, ``m_axi_rvalid``,
+``res_ready``) or from slice outputs (``u_slice7/rd_ar_valid`` to
+``u_column3``'s read queue gates, -241.6 ps). A gate wants about 115 ps of
+setup at SS and gets its clock 150 to 200 ps ahead of the flops, so these
+cannot meet the port budgets and go back to the RTL. After global routing
+the hold repair added 12,493 buffers, and setup fell to -248 ps.
+
+The last two rows rest on extractions that kept their shorts and spacing
+faults (``-allow_connection_faults``), so their figures are rough. The last
+run took in the top RTL of a later edit (crossbar and result selection) and
+ends with 4,332 router violations (4,312 markers in the final rule check).
+Its final netlist was proved equal to that RTL (``tools/equiv.sh``, exit 0,
+51 s, eight slices compared at their pins).
+
+Every stage also counts 20 unconstrained endpoints in the functional mode:
+the SI pins at the head of each chain (their ``scan_in`` ports are false
+paths there), ``apb_paddr[1:0]``, and the D pins of the first stages of the
+two core reset synchronizers (``u_reset.u_core_sync.meta``,
+``u_reset.u_core_up_sync.meta``). They come from the top's constraints.
+
+5. Not checked
+--------------
+
+Nothing of the top has been through sign-off. The grid of the top's
+floorplan was not analysed again after the channels lost their rows, and
+the via pitch of the stacks from M5 and M6 up to M9 (0.114 um) has not been
+through the DRC deck.
