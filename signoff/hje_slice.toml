@@ -74,3 +74,11 @@ reason = "scan flops are swapped in and stitched by location in the layout"
 # ============================================================================
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["rd_resp[0]", "wr_b_resp[0]", "wr_b_resp[1]"]
+reason = "an error response is RRESP[1]; write responses are counted, and their errors are raised by the top, which sees BRESP at its pins"
