@@ -26,6 +26,9 @@ module hje_top_crossbar
   output logic                          idle
 );
 
+  // A head passed over this many times is popped ahead of every other rule
+  localparam int OLD_PASSES = 8;
+
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -42,9 +45,9 @@ module hje_top_crossbar
   // Room check of the beat in the hash stage
   // ---------------------------------------------------------------------------
   // The beat is written only when every FIFO that its lanes hit has room
-  // after this cycle's pop, and waits otherwise. A full FIFO is always the
-  // one popped, the lowest lane first, so the check needs only the full flags
-  // and the credits.
+  // after this cycle's pop, and waits otherwise. The pop goes to the lowest
+  // FIFO with an old head if there is one, and else to the lowest full FIFO,
+  // so the check needs only the full flags and the registered pop flags.
   assign blocked   = tag_hit & full & ~full_popped;
   assign tag_stall = |blocked;
 
@@ -54,10 +57,19 @@ module hje_top_crossbar
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     tagged_tuple_t [LANES-1:0] head;
     logic [LANES-1:0]          lower_full;
+    logic [LANES-1:0]          first_full;
     logic [LANES-1:0]          choose;
     logic [LANES-1:0]          rotated;
+    logic [LANES-1:0][3:0]     waited;
+    logic [LANES-1:0][3:0]     waited_next;
+    logic [LANES-1:0]          old_next;
+    logic [LANES-1:0]          lower_old_next;
+    logic [LANES-1:0]          first_old_next;
+    logic [LANES-1:0]          old_pick;
+    logic                      full_pick;
     logic [1:0]                next_lane;
     logic [3:0]                credits;
+    logic [3:0]                credits_next;
     logic                      credit_ok;
     logic                      pop;
 
@@ -75,15 +87,36 @@ module hje_top_crossbar
       );
 
       if (lane == 0) begin : g_first
-        assign lower_full[lane] = 1'b0;
+        assign lower_full[lane]     = 1'b0;
+        assign lower_old_next[lane] = 1'b0;
       end else begin : g_next
-        assign lower_full[lane] = lower_full[lane - 1] | full[slice][lane - 1];
+        assign lower_full[lane]     = lower_full[lane - 1] | full[slice][lane - 1];
+        assign lower_old_next[lane] = lower_old_next[lane - 1] | old_next[lane - 1];
       end
 
-      assign full_popped[slice][lane] = credit_ok & full[slice][lane] & ~lower_full[lane];
+      assign first_full[lane]     = full[slice][lane] & ~lower_full[lane];
+      assign first_old_next[lane] = old_next[lane] & ~lower_old_next[lane];
+
+      // Pops given to other lanes since this head arrived, held at the limit
+      always_comb begin
+        waited_next[lane] = waited[lane];
+        if (choose[lane] || !nonempty[slice][lane]) begin
+          waited_next[lane] = 4'd0;
+        end else if (pop && waited[lane] != 4'(OLD_PASSES)) begin
+          waited_next[lane] = waited[lane] + 4'd1;
+        end
+      end
+
+      assign old_next[lane] = (waited_next[lane] == 4'(OLD_PASSES));
     end
 
-    // Without a full FIFO the lanes take turns.
+    // Pop rule: the lowest old head first, so that a FIFO which is refilled
+    // as it is popped cannot hold off the other lanes for ever. Then the
+    // lowest full FIFO, and otherwise the lanes take turns. The old head to
+    // pop and whether the full rule applies are registered together with the
+    // credit, which keeps the counters off the room check.
+    assign full_popped[slice] = full[slice] & (old_pick | ({LANES{full_pick}} & ~lower_full));
+
     always_comb begin
       logic found;
       logic [1:0] lane;
@@ -98,21 +131,29 @@ module hje_top_crossbar
       end
     end
 
-    assign credit_ok = (credits != 4'd0);
-    assign pop       = credit_ok & (|nonempty[slice]);
-    assign choose    = (|full[slice]) ? full_popped[slice] : (rotated & {LANES{credit_ok}});
+    assign pop          = credit_ok & (|nonempty[slice]);
+    assign choose       = old_pick | ({LANES{full_pick}} & ((|full[slice]) ? first_full : rotated));
+    assign credits_next = credits - 4'(pop) + 4'(credit_return[slice]);
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
         next_lane <= 2'd0;
         credits   <= 4'(TUP_CREDITS);
+        credit_ok <= 1'b1;
+        waited    <= '0;
+        old_pick  <= '0;
+        full_pick <= 1'b1;
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (choose[lane]) begin
             next_lane <= 2'(lane + 1);
           end
         end
-        credits <= credits - 4'(pop) + 4'(credit_return[slice]);
+        credits   <= credits_next;
+        credit_ok <= (credits_next != 4'd0);
+        waited    <= waited_next;
+        old_pick  <= (credits_next != 4'd0) ? first_old_next : '0;
+        full_pick <= (credits_next != 4'd0) & ~(|old_next);
       end
     end
 

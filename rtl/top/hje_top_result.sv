@@ -21,6 +21,9 @@ module hje_top_result
   output logic [LANES*RESULT_W-1:0]         beat_data
 );
 
+  // A ready slice passed over this many times ranks first
+  localparam int OLD_PASSES = 8;
+
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -39,6 +42,9 @@ module hje_top_result
   logic [SLICES-1:0][SLICES-1:0]    wins_next;
   logic [SLICES-1:0][2:0]           ahead;
   logic [SLICES-1:0]                grant;
+  logic [SLICES-1:0][3:0]           waited;
+  logic [SLICES-1:0][3:0]           waited_next;
+  logic [SLICES-1:0]                old;
   logic [SLICES-1:0][RESULT_W-1:0]  head;
   logic [1:0]                       out_credits;
   logic                             credit_ok;
@@ -48,8 +54,6 @@ module hje_top_result
   // Receive FIFOs (edge 11)
   // ---------------------------------------------------------------------------
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_fifo
-    assign popped[slice] = |claim[slice];
-
     hje_top_receive_fifo u_fifo (
       .clk        (clk),
       .rst_n      (rst_q),
@@ -62,7 +66,9 @@ module hje_top_result
   end
 
   // A result leaves its FIFO one edge after it is claimed, and its credit
-  // goes back toward the slice in the same cycle.
+  // goes back toward the slice in the same cycle. The pop is a flop of its
+  // own, set with the claim, which keeps an OR of the claims off the count
+  // comparisons of the ranking.
   assign result_credit = popped;
 
   // ---------------------------------------------------------------------------
@@ -98,17 +104,40 @@ module hje_top_result
     assign ready_next[slice] = grant[slice] ? (count_next[slice] >= 4'd2)
                                             : (count_next[slice] != 4'd0);
     assign unclaimed[slice]  = count[slice] - 4'(popped[slice]);
+
+    // Claims that went to other slices while this one was ready, held at
+    // the limit
+    always_comb begin
+      waited_next[slice] = waited[slice];
+      if (grant[slice] || !ready[slice]) begin
+        waited_next[slice] = 4'd0;
+      end else if (credit_ok && !old[slice]) begin
+        waited_next[slice] = waited[slice] + 4'd1;
+      end
+    end
+
+    assign old[slice] = (waited[slice] == 4'(OLD_PASSES));
   end
 
-  // Strict order: more unclaimed results first, the lower index on a tie
+  // Strict order: a slice passed over OLD_PASSES times first, then more
+  // unclaimed results, then the lower index. Without the first rule, slices
+  // that gain and lose a result in every cycle keep one more than a slice
+  // with a single result and outrank it for as long as the stream lasts.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_order
     for (genvar other = 0; other < SLICES; other++) begin : g_other
-      if (slice < other) begin : g_upper
-        assign wins_next[slice][other] = (unclaimed[slice] >= unclaimed[other]);
-      end else if (slice > other) begin : g_lower
-        assign wins_next[slice][other] = (unclaimed[slice] > unclaimed[other]);
-      end else begin : g_self
+      if (slice == other) begin : g_self
         assign wins_next[slice][other] = 1'b0;
+      end else begin : g_pair
+        logic more;
+
+        if (slice < other) begin : g_upper
+          assign more = (unclaimed[slice] >= unclaimed[other]);
+        end else begin : g_lower
+          assign more = (unclaimed[slice] > unclaimed[other]);
+        end
+
+        assign wins_next[slice][other] = (old[slice] & ~old[other])
+                                       | (~(old[slice] ^ old[other]) & more);
       end
     end
   end
@@ -119,13 +148,17 @@ module hje_top_result
     if (!rst_q) begin
       count       <= '0;
       ready       <= '0;
+      waited      <= '0;
       claim       <= '0;
+      popped      <= '0;
       wins        <= '0;
       out_credits <= 2'(OUT_CREDITS);
     end else begin
       count       <= count_next;
       ready       <= ready_next;
+      waited      <= waited_next;
       claim       <= claim_next;
+      popped      <= grant;
       wins        <= wins_next;
       out_credits <= out_credits + 2'(out_credit_return) - 2'(any_grant);
     end

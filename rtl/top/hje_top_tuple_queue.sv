@@ -23,6 +23,11 @@ module hje_top_tuple_queue
   logic          write_ptr;
   logic          read_ptr;
   logic [1:0]    count;
+  logic [1:0]    count_popped;
+
+  // The write comes from the room check late in the cycle, so it only
+  // selects between two counts that are ready before it.
+  assign count_popped = count - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,7 +37,7 @@ module hje_top_tuple_queue
     end else begin
       write_ptr <= write_ptr ^ write;
       read_ptr  <= read_ptr ^ pop;
-      count     <= count + 2'(write) - 2'(pop);
+      count     <= write ? count_popped + 2'd1 : count_popped;
     end
   end
 
