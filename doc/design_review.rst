@@ -179,20 +179,23 @@ R3-1    Two beats send lanes 0 and 1 to slice 0 and   serious   A FIFO whose hea
         FIFO of slice 0 is full at every pop and is             counters. This keeps 3.996 probes per
         refilled in the same cycle. A full FIFO is              cycle, and the worst latency of the
         always popped first, so the tuple left in               case falls to 33 cycles.
-        the lane 1 FIFO is never popped while the
-        stream lasts (2,013 cycles for a stream of
-        2,000 beats).
+        the lane 1 FIFO is never popped while the               Fixed as proposed. The counters count
+        stream lasts (2,013 cycles for a stream of              pops to other lanes, and the picks of
+        2,000 beats).                                           the first two rules are registered
+                                                                with the credit. The case now takes 23
+                                                                cycles and keeps 4.000 probes per
+                                                                cycle.
 R3-2    For 2,000 beats, one per cycle, lane n goes   serious   A ready slice that has been passed      testbench case of this pattern
         to slice n, each probe matches once, and                over for eight cycles ranks first,      with a bound on the wait of
         res_ready is low for one cycle. From then on            ahead of the count order. This keeps    every result, not yet run
         slices 0 to 3 each hold one more result,                3.996 results per cycle, and the
         because each gains and loses one per cycle.             result of slice 7 is taken 22 cycles
         A probe to slice 7 accepted at edge 150                 after its beat.
-        gives one result, and slices 0 to 3 rank
-        above it in every cycle (more results, or a
-        tie won by the lower index). It is taken at
-        edge 2,015, after the stream ends. With
-        res_ready low for two cycles, slice 0
+        gives one result, and slices 0 to 3 rank                Fixed as proposed, counting the cycles
+        above it in every cycle (more results, or a             of claims that pass a ready slice
+        tie won by the lower index). It is taken at             over. The result of slice 7 is taken
+        edge 2,015, after the stream ends. With                 23 cycles after its beat, and 4.000
+        res_ready low for two cycles, slice 0                   results per cycle are kept.
         starves in the same way behind slices 4 to
         7.
 R3-3    Every build goes to a spilled partition (two  minor     Delay each pull by 3 - c cycles, as     testbench run spill with 16

@@ -239,6 +239,27 @@ result is taken (``res_valid`` and ``res_ready`` high), on an idle engine.
 Each slice decides at most one tuple per cycle, and a build occupies its slice
 for two cycles.
 
+No tuple and no result waits without bound, whatever the spread of the keys
+over the slices and lanes. The waits in the table below hold while
+``res_ready`` is high in every cycle, every partition is resident, no command
+is in progress, every tuple in the engine is a probe and each probe matches at
+most one build.
+
+=============================================  ======================================
+Wait                                           Longest
+=============================================  ======================================
+Probe tuple, from acceptance to its slice      40 cycles more than on an idle engine
+Result, from its slice to the result port,     12 cycles more than on an idle engine
+once every earlier result of the slice has
+been taken
+Result, from acceptance of its probe's beat    80 cycles
+to the taking of its beat
+=============================================  ======================================
+
+The last figure can be checked at the ports. A cycle with ``res_ready`` low
+holds back the claims of that cycle and delays the results behind them. The
+rules that bound the waits still apply, so no result is held back for ever.
+
 4.3 Input acceptance and the op barrier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -111,15 +111,28 @@ port register and never reaches the buffer.
 Each slice has one two-entry FIFO per lane, 32 FIFOs in all. Order only has
 to hold within a lane and a slice (Interface Specification, section 4.3), so
 a lane always writes its own FIFO and no multiplexer sits in front of any
-entry. The slice pops one FIFO per cycle while it holds a tuple credit. A
-full FIFO is popped first, the lowest lane first, and otherwise the lanes take
-turns.
+entry. The slice pops one FIFO per cycle while it holds a tuple credit, by the
+first of the rules below that applies.
+
+1. The lowest lane whose head is old.
+2. The lowest lane whose FIFO is full.
+3. The next lane in turn that holds a tuple.
+
+Each FIFO counts the pops that go to other lanes while it holds a head, up to
+eight, and starts again from zero when it is popped or empty. A head passed
+over eight times is old. Without rule 1, a full FIFO that is refilled in the
+cycle of its pop is chosen in every cycle and holds off the other lanes of its
+slice for as long as the stream lasts (Design Review, section 5, R3-1).
 
 The beat in the hash stage is written at edge 3 only if every FIFO that its
 lanes hit has room after this cycle's pop. Otherwise it waits in the hash
-stage, and the buffer keeps its head. The check uses only flops of the
-current cycle: the decoded slice of each lane, the full flags and the
-credits.
+stage, and the buffer keeps its head. A full FIFO has room only if rule 1 or
+rule 2 pops it. The choice of the pop is made a cycle ahead from the next
+counts of the FIFOs and the counters, and registered together with the
+credit. So is a stuck flag per FIFO, which is set when the FIFO will be full
+and not popped. The check is then an AND-OR of the decoded slice of each lane
+and the stuck flags, and it feeds the dispatch, ``in_ready`` and the
+clock-gate enables of the buffer and the FIFOs early in the cycle.
 
 4.3 Credit loops
 ~~~~~~~~~~~~~~~~
@@ -152,12 +165,59 @@ long with the slice's own registers.
 ~~~~~~~~~~~~~~~~~~~~
 
 A slice is ready when its FIFO holds a result that no claim has taken. The
-ready slices are ranked by a strict order in which more unclaimed results
-come first and the lower slice index wins a tie. The order is computed from
-the counts of the previous cycle, which keeps the comparisons off the
-selection path. A ready slice of rank 0 to 3 claims the lane of its rank, so
-the four lanes never collide and the kept lanes need no compaction. Claims
-are made only while an output credit is free.
+ready slices are ranked by a strict order. A slice that has been passed over
+eight times comes first, then the slice with more unclaimed results, and the
+lower slice index wins a tie. A ready slice is passed over in a cycle in which
+claims are made and it gets none, and its count starts again from zero when
+it is claimed. The order is computed from the counts and flags of the
+previous cycle, which keeps the comparisons off the selection path. A ready
+slice of rank 0 to 3 claims the lane of its rank, so the four lanes never
+collide and the kept lanes need no compaction. Claims are made only while an
+output credit is free.
+
+Without the first rule, slices that gain and lose a result in every cycle
+keep one more unclaimed result than a slice that holds a single one, and
+outrank it for as long as the stream lasts (Design Review, section 5, R3-2).
+
+4.5 Bounded wait
+~~~~~~~~~~~~~~~~
+
+The rules of sections 4.1, 4.2 and 4.4 bound the wait at every queue of the
+top. The bounds in the table below hold while ``res_ready`` is high and every
+slice takes a tuple in every cycle in which it holds one. Under the conditions
+of the Interface Specification, section 4.2, a slice holds its decisions only
+while its own result queue is full. Each bound is counted beyond the idle path
+of section 3.
+
+======================  ======  =================================================================
+Stage                   Extra   Derivation
+======================  ======  =================================================================
+Input buffer and hash   17      At most four beats are ahead of an accepted beat, three in the
+stage                           buffer and one in the hash stage. A beat stays in the hash stage
+                                at most four cycles. While it waits nothing is written, so each
+                                other FIFO of a slice can go first at most once, as an old head
+                                or as a lower full FIFO, and every FIFO that the beat waits for
+                                is popped within four pops of its slice
+Slice queue FIFO        23      A head is popped within 12 pops of its slice, eight to become
+                                old and at most three for lower old heads. A tuple written
+                                behind another head waits for both
+Result selection        12      Eight passes make a slice old and the order shows it a cycle
+                                later. Each other old slice can then be claimed at most twice
+                                ahead of it, which takes at most three cycles of four claims
+======================  ======  =================================================================
+
+A result that finds its receive FIFO empty is therefore taken at most
+14 + 17 + 23 + 12 = 66 cycles after its probe's beat is accepted. A result
+that arrives behind others of its slice also waits for them, and a slice whose
+result queue fills holds its tuples back. The limit of 80 cycles in the
+Interface Specification leaves 14 cycles for these cases, for which no bound
+is derived here. In a cycle simulation of the top with its slices, with
+random streams that crowd lanes onto a few slices and with streams changed
+beat by beat toward longer latencies, no result took more than 53 cycles, no
+result queue filled and no slice ran out of tuple credits.
+
+The pass counters, the registered pop choice, the stuck flags and the
+registered claim flags add 280 flip-flops and about 1,200 cells to the top.
 
 5. AXI merge
 ------------
@@ -376,9 +436,12 @@ Queue room check                         Made on the beat in the hash stage with
 Slice queue organization                 One two-entry FIFO per lane and slice. The same model gives 3.99
                                          probes per cycle with a six-cycle tuple credit loop and 3.93 with
                                          an eight-cycle loop
+Slice queue pop order                    An old head first, then the lowest full FIFO, then the lanes in
+                                         turn (section 4.2)
 Map read and tag                         In the cycle before edge 3, written with the tuple (section 3)
 Station toward the result pins           Not used (section 3)
-Result ranking                           One cycle old, ties to the lower slice (section 4.4)
+Result ranking                           One cycle old, a slice passed over eight times first, ties to the
+                                         lower slice (section 4.4)
 W pull order                             Offsets computed per column (section 5.2)
 W strobes                                One bit per row half on the strip (section 5.2)
 AXI pin stages                           A skid register behind the output register and a ring of two entries

@@ -36,66 +36,73 @@ module hje_top_crossbar
   end
 
   logic [SLICES-1:0][LANES-1:0] nonempty;
-  logic [SLICES-1:0][LANES-1:0] full;
-  logic [SLICES-1:0][LANES-1:0] full_popped;
-  logic [SLICES-1:0][LANES-1:0] blocked;
+  logic [SLICES-1:0][LANES-1:0] stuck;
   logic [SLICES-1:0]            credits_home;
 
   // ---------------------------------------------------------------------------
   // Room check of the beat in the hash stage
   // ---------------------------------------------------------------------------
   // The beat is written only when every FIFO that its lanes hit has room
-  // after this cycle's pop, and waits otherwise. The pop goes to the lowest
-  // FIFO with an old head if there is one, and else to the lowest full FIFO,
-  // so the check needs only the full flags and the registered pop flags.
-  assign blocked   = tag_hit & full & ~full_popped;
-  assign tag_stall = |blocked;
+  // after this cycle's pop, and waits otherwise. A FIFO is stuck when it is
+  // full and the pop rule does not take it. The stuck flags are registered
+  // from next-cycle values, because the stall feeds the dispatch, in_ready
+  // and the clock-gate enables of the input buffer and the queues.
+  assign tag_stall = |(tag_hit & stuck);
 
   // ---------------------------------------------------------------------------
   // Per slice: one FIFO per lane (edge 3), credits and the send to the station
   // ---------------------------------------------------------------------------
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     tagged_tuple_t [LANES-1:0] head;
-    logic [LANES-1:0]          lower_full;
-    logic [LANES-1:0]          first_full;
+    logic [LANES-1:0]          nonempty_next;
+    logic [LANES-1:0]          full_next;
+    logic [LANES-1:0]          lower_full_next;
+    logic [LANES-1:0]          first_full_next;
+    logic [LANES-1:0]          rotated_next;
+    logic [LANES-1:0]          fallback;
+    logic [LANES-1:0]          fallback_next;
     logic [LANES-1:0]          choose;
-    logic [LANES-1:0]          rotated;
     logic [LANES-1:0][3:0]     waited;
     logic [LANES-1:0][3:0]     waited_next;
     logic [LANES-1:0]          old_next;
     logic [LANES-1:0]          lower_old_next;
     logic [LANES-1:0]          first_old_next;
     logic [LANES-1:0]          old_pick;
+    logic [LANES-1:0]          old_pick_next;
     logic                      full_pick;
+    logic                      full_pick_next;
+    logic [LANES-1:0]          stuck_next;
     logic [1:0]                next_lane;
+    logic [1:0]                next_lane_next;
     logic [3:0]                credits;
-    logic [3:0]                credits_next;
     logic                      credit_ok;
+    logic                      credit_ok_next;
     logic                      pop;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       hje_top_tuple_queue u_queue (
-        .clk         (clk),
-        .rst_n       (rst_q),
-        .scan_en     (scan_en),
-        .write       (tag_hit[slice][lane] & ~tag_stall),
-        .write_tuple (tag_tuple[lane]),
-        .pop         (choose[lane]),
-        .head        (head[lane]),
-        .nonempty    (nonempty[slice][lane]),
-        .full        (full[slice][lane])
+        .clk           (clk),
+        .rst_n         (rst_q),
+        .scan_en       (scan_en),
+        .write         (tag_hit[slice][lane] & ~tag_stall),
+        .write_tuple   (tag_tuple[lane]),
+        .pop           (choose[lane]),
+        .head          (head[lane]),
+        .nonempty      (nonempty[slice][lane]),
+        .nonempty_next (nonempty_next[lane]),
+        .full_next     (full_next[lane])
       );
 
       if (lane == 0) begin : g_first
-        assign lower_full[lane]     = 1'b0;
-        assign lower_old_next[lane] = 1'b0;
+        assign lower_full_next[lane] = 1'b0;
+        assign lower_old_next[lane]  = 1'b0;
       end else begin : g_next
-        assign lower_full[lane]     = lower_full[lane - 1] | full[slice][lane - 1];
-        assign lower_old_next[lane] = lower_old_next[lane - 1] | old_next[lane - 1];
+        assign lower_full_next[lane] = lower_full_next[lane - 1] | full_next[lane - 1];
+        assign lower_old_next[lane]  = lower_old_next[lane - 1] | old_next[lane - 1];
       end
 
-      assign first_full[lane]     = full[slice][lane] & ~lower_full[lane];
-      assign first_old_next[lane] = old_next[lane] & ~lower_old_next[lane];
+      assign first_full_next[lane] = full_next[lane] & ~lower_full_next[lane];
+      assign first_old_next[lane]  = old_next[lane] & ~lower_old_next[lane];
 
       // Pops given to other lanes since this head arrived, held at the limit
       always_comb begin
@@ -107,53 +114,72 @@ module hje_top_crossbar
         end
       end
 
-      assign old_next[lane] = (waited_next[lane] == 4'(OLD_PASSES));
+      // The count reaching the limit, written out so that it does not wait
+      // for the adder
+      assign old_next[lane] = ~choose[lane] & nonempty[slice][lane]
+                            & ((waited[lane] == 4'(OLD_PASSES))
+                               | (pop & (waited[lane] == 4'(OLD_PASSES - 1))));
     end
 
     // Pop rule: the lowest old head first, so that a FIFO which is refilled
     // as it is popped cannot hold off the other lanes for ever. Then the
-    // lowest full FIFO, and otherwise the lanes take turns. The old head to
-    // pop and whether the full rule applies are registered together with the
-    // credit, which keeps the counters off the room check.
-    assign full_popped[slice] = full[slice] & (old_pick | ({LANES{full_pick}} & ~lower_full));
-
+    // lowest full FIFO, and otherwise the next lane in turn. Every choice is
+    // made a cycle ahead from the FIFOs' next counts and registered with the
+    // credit, and so are the stuck flags that follow from it, so the pop and
+    // the room check each start from a few flops.
     always_comb begin
-      logic found;
-      logic [1:0] lane;
-      rotated = '0;
-      found   = 1'b0;
-      for (int step = 0; step < LANES; step++) begin
-        lane = next_lane + 2'(step);
-        if (!found && nonempty[slice][lane]) begin
-          rotated[lane] = 1'b1;
-          found         = 1'b1;
+      next_lane_next = next_lane;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (choose[lane]) begin
+          next_lane_next = 2'(lane + 1);
         end
       end
     end
 
-    assign pop          = credit_ok & (|nonempty[slice]);
-    assign choose       = old_pick | ({LANES{full_pick}} & ((|full[slice]) ? first_full : rotated));
-    assign credits_next = credits - 4'(pop) + 4'(credit_return[slice]);
+    always_comb begin
+      logic found;
+      logic [1:0] lane;
+      rotated_next = '0;
+      found        = 1'b0;
+      for (int step = 0; step < LANES; step++) begin
+        lane = next_lane_next + 2'(step);
+        if (!found && nonempty_next[lane]) begin
+          rotated_next[lane] = 1'b1;
+          found              = 1'b1;
+        end
+      end
+    end
+
+    assign pop = credit_ok & (|nonempty[slice]);
+
+    // Out of credits when the last one is spent or none is left, unless one
+    // comes back
+    assign credit_ok_next = ~(((credits == 4'd1) & pop) | (credits == 4'd0)) | credit_return[slice];
+    assign fallback_next  = (|full_next) ? first_full_next : rotated_next;
+    assign old_pick_next  = {LANES{credit_ok_next}} & first_old_next;
+    assign full_pick_next = credit_ok_next & ~(|old_next);
+    assign stuck_next     = full_next & ~old_pick_next & ~({LANES{full_pick_next}} & ~lower_full_next);
+    assign choose         = old_pick | ({LANES{full_pick}} & fallback);
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
-        next_lane <= 2'd0;
-        credits   <= 4'(TUP_CREDITS);
-        credit_ok <= 1'b1;
-        waited    <= '0;
-        old_pick  <= '0;
-        full_pick <= 1'b1;
+        next_lane    <= 2'd0;
+        credits      <= 4'(TUP_CREDITS);
+        credit_ok    <= 1'b1;
+        waited       <= '0;
+        old_pick     <= '0;
+        full_pick    <= 1'b1;
+        fallback     <= '0;
+        stuck[slice] <= '0;
       end else begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          if (choose[lane]) begin
-            next_lane <= 2'(lane + 1);
-          end
-        end
-        credits   <= credits_next;
-        credit_ok <= (credits_next != 4'd0);
-        waited    <= waited_next;
-        old_pick  <= (credits_next != 4'd0) ? first_old_next : '0;
-        full_pick <= (credits_next != 4'd0) & ~(|old_next);
+        next_lane    <= next_lane_next;
+        credits      <= credits - 4'(pop) + 4'(credit_return[slice]);
+        credit_ok    <= credit_ok_next;
+        waited       <= waited_next;
+        old_pick     <= old_pick_next;
+        full_pick    <= full_pick_next;
+        fallback     <= fallback_next;
+        stuck[slice] <= stuck_next;
       end
     end
 

@@ -16,18 +16,17 @@ module hje_top_tuple_queue
   input  logic          pop,
   output tagged_tuple_t head,
   output logic          nonempty,
-  output logic          full
+  output logic          nonempty_next,
+  output logic          full_next
 );
 
   tagged_tuple_t entry [2];
   logic          write_ptr;
   logic          read_ptr;
   logic [1:0]    count;
-  logic [1:0]    count_popped;
+  logic [1:0]    count_next;
 
-  // The write comes from the room check late in the cycle, so it only
-  // selects between two counts that are ready before it.
-  assign count_popped = count - 2'(pop);
+  assign count_next = count + 2'(write) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,12 +36,15 @@ module hje_top_tuple_queue
     end else begin
       write_ptr <= write_ptr ^ write;
       read_ptr  <= read_ptr ^ pop;
-      count     <= write ? count_popped + 2'd1 : count_popped;
+      count     <= count_next;
     end
   end
 
-  assign nonempty = (count != 2'd0);
-  assign full     = count[1];
+  // The flags of the next cycle let the crossbar register its pop choice
+  // and room check.
+  assign nonempty      = (count != 2'd0);
+  assign nonempty_next = (count_next != 2'd0);
+  assign full_next     = count_next[1];
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic          entry_clk;
