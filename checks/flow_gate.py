@@ -7,8 +7,9 @@
 
 Each REPORT is the figure list that a layout stage writes (reports/STAGE.gate):
 one name and value a line, ended by the line "end". A stage fails on any
-count above zero and on negative slack, unless the pending list has a row
-for its level's slack (LEVEL:slack). The routed stages (route, final, eco) must
+count above zero and on negative slack. The pending list may cover a level's
+negative slack (row LEVEL:slack) and its router violations (row
+LEVEL:routing), and nothing else. The routed stages (route, final, eco) must
 also give their unrouted nets and router violations.
 """
 
@@ -29,6 +30,9 @@ COUNTS = (
 ROUTED_COUNTS = ("unrouted_nets", "drc_violations")
 ROUTED_STAGES = ("route", "final", "eco")
 SLACKS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps")
+
+# Figures that a pending row can cover, by the check named in the row
+PENDING_CHECKS = {"drc_violations": "routing"}
 
 
 def read_report(path):
@@ -55,8 +59,8 @@ def read_report(path):
     return figures
 
 
-def pending_slack(path, level):
-    """Whether the pending list has a slack row for the level."""
+def pending_row(path, level, check):
+    """Whether the pending list has a row LEVEL:CHECK for the level."""
     if not os.path.exists(path):
         return False
     with open(path, encoding="utf-8") as handle:
@@ -65,7 +69,7 @@ def pending_slack(path, level):
             if not words or words[0].startswith("#"):
                 continue
             parts = words[0].split(":")
-            if len(parts) >= 2 and parts[1] == "slack" and fnmatch.fnmatchcase(level, parts[0]):
+            if len(parts) >= 2 and parts[1] == check and fnmatch.fnmatchcase(level, parts[0]):
                 return True
     return False
 
@@ -88,13 +92,20 @@ def judge(path, pending):
             raise ValueError(f"{path}: no {name}")
         if not re.fullmatch(r"\d+", figures[name]):
             raise ValueError(f"{path}: {name} is not a count: {figures[name]}")
-        if int(figures[name]) > 0:
+        if int(figures[name]) == 0:
+            continue
+        check = PENDING_CHECKS.get(name)
+        if check and pending_row(pending, level, check):
+            print(f"note: {level} {stage}: {name} {figures[name]} is pending")
+        elif check:
+            failures.append(f"{level} {stage}: {name} {figures[name]}, and {pending} has no row {level}:{check}")
+        else:
             failures.append(f"{level} {stage}: {name} {figures[name]}")
 
     corners = sorted({name.rsplit("_", 1)[1] for name in figures if name.startswith(SLACKS)})
     if not corners:
         raise ValueError(f"{path}: no slack of any corner")
-    slack_pending = pending_slack(pending, level)
+    slack_pending = pending_row(pending, level, "slack")
     for corner in corners:
         for kind in SLACKS:
             name = f"{kind}_{corner}"

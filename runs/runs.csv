@@ -28,3 +28,7 @@ top_route_2,hje_top,detailed route,-371.8,-114329.5,1.2,181 gcell edges,38535,35
 top_route_3,hje_top,detailed route,-118.0,-31358.1,-1.6,181 gcell edges,4557,353389,130385 cells,top_route.rst
 top_final_1,hje_top,final,-118.0,-31358.1,-1.6,,4512,353389,130385 cells,top_route.rst
 top_final_2,hje_top,final,-158.6,-42655.0,-3.5,181 gcell edges,4312,353389,133591 cells,top_route.rst
+top_cts_4,hje_top,clock tree,-100.3,-24812.1,4.0,,,353389,108308 cells,top_route.rst
+top_groute_3,hje_top,global route,-111.3,-49282.8,4.2,8 congested gcells,,353389,119580 cells,top_route.rst
+top_route_4,hje_top,detailed route,-76.5,-23685.8,5.6,8 congested gcells,1698,353389,density 0.50 and padding,top_route.rst
+top_final_3,hje_top,final,-80.4,-25855.1,5.6,,1658,353389,119580 cells,top_route.rst

@@ -129,16 +129,116 @@ ends with 4,332 router violations (4,312 markers in the final rule check).
 Its final netlist was proved equal to that RTL (``tools/equiv.sh``, exit 0,
 51 s, eight slices compared at their pins).
 
-Every stage also counts 20 unconstrained endpoints in the functional mode:
-the SI pins at the head of each chain (their ``scan_in`` ports are false
-paths there), ``apb_paddr[1:0]``, and the D pins of the first stages of the
-two core reset synchronizers (``u_reset.u_core_sync.meta``,
-``u_reset.u_core_up_sync.meta``). They come from the top's constraints.
+Every stage of these runs also counted 20 unconstrained endpoints in the
+functional mode: the SI pins at the head of each chain (their ``scan_in``
+ports were false paths there), ``apb_paddr[1:0]``, and the D pins of the
+first stages of the two core reset synchronizers (``u_reset.u_core_sync.meta``,
+``u_reset.u_core_up_sync.meta``). Section 5 gives the fix.
 
-5. Not checked
+5. Channel mouths and constraints
+---------------------------------
+
+5.1 Cause of the router violations
+``````````````````````````````````
+
+The violations of the last route did not lie over the south row. Binned by
+25 um, 1,809 of the 4,332 markers sat in the row channel at x 150 to
+175 um, where the channel between ``u_slice0`` and ``u_slice1`` opens into
+it, and 1,321 at the strip's north edge below the channel between
+``u_slice2`` and ``u_slice3`` (x 500 to 525 um). M7 held only 33 of them::
+
+    63 at ( 161.47 306.55 ) - ( 162.74 308.14 ): more nets than tracks
+    59 at ( 161.28 305.28 ) - ( 162.71 306.72 ): more nets than tracks
+    Violations left: 906 Lef58EolKeepOut on M4, 570 Short on M2, 542 Lef58EolKeepOut on M2, ...
+
+The global route's congestion report pointed at the same gcells (x 150 to
+163 um, y 302 to 306 um, 3 tracks over on each). The channels between the
+columns have no rows, so every net from a north slice to the strip turns
+through one of these mouths, and the repair buffers of those nets are
+placed at the nearest rows. At the tree the 10 um bins at the mouths held
+518 and 520 cells, against about 100 in the rest of the row channel, nearly
+all of them ``rebuffer`` and ``load_slew`` buffers of the placement's
+repair. Pin access on M2 and M4 had no room left there.
+
+5.2 Fix
+```````
+
+The placement density goes from 0.60 to 0.50, and every cell keeps one free
+site on each side, in global and detailed placement and in every later
+legalization. A trial on the old tree's database showed the effect before
+the run: with the padding alone the congested gcells of the global route
+fell from 69 to 24, while a 25% cut of M2's capacity for the global router
+raised them to 530 and was left out.
+
+5.3 Constraints
+```````````````
+
+In the functional mode ``scan_in`` and ``scan_out`` are no longer false
+paths. They keep their 4 ns scan budget and are bounded by the shift period
+(10 ns) with ``set_max_delay``, so the chain heads keep a setup and a hold
+check. ``rst_n`` had no input delay, so its ``set_max_delay`` had no arrival
+to apply to. It is now launched at the edge of ``clk`` without the tree's
+latency, which the bound ignores at the capturing end too.
+
+The early sign-off run on the placed top (``--early``) passed its sdc,
+constrained and exceptions checks with these constraints and noted
+``rst_n`` and ``apb_presetn`` as timed by ``set_max_delay`` alone. The
+flow's own count still lists ``apb_paddr[1:0]``. These two inputs carry the
+APB budget but drive nothing (the APB address is word aligned), and the
+layout tool's timer counts an input without fanout as an endpoint of its
+own, which the sign-off timer does not. No exception can end at such a port
+without matching no path in the sign-off timer, so they stay as they are.
+
+5.4 Results
+```````````
+
+The next run took in the top RTL of that moment (``make top``, synthesis
+included) with these settings and constraints. The table compares it with
+the last run before them, whose RTL was older, so its slacks are not
+strictly comparable. Router figures are those of the detailed route, and
+slacks those of the final stage.
+
+==============================  ============  ============
+Figure                          before        after
+==============================  ============  ============
+Global route overflow, repair   4,334         1,861
+Congested gcells, repaired      83            8
+Router violations, 1st pass     61,740        39,267
+Router violations, last pass    4,332         1,698
+Rule-check markers (final)      4,312         1,658
+Markers in the two mouths       3,130         1,549
+SS WNS / TNS (ps)               -158.6 /      -80.4 /
+                                -42,655       -25,855
+Hold SS / FF (ps)               -3.5 / +0.4   +7.8 / +5.6
+Unconstrained endpoints         20            2
+Cells (SLVT share)              133,591       119,580
+                                (14.8%)       (15.9%)
+Detailed route time             21 min        34 min
+==============================  ============  ============
+
+The route ended on the router's own stop::
+
+    [WARNING DRT-9910] 1698 violations are left after 8 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1280 to 1278 in 16 passes).
+    Violations left: 343 Lef58EolKeepOut on M4, 162 Lef58EolKeepOut on M2, 140 Short on M2, ...
+      74 at ( 512.67 90.79 ) - ( 513.86 92.16 ): more nets than tracks
+
+The row channel's mouth is now clean but for 132 markers. Of the 1,657
+markers in the router's report, 1,417 lie at the strip's north edge below
+the channel between ``u_slice2`` and ``u_slice3`` (x 500 to 525 um, y 75
+to 100 um), over scan flops and clock gates of the strip. That mouth wants
+the same treatment with more room, for example a partial placement
+blockage or a wider strip under the channel. The setup misses left are port
+paths: ``m_axi_awready`` to the write request's output register
+(``u_axi.u_write_request.u_out``), -80.4 ps at SS. Synthesis of this RTL
+already missed by 158 ps (``u_axi.u_read_request.granted`` to
+``u_column1.read_chain``), which the repairs closed.
+
+6. Not checked
 --------------
 
-Nothing of the top has been through sign-off. The grid of the top's
+Nothing of the top has been through sign-off beyond the early run of
+section 5.3. The grid of the top's
 floorplan was not analysed again after the channels lost their rows, and
 the via pitch of the stacks from M5 and M6 up to M9 (0.114 um) has not been
 through the DRC deck.

@@ -111,6 +111,10 @@ expect "flow_gate, negative slack not pending" fail "setup_wns_ps_SS -4.2 ps" \
   "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_negative_slack.gate
 expect "flow_gate, negative slack pending" pass "PASS" \
   "$python" checks/flow_gate.py --pending $gate/pending_slack $gate/route_negative_slack.gate
+expect "flow_gate, router violations pending" pass "drc_violations 3 is pending" \
+  "$python" checks/flow_gate.py --pending $gate/pending_routing $gate/route_drc.gate
+expect "flow_gate, routing row covers no slack" fail "setup_wns_ps_SS -4.2 ps" \
+  "$python" checks/flow_gate.py --pending $gate/pending_routing $gate/route_negative_slack.gate
 expect "flow_gate, routed stage without unrouted nets" fail "no unrouted_nets" \
   "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_no_unrouted.gate
 expect "flow_gate, report cut short" fail "no 'end' line" \

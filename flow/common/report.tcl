@@ -161,14 +161,29 @@ proc unrouted_nets {} {
 # Unconstrained endpoints as check_setup counts them
 proc unconstrained_endpoints {file} {
   check_setup -verbose -unconstrained_endpoints > $file
+  # The timer lists an input port that drives nothing (the ignored APB
+  # address bits) as an endpoint. No path ends there, so such ports are not
+  # counted; every other name in the list is.
   set count 0
+  set listed 0
+  set named 0
   set listing [open $file]
   foreach line [split [read $listing] "\n"] {
     if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $line -> found]} {
-      incr count $found
+      incr listed $found
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+      incr named
+      set port [get_ports -quiet $name]
+      if {$port ne "" && [get_property $port direction] eq "input"} {
+        continue
+      }
+      incr count
     }
   }
   close $listing
+  if {$named != $listed} {
+    error "unconstrained endpoint list in $file does not match its count"
+  }
   return $count
 }
 

@@ -119,9 +119,11 @@ set_output_delay {*}$apb  -min 0.0    $apb_scan_out
 if {$mode eq "func"} {
   # The chains carry data only in the shift mode. In the functional mode a
   # scan_in reaches only SI pins that scan_en deselects, and a scan_out shows
-  # the last flop of its chain, which no receiver reads.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  # the last flop of its chain, which no receiver reads. Their 4 ns budget
+  # can't fit a 709 ps period, so these paths are bounded by the shift period
+  # instead of being cut, and the chain heads keep a setup and hold check.
+  set_max_delay $apb_period -from [get_ports scan_in*]
+  set_max_delay $apb_period -to [get_ports scan_out*]
 }
 
 # ============================================================================
@@ -129,7 +131,10 @@ if {$mode eq "func"} {
 # ============================================================================
 # rst_n and apb_presetn are asynchronous and each enters a two-flop
 # synchronizer of its own domain. They are bounded by one period of that
-# domain and have no hold check.
+# domain and have no hold check. rst_n needs an arrival for its bound to
+# apply, so it is launched at the edge of clk, without the tree's latency,
+# which the bound ignores at the capturing end as well.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]

@@ -51,6 +51,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement
 global_connect

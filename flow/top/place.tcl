@@ -15,7 +15,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 # ============================================================================
 # First placement
 # ============================================================================
-global_placement -density $place_density
+set_placement_padding -global -left $cell_padding -right $cell_padding
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # ============================================================================
 # Scan chains
@@ -99,7 +100,7 @@ puts "scan: removed [remove_dangling] ties and buffers left by the stitching"
 # ============================================================================
 # Timing-driven placement and repair
 # ============================================================================
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # Every switching port gets a buffer of its own, which later repairs keep
 buffer_ports -inputs -outputs

@@ -45,6 +45,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/groute_repaired.congestion.rpt

@@ -62,7 +62,12 @@ set drop_limit_pct    2.0
 # ============================================================================
 # Placement
 # ============================================================================
-set place_density     0.60
+# The mouths of the closed channels, in the row channel and at the strip's
+# north edge, packed to about 95% with repair buffers and ended the route
+# with most of its M2 and M4 violations. A lower density and one free site
+# each side of every cell leave room for the pins' access there.
+set place_density     0.50
+set cell_padding      1
 set scan_band         5.0
 set slice_chains      8
 set setup_margin      0.0
