@@ -112,6 +112,10 @@ $(SLICE)/final.odb: $(SLICE)/final.stamp
 	$(call LAYOUT,flow/slice/final.tcl,$(SLICE)/final.log)
 	$(call GDS_MERGE,$(SLICE)/final.def,$(SLICE)/final.gds,$(KIT_GDS)) > $(SLICE)/gds.log 2>&1 || { tail $(SLICE)/gds.log; exit 1; }
 
+# The GDS is written by the final stage's recipe
+$(SLICE)/final.gds: $(SLICE)/final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
 # Abstract and one timing view a corner, each corner in a session of its own
 $(SLICE)/views.stamp: $(SLICE)/final.odb flow/slice/views.tcl flow/slice/settings.tcl flow/constraints/hje_slice.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
