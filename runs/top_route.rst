@@ -234,6 +234,11 @@ paths: ``m_axi_awready`` to the write request's output register
 already missed by 158 ps (``u_axi.u_read_request.granted`` to
 ``u_column1.read_chain``), which the repairs closed.
 
+The flow gate fails this run on the router violations and the SS slack,
+which the pending list does not name, and on the two ``apb_paddr`` endpoints.
+The final netlist was not proved equal to its RTL: the equivalence target
+found the top RTL changed again and started a new build, which was stopped.
+
 6. Not checked
 --------------
 
