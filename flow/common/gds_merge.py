@@ -69,7 +69,19 @@ def main():
     config.produce_blockages = False
     config.produce_placement_blockages = False
     config.produce_regions = False
+    # The design takes the database unit of the cell layouts. Read into a
+    # layout of another unit, the cells' shapes keep their integer
+    # coordinates and the design comes out scaled.
+    cell_units = set()
+    for path in arguments.gds:
+        probe = db.Layout()
+        probe.read(path)
+        cell_units.add(round(probe.dbu, 9))
+    if len(cell_units) != 1:
+        sys.exit(f"gds_merge: the cell layouts have several database units {sorted(cell_units)}")
+    config.dbu = cell_units.pop()
     layout = db.Layout()
+    layout.dbu = config.dbu
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
 
