@@ -138,7 +138,7 @@ proc pin_net {inst pin} {
 # Wire one chain: the scan_in port, then each element ({inst in_pin out_pin},
 # a flop or a chain inside a hardened block), then the scan_out port. Ties
 # that the ports and pins had before are left to remove_dangling.
-proc stitch_chain {in_port elements out_port} {
+proc stitch_chain {in_port elements out_port {keep_port_buffer 0}} {
   set block [ord::get_db_block]
   set in_bterm [$block findBTerm $in_port]
   set net [$in_bterm getNet]
@@ -155,11 +155,45 @@ proc stitch_chain {in_port elements out_port} {
     $iterm connect $net
     set net [pin_net $inst $out_pin]
   }
+  # When the chains are stitched again after the port buffers exist, the
+  # buffer that drives scan_out stays in place and the chain's last net
+  # moves to its input, so the port keeps its buffer.
   set out_bterm [$block findBTerm $out_port]
-  if {[$out_bterm getNet] ne "NULL"} {
+  set port_net [$out_bterm getNet]
+  if {$port_net ne "NULL"} {
+    set port_buffer [expr {$keep_port_buffer ? [port_buffer_input $port_net] : ""}]
+    if {$port_buffer ne ""} {
+      if {[$port_buffer getNet] ne $net} {
+        $port_buffer disconnect
+        $port_buffer connect $net
+      }
+      return
+    }
     $out_bterm disconnect
   }
   $out_bterm connect $net
+}
+
+# Input pin of the buffer that drives this port alone, or ""
+proc port_buffer_input {port_net} {
+  if {[llength [$port_net getBTerms]] != 1 || [llength [$port_net getITerms]] != 1} {
+    return ""
+  }
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        return $input
+      }
+    }
+  }
+  return ""
 }
 
 # Remove ties and buffers whose outputs no longer reach anything
@@ -369,7 +403,7 @@ proc clock_order {insts band} {
 }
 
 # Each chain again, with every run of flops in clock order
-proc restitch_by_clock {chains band} {
+proc restitch_by_clock {chains band {keep_port_buffers 0}} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set elements [trace_chain "scan_in\[$chain\]"]
     set ordered {}
@@ -387,7 +421,7 @@ proc restitch_by_clock {chains band} {
         lappend ordered $element
       }
     }
-    stitch_chain "scan_in\[$chain\]" $ordered "scan_out\[$chain\]"
+    stitch_chain "scan_in\[$chain\]" $ordered "scan_out\[$chain\]" $keep_port_buffers
   }
   return [remove_dangling]
 }

@@ -27,7 +27,7 @@ detailed_placement
 # Scan chains in clock order
 # ============================================================================
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set removed [restitch_by_clock [llength [get_ports scan_in*]] [expr {int($scan_band * $dbu)}]]
+set removed [restitch_by_clock [llength [get_ports scan_in*]] [expr {int($scan_band * $dbu)}] 1]
 puts "scan: chains in clock order, $removed buffers of the old order removed"
 
 # Port budgets follow the tree's mean arrival from here on. The constraints
