@@ -30,6 +30,16 @@ module hje_slice_input
   output logic                      empty
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic                build;
     logic [EPOCH_W-1:0]  epoch;
@@ -181,7 +191,7 @@ module hje_slice_input
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(store_push && !store_pop && count_q == 3'(DEPTH)))
         else $error("input queue overrun: more tuples than credits");
       assert (!(head_take && !head_valid))

@@ -86,6 +86,16 @@ module hje_slice_pipe
   input  logic                                app_ready
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     OP_PROBE,
     OP_INSERT,
@@ -547,7 +557,7 @@ module hje_slice_pipe
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert ($onehot0({head_take, inj_take, scan_take}))
         else $error("two sources decided in one cycle");
       assert (!(write_enable && read_enable))

@@ -69,6 +69,16 @@ module hje_slice_resid
   input  logic                              clear_done
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Partition table
   // ==========================================================================
@@ -610,7 +620,7 @@ module hje_slice_resid
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmd_valid_q && (cmd_wait_q || (clear_phase_q != CLR_IDLE && clear_phase_q != CLR_EVENT))))
         else $error("command while another is pending");
       assert (!(overflow_valid && !overflow_reload && state_q[overflow_part] != ST_RESIDENT))
@@ -626,7 +636,7 @@ module hje_slice_resid
 
   for (genvar p = 0; p < LOCAL_PARTS; p++) begin : g_parity
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert ((state_q[p] == ST_RESIDENT) == !epoch_q[p][0])
           else $error("epoch parity does not match the state");
       end

@@ -21,6 +21,16 @@ module hje_slice_result
   input  logic                      mat_credit
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 16;
 
   logic [RESULT_W-1:0] store_q [DEPTH];
@@ -113,7 +123,7 @@ module hje_slice_result
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(store_write && !room))
         else $error("result queue overrun");
       assert (!(credit_q && credits_q == 4'(MAT_CREDITS)))

@@ -64,6 +64,16 @@ module hje_slice_spill_axi
   output logic                      writes_idle
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Port input registers
   // ---------------------------------------------------------------------------
@@ -301,7 +311,7 @@ module hje_slice_spill_axi
   // already outstanding hold off a flush from bank 1.
   assign bank1_reading = q_valid != 2'b00;
 
-  bank1_read_or_flush : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank1_read_or_flush : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(aw_send && aw_page[1] && ar_request));
 
   always_ff @(posedge clk) begin

@@ -71,6 +71,16 @@ module hje_slice_spill_pages
   output logic                  fatal
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] PG_FREE     = 3'd0;
   localparam logic [2:0] PG_OPEN     = 3'd1;
   localparam logic [2:0] PG_CLOSING  = 3'd2;
@@ -578,12 +588,12 @@ module hje_slice_spill_pages
 
   assign bank1_taken = bank_ce[1] && !inject_grant;
 
-  bank1_single_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank1_single_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(w_read && w_read_page[1] && r_write));
 
   // Truncation comes only as a partition leaves RESIDENT, when no build of
   // it can be waiting to be appended.
-  trunc_behind_queue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  trunc_behind_queue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(trunc_valid && queue_valid[0] && (queue_stream[0] == {trunc_part, 1'b0})));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank

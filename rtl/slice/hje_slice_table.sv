@@ -37,6 +37,16 @@ module hje_slice_table
   output logic [SLOTS-1:0][4:0]             slot_part
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Valid bits
   // ==========================================================================
@@ -119,7 +129,7 @@ module hje_slice_table
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_enable && write_enable))
         else $error("table read and write in one cycle");
       assert (!write_enable || $onehot(write_slot))

@@ -29,6 +29,16 @@ module hje_top_axi_pin_stage #(
   output logic             taken
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int RING = DEPTH - 2;
 
   logic [WIDTH-1:0] ring_head;
@@ -163,7 +173,7 @@ module hje_top_axi_pin_stage #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(ring_push && !ring_pop && count == CNT_W'(RING)))
           else $error("push beyond the credits of the pin stage");
       end
@@ -173,7 +183,7 @@ module hje_top_axi_pin_stage #(
     assign ring_head  = '0;
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!ring_push)
           else $error("push beyond the credits of the pin stage");
       end

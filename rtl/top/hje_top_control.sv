@@ -113,6 +113,16 @@ module hje_top_control
     rst_q <= rst_n;
   end
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Request synchronizer and captured fields
   // ---------------------------------------------------------------------------
@@ -520,7 +530,7 @@ module hje_top_control
 
   // The nibble flags rely on this bound
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && reset_seen) begin
       for (int counter = 0; counter < COUNTERS; counter++) begin
         assert (increment[counter] <= 3'd4)
           else $error("counter increment above 4");

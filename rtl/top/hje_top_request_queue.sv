@@ -27,6 +27,16 @@ module hje_top_request_queue
   output spill_request_t head
 );
 
+  // Assertions wait for this unit's first reset, since every flop starts at
+  // a random value in simulation. The flop has no load and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int PTR_W = $clog2(DEPTH);
   localparam int CNT_W = $clog2(DEPTH + 1);
 
@@ -72,7 +82,7 @@ module hje_top_request_queue
   assign head = entry[read_ptr];
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(write && full))
         else $error("spill request beyond the queue depth");
     end
