@@ -21,7 +21,6 @@
     "rtl/top/hje_top.sv",
     "rtl/top/hje_top_apb.sv",
     "rtl/top/hje_top_axi.sv",
-    "rtl/top/hje_top_axi_pin_stage.sv",
     "rtl/top/hje_top_axi_request.sv",
     "rtl/top/hje_top_axi_write.sv",
     "rtl/top/hje_top_column.sv",
@@ -29,7 +28,7 @@
     "rtl/top/hje_top_crossbar.sv",
     "rtl/top/hje_top_input.sv",
     "rtl/top/hje_top_map.sv",
-    "rtl/top/hje_top_pin_fifo.sv",
+    "rtl/top/hje_top_pin_stage.sv",
     "rtl/top/hje_top_port_gate.sv",
     "rtl/top/hje_top_receive_fifo.sv",
     "rtl/top/hje_top_request_queue.sv",

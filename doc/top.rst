@@ -38,7 +38,7 @@ Instance              Module                          Function                  
 ``u_crossbar``        ``hje_top_crossbar``            Slice tuple queues and tuple credits        Probe pins
 ``u_column0`` to 3    ``hje_top_column``              Stations and chain registers of a column    Under each column
 ``u_result``          ``hje_top_result``              Receive FIFOs and result selection          Result pins
-``u_output``          ``hje_top_pin_fifo``            Output register and skid entries            Result pins
+``u_output``          ``hje_top_pin_stage``           Output, skid register and ring              Result pins
 ``u_axi``             ``hje_top_axi``                 AR and AW arbiters, W pulls, R and B        AXI pins
 ``u_apb``             ``hje_top_apb``                 APB slave, ID and IRQ_ENABLE                West edge
 ``u_control``         ``hje_top_control``             Core registers, commands, counters          West edge

@@ -337,7 +337,7 @@ module hje_top
   end
 
   // Output register at the result pins (edge 13) with its skid entries
-  hje_top_pin_fifo #(
+  hje_top_pin_stage #(
     .WIDTH (LANES + LANES*RESULT_W),
     .DEPTH (OUT_CREDITS)
   ) u_output (

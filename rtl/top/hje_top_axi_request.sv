@@ -193,7 +193,7 @@ module hje_top_axi_request
   assign address_kib = stage_base_slot + stage_region;
   assign out_word    = {1'b0, stage_slice, address_kib, stage_row, 5'd0, 3'd0, stage_len};
 
-  hje_top_axi_pin_stage #(
+  hje_top_pin_stage #(
     .WIDTH (OUT_W),
     .DEPTH (OUT_DEPTH)
   ) u_out (

@@ -190,7 +190,7 @@ module hje_top_axi_write
   // ---------------------------------------------------------------------------
   write_beat_t head_beat;
 
-  hje_top_axi_pin_stage #(
+  hje_top_pin_stage #(
     .WIDTH ($bits(write_beat_t)),
     .DEPTH (W_FIFO_DEPTH)
   ) u_fifo (

@@ -1,10 +1,10 @@
 // ============================================================================
-// hje_top_axi_pin_stage.sv
-// AXI pin stage: output register, skid register and ring
+// hje_top_pin_stage.sv
+// Pin stage: output register, skid register and ring
 // ============================================================================
 
-// The sender holds DEPTH credits and gets one back through taken, as at
-// hje_top_pin_fifo. The ring moves a beat forward whenever the skid register
+// The sender holds DEPTH credits and gets one back through taken, so push
+// never finds the stage full. The ring moves a beat forward whenever the skid register
 // is empty, so its pointers, its count and every clock-gate enable depend on
 // flops and push alone. The skid register keeps the beat that the ring
 // released while the output register was not taken.
@@ -12,7 +12,7 @@
 // The ring needs only DEPTH - 2 entries. It grows only while the skid register
 // is full, when the output and skid registers hold two of the DEPTH beats,
 // and it never grows while the skid register is empty.
-module hje_top_axi_pin_stage #(
+module hje_top_pin_stage #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2
 ) (
@@ -80,7 +80,8 @@ module hje_top_axi_pin_stage #(
   end
 
   // Ready arrives too late in the cycle for a clock-gate enable. The gate
-  // opens whenever a beat is offered, and ready only selects the load.
+  // opens whenever a beat is offered, and ready is the last select in front
+  // of the register, since the rest of the load depends on flops alone.
   hje_clock_gate u_head_gate (
     .clk     (clk),
     .enable  (skid_valid || forward),
@@ -88,10 +89,14 @@ module hje_top_axi_pin_stage #(
     .gclk    (head_clk)
   );
 
+  logic [WIDTH-1:0] load_data;
+  logic [WIDTH-1:0] held_data;
+
+  assign load_data = skid_valid ? skid : forward_data;
+  assign held_data = valid ? data : load_data;
+
   always_ff @(posedge head_clk) begin
-    if (head_free) begin
-      data <= skid_valid ? skid : forward_data;
-    end
+    data <= ready ? load_data : held_data;
   end
 
   // A beat that goes straight into the output register is copied here too,
