@@ -50,6 +50,24 @@ from   = ["rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "outside reset pins, synchronized in their own domains"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_control.core_busy", "u_control.core_done",
+          "u_control.axi_err", "u_control.fatal_irq", "u_control.reload_ovf"]
+reason = "request, busy and done levels of the register handshake and the interrupt levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+to     = ["u_control.write", "u_control.wdata", "u_control.addr"]
+reason = "held while the request is high, and taken once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.response_error", "u_control.response_rdata"]
+to     = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "held while done is high, and taken once the synchronized done rises"
+
 # ============================================================================
 # Scan
 # ============================================================================
