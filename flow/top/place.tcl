@@ -6,6 +6,7 @@
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
+source flow/top/regions.tcl
 
 open_stage hje_top floorplan
 set block [ord::get_db_block]
@@ -13,49 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
 
 # ============================================================================
-# North stations
+# Regions
 # ============================================================================
-# A north slice's outputs arrive late in the cycle, so its station must
-# stand at the slice's pins in the channel between the rows. Left free, the
-# placer pulled these stations into the strip after their strip-side nets,
-# and the slice paths then crossed the channel mouths and missed by up to
-# 170 ps. Each north station is kept in the row channel under its slice.
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set south_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
-set south_top 0
-set north_bottom [[$block getDieArea] yMax]
-foreach box $slice_boxes {
-  if {[$box yMin] == $south_bottom} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-}
-
-for {set column 0} {$column < $slice_columns} {incr column} {
-  set north [$block findInst "u_slice[expr {$column + $slice_columns}]"]
-  set box [$north getBBox]
-  set region [odb::dbRegion_create $block north_station_$column]
-  odb::dbBox_create $region [$box xMin] $south_top [$box xMax] $north_bottom
-  set group [odb::dbGroup_create $region north_station_$column]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_column$column\\.g_station\\\\?\\\[1\\\\?\\\]\\.u_station\\." [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    error "place: no cells of the north station of column $column"
-  }
-  puts [format "place: north station %d, %d cells in the row channel from %.1f to %.1f um" \
-    $column $members [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
-}
+make_regions
 
 # ============================================================================
 # First placement
@@ -157,9 +118,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+join_regions
 detailed_placement
 check_placement
 
