@@ -632,13 +632,12 @@ more for the strip.
 
 The channels between the slices of a row have no rows, because they reach
 the rest of the die through their two ends alone. The channel between the
-rows keeps its rows and holds the stations of the north slices, each under
-its slice, where the late outputs of the slice are registered. All other
-logic of the top is kept in the strip, which follows the south pin order,
-with the AXI merge under the AXI pins at the west, the input registers,
-hashes, map and slice queues under the probe pins, and the result selection
-and output registers under the result pins at the east. Within these regions
-the placement of the units is left to the placer.
+rows keeps its rows for the clock, reset and ``scan_en`` buffers that reach
+the north row. The strip follows the south pin order, with the AXI merge
+under the AXI pins at the west, the input registers, hashes, map and slice
+queues under the probe pins, and the result selection and output registers
+under the result pins at the east. The flow leaves the placement of the
+strip's units, and of the stations, to the placer.
 
 The strip was global-routed on the floorplan, with its logic placed without
 timing repair (run top_groute_1). The nets that cross vertical cuts every

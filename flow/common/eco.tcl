@@ -10,9 +10,6 @@ if {$level ni {hje_slice hje_top}} {
   error "eco.tcl: unknown level '$level'"
 }
 source flow/[string range $level 4 end]/settings.tcl
-if {$level eq "hje_top"} {
-  source flow/top/regions.tcl
-}
 
 set corners $timing_corners
 open_stage $level final
@@ -41,9 +38,6 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-if {$level eq "hje_top"} {
-  join_regions
-}
 detailed_placement
 global_connect
 global_route -end_incremental

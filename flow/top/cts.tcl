@@ -6,7 +6,6 @@
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
-source flow/top/regions.tcl
 
 set corners $timing_corners
 open_stage hje_top place
@@ -53,7 +52,6 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
-join_regions
 detailed_placement
 check_placement
 global_connect

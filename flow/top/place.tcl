@@ -6,17 +6,11 @@
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
-source flow/top/regions.tcl
 
 open_stage hje_top floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-
-# ============================================================================
-# Regions
-# ============================================================================
-make_regions
 
 # ============================================================================
 # First placement
@@ -118,11 +112,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-join_regions
 detailed_placement
 check_placement
 

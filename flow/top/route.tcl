@@ -5,7 +5,6 @@
 
 source flow/common/session.tcl
 source flow/top/settings.tcl
-source flow/top/regions.tcl
 
 set corners $timing_corners
 open_stage hje_top cts
@@ -47,7 +46,6 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left $cell_padding -right $cell_padding
-join_regions
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/groute_repaired.congestion.rpt
