@@ -695,6 +695,26 @@ edge. The west edge holds the clocks, resets, APB and scan ports (119 pins) on
 M4, within the height of the strip.
 
 
+8.5 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen with the pin stage of the result and AXI ports (commit
+fa775f4), and the outline below is fixed with it. It follows from the slice
+at 62% utilization (section 8.1) and the die at 1.3:1 around two rows of four
+slices (section 8.2).
+
+================================  ============================================
+Item                              Value
+================================  ============================================
+Slice                             158.112 x 205.200 um = 32,445 um2
+Die, long side south              677.808 x 521.370 um
+Die area (die_area_um2)           353,389 um2
+Core                              Equal to the die, with no I/O ring
+================================  ============================================
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is listed with it in the run records.
+
 9. Timing budgets
 -----------------
 

@@ -32,3 +32,15 @@ top_cts_4,hje_top,clock tree,-100.3,-24812.1,4.0,,,353389,108308 cells,top_route
 top_groute_3,hje_top,global route,-111.3,-49282.8,4.2,8 congested gcells,,353389,119580 cells,top_route.rst
 top_route_4,hje_top,detailed route,-76.5,-23685.8,5.6,8 congested gcells,1698,353389,density 0.50 and padding,top_route.rst
 top_final_3,hje_top,final,-80.4,-25855.1,5.6,,1658,353389,119580 cells,top_route.rst
+top_place_5,hje_top,placement,6.0,0.0,19.6,,,353389,98663 cells,top_rebuild.rst
+top_cts_5,hje_top,clock tree,-53.7,-10322.7,2.2,,,353389,111258 cells,top_rebuild.rst
+top_groute_4,hje_top,global route,-308.3,-84723.9,1.9,,,353389,127548 cells,top_rebuild.rst
+top_route_5,hje_top,detailed route,-208.7,-40973.8,-0.6,,1741,353389,127548 cells,top_rebuild.rst
+top_final_4,hje_top,final,-204.4,-38432.1,3.1,,1741,353389,127548 cells,top_rebuild.rst
+top_place_6,hje_top,placement,-6390.6,-1473722.7,19.5,,,353389,north stations in regions,top_rebuild.rst
+top_place_7,hje_top,placement,-857.8,-356290.2,19.5,,,353389,row channel divided among stations,top_rebuild.rst
+top_place_8,hje_top,placement,-63.2,-464.5,19.6,,,353389,98596 cells,top_rebuild.rst
+top_cts_6,hje_top,clock tree,-109.7,-24463.9,1.8,,,353389,117543 cells,top_rebuild.rst
+top_groute_5,hje_top,global route,-365.9,-85075.3,-6.7,96 congested gcells,,353389,GRT report,top_rebuild.rst
+top_route_6,hje_top,detailed route,-246.8,-57878.9,5.5,96 congested gcells,5778,353389,144176 cells,top_rebuild.rst
+top_final_5,hje_top,final,-246.8,-61109.6,5.5,,5778,353389,144176 cells,top_rebuild.rst

@@ -1,0 +1,146 @@
+Top rebuild, pin stages and north stations
+==========================================
+
+The runs below rebuilt ``hje_top`` from synthesis on a new build folder
+(``make top``), first with the RTL of commit 32f9088 and then with the pin
+stage change of commit fa775f4. The slice views were those of the slice run
+recorded in ``runs/signoff.csv``. Slacks are the flow's own, at SS with FF
+for hold, and router figures come from the detailed route.
+
+1. Rebuild of the committed RTL
+-------------------------------
+
+The first rebuild (run top_final_4) reached GDS with the figures below. Its
+setup slack fell from -53.7 ps after the tree to -308.3 ps after the repair on
+global routes, and came back to -204.4 ps once extracted.
+
+======================  ========  =========  ========  ========  =======
+Stage                   SS WNS    SS TNS     SS hold   FF hold   Cells
+======================  ========  =========  ========  ========  =======
+placement               +6.0      0          +19.6     -         98,663
+clock tree              -53.7     -10,323    +11.9     +2.2      111,258
+global route, repaired  -308.3    -84,724    +12.8     +1.9      127,548
+detailed route          -208.7    -40,974    +22.6     -0.6      127,548
+final                   -204.4    -38,432    +23.1     +3.1      127,548
+======================  ========  =========  ========  ========  =======
+
+The router stopped at 1,741 violations. Binned by 25 um, 1,037 lay at the
+strip's north edge below the channel between ``u_slice2`` and ``u_slice3``
+(x 500 um, y 75 um), 328 and 270 in the row channel at the mouths of the
+channels next to ``u_slice3`` and ``u_slice0``. Most are end-of-line and
+short faults on M4 and M2.
+
+The failing endpoints of the final database fall into three groups::
+
+    u_output.g_entry[].u_gate        n=   2 worst= -204.6   (res_ready)
+    u_slice7/ctl_cmd_part            n=   4 worst= -172.5
+    u_slice7/tup_bucket              n=   8 worst= -172.0
+    u_axi.u_write_request.u_out      n=  55 worst= -163.2   (m_axi_awready)
+    u_column3.g_station[].u_station  n=  70 worst= -161.0   (from u_slice7)
+    u_axi.u_read_request.u_out       n=  55 worst= -147.5   (m_axi_arready)
+
+* ``res_ready`` reached the clock-gate enables of the result stage's skid
+  entries and output register. A gate's clock comes about 116 ps ahead of the
+  registers' mean, and the gate wants about 75 ps of setup, so an input with
+  320 ps spent outside cannot meet it.
+* The AR and AW output registers took ``m_axi_arready`` and
+  ``m_axi_awready`` through an OR of the valid flag, a fan-out of 44 and an
+  AO33. On this path 5% OCV on about 700 ps of clock latency costs about
+  70 ps, since a port path earns no reconvergence credit against its
+  reference register.
+* The placer had put all four north stations in the strip (median y 75 to
+  81 um), next to their strip-side logic. The paths from a north slice's
+  late outputs (``rd_ar_valid``, 401 ps after its clock pin) then ran through
+  ten BUFx2 up the channel into the strip, and the station's own outputs
+  ran back up to the slice. The stations of columns 0 and 3 sat under the
+  channel mouths, which is where the router's violations were.
+
+2. Changes
+----------
+
+The pin stage now takes ``ready`` as the last select in front of its output
+register, since everything else of the load depends on flops, and the result
+pins use the same stage as the AXI requests, so that no clock-gate enable
+depends on ``ready`` (commit fa775f4). The testbench's twelve runs gave the
+same figures as before.
+
+The north stations were then kept in the row channel by placement regions.
+Two runs of the placement stage judged the idea:
+
+=================================  =========  ==============================
+Run                                SS WNS     Cause
+=================================  =========  ==============================
+top_place_6, stations in regions   -6,390.6   AXI arbiters split between the
+                                              strip and the free rows of the
+                                              row channel and north margin
+top_place_7, row channel divided   -857.8     station to strip paths across
+among stations, margin closed                 the die, and the placer's own
+                                              buffers barred from the regions
+=================================  =========  ==============================
+
+Both are far worse than the -6 ps of the free placement, so the regions were
+taken out again (commit 50077d3).
+
+3. Rebuild with the pin stages
+------------------------------
+
+Run top_final_5 took the RTL of commit fa775f4 with the free placement.
+The table compares it with the first rebuild.
+
+==============================  ============  ============
+Figure                          top_final_4   top_final_5
+==============================  ============  ============
+Placement SS WNS (ps)           +6.0          -63.2
+Tree SS WNS (ps)                -53.7         -109.7
+Global route, repaired (ps)     -308.3        -365.9
+Final SS WNS / TNS (ps)         -204.4 /      -246.8 /
+                                -38,432       -61,110
+Final FF WNS (ps)               +49.9         -26.5
+Hold SS / FF (ps)               +23.1 / +3.1  +23.8 / +5.5
+Router violations               1,741         5,778
+Cells                           127,548       144,176
+==============================  ============  ============
+
+The paths that the change aimed at improved: the worst path into a north
+slice went from -172.0 to -57.6 ps, and the AW and AR output registers from
+-163.2 and -147.5 to -64.1 and -49.8 ps. ``res_ready`` no longer reaches a
+clock gate, but it now selects the load of all 516 output flops, which
+missed by up to 148.0 ps, and the paths into the receive FIFOs of the result
+selection (``u_result.g_fifo[].u_fifo``) missed by 246.8 ps. The router
+stopped with more violations than before, again at the mouths of the channel
+between ``u_slice2`` and ``u_slice3`` (2,956 in the row channel, 1,810 at the
+strip's north edge)::
+
+    [WARNING DRT-9910] 5778 violations are left after 5 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (13880 to 13251 in 16 passes).
+
+The routes of the two runs differ by more than the RTL change explains, since
+the change touched only the pin stages. The global route of top_final_5
+already showed 96 congested gcells at that mouth (x 500 um, y 275 to 300 um).
+
+4. Flat timing
+--------------
+
+The project's flat timing check (``checks/flat_timing.py``) read the top's
+final netlist and parasitics of top_final_5 and the slice's netlist and
+parasitics of its passing sign-off run, with every slice annotated at its
+instance::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   SS         -246.8     -62555.6       23.9          0.0          40
+    func   FF              -            -        1.5          0.0          40
+    shift  SS         4784.8          0.0       23.9          0.0          40
+    shift  FF              -            -        1.5          0.0          40
+
+The worst setup path is the top's own, as in the flow. No path inside a
+slice or across its pins is worse than the top's own misses, and hold is met
+in both modes at both corners. The check fails on the setup miss and on 40
+drivers, five in each slice (``rebuffer`` cells), whose nets have no
+parasitics in the slice's extraction. That was not looked into further.
+
+5. Not checked
+--------------
+
+No ECO round was run on either database. The regions were judged at
+placement only. The cause of the larger router violation count of
+top_final_5 was not isolated from run-to-run variation.
