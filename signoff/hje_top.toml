@@ -69,6 +69,20 @@ to     = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
 reason = "held while done is high, and taken once the synchronized done rises"
 
 # ============================================================================
+# Fixed AXI fields and the APB byte address
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arsize", "m_axi_arburst", "m_axi_arlock", "m_axi_arcache", "m_axi_arprot", "m_axi_arqos",
+          "m_axi_awsize", "m_axi_awburst", "m_axi_awlock", "m_axi_awcache", "m_axi_awprot", "m_axi_awqos"]
+reason = "every burst is INCR of 32-byte beats, normal non-secure data, modifiable and bufferable, with no lock or QoS (Interface Specification, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
