@@ -86,7 +86,7 @@ reason = "the registers are 32-bit words, so the byte offset within a word is ig
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout"
