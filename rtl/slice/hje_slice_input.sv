@@ -30,12 +30,19 @@ module hje_slice_input
   output logic                      empty
 );
 
-  // Assertions wait for this unit's first reset, since every flop starts at
-  // a random value in simulation. The flop has no load and synthesis drops it.
-  logic reset_seen = 1'b0;
+  // Assertions wait until this unit's reset has been held for eight cycles,
+  // since every flop, those of the reset chain included, starts at a random
+  // value in simulation. These flops have no load and synthesis drops them.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
       reset_seen <= 1'b1;
     end
   end
