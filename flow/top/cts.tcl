@@ -6,6 +6,7 @@
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
+source flow/top/mouths.tcl
 
 set corners $timing_corners
 open_stage hje_top place
@@ -52,6 +53,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
+pad_mouths
 detailed_placement
 check_placement
 global_connect

@@ -6,6 +6,7 @@
 source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
+source flow/top/mouths.tcl
 
 open_stage hje_top floorplan
 set block [ord::get_db_block]
@@ -112,9 +113,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+pad_mouths
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+pad_mouths
 detailed_placement
 check_placement
 

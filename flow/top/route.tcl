@@ -5,6 +5,7 @@
 
 source flow/common/session.tcl
 source flow/top/settings.tcl
+source flow/top/mouths.tcl
 
 set corners $timing_corners
 open_stage hje_top cts
@@ -46,6 +47,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left $cell_padding -right $cell_padding
+pad_mouths
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/groute_repaired.congestion.rpt

@@ -68,6 +68,12 @@ set drop_limit_pct    2.0
 # each side of every cell leave room for the pins' access there.
 set place_density     0.50
 set cell_padding      1
+
+# Cells within 8 um of a channel between slices and 10 um of its end take
+# three free sites each side
+set mouth_margin      8.0
+set mouth_depth       10.0
+set mouth_padding     3
 set scan_band         5.0
 set slice_chains      8
 set setup_margin      0.0
