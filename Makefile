@@ -72,7 +72,7 @@ slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.odb
 slice-views: $(SLICE)/hje_slice.lef
-slice-picture: runs/hje_slice_place.png
+slice-picture: runs/hje_slice_place.png runs/hje_slice_final.png
 
 $(SLICE)/synth.stamp: $(RTL_SLICE) tools/synth.tcl flow/common/kit.tcl flow/constraints/hje_slice.sdc FORCE
 	$(stamp)
@@ -127,6 +127,9 @@ $(SLICE)/hje_slice.lef: $(SLICE)/views.stamp
 runs/hje_slice_place.png: $(SLICE)/place.odb flow/common/picture.tcl
 	LEVEL=hje_slice STAGE=place IMAGE=$@ openroad -exit -no_init flow/common/picture.tcl > $(SLICE)/picture.log 2>&1 || { tail $(SLICE)/picture.log; exit 1; }
 
+runs/hje_slice_final.png: $(SLICE)/final.odb flow/common/picture.tcl
+	LEVEL=hje_slice STAGE=final IMAGE=$@ openroad -exit -no_init flow/common/picture.tcl > $(SLICE)/picture_final.log 2>&1 || { tail $(SLICE)/picture_final.log; exit 1; }
+
 clean-slice:
 	rm -rf $(SLICE)
 
@@ -139,7 +142,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
-top-picture: runs/hje_top_place.png
+top-picture: runs/hje_top_place.png runs/hje_top_final.png
 top-ir: $(TOP)/reports/ir_floorplan.rpt
 top-groute: $(TOP)/reports/groute_floorplan.rpt
 
@@ -205,6 +208,9 @@ $(TOP)/reports/groute_floorplan.rpt: $(TOP)/groute.stamp
 
 runs/hje_top_place.png: $(TOP)/place.odb flow/common/picture.tcl
 	LEVEL=hje_top STAGE=place IMAGE=$@ openroad -exit -no_init flow/common/picture.tcl > $(TOP)/picture.log 2>&1 || { tail $(TOP)/picture.log; exit 1; }
+
+runs/hje_top_final.png: $(TOP)/final.odb flow/common/picture.tcl
+	LEVEL=hje_top STAGE=final IMAGE=$@ openroad -exit -no_init flow/common/picture.tcl > $(TOP)/picture_final.log 2>&1 || { tail $(TOP)/picture_final.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)

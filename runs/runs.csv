@@ -44,3 +44,9 @@ top_cts_6,hje_top,clock tree,-109.7,-24463.9,1.8,,,353389,117543 cells,top_rebui
 top_groute_5,hje_top,global route,-365.9,-85075.3,-6.7,96 congested gcells,,353389,GRT report,top_rebuild.rst
 top_route_6,hje_top,detailed route,-246.8,-57878.9,5.5,96 congested gcells,5778,353389,144176 cells,top_rebuild.rst
 top_final_5,hje_top,final,-246.8,-61109.6,5.5,,5778,353389,144176 cells,top_rebuild.rst
+top_eco_1,hje_top,ECO,,,,,6326,353389,extraction refused (1843 faults),top_rebuild.rst
+top_place_9,hje_top,placement,-85.3,-544.7,19.5,,,353389,105284 cells,top_rebuild.rst
+top_cts_7,hje_top,clock tree,-89.2,-25108.4,6.2,,,353389,115693 cells,top_rebuild.rst
+top_groute_6,hje_top,global route,-63.4,-24876.5,-3.7,40 congested gcells,,353389,GRT report,top_rebuild.rst
+top_route_7,hje_top,detailed route,-54.4,-5792.7,5.9,40 congested gcells,6301,353389,141964 cells,top_rebuild.rst
+top_final_6,hje_top,final,-54.4,-5725.4,5.8,,6301,353389,141964 cells,top_rebuild.rst

@@ -118,7 +118,66 @@ The routes of the two runs differ by more than the RTL change explains, since
 the change touched only the pin stages. The global route of top_final_5
 already showed 96 congested gcells at that mouth (x 500 um, y 275 to 300 um).
 
-4. Flat timing
+4. ECO on top_final_5
+---------------------
+
+The ECO stage (``make top-eco``) repaired setup and hold on the extracted
+parasitics of top_final_5 and routed again incrementally. The router stopped
+at 6,326 violations, and the extraction refused the result (``RCX-0577``,
+1,843 faults), so the round gave no timing figure (run top_eco_1). An ECO
+on a database with thousands of router violations does not converge, so the
+channel mouths came first.
+
+5. Channel mouths
+-----------------
+
+In top_final_5 the 10 um next to each end of the channels between slices held
+cells at up to 72% of the area, of which repair buffers made up most, against
+about 30% elsewhere in the strip's north edge. Partial placement blockages
+over those ends were refused by the placement check, because taps stand
+under them::
+
+    [WARNING DPL-9532] 297 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_344_2_Left_3862.
+
+The flow now gives every cell within 8 um of such a channel and 10 um of its
+end three free sites each side before each legalization (commit cecb62d).
+At placement the densest 10 x 5 um bins at the mouths fell from 63 to 72% to
+33 to 50%. Run top_final_6 took the same RTL and synthesis through the flow
+with this change, in a build folder of its own, with the slice's views copied
+from the signed-off slice:
+
+==============================  ============  ============
+Figure                          top_final_5   top_final_6
+==============================  ============  ============
+Placement SS WNS (ps)           -63.2         -85.3
+Tree SS WNS (ps)                -109.7        -89.2
+Global route, repaired (ps)     -365.9        -63.4
+Final SS WNS / TNS (ps)         -246.8 /      -54.4 /
+                                -61,110       -5,725
+Final FF WNS (ps)               -26.5         +107.3
+Hold SS / FF (ps)               +23.8 / +5.5  +9.0 / +5.8
+Router violations               5,778         6,301
+Cells                           144,176       141,964
+==============================  ============  ============
+
+Setup improved most on the long nets that had been buffered at the mouths,
+and 457 endpoints miss at SS. The worst are the north slices' W data into
+the column's beat chain (``u_column3.beat_chain``, -54.4 ps), the tuple
+inputs of ``u_slice7`` (-40.3 ps), ``res_ready`` into the result output
+register (-36.6 ps) and ``m_axi_wready`` into the W FIFO (-29.9 ps). The
+router's count did not fall. Binned by 25 um, its violations still lie at
+the ends of the channel between ``u_slice2`` and ``u_slice3`` (1,693 and
+1,085 in the row channel, 1,180 at the strip's north edge) and now also at
+the strip's north edge below the channel between ``u_slice1`` and
+``u_slice2`` (665 and 498). The global route's congestion is in the row
+channel at that same end (x 500 to 525 um), where the north row's pins run
+along the channel toward the channel between the slices.
+
+The picture ``runs/hje_top_final.png`` (``make top-picture``) shows the routed
+top of top_final_6. M7 crosses the south row over much of its width, most
+densely over the channels between the slices.
+
+6. Flat timing
 --------------
 
 The project's flat timing check (``checks/flat_timing.py``) read the top's
@@ -138,7 +197,7 @@ in both modes at both corners. The check fails on the setup miss and on 40
 drivers, five in each slice (``rebuffer`` cells), whose nets have no
 parasitics in the slice's extraction. That was not looked into further.
 
-5. Not checked
+7. Not checked
 --------------
 
 No ECO round was run on either database. The regions were judged at
