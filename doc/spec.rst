@@ -637,7 +637,10 @@ the north row. The strip follows the south pin order, with the AXI merge
 under the AXI pins at the west, the input registers, hashes, map and slice
 queues under the probe pins, and the result selection and output registers
 under the result pins at the east. The flow leaves the placement of the
-strip's units, and of the stations, to the placer.
+strip's units, and of the stations, to the placer. Nets through a channel
+between slices are buffered at its two ends, so every cell within 8 um of
+such a channel and 10 um of its end keeps three free sites each side, which
+holds the cells there to about half of the area (run top_final_6).
 
 The strip was global-routed on the floorplan, with its logic placed without
 timing repair (run top_groute_1). The nets that cross vertical cuts every

@@ -181,9 +181,9 @@ densely over the channels between the slices.
 --------------
 
 The project's flat timing check (``checks/flat_timing.py``) read the top's
-final netlist and parasitics of top_final_5 and the slice's netlist and
+final netlist and parasitics from the flow and the slice's netlist and
 parasitics of its passing sign-off run, with every slice annotated at its
-instance::
+instance. For top_final_5::
 
     mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
     func   SS         -246.8     -62555.6       23.9          0.0          40
@@ -191,11 +191,24 @@ instance::
     shift  SS         4784.8          0.0       23.9          0.0          40
     shift  FF              -            -        1.5          0.0          40
 
-The worst setup path is the top's own, as in the flow. No path inside a
-slice or across its pins is worse than the top's own misses, and hold is met
-in both modes at both corners. The check fails on the setup miss and on 40
-drivers, five in each slice (``rebuffer`` cells), whose nets have no
-parasitics in the slice's extraction. That was not looked into further.
+For top_final_6::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   SS          -51.1      -1585.3       -9.6         -9.6          40
+    func   FF              -            -      -10.9        -57.4          40
+    shift  SS         4760.5          0.0       -9.6         -9.6          40
+    shift  FF              -            -      -10.9        -57.4          40
+
+The worst setup paths are the top's own, as in the flow. The hold misses of
+top_final_6 are port paths (``scan_in[2]`` to the head of its chain,
+``res_ready`` to the result output register). The flow met them with its
+port budgets counted from the mean clock arrival at the top's registers
+alone. The flat run's mean also takes in the slices' registers, and its
+reference arrives at 394.0 ps at FF, 62.8 ps before the capturing register
+of the worst path. Whether that reference explains the whole difference was
+not checked. Hold inside the slices and across their pins is met. The check also fails on 40 drivers, five in each slice
+(``rebuffer`` cells), whose nets have no parasitics in the slice's
+extraction. That was not looked into further.
 
 7. Not checked
 --------------
