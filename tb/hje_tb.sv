@@ -580,6 +580,26 @@ module hje_tb;
     reload_all(partitions);
   endtask
 
+  // Commands for a group of partitions, then one wait until STATUS.BUSY
+  // shows that none is EVICTING, RELOADING or PURGING any more
+  task automatic evict_group(input int partitions [$]);
+    foreach (partitions[i]) begin
+      command_accepted(OP_EVICT, partitions[i]);
+      u_scoreboard.expect_results(partitions[i], 1'b0);
+    end
+    wait_not_busy(40000);
+  endtask
+
+  task automatic reload_group(input int partitions [$]);
+    foreach (partitions[i]) begin
+      command_accepted(OP_RELOAD, partitions[i]);
+    end
+    wait_not_busy(40000);
+    foreach (partitions[i]) begin
+      u_scoreboard.expect_results(partitions[i], 1'b1);
+    end
+  endtask
+
   task automatic wait_irq_status(input int irq_bit, input int timeout_cycles);
     logic [31:0] data;
     longint      start;
@@ -802,6 +822,8 @@ module hje_tb;
   task automatic run_latency();
     tuple_t      builds [$];
     tuple_t      probes [$];
+    tuple_t      lanes [4];
+    int          moved [$];
     logic [63:0] key_of [SLICES][LANES];
     tuple_t      tuple;
 
@@ -843,12 +865,38 @@ module hje_tb;
       end
     end
 
+    // Epoch 2 after an EVICT and a RELOAD, for partition 17g of every
+    // group g of 16, so that every high and every low half of the
+    // partition number is looked up. Beat b sends group (b + 5n) % 16 in
+    // lane n, which reaches four slices and every lane of every group.
+    builds.delete();
+    moved.delete();
+    for (int group = 0; group < 16; group++) begin
+      moved.push_back(17 * group);
+      builds.push_back(new_build_in(moved[group]));
+    end
+    send(1'b1, builds, 1'b1);
+    drain(1000);
+    evict_group(moved);
+    reload_group(moved);
+    for (int beat = 0; beat < 16; beat++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes[lane] = tuple_of(builds[(beat + 5 * lane) % 16].key);
+      end
+      u_driver.push_tuples(1'b0, 4'b1111, lanes);
+      wait_paid(100);
+      repeat (8) begin
+        @(posedge clk);
+      end
+    end
+
     drain(500, 100);
     figure("hit_latency_max", $sformatf("%0d", u_scoreboard.latency_max));
     $display("hit latency %0d to %0d cycles over %0d probes", u_scoreboard.latency_min,
              u_scoreboard.latency_max, u_scoreboard.latency_count);
-    if (u_scoreboard.latency_count != 2 * SLICES * LANES) begin
-      fail($sformatf("%0d latencies measured, expected %0d", u_scoreboard.latency_count, 2 * SLICES * LANES));
+    if (u_scoreboard.latency_count != 2 * SLICES * LANES + 16 * LANES) begin
+      fail($sformatf("%0d latencies measured, expected %0d", u_scoreboard.latency_count,
+                     2 * SLICES * LANES + 16 * LANES));
     end
     if (u_scoreboard.latency_max > HIT_LATENCY_LIMIT) begin
       fail($sformatf("resident-hit latency %0d cycles above %0d", u_scoreboard.latency_max, HIT_LATENCY_LIMIT));
@@ -1035,6 +1083,7 @@ module hje_tb;
   endtask
 
   task automatic run_residency();
+    longint paid [SLICES];
     int     loaded [4];
     int     stores [$];
     int     paused [$];
@@ -1154,8 +1203,66 @@ module hje_tb;
     u_memory.read_latency_min = 6;
     u_memory.read_latency_max = 30;
     reload_all(paused);
+    drain(10000);
+
+    // In every slice a replay is paused by EVICT at its first result,
+    // resumed by RELOAD and finished. Probes stored after that must be
+    // replayed from the start of the emptied stream.
+    partitions.delete();
+    builds.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      partitions.push_back(slice + SLICES * 28);
+      repeat (10) begin
+        builds.push_back(new_build_in(partitions[slice]));
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict_group(partitions);
+    foreach (partitions[i]) begin
+      send_probes_of(partitions[i], 130);
+    end
+    u_driver.wait_sent();
+    u_memory.read_latency_min = 600;
+    u_memory.read_latency_max = 600;
+    foreach (partitions[i]) begin
+      paid[i] = u_scoreboard.paid_in_partition[partitions[i]];
+      command_accepted(OP_RELOAD, partitions[i]);
+      u_scoreboard.expect_results(partitions[i], 1'b1);
+    end
+    foreach (partitions[i]) begin
+      wait_paid_beyond(partitions[i], paid[i], 5000);
+      command_accepted(OP_EVICT, partitions[i]);
+      u_scoreboard.expect_results(partitions[i], 1'b0);
+    end
+    wait_not_busy(20000);
+    foreach (partitions[i]) begin
+      paid[i] = u_scoreboard.missing_in(partitions[i]);
+    end
+    $display("replays paused with %p results owed", paid);
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    reload_group(partitions);
+    drain(10000);
+    evict_group(partitions);
+    foreach (partitions[i]) begin
+      send_probes_of(partitions[i], 70);
+    end
+    u_driver.wait_sent();
+    reload_group(partitions);
     drain(10000, 200);
     check_counters();
+  endtask
+
+  task automatic wait_paid_beyond(input int partition, input longint paid, input int timeout_cycles);
+    longint start;
+    start = cycle;
+    while (u_scoreboard.paid_in_partition[partition] == paid && cycle - start < timeout_cycles) begin
+      @(posedge clk);
+    end
+    if (u_scoreboard.paid_in_partition[partition] == paid) begin
+      fail($sformatf("no replayed result of partition %0d after %0d cycles", partition, timeout_cycles));
+    end
   endtask
 
   // ===========================================================================
@@ -1362,6 +1469,52 @@ module hje_tb;
     reload_overflows(pair[1], 1);
     check_overflow(2, pair_bucket[1], pair_slots[1]);
     clear_reload_overflow();
+    drain(5000);
+
+    // In every slice a reload overflows with tuples still to insert: nine
+    // builds of one key spill X, and two builds of Y then share its bucket.
+    // The reload of Z, another partition of the slice, must then complete.
+    partitions.delete();
+    builds.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      bucket = empty_bucket(s, 150);
+      in_order.delete();
+      in_order.push_back(new_build(s + SLICES * 24, bucket));
+      repeat (SLOTS) begin
+        in_order.push_back(tuple_of(in_order[0].key));
+      end
+      book.add_fill(in_order[0].key, SLOTS);
+      u_scoreboard.expect_results(s + SLICES * 24, 1'b0);
+      send_in_lane(1'b1, in_order, s % LANES);
+      partitions.push_back(s + SLICES * 26);
+      repeat (4) begin
+        builds.push_back(new_build_in(s + SLICES * 26));
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    u_driver.wait_sent();
+    for (int s = 0; s < SLICES; s++) begin
+      wait_state(s + SLICES * 24, ST_SPILLED, 20000);
+    end
+    in_order.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      bucket = key_bucket(book.keys_of[s + SLICES * 24][0]);
+      in_order.push_back(new_build(s + SLICES * 25, bucket));
+      in_order.push_back(new_build(s + SLICES * 25, bucket));
+    end
+    send(1'b1, in_order, 1'b1);
+    evict_group(partitions);
+    for (int s = 0; s < SLICES; s++) begin
+      command_accepted(OP_RELOAD, s + SLICES * 24);
+    end
+    wait_irq_status(IRQ_RELOAD_OVF, 20000);
+    wait_not_busy(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_state(s + SLICES * 24, ST_SPILLED, 1, 0);
+    end
+    clear_reload_overflow();
+    reload_group(partitions);
+    send_probes_of_all(partitions);
     drain(5000, 200);
     check_counters();
   endtask
@@ -1970,6 +2123,99 @@ module hje_tb;
   // ===========================================================================
   // Run resets: each reset alone in mid-traffic
   // ===========================================================================
+  // A probe stream in each of four slices, lane n to slice REGION_SLICES[n].
+  // The streams of lanes 0 and 1 are sent one tuple less than a region
+  // holds and those of lanes 2 and 3 fill their regions, which must set
+  // STATUS.FATAL for their two slices alone. One more tuple then fills each
+  // of the first two. Tuple n of each stream must be at byte offset 16n of
+  // its region.
+  localparam int REGION_SLICES [4] = '{0, 3, 5, 6};
+
+  // A slice stopped early by FATAL would hold the port for ever
+  task automatic wait_sent_within(input int timeout_cycles);
+    longint start;
+    start = cycle;
+    while ((u_driver.pending() != 0 || in_valid) && cycle - start < timeout_cycles) begin
+      @(posedge clk);
+    end
+    if (u_driver.pending() != 0 || in_valid) begin
+      fail($sformatf("%0d beats still waiting at the port after %0d cycles", u_driver.pending(), timeout_cycles));
+      u_driver.flush();
+    end
+  endtask
+
+  task automatic fill_regions(input int region_log2, input logic [39:0] base);
+    int          parts [4];
+    int          group [$];
+    int          capacity;
+    int          stream;
+    tuple_t      lanes [4];
+    tuple_t      sent [4][$];
+    logic [3:0]  keep;
+    logic [39:0] address;
+    logic [31:0] fatal_bits;
+    longint      start;
+
+    core_reset();
+    configure_spill(base, region_log2);
+    enable_engine();
+    group.delete();
+    for (int i = 0; i < LANES; i++) begin
+      parts[i] = REGION_SLICES[i] + SLICES * 21;
+      group.push_back(parts[i]);
+    end
+    evict_group(group);
+
+    capacity = 1 << (region_log2 - 4);
+    for (int n = 0; n < capacity; n++) begin
+      lanes = '{default: '0};
+      keep = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (i >= 2 || n < capacity - 1) begin
+          lanes[i] = tuple_of(fresh_key(parts[i], $urandom_range(BUCKETS - 1)));
+          sent[i].push_back(lanes[i]);
+          keep[i] = 1'b1;
+        end
+      end
+      u_driver.push_tuples(1'b0, keep, lanes);
+    end
+    wait_sent_within(capacity + 2000);
+    wait_status(8 + REGION_SLICES[3], 1'b1, 20000);
+    repeat (100) begin
+      @(posedge clk);
+    end
+    fatal_bits = 32'(1 << (8 + REGION_SLICES[2]) | 1 << (8 + REGION_SLICES[3]));
+    u_apb.check(REG_STATUS, fatal_bits, 32'h0000_FF00);
+
+    lanes = '{default: '0};
+    for (int i = 0; i < 2; i++) begin
+      lanes[i] = tuple_of(fresh_key(parts[i], $urandom_range(BUCKETS - 1)));
+      sent[i].push_back(lanes[i]);
+    end
+    u_driver.push_tuples(1'b0, 4'b0011, lanes);
+    wait_sent_within(2000);
+    wait_status(8 + REGION_SLICES[1], 1'b1, 20000);
+    fatal_bits |= 32'(1 << (8 + REGION_SLICES[0]) | 1 << (8 + REGION_SLICES[1]));
+    u_apb.check(REG_STATUS, fatal_bits, 32'h0000_FF00);
+
+    // Layout, once the last page of each stream is in memory
+    for (int i = 0; i < LANES; i++) begin
+      stream = 2 * parts[i] + 1;
+      start = cycle;
+      while (!u_memory.word_written(u_memory.tuple_address(stream, capacity - 1)) && cycle - start < 5000) begin
+        @(posedge clk);
+      end
+      for (int n = 0; n < capacity; n++) begin
+        address = u_memory.tuple_address(stream, n);
+        if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(sent[i][n])) begin
+          fail($sformatf("REGION_LOG2 %0d: tuple %0d of the probe stream of partition %0d is not at 0x%010h",
+                         region_log2, n, parts[i], address));
+          break;
+        end
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     bit          error;
@@ -2179,6 +2425,16 @@ module hje_tb;
     send(1'b1, builds, 1'b1);
     send_probes_of_all(partitions);
     drain(5000, 200);
+
+    // The end of a region at REGION_LOG2 11 to 14, one base below a 4 GiB
+    // boundary that the regions cross
+    fill_regions(11, 40'h00_0000_0400);
+    fill_regions(12, 40'h7F_FFC0_0000);
+    fill_regions(13, 40'h04_FFF0_0000);
+    fill_regions(14, 40'hA5_5A5A_5C00);
+    core_reset();
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
   endtask
 
   // ===========================================================================
@@ -2447,8 +2703,163 @@ module hje_tb;
     drain(3000);
   endtask
 
+  // ===========================================================================
+  // Run cases: directed cases of the spill path
+  // ===========================================================================
+  // In every slice, eight builds of P0 fill bucket B. The P0 partitions are
+  // evicted while probes of the P1 partitions, in other buckets, keep the
+  // slices deciding, so lookups of other buckets follow the scan steps.
+  // Every slot of bucket B must reach the build stream, and after the
+  // reload each key of P0 gives its result.
+  task automatic case_full_bucket_scan();
+    int     bucket;
+    tuple_t in_order [$];
+    tuple_t builds [$];
+    int     full [$];
+    int     others [$];
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      full.push_back(slice + SLICES * 30);
+      others.push_back(slice + SLICES * 31);
+      bucket = empty_bucket(slice, 70);
+      in_order.delete();
+      for (int j = 0; j < SLOTS; j++) begin
+        in_order.push_back(new_build(full[slice], bucket));
+      end
+      send_in_lane(1'b1, in_order, slice % LANES);
+      repeat (20) begin
+        builds.push_back(new_build_in(others[slice]));
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+
+    load_start(others);
+    evict_group(full);
+    load_stop();
+    reload_group(full);
+    send_probes_of_all(full);
+    drain(3000);
+  endtask
+
+  // Three partitions of each of slices 0 to 3 that hold no build are
+  // evicted, which gives six streams a slice: A the build and B the probe
+  // stream of the
+  // first, C and D of the second, E and F of the third. Lane n carries
+  // the tuples of slice n. One tuple each of A to D takes the four write
+  // pages. From then on every tuple of a
+  // stream without a page must flush the page with the oldest first tuple
+  // (Design Specification, section 4.3): E flushes A, F flushes B, A
+  // flushes C and B flushes D. A CLEAR ends the case.
+  localparam int PAGE_STEPS = 8;
+
+  task automatic case_oldest_page();
+    int     parts [$];
+    int     stream [LANES][6];
+    int     writes [LANES][6];
+    int     seen;
+    bit     build;
+    tuple_t lanes [4];
+
+    for (int slice = 0; slice < LANES; slice++) begin
+      for (int j = 0; j < 3; j++) begin
+        parts.push_back(slice + SLICES * (26 + j));
+        stream[slice][2 * j] = 2 * parts[$];
+        stream[slice][2 * j + 1] = 2 * parts[$] + 1;
+      end
+    end
+    evict_group(parts);
+    for (int slice = 0; slice < LANES; slice++) begin
+      for (int i = 0; i < 6; i++) begin
+        writes[slice][i] = u_memory.writes_of_stream(stream[slice][i]);
+      end
+    end
+
+    for (int step = 0; step < PAGE_STEPS; step++) begin
+      build = (step % 2) == 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lanes[lane] = tuple_of(fresh_key(stream[lane][step % 6] / 2, $urandom_range(BUCKETS - 1)));
+      end
+      u_driver.push_tuples(build, 4'b1111, lanes);
+      u_driver.wait_sent();
+      repeat (100) begin
+        @(posedge clk);
+      end
+      if (step >= 4) begin
+        for (int slice = 0; slice < LANES; slice++) begin
+          writes[slice][(step - 4) % 6]++;
+        end
+      end
+      for (int slice = 0; slice < LANES; slice++) begin
+        for (int i = 0; i < 6; i++) begin
+          seen = u_memory.writes_of_stream(stream[slice][i]);
+          if (seen != writes[slice][i]) begin
+            fail($sformatf("slice %0d, tuple %0d: stream %0d of 6 has %0d writes, expected %0d",
+                           slice, step, i, seen, writes[slice][i]));
+          end
+        end
+      end
+    end
+
+    reg_write(REG_CTRL, 32'd0);
+    command_accepted(OP_CLEAR, 0);
+    u_scoreboard.clear_event();
+    forget_builds();
+    wait_status(STATUS_STREAMS_EMPTY, 1'b1, 20000);
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  // A reload must not wait for a long replay in its slice, because a replay
+  // pauses while a reload of its slice can start. R has 600 stored probes
+  // read back with 400 cycles of read latency, and Q must be RESIDENT again
+  // while R still owes results.
+  task automatic case_reload_beside_replay();
+    int     r;
+    int     q;
+    tuple_t builds [$];
+    int     partitions [$];
+    longint start;
+
+    r = SLICES * 25;
+    q = SLICES * 26;
+    repeat (16) begin
+      builds.push_back(new_build_in(r));
+    end
+    repeat (4) begin
+      builds.push_back(new_build_in(q));
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    partitions.push_back(r);
+    partitions.push_back(q);
+    evict_group(partitions);
+    send_probes_of(r, 600);
+    u_driver.wait_sent();
+
+    u_memory.read_latency_min = 400;
+    u_memory.read_latency_max = 400;
+    command_accepted(OP_RELOAD, r);
+    wait_state(r, ST_RESIDENT, 20000);
+    u_scoreboard.expect_results(r, 1'b1);
+    start = cycle;
+    while (u_scoreboard.missing_in(r) > 500 && cycle - start < 5000) begin
+      @(posedge clk);
+    end
+    command_accepted(OP_RELOAD, q);
+    wait_state(q, ST_RESIDENT, 20000);
+    u_scoreboard.expect_results(q, 1'b1);
+    $display("reload beside a replay: %0d results of the replay still owed", u_scoreboard.missing_in(r));
+    if (u_scoreboard.missing_in(r) == 0) begin
+      fail("the reload waited for the replay of its slice to end");
+    end
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    drain(10000);
+  endtask
+
   task automatic run_cases();
     enable_engine();
+    case_oldest_page();
     case_overfull_bucket();
     case_late_truncation();
     case_early_read();
@@ -2456,6 +2867,8 @@ module hje_tb;
     case_single_cycle_insert();
     case_no_op_barrier();
     case_scan_beside_lookup();
+    case_full_bucket_scan();
+    case_reload_beside_replay();
     drain(3000, 200);
     check_counters();
   endtask

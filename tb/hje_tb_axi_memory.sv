@@ -243,6 +243,15 @@ module hje_tb_axi_memory
     words[address[39:4]] = data;
   endfunction
 
+  function automatic bit word_written(input logic [39:0] address);
+    return words.exists(address[39:4]);
+  endfunction
+
+  // Byte address of tuple n of stream (p, kind), counted from the region start
+  function automatic logic [39:0] tuple_address(input int stream, input int n);
+    return spill_base + (40'(stream) << region_log2) + 40'(16 * n);
+  endfunction
+
   function automatic logic [255:0] read_row(input logic [39:0] address);
     return {read_word(address + 40'd16), read_word(address)};
   endfunction
