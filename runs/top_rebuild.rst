@@ -210,7 +210,37 @@ not checked. Hold inside the slices and across their pins is met. The check also
 (``rebuffer`` cells), whose nets have no parasitics in the slice's
 extraction. That was not looked into further.
 
-7. Not checked
+7. Sign-off of top_final_6
+--------------------------
+
+A whole sign-off run of the top (``signoff run signoff/hje_top.toml
+--record``) read top_final_6 with the committed flow and RTL of commit
+cecb62d and the testbench of that commit. An earlier whole run on
+top_final_5 was stopped after its function and structure checks, once
+top_final_6 was routed; it had failed structure (the fixed AXI fields and
+the APB byte address, since listed), equivalence and rtl (the slices' scan
+inputs, since held at 0 for the proofs) and gatesim (a slice assertion armed
+by a one-cycle pulse of a random reset chain, since fixed). The run on
+top_final_6 gave::
+
+    PASS  structure, design, bench, equiv, coverage, placement, rtl, crossings,
+          gatesim, grid, macros, power, corners
+    FAIL  ir           fail drop/VDD: 642.99 % (at most 2), 4.05e+03 mV at u_slice5
+    FAIL  lvs          fail shorts: 576 shorts ... fail opens: 1 of 147283 nets open: _005529_
+    FAIL  electrical   fail slew/func/SS: 968 pins over; worst load_slew31139/A 0.8934 ns (at most 0.32)
+    FAIL  parasitics   fail SS: 1 of 147271 loaded nets have no or partial parasitics: _005529_
+    OPEN  slack        fail setup/func/SS: -0.10178 ns ... 626 of 76118 endpoints miss
+                       fail hold/func/FF: -0.004507 ns ... 2 of 76115 endpoints miss
+
+The shorts, the open net and the slew misses follow from the router's
+unresolved violations. The drop figure, over six times the supply, says
+that the grid does not reach the north slices as the sign-off tool sees it,
+with the supply taken at the top's M8 pin shapes. The flow's own grid-only
+analysis of the floorplan had found 1.59%. The cause was not analysed.
+Sign-off's setup slack is 47 ps worse than the flow's, on the paths from the
+result receive FIFOs into the result output register.
+
+8. Not checked
 --------------
 
 No ECO round was run on either database. The regions were judged at
