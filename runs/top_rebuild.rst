@@ -199,6 +199,15 @@ For top_final_6::
     shift  SS         4760.5          0.0       -9.6         -9.6          40
     shift  FF              -            -      -10.9        -57.4          40
 
+With the parasitics that the top's sign-off run extracted from
+top_final_6 (the same check, given that run's netlist and parasitics)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   SS         -101.8      -7984.2      -11.5        -11.5          42
+    func   FF              -            -      -11.3        -37.4          42
+    shift  SS         4785.0          0.0      -11.5        -11.5          42
+    shift  FF              -            -      -11.3        -37.4          42
+
 The worst setup paths are the top's own, as in the flow. The hold misses of
 top_final_6 are port paths (``scan_in[2]`` to the head of its chain,
 ``res_ready`` to the result output register). The flow met them with its
