@@ -240,6 +240,8 @@ top_final_6 gave::
     FAIL  parasitics   fail SS: 1 of 147271 loaded nets have no or partial parasitics: _005529_
     OPEN  slack        fail setup/func/SS: -0.10178 ns ... 626 of 76118 endpoints miss
                        fail hold/func/FF: -0.004507 ns ... 2 of 76115 endpoints miss
+    OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught
+                       fail control: 65 % (at least 70), 13 of 20 caught
 
 The shorts, the open net and the slew misses follow from the router's
 unresolved violations. The drop figure, over six times the supply, says
@@ -248,6 +250,9 @@ with the supply taken at the top's M8 pin shapes. The flow's own grid-only
 analysis of the floorplan had found 1.59%. The cause was not analysed.
 Sign-off's setup slack is 47 ps worse than the flow's, on the paths from the
 result receive FIFOs into the result output register.
+The mutant figures are those of the testbench of commit cecb62d. The
+directed checks of commit 9609a2a, which came after the run started, catch
+27 of 30 and 16 of 20 at the top in a mutant run of their own.
 
 8. Not checked
 --------------
