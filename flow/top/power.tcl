@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_offset - $m9_width}] \
+# The M9 straps run to the die's edges, so that the bump rows nearest the
+# north and south edges land on them (top_final_6 stopped the VDD straps at
+# their lowest M8 strap, 12 um up, and its south edge dropped 33 mV).
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_offset - $m9_width}] -extend_to_boundary \
   -pitch $bump_pitch -offset [expr {$bump_offset / 2 - $m9_width / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
