@@ -43,7 +43,7 @@ export LAYOUT_THREADS ?= 8
         slice-synth slice-counts slice-floorplan slice-place slice-cts slice-route slice-final \
         slice-views slice-picture \
         top-synth top-counts top-floorplan top-place top-cts top-route top-final top-picture top-ir \
-        top-groute clean-slice clean-top FORCE
+        top-groute top-bumps check-bumps clean-slice clean-top FORCE
 
 all: slice top
 slice: slice-final slice-views
@@ -200,6 +200,16 @@ $(TOP)/ir.stamp: $(TOP)/floorplan.odb flow/top/ir.tcl flow/top/settings.tcl $(SL
 	$(stamp)
 $(TOP)/reports/ir_floorplan.rpt: $(TOP)/ir.stamp
 	$(call LAYOUT,flow/top/ir.tcl,$(TOP)/ir.log)
+
+# The sign-off drop of the top is fed at the same bumps: the committed
+# sources must be the floorplan's. make top-bumps writes them anew.
+top-bumps: $(TOP)/reports/ir_floorplan.rpt
+	cp $(TOP)/reports/bumps.toml signoff/hje_top_bumps.toml
+
+check-bumps: $(TOP)/reports/ir_floorplan.rpt
+	@cmp -s $(TOP)/reports/bumps.toml signoff/hje_top_bumps.toml || \
+	  { echo "check-bumps: signoff/hje_top_bumps.toml is not the floorplan's bumps ($(TOP)/reports/bumps.toml); run make top-bumps"; exit 1; }
+	@echo "check-bumps: the sign-off sources equal the floorplan's bumps ($$(grep -c M9 signoff/hje_top_bumps.toml) points)"
 
 $(TOP)/groute.stamp: $(TOP)/floorplan.odb flow/top/groute.tcl flow/top/settings.tcl $(FLOW_COMMON) FORCE
 	$(stamp)

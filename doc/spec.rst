@@ -865,6 +865,14 @@ slices has not been analysed. The M8 and M9 resistances are those of the extract
 rules, the vias of the M6 to M9 stacks have not been checked against the
 deck's spacing rules, and the bumps model a package that has not been chosen.
 
+The sign-off drop of the top is fed at the same bumps. Each bump is taken as
+a pad 15 um long over its M9 strap, drawn by five points along the strap
+(3.75 um apart), as finding DR-10 of the Design Review, section 1, assumes
+pad-sized sources. The floorplan's drop run writes these points, and the
+sign-off configuration includes them; a check of the flow fails when the
+committed points differ from the floorplan's. Fed instead at the top's M8 pin
+shapes on the die's edge, the sign-off drop of top_final_6 was 643% on VDD.
+
 
 11. Verification plan
 ---------------------

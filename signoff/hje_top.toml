@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/hje_top.limits.toml"
+include = ["signoff/hje_top.limits.toml", "signoff/hje_top_bumps.toml"]
 design  = "designs/hje_top.json"
 patience = 3
 

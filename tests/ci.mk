@@ -47,6 +47,7 @@ test-function-top: test-function-slice
 # ============================================================================
 test-flow:
 	$(MAKE) --no-print-directory slice top
+	$(MAKE) --no-print-directory check-bumps
 	$(MAKE) --no-print-directory flow-gate
 	$(MAKE) --no-print-directory equiv-slice equiv-top
 

@@ -45,6 +45,10 @@ set m8_width          1.6
 set m8_pitch          17.5
 set m9_width          1.6
 set upper_cut_pitch   0.114
+# The sign-off drop takes each bump as its pad, 15 um long over the strap,
+# drawn by five points along the strap
+set bump_pad          15.0
+set bump_pad_points   5
 
 # ============================================================================
 # Power for the grid-only drop
