@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # The generator's via arrays from M6 upward stand closer than the deck's cut
 # spacing (V6 wants 0.078 um of pitch, V8 0.114 um), so every stack through
 # them takes the larger pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Each slice takes its supply on its M6 pins from the M9 straps above. The
@@ -49,7 +49,7 @@ dict for {y names} $rows {
   define_pdn_grid -name slices_$row -voltage_domains CORE -macro -instances $names -halo {0 0 0 0}
   add_pdn_stripe -grid slices_$row -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset $offset -extend_to_boundary
-  add_pdn_connect -grid slices_$row -layers {M6 M9} -cut_pitch $upper_cut_pitch
+  add_pdn_connect -grid slices_$row -layers {M6 M9} -cut_pitch $slice_stack_pitch -max_columns $slice_stack_cuts
   add_pdn_connect -grid slices_$row -layers {M8 M9} -cut_pitch $upper_cut_pitch
   incr row
 }

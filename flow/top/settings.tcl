@@ -45,6 +45,15 @@ set m8_width          1.6
 set m8_pitch          17.5
 set m9_width          1.6
 set upper_cut_pitch   0.114
+# The stacks from M5 to M8 and from the slices' M6 pins to M9 take few cuts
+# across the wide strap, so that their M6 and M7 pads stay within the deck's
+# 0.64 um largest width (M6.W.2, M7.W.2; top_final_7 broke both). On the
+# slices' 0.288 um stripes V6 takes bar cuts 0.288 um long, which the
+# generator set 0.322 um apart, 34 nm from each other against the deck's
+# 45 nm (V6.S.1-2-3): their pitch across the strap is 0.34 um.
+set stack_cuts        4
+set slice_stack_cuts  2
+set slice_stack_pitch {0.34 0.114}
 # The sign-off drop takes each bump as its pad, 15 um long over the strap,
 # drawn by five points along the strap
 set bump_pad          15.0
