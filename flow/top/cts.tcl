@@ -49,9 +49,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
 set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -111,11 +111,6 @@ set clock_layer       M5
 set clock_max_skew    25.0
 set timing_corners    {SS FF}
 set hold_margin       5.0
-# Hold repair alone may use the kit's delay cells. The top's hold repair had
-# put in 34,091 buffers (top_final_6), a quarter of its cells, most of them
-# on the input and slice-output paths; a delay cell gives the delay of
-# several buffers in one cell.
-set hold_delay_cells  {HB*xp67_ASAP7_75t_L}
 set cts_setup_margin  10.0
 
 # ============================================================================
