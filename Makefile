@@ -36,8 +36,14 @@ RTL_TOP    := $(RTL_SLICE) $(sort $(wildcard rtl/top/*.sv))
 FLOW_COMMON := flow/common/kit.tcl flow/common/session.tcl flow/common/report.tcl flow/common/pins.tcl \
                flow/common/scan.tcl flow/common/clock.tcl tools/layout.sh tools/tools.mk
 
-# Layout runs take 8 threads, or 4 each when two run side by side
+# Thread counts are pinned for each level, so that a run repeats exactly:
+# the slice's signed-off build ran its layout on 8 threads, the top's builds
+# on 4.
 export LAYOUT_THREADS ?= 8
+SLICE_THREADS := 8
+TOP_THREADS   := 4
+$(SLICE)/%: LAYOUT_THREADS := $(SLICE_THREADS)
+$(TOP)/%: LAYOUT_THREADS := $(TOP_THREADS)
 
 .PHONY: all slice top \
         slice-synth slice-counts slice-floorplan slice-place slice-cts slice-route slice-final \
