@@ -834,12 +834,16 @@ sources of the IR analysis are points on the M9 straps under each bump, about
 Layer               Straps
 ==================  ===========================================================
 M9                  1.6 um wide, one under each bump column, 35 um apart per
-                    rail and 17.5 um between the rails
+                    rail and 17.5 um between the rails, from the die's south
+                    edge to its north edge
 M8                  1.6 um wide, 17.5 um apart per rail, over the whole die.
                     Each row of slices has M8 straps of its own on the same
                     tracks, so M8 runs unbroken across the die
 M5 and rails        Strip and channels, 0.12 um straps on a 5.4 um pitch
-Via stacks          M9 down to the slices' M6 power pins
+Via stacks          M9 down to the slices' M6 power pins, at most two
+                    columns of cuts 0.34 um apart; M5 up to M8 in the strip
+                    and channels, at most four rows of cuts. Their M6 and M7
+                    pads stay within the deck's 0.64 um largest width
 ==================  ===========================================================
 
 The grid was sized from grid-only runs of the floorplan before placement, with
