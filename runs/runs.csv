@@ -50,3 +50,9 @@ top_cts_7,hje_top,clock tree,-89.2,-25108.4,6.2,,,353389,115693 cells,top_rebuil
 top_groute_6,hje_top,global route,-63.4,-24876.5,-3.7,40 congested gcells,,353389,GRT report,top_rebuild.rst
 top_route_7,hje_top,detailed route,-54.4,-5792.7,5.9,40 congested gcells,6301,353389,141964 cells,top_rebuild.rst
 top_final_6,hje_top,final,-54.4,-5725.4,5.8,,6301,353389,141964 cells,top_rebuild.rst
+top_ir_signoff_1,hje_top,sign-off ir (top_final_6),,,,,,353389,VDD 8.53% VSS 3.23% at the bumps,top_final_7.rst
+top_route_7a,hje_top,detailed route,-71.3,-5976.7,3.7,,5669,353389,128445 cells,top_final_7.rst
+top_cts_b,hje_top,clock tree,-4701.1,-1593514.5,-76.6,,,353389,row windows; stopped,top_final_7.rst
+top_groute_d,hje_top,global route,-659.0,-83444.2,3.1,203171 overflow,,353389,channels closed; stopped,top_final_7.rst
+top_final_7,hje_top,final,-89.0,-6113.1,4.5,,5889,353389,128445 cells,top_final_7.rst
+top_final_8,hje_top,final,-76.9,-24374.9,-6.4,,1015,353389,127621 cells,top_final_7.rst
