@@ -170,3 +170,17 @@ before the assertion change of commit 05ec0e5; the slice's run is repeated
 on the current RTL (section 6). Of the DRC rules, M6.W.2, M7.W.2 and V6.S
 come from the grid's via stacks (section 4); the others lie at the channel
 ends with the router's violations.
+
+6. The slice's whole run on the current RTL
+-------------------------------------------
+
+The slice's whole sign-off run (``signoff run signoff/hje_slice.toml
+--record -j 6``) was repeated on the tree of commit 2efc97f, whose slice RTL
+differs from that of commit fa775f4 by the assertion change of commit
+05ec0e5 alone, with the same slice databases::
+
+    SIGNOFF PASS hje_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the earlier run (setup +23.7 ps at SS, hold +1.6 ps
+at FF, drop 0.76%, 104.9 mW), so the slice's rows of ``runs/signoff.csv``
+did not change. The top's level check reads this run.
