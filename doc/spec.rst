@@ -876,6 +876,12 @@ pad-sized sources. The floorplan's drop run writes these points, and the
 sign-off configuration includes them; a check of the flow fails when the
 committed points differ from the floorplan's. Fed instead at the top's M8 pin
 shapes on the die's edge, the sign-off drop of top_final_6 was 643% on VDD.
+Fed at the bumps, the same layout dropped 8.53% on VDD and 3.23% on VSS
+(run top_ir_signoff_1). That analysis draws each slice's power at the middle
+of each of its M6 pin stripes, which are 0.288 um high and 1.3 ohm per um,
+so the figure follows the distance from each slice's middle to the nearest
+via stack of the net (16 um for VDD in ``u_slice1`` and ``u_slice5``). No
+layout of the grid has yet met the top's 2% share in that analysis.
 
 
 11. Verification plan
