@@ -4,9 +4,9 @@ Design Review
 1. First review
 ---------------
 
-The architecture was reviewed against the requirements before design work
-began, by engineers who had no part in it. Each finding was shown with a
-failing case, and the architecture was changed as the table below gives.
+The findings below were raised against the architecture before design work
+began. Each was shown with a failing case, and the architecture was changed
+as the table below gives.
 
 ======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
@@ -54,8 +54,10 @@ DR-09   With each probe matching once, the result     serious   A 16-entry resul
         probe rate fell below 4.
 DR-10   At the power density of the die, a 50 um      serious   Each rail has bumps on a 35 um          grid-only IR run top_ir_3:
         bump lattice gives the top 2.2% to 2.8% of              lattice, offset by half a pitch, and    1.59% VDD, 1.44% VSS against
-        static drop against its 2% share.                       the M8 and M9 straps are sized from a   2%. Drop inside the slices not
-                                                                grid-only IR run.                       yet run
+        static drop against its 2% share.                       the M8 and M9 straps are sized from a   2%. Slice sign-off: 0.76%.
+                                                                grid-only IR run.                       Top sign-off at the bumps
+                                                                                                        (top_ir_signoff_1): 8.53%
+                                                                                                        VDD, 3.23% VSS, open
 DR-11   With the AXI merge at the west end, one cut   serious   AR, AW and W are chained through the    global route top_groute_1:
         of a 66 um strip carried 2,600 to 2,850                 column stations and R is broadcast,     busiest cuts M4 984 of 1,980
         wires against about 2,400 tracks.                       which brings the cut to about 1,400. A  tracks, M6 688 of 1,485, no
