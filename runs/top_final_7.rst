@@ -184,3 +184,49 @@ differs from that of commit fa775f4 by the assertion change of commit
 Its figures are those of the earlier run (setup +23.7 ps at SS, hold +1.6 ps
 at FF, drop 0.76%, 104.9 mW), so the slice's rows of ``runs/signoff.csv``
 did not change. The top's level check reads this run.
+
+7. Whole sign-off run of top_final_8
+------------------------------------
+
+The whole sign-off run of top_final_8 (``signoff run signoff/hje_top.toml
+--record -j 8``) read the tree of commit 2efc97f and the slice's run of
+section 6. Its results so far::
+
+    PASS  lock, size, structure, bench, design, equiv, placement, crossings,
+          coverage, gatesim, rtl, mutants, grid, corners, power
+    OPEN  lvs          165 shorts (no open net)
+    OPEN  electrical   slew/func/SS: 988 pins over; worst load_slew34203/A 0.6942 ns (at most 0.32)
+                       port_buffers: apb_pwdata[8] and rst_n meet logic with no buffer
+    FAIL  parasitics   every loaded net annotated; the pending row of the open net of
+                       top_final_6 had to go
+    OPEN  slack        setup/func/SS -0.065397 ns, 898 of 76118 endpoints
+                       (u_column3.g_station[1].u_station.wr_w_pull to u_slice7/wr_w_pull)
+                       output_setup/func/SS -0.053207 ns (rst_n to m_axi_bready)
+                       hold/func/FF -0.014797 ns, 103 endpoints (m_axi_rid[1] to u_axi.read_id[1])
+                       hold/func/SS -0.009955 ns, hold/func/TT -0.010968 ns (scan_in[1] into its chain)
+    FAIL  drc          7 rules in the 721 windows drawn: M4.S.2 152, M6.S.2 26, M6.AUX.3 24,
+                       V6.S.1-2-3 20, M5.S.2 14, V4.S 4, V5.S 4
+
+The grid's via stacks break no rule any more (M6.W.2, M7.W.2 and the 1,795
+V6 markers of top_final_6 are gone). The remaining DRC markers lie at the
+channel ends with the router's violations, and M6.AUX.3 where M6 bends at
+the south slices' edge (y = 95.7 um). The port-buffer miss (``apb_pwdata[8]``
+and ``rst_n``) is new with this build; why the flow left those two inputs
+without their port buffers was not analysed.
+
+8. Flat timing of top_final_8
+-----------------------------
+
+``checks/flat_timing.py`` with the netlists and parasitics of the sign-off
+runs of both levels (top_final_8 and the slice's run of section 6)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated
+    func   SS          -70.3     -23162.1      -15.6        -21.9          42
+    func   FF              -            -      -14.0       -329.9          42
+    shift  SS         4873.5          0.0      -15.6        -21.9          42
+    shift  FF              -            -      -14.0       -329.9          42
+
+With the flow's own top parasitics the same check gave -58.1 ps setup and
+-18.4 / -19.4 ps hold (SS / FF). The 42 drivers without parasitics are the
+40 of the slices (section 6 of the record "Top rebuild, pin stages and north
+stations") and two at the top, which were not looked into.
