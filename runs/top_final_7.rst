@@ -190,7 +190,11 @@ did not change. The top's level check reads this run.
 
 The whole sign-off run of top_final_8 (``signoff run signoff/hje_top.toml
 --record -j 8``) read the tree of commit 2efc97f and the slice's run of
-section 6. Its results so far::
+section 6. It was stopped after 1 h 53 min, to land within the session,
+with its macros, ir, routing, clocks, sdc, constrained, exceptions and
+levels checks unfinished (the ir check had run 39 minutes on VDD alone; the
+routing check had not started, and took two hours in the run of section 5).
+Its results::
 
     PASS  lock, size, structure, bench, design, equiv, placement, crossings,
           coverage, gatesim, rtl, mutants, grid, corners, power
