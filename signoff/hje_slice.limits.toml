@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline fixed at RTL freeze: 158.112 x 205.200 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32445

@@ -87,3 +87,8 @@ min = 1.98
 [[goal]]
 figure = "bench_hit_latency_max"
 max = 17
+
+# Outline fixed at RTL freeze: 677.808 x 521.370 um, 1.3:1, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 353389
