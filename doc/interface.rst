@@ -207,16 +207,16 @@ A build tuple is accepted when its beat is accepted. A probe tuple yields one
 result for each build tuple with an equal key that was accepted before the
 probe, and that has not been discarded by CLEAR or reset. Whether a probe
 also yields a result for a build tuple with an equal key that was accepted
-after it is free: a probe that is replayed after a reload (section 5.3) sees
-the whole reloaded table. No pair of build and probe tuples yields more than
+after it is free: a probe that is matched during or after a reload
+(section 5.3) sees every build tuple that the reload reads. No pair of build and probe tuples yields more than
 one result, and no result is lost.
 
 The order of results on the result port is free. Duplicate tuples are
 distinct tuples: two equal build tuples give two results for each probe.
 
 A probe of a partition that is not resident is kept in memory and gives its
-results only after the partition has been reloaded. Probes of a partition that
-is never reloaded give no result.
+results only when the partition is reloaded. Probes of a partition that is
+never reloaded give no result.
 
 4.2 Rate and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,13 +289,18 @@ State         Code   Meaning
 RESIDENT      0      Build tuples are in the table. Probes are matched
 EVICTING      1      The partition's table entries are being moved to memory
 SPILLED       2      Every build tuple of the partition is in memory
-RELOADING     3      Build tuples are being read back into the table
-PURGING       4      A failed reload is removing the tuples it inserted
+RELOADING     3      Build tuples are being read back into the table, in one
+                     pass or in several. Also shown while a reload waits for
+                     an earlier reload of its slice or for an eviction
+PURGING       4      A failed reload is removing the tuples it inserted, or a
+                     reload in passes is removing the tuples of its last pass
 ============  =====  ==========================================================
 
 The epoch advances by one (modulo 4) when a partition leaves RESIDENT and
 when it returns to it. A RESIDENT partition therefore always has an even
-epoch and a partition in any other state an odd one.
+epoch and a partition in any other state an odd one. During a reload in
+passes the state goes from RELOADING to PURGING and back once for each pass,
+and the epoch does not change.
 
 The engine tags every tuple on entry with the epoch that its partition had in
 the engine's map at that time. The map can lag the slice by a few cycles.
@@ -317,7 +322,10 @@ RELOADING   Held at the slice input                 Appended to the probe stream
 PURGING     Held at the slice input                 Appended to the probe stream
 ==========  ======================================  =========================================
 
-A held build also holds every later tuple for that slice.
+A held build also holds every later tuple for that slice. The table applies
+to tuples from the probe port. The probes that a reload in passes reads from
+the probe stream are matched whatever the state and are never appended
+(section 5.3).
 
 5.3 Eviction, reload and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,26 +339,74 @@ accesses decided before the change, scans all 256 buckets, and moves every
 stored tuple of the partition to the build stream. The state then becomes
 SPILLED.
 
-A RELOAD command for a SPILLED partition sets RELOADING. The slice writes out
-the partition's buffered stream data, waits for the write responses, reads the
-build stream from memory and inserts every tuple. On success the state becomes
-RESIDENT and the epoch advances. If an insert finds its bucket full, or a read
-returns SLVERR or DECERR, the state becomes PURGING. The slice removes exactly
-the tuples that this reload inserted, and the state returns to SPILLED with
-the epoch unchanged. The build stream in memory is still complete. A reload
-overflow sets IRQ_STATUS.RELOAD_OVF and fills the OVF registers with the full
-bucket and the partitions of the tuples in it. Software should evict one of
-those partitions and send RELOAD again.
+A RELOAD command for a SPILLED partition sets RELOADING and records the end
+of the partition's probe stream as the reload's probe limit. The slice writes
+out the partition's buffered build stream data, waits for the write
+responses, reads the build stream from memory and inserts the tuples in
+order. If every tuple is inserted, the state becomes RESIDENT, the epoch
+advances and the whole probe stream is replayed as described below.
+
+If the first tuple finds its bucket full, or a read returns SLVERR or DECERR
+before the first tuple that finds its bucket full, the state becomes PURGING.
+The slice removes exactly the tuples that this reload inserted, and the state
+returns to SPILLED with the epoch unchanged. The build stream in memory is
+still complete and no probe has been matched. A reload overflow sets
+IRQ_STATUS.RELOAD_OVF and fills the OVF registers with the full bucket and
+the partitions of the tuples in it.
+
+If a later tuple finds its bucket full, the reload goes on in passes. The
+first pass ends at that tuple. After each pass the slice reads the probe
+stream from its head up to the limit, matches each probe against the tuples
+of the pass, and then sets PURGING, removes those tuples and returns to
+RELOADING. The next pass starts at the tuple that ended the previous one and
+reads on to the tuple that finds its bucket full or to the end of the build
+stream. After the pass that reaches the end, the probes up to the limit are
+released from the stream and the state becomes SPILLED with the epoch
+unchanged. No overflow is reported. Every probe up to the limit has then
+given one result for each build tuple of the partition with an equal key.
+Probes that arrived during the reload stay in the stream for the next RELOAD,
+and builds held during the reload are appended to the build stream. A
+partition whose build stream holds more tuples of one bucket than there are
+slots therefore never becomes RESIDENT, and each RELOAD gives the results of
+the probes stored up to that RELOAD.
+
+If the first tuple of a later pass finds its bucket full, the bucket holds
+tuples of other partitions only. The overflow is reported as above, but the
+partition stays RELOADING. It may show PURGING for a short time while the
+bucket is read for the report. The pass starts again at the same tuple once
+an eviction in the slice has ended after the overflow was found, and reports
+the overflow anew if the bucket is still full. A read error in a later pass
+raises IRQ_STATUS.AXI_ERR and the read is retried, with no change of state.
+While it waits, the reload holds the other reloads of its slice and keeps
+STATUS.BUSY at 1.
+
+The outcomes of a reload, and what software should do after each, are given
+in the table below.
+
+================================  ======================  ===========  ===========================================
+Outcome                           State after             IRQ_STATUS   Software
+================================  ======================  ===========  ===========================================
+Every tuple inserted in one pass  RESIDENT, epoch + 1     None         Nothing
+Reload in passes                  SPILLED, epoch          None         Send RELOAD again when later probes of the
+                                  unchanged                            partition are to be matched
+First tuple of the first pass     SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in the
+finds its bucket full             unchanged                            OVF registers, then send RELOAD again
+First tuple of a later pass       RELOADING               RELOAD_OVF   Evict one of the partitions named in the
+finds its bucket full                                                  OVF registers. RELOAD is refused, and the
+                                                                       reload goes on when the eviction ends
+Read error in the first pass      SPILLED, epoch          AXI_ERR      Send RELOAD again
+                                  unchanged
+Read error in a later pass        Unchanged               AXI_ERR      Nothing, the read is retried
+================================  ======================  ===========  ===========================================
 
 While a partition is RESIDENT and its probe stream is not empty, the slice
 replays the stream: it reads the probes from memory in order and matches them
 with the current epoch. Leaving RESIDENT pauses the replay, which later goes
-on where it stopped. A probe that is replayed is never replayed again, and the
-stream is empty once every stored probe has been decided. A read error during
-replay raises IRQ_STATUS.AXI_ERR and the read is retried.
-
-A partition whose build stream holds more tuples of one bucket than there are
-slots cannot be reloaded. Its probes stay in memory.
+on where it stopped. A probe that is replayed is never replayed again, a
+probe that a reload in passes has released is never matched again, and the
+stream is empty once every stored probe has been decided or released. A read
+error during replay, or while a reload in passes reads the probe stream,
+raises IRQ_STATUS.AXI_ERR and the read is retried.
 
 5.4 Spill memory layout
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,9 +434,9 @@ of one ID return in order as AXI4 requires. A read of a stream is issued only
 after every write to that stream has its response.
 
 An SLVERR or DECERR response on R or B sets IRQ_STATUS.AXI_ERR. A failed
-reload read ends the reload as in section 5.3. After a failed write the data
-of that stream in memory is lost. Software must then disable the engine and
-send CLEAR.
+read of a reload ends the reload or is retried as in section 5.3. After a
+failed write the data of that stream in memory is lost. Software must then
+disable the engine and send CLEAR.
 
 6. Registers
 ------------
@@ -428,7 +484,8 @@ work in either setting.
 
 STATUS.STREAMS_EMPTY is 1 when every stream of every partition is empty and
 no write is outstanding. STATUS.BUSY is 1 while any partition is EVICTING,
-RELOADING or PURGING. STATUS.FATAL is described in section 5.4.
+RELOADING or PURGING. A reload that waits for an eviction keeps it at 1 (section 5.3).
+STATUS.FATAL is described in section 5.4.
 
 SPILL_BASE resets to 0 and REGION_LOG2 to 20. A write to SPILL_BASE_LO,
 SPILL_BASE_HI or REGION_LOG2 ends with ``apb_pslverr`` high and changes
@@ -467,8 +524,13 @@ lower slice reported in the same cycle, and it is cleared with VALID. A
 report that arrives in the cycle in which a write clears RELOAD_OVF is kept
 and leaves VALID at 1. With OVERRUN set, software should handle the kept
 report, clear RELOAD_OVF, and then read PART_STATE. A partition whose reload
-it started and that is still SPILLED is sent RELOAD again, which reports its
-overflow anew.
+it started and that is SPILLED is sent RELOAD again, which reports its
+overflow anew. If that partition's reload had ended in passes, the new RELOAD
+matches only the probes stored since, so it does no harm. A partition whose
+reload it started and that is still RELOADING may be waiting for an eviction,
+and RELOAD would be refused. Software then evicts a RESIDENT partition of the
+same slice. When that eviction ends the pass starts again, and reports its
+overflow anew if the bucket is still full.
 
 The counters count tuples and results at the ports. PART_STATE reads the
 engine's map.

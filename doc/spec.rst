@@ -292,9 +292,9 @@ applies the rules below.
 =====  ========================================================================
 Rule   Statement
 =====  ========================================================================
-R1     A probe is matched only if its partition is RESIDENT and its tag equals
-       the current epoch. Otherwise it is appended to the partition's probe
-       stream (stale diversion).
+R1     A probe from the input is matched only if its partition is RESIDENT
+       and its tag equals the current epoch. Otherwise it is appended to the
+       partition's probe stream (stale diversion).
 R2     A build is inserted if its partition is RESIDENT, whatever its tag. It
        is appended to the build stream in EVICTING and SPILLED. In RELOADING
        and PURGING it is held at the slice input, and holds all later tuples
@@ -307,14 +307,18 @@ R3     An overflow (the partition of the arriving build) or an EVICT command
        partition, found by recomputing the partition from its key, is appended
        to the build stream and its slot cleared. The state is SPILLED at the
        end of the scan.
-R4     RELOAD of a SPILLED partition sets RELOADING. The slice flushes the
-       build stream's open page and staging row, waits for their write
-       responses, reads the stream and inserts its tuples. On success the
-       state is RESIDENT, the epoch advances and the event is sent. An
-       overflow or a read error sets PURGING. The slice removes the tuples
-       that this reload inserted, without writing them out, and returns to
-       SPILLED with the epoch unchanged. A reload overflow reports the full
-       bucket and the partitions that hold its slots.
+R4     RELOAD of a SPILLED partition sets RELOADING and records the tail of
+       its probe stream as the probe limit L. The slice flushes the build
+       stream's open page and staging row, waits for their write responses,
+       and runs pass 1, which reads the build stream from its first tuple and
+       inserts the tuples in order. If pass 1 reaches the end of the stream,
+       the state is RESIDENT, the epoch advances and the event is sent. An
+       overflow at the first tuple of pass 1, or a read error in pass 1, sets
+       PURGING. The slice removes the tuples that this reload inserted,
+       without writing them out, and returns to SPILLED with the epoch
+       unchanged. A reload overflow reports the full bucket and the
+       partitions that hold its slots. An overflow at a later tuple t ends
+       pass 1 at t, and the reload goes on in passes (R7).
 R5     While a partition is RESIDENT and its probe stream is not empty, the
        slice reads the stream from its head and injects the probes with the
        current epoch. Before it reads the 1 KiB slot that holds the tail, it
@@ -324,7 +328,29 @@ R5     While a partition is RESIDENT and its probe stream is not empty, the
        resets its head and tail to zero. A failed replay read is retried.
 R6     EVICT is accepted only in RESIDENT and RELOAD only in SPILLED. A command
        in any other state is refused and changes nothing.
+R7     A pass that ends at an overflowing tuple t, or at the end of the
+       stream after an earlier pass, is followed by a pass replay and a
+       purge. The pass replay reads the probe stream from its head up to L,
+       flushing it as R5 does for the slot that holds L, and matches each
+       probe before L against the table whatever the state and the probe's
+       tag. It appends no probe and leaves the head in place. The purge sets
+       PURGING, removes every tuple of the partition from the table without
+       writing it out, and returns to RELOADING with the epoch unchanged. The
+       next pass reads the build stream from t to its end. After the pass
+       that reaches the end, the purge is followed by the release: the head
+       moves to L, and the state returns to SPILLED with the epoch unchanged
+       and no overflow reported.
+R8     An overflow at the first tuple of a pass after pass 1 is reported as in
+       R4, and the partition stays RELOADING. The pass starts again at that
+       tuple once an eviction in the slice has ended after the overflow was
+       found. A read error in a pass after pass 1 raises AXI_ERR and the read
+       is retried, and the pass goes on at the first tuple that it has not
+       inserted. A read error in a pass replay is retried the same way.
 =====  ========================================================================
+
+A slice serves one reload at a time. A RELOAD accepted while another reload
+of the slice runs leaves its partition RELOADING with its limit recorded, and
+its first pass starts when the reloads ahead of it have ended.
 
 A RESIDENT epoch is even and any other epoch is odd, and the op barrier keeps
 the set of builds fixed while a probe is in flight. Two bits of epoch are
@@ -343,6 +369,43 @@ A probe that is diverted and replayed sees the whole reloaded table, so it can
 match builds accepted after it. Whether it does is free. A pair of build and
 probe still gives at most one result, and the builds accepted before the probe
 are always matched once the probe is decided in RESIDENT.
+
+A reload runs in passes when a tuple other than the first finds its bucket
+full, which is always the case when the build stream holds more tuples of
+one bucket than ``SLOTS``. The cases below settle the passes,
+and the protocol model of the residency messages checks each of them
+(section 11.3).
+
+- The pass replay stops at the probe limit L. Probes that arrive during the
+  passes are appended after L, because the partition is RELOADING or PURGING.
+  Replayed, such a probe would be matched against the later passes only, so
+  it stays in the stream for the next RELOAD, which again sees every build.
+  Without the limit the protocol model finds such a probe released with only
+  some of its results (case no_probe_limit).
+- A pass probe is matched whatever the partition's state and the probe's tag,
+  because the partition is RELOADING and the tag is older than the reload.
+  Taken through R1, it would be appended to the stream again and not matched
+  in its pass (case pass_probe_appended).
+- The head stays in place during every pass and moves to L only after the
+  last purge. Moved earlier, it releases probes before the builds of the
+  later passes have matched them (case early_release). Every probe up to L is
+  therefore matched once in each pass, and each of its results comes from the
+  one pass that holds that build.
+- An overflow at the first tuple of a later pass means that the bucket is full
+  of other partitions' tuples, since the partition's own were purged.
+  Returning to SPILLED would leave in the stream probes that the earlier
+  passes had matched, and the next RELOAD would match them again (case
+  later_overflow_spills). The pass therefore waits for an eviction in the
+  slice that ends after the overflow was found, including one already
+  running. Because a slice serves one reload at a time, every other tuple in
+  the bucket belongs to a RESIDENT or EVICTING partition, so an EVICT of an
+  occupant always ends the wait. The slice may pass through PURGING to
+  describe the bucket for the report, and then returns to RELOADING.
+- A read error after pass 1 is retried for the same reason (case
+  later_read_error). The retry must not insert a tuple of the pass twice.
+- Each pass that ends inserts at least one tuple, so a reload takes at most as
+  many passes as its partition has build tuples. A pass started again after
+  a wait is not counted twice.
 
 Either reset alone cancels a command that the core has not yet accepted.
 Under ``apb_presetn`` alone, a command that the core has accepted runs to its
@@ -414,18 +477,30 @@ The table serves incoming tuples, reload inserts, replay probes and eviction
 scans. Background work takes idle cycles and at least one cycle in eight under
 full load. A replay pauses while a reload of its slice can start, and an
 eviction scan and a replay in progress both advance within the share. A
-reload, eviction or replay therefore always ends.
+reload, eviction or replay therefore always ends, except a reload that waits
+for an eviction (R8).
 
 4.4 Limitations
 ~~~~~~~~~~~~~~~
 
 A partition whose build stream holds more tuples of one bucket than ``SLOTS``
-cannot be reloaded. Each RELOAD overflows and purges, and its probes stay in
-memory. A reload in several passes would remove the limit and is not planned.
+never becomes RESIDENT again. Each RELOAD of it runs in passes and ends in
+SPILLED, with every probe up to its limit matched and released (R7). Probes
+that arrive during the passes, and builds held at the slice input until the
+last pass ends, wait for the next RELOAD. A held build also holds every later
+tuple of its slice (R2), so the slice takes no input while such a build
+waits. A reload of n passes reads the probe stream up to L n times and runs
+n purges of 256 table steps, so the reload bound of section 11.1 holds for a
+reload of one pass only.
 
-A reload also fails while the overflowing bucket is full of other partitions'
-tuples. Software then evicts one of the partitions named in the OVF registers
-and sends RELOAD again (Interface Specification, section 5.3).
+A reload also stops while the overflowing bucket is full of other
+partitions' tuples. At the first tuple of pass 1 the partition returns to
+SPILLED, and software evicts one of the partitions named in the OVF registers
+and sends RELOAD again. In a later pass the partition stays RELOADING until
+an eviction in its slice ends, and software evicts one of the named
+partitions without sending RELOAD (Interface Specification, section 5.3).
+Until then the waiting reload holds the other reloads of its slice and keeps
+STATUS.BUSY at 1, so CLEAR is refused.
 
 
 5. AXI master
@@ -460,9 +535,10 @@ page SRAM on consecutive cycles. The top pulls W beats from the slice as the
 Slice Interface, section 1.5 gives. Only one slice drives W at a time, which
 is what allows the chained bus.
 
-SLVERR and DECERR set a sticky error bit and raise ``apb_irq``. A failed
-reload read ends the reload by R4. A failed replay read is retried and changes
-no state.
+SLVERR and DECERR set a sticky error bit and raise ``apb_irq``. A failed read
+in pass 1 of a reload ends the reload by R4. A failed read in a later pass,
+and a failed replay or pass replay read, is retried and changes no state
+(R8).
 
 
 6. Clocks and resets
