@@ -371,8 +371,8 @@ probe still gives at most one result, and the builds accepted before the probe
 are always matched once the probe is decided in RESIDENT.
 
 A reload runs in passes when a tuple other than the first finds its bucket
-full, which is always the case when the build stream holds more tuples of
-one bucket than ``SLOTS``. The cases below settle the passes,
+full, as one does whenever the build stream holds more tuples of one bucket
+than ``SLOTS`` and the first tuple fits. The cases below settle the passes,
 and the protocol model of the residency messages checks each of them
 (section 11.3).
 
