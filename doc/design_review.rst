@@ -91,10 +91,15 @@ the table below.
 ======  ============================================  ========  ======================================  ==============================
 ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
 ======  ============================================  ========  ======================================  ==============================
-R2-1    A partition with more build tuples in one     serious   None yet. Listed as a limitation        testbench runs overflow and
-        bucket than SLOTS overflows on every reload             (Design Specification, section 4.4).    cases, reference model test of
-        and is purged, so it never becomes resident             The fix would be a reload in several    a full bucket, protocol model
-        again and its probes stay in memory.                    passes.                                 run overfull_bucket
+R2-1    A partition with more build tuples in one     serious   Reload in passes (Design                testbench run overflow with
+        bucket than SLOTS overflows on every reload             Specification, section 4.1, R4, R7      case overfull_bucket, not yet
+        and is purged, so it never becomes resident             and R8). Each pass inserts the tuples   run. Reference model test of
+        again and its probes stay in memory.                    that fit and matches the probes up to   passes, protocol model run
+                                                                the reload's limit against them, and    overfull_bucket and its
+                                                                is then purged. After the last pass     counterexample runs
+                                                                the probes up to the limit are
+                                                                released and the partition stays
+                                                                SPILLED.
 R2-2    Builds appended to the build stream after     serious   The stream is truncated in the cycle    testbench runs residency and
         EVICTING was set were discarded when the                that sets EVICTING.                     cases, reference model fault
         stream was truncated at the end of the wait.                                                    late_truncate, protocol model
@@ -273,3 +278,13 @@ builds per cycle. The 3.93 probes per cycle that the top's own model gave for
 an eight-cycle loop is not reproduced. No testbench run covers these cases
 yet, and the timing of the room check and of ``in_ready`` was not part of this
 review.
+
+
+6. Review of the reload in passes
+---------------------------------
+
+The reload in passes, which closes R2-1, changes rules R4, R7 and R8 of the
+Design Specification, section 4.1, and the Interface Specification,
+section 5.3. It is reviewed in the same way as the earlier changes, and the
+findings of that review are listed in this section with IDs from R4-1 on. No
+finding is recorded yet.
