@@ -22,6 +22,30 @@ SCRIPT = "checks/flat_timing.tcl"
 SETUP_CORNERS = ("SS",)
 KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
 
+# ============================================================================
+# Drivers without a load
+# ============================================================================
+# These drive nothing, so the router draws no wire and the extraction writes
+# no net for them. A listed driver that gains a load, is annotated or leaves
+# the netlist fails, so the list must follow the build. Block entries hold
+# for every block instance.
+SCAN_LINK = "inverter that fed a scan flop's SI until the scan chains were restitched"
+UNLOADED = {
+    "hje_top": {
+        "top": {
+            "apb_paddr[0]": "byte address bit that the word-aligned registers ignore",
+            "apb_paddr[1]": "byte address bit that the word-aligned registers ignore",
+        },
+        "block": {
+            "rebuffer812/Y":  SCAN_LINK,
+            "rebuffer3601/Y": SCAN_LINK,
+            "rebuffer3882/Y": SCAN_LINK,
+            "rebuffer4114/Y": SCAN_LINK,
+            "rebuffer5842/Y": SCAN_LINK,
+        },
+    },
+}
+
 
 def read_summary(path):
     values = {}
@@ -43,16 +67,81 @@ def read_summary(path):
 
 
 def unannotated(path):
-    """Drivers with no or only partial parasitics, from the annotation report."""
-    counts = []
+    """Drivers with no parasitics and those with only part of them."""
+    drivers = {"unannotated": [], "partially": []}
+    counts = {}
+    section = None
     with open(path, encoding="utf-8") as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 3 and words[0] == "Found" and words[2] in ("unannotated", "partially"):
-                counts.append(int(words[1]))
-    if len(counts) != 2:
-        raise ValueError(f"no counts of unannotated drivers in {path}")
-    return sum(counts)
+            if len(words) >= 3 and words[0] == "Found" and words[2] in drivers:
+                section = words[2]
+                counts[section] = int(words[1])
+            elif section and len(words) == 1 and line.startswith(" "):
+                drivers[section].append(words[0])
+            elif words:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+    if set(counts) != set(drivers) or any(counts[key] != len(drivers[key]) for key in drivers):
+        raise ValueError(f"the counts of unannotated drivers in {path} do not match their names")
+    return drivers["unannotated"], drivers["partially"]
+
+
+def driver_loads(path):
+    """Load count of the net of each driver, from report_net."""
+    loads = {}
+    name = None
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2 and words[0] == "driver" and not line.startswith(" "):
+                name = words[1]
+                loads[name] = None
+            elif name and words[:3] == ["Number", "of", "loads:"] and len(words) == 4:
+                loads[name] = int(words[3])
+    return loads
+
+
+def unloaded_list(top, blocks):
+    """Listed drivers without a load, each with its reason."""
+    entries = UNLOADED.get(top, {})
+    listed = dict(entries.get("top", {}))
+    for block in blocks:
+        for name, reason in entries.get("block", {}).items():
+            listed[f"{block}/{name}"] = reason
+    return listed
+
+
+def judge_annotation(prefix, listed):
+    """Faults, the count of faulty drivers and of listed ones, for one run."""
+    missing, partial = unannotated(prefix + ".annotation.rpt")
+    loads = driver_loads(prefix + ".unannotated_nets.rpt")
+    faults = []
+    unexplained = [name for name in missing if name not in listed]
+    if unexplained:
+        unloaded = sum(1 for name in unexplained if loads.get(name) == 0)
+        faults.append(f"{plural(len(unexplained), 'driver')} without parasitics and not listed "
+                      f"({', '.join(unexplained[:3])}{' and more' if len(unexplained) > 3 else ''}; "
+                      f"{unloaded} without a load)")
+    excused = 0
+    for name in missing:
+        if name not in listed:
+            continue
+        if loads.get(name) is None:
+            faults.append(f"no load count for listed driver {name}")
+        elif loads[name]:
+            faults.append(f"listed driver {name} has {plural(loads[name], 'load')}")
+        else:
+            excused += 1
+    for name in sorted(set(listed) - set(missing)):
+        faults.append(f"listed driver {name} is annotated or not in the netlist")
+    if partial:
+        faults.append(f"{plural(len(partial), 'driver')} with part of their parasitics "
+                      f"({', '.join(partial[:3])}{' and more' if len(partial) > 3 else ''})")
+    return faults, len(missing) + len(partial) - excused, excused
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
 
 
 def main():
@@ -96,6 +185,7 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     netlists = ([arguments.block_netlist] if blocks else []) + [arguments.netlist]
+    listed = unloaded_list(top, blocks)
     rows = []
     failures = []
     for mode in modes:
@@ -103,7 +193,7 @@ def main():
             label = f"{mode} {corner}"
             prefix = os.path.join(arguments.out, f"{mode}_{corner}")
             log = prefix + ".log"
-            for stale in (prefix + ".summary", prefix + ".annotation.rpt"):
+            for stale in (prefix + ".summary", prefix + ".annotation.rpt", prefix + ".unannotated_nets.rpt"):
                 if os.path.exists(stale):
                     os.remove(stale)
             environment = dict(os.environ)
@@ -124,26 +214,25 @@ def main():
                                      env=environment, timeout=arguments.timeout, check=False)
             except subprocess.TimeoutExpired:
                 failures.append(f"{label} ran past {arguments.timeout:.0f} s")
-                rows.append((mode, corner, None, None))
+                rows.append((mode, corner, None, None, None))
                 continue
             if run.returncode != 0:
                 failures.append(f"{label} ended with status {run.returncode} (log {log})")
-                rows.append((mode, corner, None, None))
+                rows.append((mode, corner, None, None, None))
                 continue
             try:
                 values = read_summary(prefix + ".summary")
-                count = unannotated(prefix + ".annotation.rpt")
+                annotation_faults, count, excused = judge_annotation(prefix, listed)
             except (OSError, ValueError) as error:
                 failures.append(f"{label}: {error}")
-                rows.append((mode, corner, None, None))
+                rows.append((mode, corner, None, None, None))
                 continue
-            rows.append((mode, corner, values, count))
+            rows.append((mode, corner, values, count, excused))
             if corner in SETUP_CORNERS and values["setup_wns_ps"] < 0:
                 failures.append(f"{label} setup {values['setup_wns_ps']:.1f} ps")
             if values["hold_wns_ps"] < 0:
                 failures.append(f"{label} hold {values['hold_wns_ps']:.1f} ps")
-            if count:
-                failures.append(f"{label}: {count} drivers without parasitics")
+            failures.extend(f"{label}: {fault}" for fault in annotation_faults)
 
     report = os.path.join(arguments.out, "flat_timing.rpt")
     with open(report, "w", encoding="utf-8") as handle:
@@ -151,8 +240,8 @@ def main():
         handle.write(f" with {len(blocks)} blocks ({' '.join(blocks)})\n" if blocks else "\n")
         handle.write(f"Netlists: {' '.join(netlists)}\nConstraints: {arguments.sdc}\n\n")
         handle.write(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} "
-                     f"{'hold TNS':>12} {'unannotated':>11}\n")
-        for mode, corner, values, count in rows:
+                     f"{'hold TNS':>12} {'unannotated':>11} {'listed':>6}\n")
+        for mode, corner, values, count, excused in rows:
             if values is None:
                 handle.write(f"{mode:6} {corner:6} {'no result':>10}\n")
                 continue
@@ -161,8 +250,21 @@ def main():
             else:
                 setup = f"{'-':>10} {'-':>12}"
             handle.write(f"{mode:6} {corner:6} {setup} {values['hold_wns_ps']:10.1f} "
-                         f"{values['hold_tns_ps']:12.1f} {count:11d}\n")
-        handle.write("\nTimes in ps. Setup is judged at SS only.\n")
+                         f"{values['hold_tns_ps']:12.1f} {count:11d} {excused:6d}\n")
+        handle.write("\nTimes in ps. Setup is judged at SS only. Unannotated counts the drivers\n"
+                     "without parasitics that are faults, listed those without a load that\n"
+                     "the check lists.\n")
+        entries = UNLOADED.get(top, {})
+        names = list(entries.get("top", {})) + (list(entries.get("block", {})) if blocks else [])
+        if names:
+            width = max(len(name) for name in names)
+            handle.write(f"\nListed drivers without a load, {len(listed)} in all:\n")
+            for name, reason in entries.get("top", {}).items():
+                handle.write(f"  {name:{width}}  {reason}\n")
+            if blocks and entries.get("block"):
+                handle.write("In each block:\n")
+                for name, reason in entries["block"].items():
+                    handle.write(f"  {name:{width}}  {reason}\n")
         for failure in failures:
             handle.write(f"fault: {failure}\n")
 
@@ -170,11 +272,11 @@ def main():
         print(f"flat_timing {top}: FAIL, {'; '.join(failures[:3])}"
               f"{f' and {len(failures) - 3} more' if len(failures) > 3 else ''} (report {report})")
         return 1
-    worst_setup = min(values["setup_wns_ps"] for _, corner, values, _ in rows if corner in SETUP_CORNERS) \
+    worst_setup = min(values["setup_wns_ps"] for _, corner, values, _, _ in rows if corner in SETUP_CORNERS) \
         if any(corner in SETUP_CORNERS for corner in corners) else float("nan")
-    worst_hold = min(values["hold_wns_ps"] for _, _, values, _ in rows)
+    worst_hold = min(values["hold_wns_ps"] for _, _, values, _, _ in rows)
     print(f"flat_timing {top}: PASS, {len(rows)} mode and corner runs, worst setup {worst_setup:.1f} ps, "
-          f"worst hold {worst_hold:.1f} ps (report {report})")
+          f"worst hold {worst_hold:.1f} ps, {len(listed)} listed drivers without a load (report {report})")
     return 0
 
 

@@ -73,6 +73,33 @@ if {[llength $typical_only]} {
 # Reports
 # ============================================================================
 report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
+
+# Net of each driver without parasitics, with its loads across the levels
+set drivers {}
+set section ""
+set listing [open $prefix.annotation.rpt r]
+foreach line [split [read $listing] "\n"] {
+  if {[regexp {^Found [0-9]+ (unannotated|partially)} $line -> section]} {
+    continue
+  }
+  if {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend drivers $name
+  }
+}
+close $listing
+set nets_report $prefix.unannotated_nets.rpt
+close [open $nets_report w]
+foreach name $drivers {
+  set handle [open $nets_report a]
+  puts $handle "driver $name"
+  close $handle
+  if {[catch {report_net $name >> $nets_report} message]} {
+    set handle [open $nets_report a]
+    puts $handle "error $message"
+    close $handle
+  }
+}
+
 report_checks -path_delay max -group_path_count 10 -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $prefix.hold.rpt
 check_setup -unconstrained_endpoints > $prefix.unconstrained.rpt
