@@ -93,6 +93,7 @@ module hje_slice
   logic                                overflow_pending;
   logic                                overflow_valid;
   logic                                overflow_reload;
+  logic                                overflow_first;
   logic [4:0]                          overflow_part;
   logic [7:0]                          overflow_bucket;
   logic                                reload_busy;
@@ -146,11 +147,19 @@ module hje_slice
   logic                                reload_valid;
   logic [4:0]                          reload_part;
   logic                                reload_abort;
+  logic                                reload_abort_keep;
+  logic                                pass_replay;
+  logic                                pass_start;
+  logic                                pass_release;
+  logic                                pass_replay_end;
+  logic                                pass_release_end;
   logic                                reload_end;
   logic                                reload_error;
   logic [4:0]                          reload_end_part;
   logic                                inj_valid;
   logic                                inj_build;
+  logic                                inj_pass;
+  logic                                inj_first;
   logic [4:0]                          inj_part;
   logic [TUPLE_W-1:0]                  inj_data;
   logic                                inj_take;
@@ -211,6 +220,8 @@ module hje_slice
     .tup_credit       (tup_credit),
     .inj_valid        (inj_valid),
     .inj_build        (inj_build),
+    .inj_pass         (inj_pass),
+    .inj_first        (inj_first),
     .inj_part         (inj_part),
     .inj_data         (inj_data),
     .inj_take         (inj_take),
@@ -223,6 +234,7 @@ module hje_slice
     .overflow_pending (overflow_pending),
     .overflow_valid   (overflow_valid),
     .overflow_reload  (overflow_reload),
+    .overflow_first   (overflow_first),
     .overflow_part    (overflow_part),
     .overflow_bucket  (overflow_bucket),
     .reload_busy      (reload_busy),
@@ -335,6 +347,7 @@ module hje_slice
     .overflow_pending (overflow_pending),
     .overflow_valid   (overflow_valid),
     .overflow_reload  (overflow_reload),
+    .overflow_first   (overflow_first),
     .overflow_part    (overflow_part),
     .overflow_bucket  (overflow_bucket),
     .reload_busy      (reload_busy),
@@ -355,10 +368,16 @@ module hje_slice
     .trunc_part       (trunc_part),
     .reload_valid     (reload_valid),
     .reload_part      (reload_part),
-    .reload_abort     (reload_abort),
+    .reload_abort      (reload_abort),
+    .reload_abort_keep (reload_abort_keep),
     .reload_end       (reload_end),
     .reload_error     (reload_error),
     .reload_end_part  (reload_end_part),
+    .pass_replay      (pass_replay),
+    .pass_start       (pass_start),
+    .pass_release     (pass_release),
+    .pass_replay_end  (pass_replay_end),
+    .pass_release_end (pass_release_end),
     .clear_valid      (clear_valid),
     .clear_done       (clear_done)
   );
@@ -379,12 +398,20 @@ module hje_slice
     .trunc_part      (trunc_part),
     .reload_valid    (reload_valid),
     .reload_part     (reload_part),
-    .reload_abort    (reload_abort),
+    .reload_abort      (reload_abort),
+    .reload_abort_keep (reload_abort_keep),
     .reload_end      (reload_end),
     .reload_error    (reload_error),
     .reload_end_part (reload_end_part),
+    .pass_replay     (pass_replay),
+    .pass_start      (pass_start),
+    .pass_release    (pass_release),
+    .pass_replay_end (pass_replay_end),
+    .pass_release_end (pass_release_end),
     .inj_valid       (inj_valid),
     .inj_build       (inj_build),
+    .inj_pass        (inj_pass),
+    .inj_first       (inj_first),
     .inj_part        (inj_part),
     .inj_data        (inj_data),
     .inj_take        (inj_take),

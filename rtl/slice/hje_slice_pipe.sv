@@ -23,6 +23,8 @@ module hje_slice_pipe
   // Reload builds and replay probes
   input  logic                                inj_valid,
   input  logic                                inj_build,
+  input  logic                                inj_pass,
+  input  logic                                inj_first,
   input  logic [4:0]                          inj_part,
   input  logic [TUPLE_W-1:0]                  inj_data,
   output logic                                inj_take,
@@ -37,6 +39,7 @@ module hje_slice_pipe
   output logic                                overflow_pending,
   output logic                                overflow_valid,
   output logic                                overflow_reload,
+  output logic                                overflow_first,
   output logic [4:0]                          overflow_part,
   output logic [7:0]                          overflow_bucket,
   output logic                                reload_busy,
@@ -120,6 +123,7 @@ module hje_slice_pipe
   op_t                    d_op_q;
   logic                   d_from_tup_q;
   logic                   d_from_inj_q;
+  logic                   d_first_q;
   logic                   d_probe_kind_q;
   logic                   d_purge_q;
   logic                   d_last_q;
@@ -132,6 +136,7 @@ module hje_slice_pipe
   op_t                    s2_op_q;
   logic                   s2_from_tup_q;
   logic                   s2_from_inj_q;
+  logic                   s2_first_q;
   logic                   s2_probe_kind_q;
   logic                   s2_purge_q;
   logic                   s2_last_q;
@@ -236,12 +241,18 @@ module hje_slice_pipe
 
   // Injected tuple. An offer is not looked at in the cycle after a take, so
   // the spill unit may register inj_take before it moves to the next tuple.
+  // A pass probe is looked up whatever the state of its partition.
   logic       inj_taken_q;
+  logic       abort_block_q;
   logic [2:0] inj_state;
+  logic       inj_build_ready;
+  logic       inj_probe_ready;
   logic       inj_ready;
 
-  assign inj_state = part_state[inj_part];
-  assign inj_ready = inj_valid && !inj_taken_q && (inj_build ? (inj_state == ST_RELOADING && !insert_hazard) : (inj_state == ST_RESIDENT && !replay_stop));
+  assign inj_state       = part_state[inj_part];
+  assign inj_build_ready = inj_state == ST_RELOADING && !insert_hazard && !abort_block_q;
+  assign inj_probe_ready = inj_pass || (inj_state == ST_RESIDENT && !replay_stop);
+  assign inj_ready       = inj_valid && !inj_taken_q && (inj_build ? inj_build_ready : inj_probe_ready);
 
   // Background share: idle cycles, and the next free slot once background
   // work has waited seven cycles
@@ -261,13 +272,17 @@ module hje_slice_pipe
   assign inj_take  = decide && pick_back && !pick_scan;
   assign scan_take = decide && pick_back && pick_scan;
 
+  // A reload overflow that leaves the partition RELOADING blocks the next
+  // reload build for one cycle, until the spill unit has withdrawn it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inj_taken_q  <= 1'b0;
-      wait_count_q <= 3'd0;
-      scan_turn_q  <= 1'b0;
+      inj_taken_q   <= 1'b0;
+      abort_block_q <= 1'b0;
+      wait_count_q  <= 3'd0;
+      scan_turn_q   <= 1'b0;
     end else begin
-      inj_taken_q <= inj_take;
+      inj_taken_q   <= inj_take;
+      abort_block_q <= overflow_valid && overflow_reload;
       if (inj_take || scan_take) begin
         wait_count_q <= 3'd0;
       end else if (back_ready && !back_first) begin
@@ -325,6 +340,7 @@ module hje_slice_pipe
       d_op_q         <= head_op;
       d_from_tup_q   <= 1'b1;
       d_from_inj_q   <= 1'b0;
+      d_first_q      <= 1'b0;
       d_probe_kind_q <= !head_build;
       d_part_q       <= head_part;
       d_bucket_q     <= head_bucket;
@@ -332,6 +348,7 @@ module hje_slice_pipe
       d_op_q         <= inj_build ? OP_INSERT : OP_PROBE;
       d_from_tup_q   <= 1'b0;
       d_from_inj_q   <= 1'b1;
+      d_first_q      <= inj_first;
       d_probe_kind_q <= !inj_build;
       d_part_q       <= inj_part;
       d_bucket_q     <= inj_bucket;
@@ -339,6 +356,7 @@ module hje_slice_pipe
       d_op_q         <= OP_SCAN;
       d_from_tup_q   <= 1'b0;
       d_from_inj_q   <= 1'b0;
+      d_first_q      <= 1'b0;
       d_probe_kind_q <= 1'b0;
       d_part_q       <= scan_part;
       d_bucket_q     <= scan_bucket;
@@ -380,6 +398,7 @@ module hje_slice_pipe
     s2_op_q         <= d_op_q;
     s2_from_tup_q   <= d_from_tup_q;
     s2_from_inj_q   <= d_from_inj_q;
+    s2_first_q      <= d_first_q;
     s2_probe_kind_q <= d_probe_kind_q;
     s2_purge_q      <= d_purge_q;
     s2_last_q       <= d_last_q;
@@ -413,6 +432,7 @@ module hje_slice_pipe
   assign overflow_pending = s2_overflow;
   assign overflow_valid   = s2_overflow && advance;
   assign overflow_reload  = s2_from_inj_q;
+  assign overflow_first   = s2_first_q;
   assign overflow_part    = s2_part_q;
   assign overflow_bucket  = s2_bucket_q;
 
@@ -571,6 +591,12 @@ module hje_slice_pipe
         else $error("SRAM read during an insert write");
       assert (!(s3_valid_q && s3_op_q == OP_SCAN && !s3_purge_q && s2_valid_q))
         else $error("stage 2 busy behind an eviction step");
+      assert (!(inj_take && inj_pass && inj_build))
+        else $error("pass probe offered as a build");
+      assert (!(s2_valid_q && s2_from_inj_q && s2_probe_kind_q && s2_op_q != OP_PROBE))
+        else $error("injected probe not looked up");
+      assert (!(abort_block_q && inj_take && inj_build))
+        else $error("reload build taken behind a reload overflow");
     end
   end
 

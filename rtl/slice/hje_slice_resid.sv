@@ -37,6 +37,7 @@ module hje_slice_resid
   input  logic                              overflow_pending,
   input  logic                              overflow_valid,
   input  logic                              overflow_reload,
+  input  logic                              overflow_first,
   input  logic [4:0]                        overflow_part,
   input  logic [7:0]                        overflow_bucket,
   input  logic                              reload_busy,
@@ -62,9 +63,15 @@ module hje_slice_resid
   output logic                              reload_valid,
   output logic [4:0]                        reload_part,
   output logic                              reload_abort,
+  output logic                              reload_abort_keep,
   input  logic                              reload_end,
   input  logic                              reload_error,
   input  logic [4:0]                        reload_end_part,
+  output logic                              pass_replay,
+  output logic                              pass_start,
+  output logic                              pass_release,
+  input  logic                              pass_replay_end,
+  input  logic                              pass_release_end,
   output logic                              clear_valid,
   input  logic                              clear_done
 );
@@ -120,8 +127,26 @@ module hje_slice_resid
     SCAN_END
   } scan_phase_t;
 
+  typedef enum logic [2:0] {
+    PASS_NONE,
+    PASS_REPLAY,
+    PASS_TO_PURGE,
+    PASS_PURGE,
+    PASS_WAIT,
+    PASS_RUN,
+    PASS_RELEASE,
+    PASS_TO_SPILL
+  } pass_phase_t;
+
   clear_phase_t clear_phase_q;
   scan_phase_t  scan_phase_q;
+  logic [4:0]   scan_part_q;
+  logic         scan_purge_q;
+  pass_phase_t  pass_phase_q;
+  logic [4:0]   pass_part_q;
+  logic         pass_final_q;
+  logic         pass_describe_q;
+  logic         evict_seen_q;
 
   logic       cmd_wait_q;
   logic [1:0] cmd_op_q;
@@ -139,26 +164,43 @@ module hje_slice_resid
   // cycle ahead into a request register. A request is not used in the cycle
   // after any write, because it was formed before that write and may repeat
   // or contradict it. It is formed again from the pending flags instead.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SRC_ERROR,
     SRC_SCAN,
     SRC_END,
+    SRC_PASS,
     SRC_CMD
   } source_t;
 
   logic               error_ready;
   logic               error_drop;
+  logic               end_settled;
   logic               end_ready;
+  logic               end_pass;
   logic               end_drop;
   logic [2:0]         cmd_state;
   logic               cmd_accept;
+  logic               pass_write;
+  logic               scan_ends_pass;
+  logic               scan_holds;
 
+  // A reload in passes ends each later pass without a state change, so its
+  // end is not a request. An end left behind by an overflow of the last
+  // insert is dropped.
   assign cmd_state   = state_q[cmd_part_q];
   assign cmd_accept  = (cmd_op_q == CMD_EVICT && cmd_state == ST_RESIDENT) || (cmd_op_q == CMD_RELOAD && cmd_state == ST_SPILLED);
   assign error_ready = error_pending_q && state_q[error_part_q] == ST_RELOADING;
   assign error_drop  = error_pending_q && state_q[error_part_q] != ST_RELOADING;
-  assign end_ready   = end_pending_q && state_q[end_part_q] == ST_RELOADING && !reload_busy;
-  assign end_drop    = end_pending_q && state_q[end_part_q] != ST_RELOADING;
+  assign end_settled = end_pending_q && state_q[end_part_q] == ST_RELOADING && !reload_busy;
+  assign end_ready   = end_settled && pass_phase_q == PASS_NONE;
+  assign end_pass    = end_settled && pass_phase_q == PASS_RUN;
+  assign end_drop    = end_pending_q && (state_q[end_part_q] != ST_RELOADING || (pass_phase_q != PASS_NONE && pass_phase_q != PASS_RUN));
+
+  // The purge between passes returns to RELOADING, and the last one holds
+  // PURGING until the probe-stream head has moved.
+  assign pass_write     = pass_phase_q == PASS_TO_PURGE || pass_phase_q == PASS_TO_SPILL;
+  assign scan_ends_pass = scan_purge_q && scan_part_q == pass_part_q && pass_phase_q == PASS_PURGE;
+  assign scan_holds     = scan_ends_pass && pass_final_q;
 
   // Request stage. A request names the partition, its new state and whether
   // the epoch advances. The epoch itself is looked up in the write stage.
@@ -167,11 +209,13 @@ module hje_slice_resid
   logic [4:0]         request_part;
   logic [2:0]         request_state;
   logic               request_step;
+  logic               request_write;
   logic               request_valid_q;
   source_t            request_source_q;
   logic [4:0]         request_part_q;
   logic [2:0]         request_state_q;
   logic               request_step_q;
+  logic               request_write_q;
   logic               request_accept_q;
 
   always_comb begin
@@ -180,6 +224,7 @@ module hje_slice_resid
     request_part   = cmd_part_q;
     request_state  = (cmd_op_q == CMD_EVICT) ? ST_EVICTING : ST_RELOADING;
     request_step   = cmd_op_q == CMD_EVICT;
+    request_write  = 1'b1;
 
     if (error_ready) begin
       request_source = SRC_ERROR;
@@ -189,13 +234,19 @@ module hje_slice_resid
     end else if (scan_phase_q == SCAN_END) begin
       request_source = SRC_SCAN;
       request_part   = scan_part;
-      request_state  = ST_SPILLED;
+      request_state  = scan_ends_pass ? ST_RELOADING : ST_SPILLED;
       request_step   = 1'b0;
+      request_write  = !scan_holds;
     end else if (end_ready) begin
       request_source = SRC_END;
       request_part   = end_part_q;
       request_state  = ST_RESIDENT;
       request_step   = 1'b1;
+    end else if (pass_write) begin
+      request_source = SRC_PASS;
+      request_part   = pass_part_q;
+      request_state  = (pass_phase_q == PASS_TO_PURGE) ? ST_PURGING : ST_SPILLED;
+      request_step   = 1'b0;
     end else if (!(cmd_wait_q && pipe_empty && clear_phase_q != CLR_EVENT)) begin
       request_valid = 1'b0;
     end
@@ -214,6 +265,7 @@ module hje_slice_resid
     request_part_q   <= request_part;
     request_state_q  <= request_state;
     request_step_q   <= request_step;
+    request_write_q  <= request_write;
     request_accept_q <= cmd_accept;
   end
 
@@ -230,15 +282,27 @@ module hje_slice_resid
   logic               error_take;
   logic               end_take;
   logic               scan_end_take;
+  logic               pass_take;
   logic               cmd_exec;
+  logic               overflow_pass;
+  logic               overflow_retry;
+  logic               overflow_write;
 
   assign request_take  = request_valid_q && !wrote_q && !overflow_pending;
   assign error_take    = request_take && request_source_q == SRC_ERROR;
   assign scan_end_take = request_take && request_source_q == SRC_SCAN;
   assign end_take      = request_take && request_source_q == SRC_END;
+  assign pass_take     = request_take && request_source_q == SRC_PASS;
   assign cmd_exec      = request_take && request_source_q == SRC_CMD;
 
-  assign write_valid = overflow_valid || (request_take && (request_source_q != SRC_CMD || request_accept_q));
+  // A reload overflow after the first insert of a pass leaves the partition
+  // RELOADING for the pass replay. One at the first insert of a later pass
+  // purges as in the first pass, but returns to RELOADING.
+  assign overflow_pass  = overflow_valid && overflow_reload && !overflow_first;
+  assign overflow_retry = overflow_valid && overflow_reload && overflow_first && pass_phase_q == PASS_RUN;
+  assign overflow_write = overflow_valid && !overflow_pass;
+
+  assign write_valid = overflow_write || (request_take && request_write_q && (request_source_q != SRC_CMD || request_accept_q));
   assign write_part  = overflow_pending ? overflow_part : request_part_q;
   assign write_state = overflow_pending ? (overflow_reload ? ST_PURGING : ST_EVICTING) : request_state_q;
 
@@ -340,7 +404,7 @@ module hje_slice_resid
       end
       if (reload_end) begin
         end_pending_q <= 1'b1;
-      end else if (end_take || end_drop) begin
+      end else if (end_take || end_pass || end_drop) begin
         end_pending_q <= 1'b0;
       end
     end
@@ -378,6 +442,13 @@ module hje_slice_resid
     end
   end
 
+  // The spill unit keeps the reload when the partition stays in passes
+  always_ff @(posedge clk) begin
+    if (overflow_valid && overflow_reload) begin
+      reload_abort_keep <= overflow_pass || overflow_retry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (overflow_valid) begin
       trunc_part <= overflow_part;
@@ -402,8 +473,6 @@ module hje_slice_resid
   logic [4:0]      scan_pick;
   logic            scan_pick_purge;
   logic [7:0]      scan_bucket_q;
-  logic [4:0]      scan_part_q;
-  logic            scan_purge_q;
 
   // The lowest wanted partition is found in two levels, inside each group of
   // eight and then among the four groups. Synthesis built a flat search over
@@ -488,11 +557,122 @@ module hje_slice_resid
   assign scan_last   = scan_bucket_q == 8'(BUCKETS - 1);
 
   // ==========================================================================
+  // Reload passes
+  // ==========================================================================
+  // One reload of the slice is in passes at a time. Between passes the spill
+  // unit replays the probe stream up to its limit, the partition is purged,
+  // and the next pass starts at the tuple that overflowed. A pass whose first
+  // insert overflows waits for an eviction in the slice to end, and a pass
+  // that reaches the end of the build stream ends the reload in SPILLED.
+  logic scan_end_pass;
+  logic pass_resume;
+
+  assign scan_end_pass = scan_end_take && scan_ends_pass;
+  assign pass_resume   = (scan_end_pass && !pass_final_q && !(pass_describe_q && !evict_seen_q))
+                      || (pass_phase_q == PASS_WAIT && evict_seen_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_phase_q <= PASS_NONE;
+    end else begin
+      case (pass_phase_q)
+        PASS_NONE: begin
+          if (overflow_pass) begin
+            pass_phase_q <= PASS_REPLAY;
+          end
+        end
+        PASS_REPLAY: begin
+          if (pass_replay_end) begin
+            pass_phase_q <= PASS_TO_PURGE;
+          end
+        end
+        PASS_TO_PURGE: begin
+          if (pass_take) begin
+            pass_phase_q <= PASS_PURGE;
+          end
+        end
+        PASS_PURGE: begin
+          if (scan_end_pass) begin
+            if (pass_final_q) begin
+              pass_phase_q <= PASS_RELEASE;
+            end else if (pass_describe_q && !evict_seen_q) begin
+              pass_phase_q <= PASS_WAIT;
+            end else begin
+              pass_phase_q <= PASS_RUN;
+            end
+          end
+        end
+        PASS_WAIT: begin
+          if (evict_seen_q) begin
+            pass_phase_q <= PASS_RUN;
+          end
+        end
+        PASS_RUN: begin
+          if (overflow_pass || end_pass) begin
+            pass_phase_q <= PASS_REPLAY;
+          end else if (overflow_retry) begin
+            pass_phase_q <= PASS_PURGE;
+          end
+        end
+        PASS_RELEASE: begin
+          if (pass_release_end) begin
+            pass_phase_q <= PASS_TO_SPILL;
+          end
+        end
+        default: begin
+          if (pass_take) begin
+            pass_phase_q <= PASS_NONE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_phase_q == PASS_NONE && overflow_pass) begin
+      pass_part_q <= overflow_part;
+    end
+    if (overflow_pass) begin
+      pass_final_q <= 1'b0;
+    end else if (end_pass) begin
+      pass_final_q <= 1'b1;
+    end
+    if (overflow_retry) begin
+      pass_describe_q <= 1'b1;
+    end else if (scan_end_pass) begin
+      pass_describe_q <= 1'b0;
+    end
+  end
+
+  // An eviction that ends after the overflow was found
+  always_ff @(posedge clk) begin
+    if (!rst_n || overflow_retry) begin
+      evict_seen_q <= 1'b0;
+    end else if (scan_end_take && !scan_purge_q) begin
+      evict_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_replay  <= 1'b0;
+      pass_start   <= 1'b0;
+      pass_release <= 1'b0;
+    end else begin
+      pass_replay  <= overflow_pass || end_pass;
+      pass_start   <= pass_resume;
+      pass_release <= scan_end_pass && pass_final_q;
+    end
+  end
+
+  // ==========================================================================
   // Reload overflow report
   // ==========================================================================
   // The full bucket is described when the purge scan reads it, before the
   // purge removes the reload's own tuples from it. The report goes out with
-  // the return to SPILLED, when a new RELOAD can be accepted.
+  // the return to SPILLED, when a new RELOAD can be accepted, or to RELOADING
+  // for a pass that inserted nothing. An overflow after the first insert of
+  // a pass is not reported.
   logic       report_pending_q;
   logic [4:0] report_part_q;
   logic [7:0] report_bucket_q;
@@ -505,7 +685,7 @@ module hje_slice_resid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_pending_q <= 1'b0;
-    end else if (overflow_valid && overflow_reload) begin
+    end else if (overflow_valid && overflow_reload && overflow_first) begin
       report_pending_q <= 1'b1;
     end else if (report_send) begin
       report_pending_q <= 1'b0;
@@ -513,7 +693,7 @@ module hje_slice_resid
   end
 
   always_ff @(posedge clk) begin
-    if (overflow_valid && overflow_reload) begin
+    if (overflow_valid && overflow_reload && overflow_first) begin
       report_part_q   <= overflow_part;
       report_bucket_q <= overflow_bucket;
     end
@@ -638,6 +818,18 @@ module hje_slice_resid
         else $error("second reload end before the first was taken");
       assert (!(write_valid && clear_phase_q == CLR_EVENT))
         else $error("state change during the CLEAR events");
+      assert (!(pass_phase_q != PASS_NONE && state_q[pass_part_q] != ST_RELOADING && state_q[pass_part_q] != ST_PURGING))
+        else $error("partition in passes neither RELOADING nor PURGING");
+      assert (!(overflow_valid && overflow_reload && pass_phase_q != PASS_NONE && (pass_phase_q != PASS_RUN || overflow_part != pass_part_q)))
+        else $error("reload overflow outside a pass");
+      assert (!(pass_replay_end && pass_phase_q != PASS_REPLAY))
+        else $error("pass replay end outside a pass replay");
+      assert (!(pass_release_end && pass_phase_q != PASS_RELEASE))
+        else $error("probe release outside the end of the passes");
+      assert (!(pass_take && state_q[pass_part_q] != ((pass_phase_q == PASS_TO_PURGE) ? ST_RELOADING : ST_PURGING)))
+        else $error("pass state change from the wrong state");
+      assert (!(end_pass && end_part_q != pass_part_q))
+        else $error("pass end of another partition");
     end
   end
 

@@ -25,13 +25,23 @@ module hje_slice_spill
   input  logic                      reload_valid,
   input  logic [4:0]                reload_part,
   input  logic                      reload_abort,
+  input  logic                      reload_abort_keep,
   output logic                      reload_end,
   output logic                      reload_error,
   output logic [4:0]                reload_end_part,
 
+  // Reload passes
+  input  logic                      pass_replay,
+  input  logic                      pass_start,
+  input  logic                      pass_release,
+  output logic                      pass_replay_end,
+  output logic                      pass_release_end,
+
   // Injection into the pipeline
   output logic                      inj_valid,
   output logic                      inj_build,
+  output logic                      inj_pass,
+  output logic                      inj_first,
   output logic [4:0]                inj_part,
   output logic [TUPLE_W-1:0]        inj_data,
   input  logic                      inj_take,
@@ -106,6 +116,12 @@ module hje_slice_spill
   logic                   finish_valid;
   logic [4:0]             finish_part;
   logic [STREAMS-1:0]     stream_nonempty;
+  logic                   limit_write;
+  logic [4:0]             limit_write_part;
+  logic [22:0]            limit_write_value;
+  logic                   limit_busy;
+  logic [4:0]             limit_read_part;
+  logic [22:0]            limit_read_value;
 
   logic                   fetch_active;
   logic                   fetch_flush;
@@ -164,10 +180,15 @@ module hje_slice_spill
     .head_write        (head_write),
     .head_write_part   (head_write_part),
     .head_write_value  (head_write_value),
+    .limit_write       (limit_write),
+    .limit_write_part  (limit_write_part),
+    .limit_write_value (limit_write_value),
     .tail_read_stream  (port_stream),
     .tail_read_value   (tail_read_value),
     .head_read_part    (head_read_part),
     .head_read_value   (head_read_value),
+    .limit_read_part   (limit_read_part),
+    .limit_read_value  (limit_read_value),
     .stream_nonempty   (stream_nonempty)
   );
 
@@ -183,6 +204,12 @@ module hje_slice_spill
     .app_ready          (app_ready),
     .trunc_valid        (trunc_valid),
     .trunc_part         (trunc_part),
+    .limit_start        (reload_valid),
+    .limit_part         (reload_part),
+    .limit_write        (limit_write),
+    .limit_write_part   (limit_write_part),
+    .limit_write_value  (limit_write_value),
+    .limit_busy         (limit_busy),
     .port_stream        (port_stream),
     .port_fetch         (port_fetch),
     .tail_read_value    (tail_read_value),
@@ -285,13 +312,24 @@ module hje_slice_spill
     .reload_valid        (reload_valid),
     .reload_part         (reload_part),
     .reload_abort        (reload_abort),
+    .reload_abort_keep   (reload_abort_keep),
     .trunc_valid         (trunc_valid),
     .trunc_part          (trunc_part),
     .reload_end          (reload_end),
     .reload_error        (reload_error),
     .reload_end_part     (reload_end_part),
+    .pass_replay         (pass_replay),
+    .pass_start          (pass_start),
+    .pass_release        (pass_release),
+    .pass_replay_end     (pass_replay_end),
+    .pass_release_end    (pass_release_end),
+    .limit_read_part     (limit_read_part),
+    .limit_read_value    (limit_read_value),
+    .limit_busy          (limit_busy),
     .inj_valid           (inj_valid),
     .inj_build           (inj_build),
+    .inj_pass            (inj_pass),
+    .inj_first           (inj_first),
     .inj_part            (inj_part),
     .inj_data            (inj_data),
     .inj_take            (inj_take),

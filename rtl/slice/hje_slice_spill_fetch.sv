@@ -15,15 +15,28 @@ module hje_slice_spill_fetch
   input  logic                      reload_valid,
   input  logic [4:0]                reload_part,
   input  logic                      reload_abort,
+  input  logic                      reload_abort_keep,
   input  logic                      trunc_valid,
   input  logic [4:0]                trunc_part,
   output logic                      reload_end,
   output logic                      reload_error,
   output logic [4:0]                reload_end_part,
 
+  // Reload passes
+  input  logic                      pass_replay,
+  input  logic                      pass_start,
+  input  logic                      pass_release,
+  output logic                      pass_replay_end,
+  output logic                      pass_release_end,
+  output logic [4:0]                limit_read_part,
+  input  logic [22:0]               limit_read_value,
+  input  logic                      limit_busy,
+
   // Injection
   output logic                      inj_valid,
   output logic                      inj_build,
+  output logic                      inj_pass,
+  output logic                      inj_first,
   output logic [4:0]                inj_part,
   output logic [TUPLE_W-1:0]        inj_data,
   input  logic                      inj_take,
@@ -69,11 +82,29 @@ module hje_slice_spill_fetch
   input  logic                      fetch_responses_due
 );
 
-  localparam logic [2:0] F_IDLE  = 3'd0;
-  localparam logic [2:0] F_HEAD  = 3'd1;
-  localparam logic [2:0] F_PREP  = 3'd2;
-  localparam logic [2:0] F_RUN   = 3'd3;
-  localparam logic [2:0] F_DRAIN = 3'd4;
+  // Assertions wait until this unit's reset has been held for eight cycles,
+  // since every flop, those of the reset chain included, starts at a random
+  // value in simulation. These flops have no load and synthesis drops them.
+  logic [3:0] reset_cycles = 4'd0;
+  logic       reset_seen   = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 4'd0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+    if (reset_cycles == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  localparam logic [2:0] F_IDLE    = 3'd0;
+  localparam logic [2:0] F_HEAD    = 3'd1;
+  localparam logic [2:0] F_PREP    = 3'd2;
+  localparam logic [2:0] F_RUN     = 3'd3;
+  localparam logic [2:0] F_DRAIN   = 3'd4;
+  localparam logic [2:0] F_RELEASE = 3'd5;
 
   localparam logic [1:0] I_CHECK  = 2'd0;
   localparam logic [1:0] I_READ   = 2'd1;
@@ -87,9 +118,23 @@ module hje_slice_spill_fetch
   logic [2:0]             fstate;
   logic [4:0]             part;
   logic                   reloading;
+  logic                   passing;
+  logic                   replaying;
   logic [LOCAL_PARTS-1:0] pending;
   logic                   settle;
   logic [4:0]             settle_part;
+
+  // Reload in passes: the reload's partition, the start of the current pass
+  // and the position of the last build taken, all in tuples
+  logic                   pass_active;
+  logic [4:0]             pass_part;
+  logic [22:0]            pass_from;
+  logic [22:0]            last_taken;
+  logic                   first_offer;
+  logic                   want_replay;
+  logic                   want_build;
+  logic                   want_release;
+  logic                   pass_job;
 
   // ---------------------------------------------------------------------------
   // Work selection
@@ -100,7 +145,7 @@ module hje_slice_spill_fetch
   logic [4:0]             replay_pick;
 
   always_comb begin
-    reload_startable = (|pending) && !settle;
+    reload_startable = (|pending) && !settle && !pass_active;
     reload_pick      = 5'd0;
     for (int p = LOCAL_PARTS - 1; p >= 0; p--) begin
       if (pending[p]) begin
@@ -128,11 +173,16 @@ module hje_slice_spill_fetch
     end
   end
 
-  assign fetch_active   = fstate != F_IDLE;
-  assign fetch_stream   = {part, !reloading};
-  assign head_read_part = part;
-  assign inj_build      = reloading;
-  assign inj_part       = part;
+  assign pass_job        = want_replay || want_build || want_release;
+  assign replaying       = !reloading && !passing;
+  assign fetch_active    = fstate != F_IDLE;
+  assign fetch_stream    = {part, !reloading};
+  assign head_read_part  = part;
+  assign limit_read_part = pass_part;
+  assign inj_build       = reloading;
+  assign inj_pass        = passing;
+  assign inj_first       = first_offer;
+  assign inj_part        = part;
 
   // ---------------------------------------------------------------------------
   // Read positions
@@ -168,15 +218,16 @@ module hje_slice_spill_fetch
     part_resident <= (fstate == F_IDLE) || resident[part];
   end
 
-  // A queued reload preempts a replay only once the offered probe has been
-  // taken, because a probe is withdrawn only when its partition leaves
-  // RESIDENT.
+  // A queued reload or pass preempts a replay only once the offered probe has
+  // been taken, because a probe is withdrawn only when its partition leaves
+  // RESIDENT. A failed read of a later pass is repeated, because probes have
+  // already met the tuples of earlier passes.
   logic preempt;
 
   always_comb begin
-    read_failed = reloading && r_done && r_done_error;
-    preempt     = !reloading && reload_startable;
-    pause       = !reloading && (!part_resident || (preempt && !inj_valid));
+    read_failed = reloading && !pass_active && r_done && r_done_error;
+    preempt     = replaying && (reload_startable || pass_job);
+    pause       = replaying && (!part_resident || (preempt && !inj_valid));
     stop        = clearing || pause || (reloading && (reload_abort || read_failed));
   end
 
@@ -216,14 +267,22 @@ module hje_slice_spill_fetch
     // check is repeated at the decision.
     send_read    = running && !retry && (read_step == I_DECIDE) && tail_moved && read_clear;
     finish       = running && (read_step == I_DECIDE) && !tail_moved && buffers_free
-                && (reloading || (!fetch_owned && !fetch_queued && !tail_pending));
+                && (!replaying || (!fetch_owned && !fetch_queued && !tail_pending));
 
     ar_request = (running && retry && !fetch_writing && !fetch_responses_due) || send_read;
     ar_slot    = retry ? buffer_slot[retry_buffer] : read_slot[15:0];
     ar_buffer  = retry ? retry_buffer : fill_buffer;
   end
 
-  assign finish_valid = finish && !reloading;
+  // The end of the passes moves the probe-stream head to the limit, and
+  // empties the stream when nothing was appended after the limit.
+  logic release_step;
+  logic release_empty;
+
+  assign release_step  = (fstate == F_RELEASE) && (read_step != I_CHECK) && tail_port_fetch && !tail_pending;
+  assign release_empty = (tail_read_value == limit_read_value) && !fetch_owned && !fetch_queued;
+
+  assign finish_valid = (finish && replaying) || (release_step && release_empty);
   assign finish_part  = part;
 
   // ---------------------------------------------------------------------------
@@ -265,11 +324,12 @@ module hje_slice_spill_fetch
     end
   end
 
-  // Replay head written back when a replay pauses
-  assign head_write       = (fstate != F_IDLE) && (fstate != F_HEAD) && (fstate != F_DRAIN)
-                         && !reloading && stop;
+  // Replay head written back when a replay pauses. A pass replay leaves the
+  // head where it is.
+  assign head_write       = ((fstate == F_PREP || fstate == F_RUN) && replaying && stop)
+                         || (release_step && !release_empty);
   assign head_write_part  = part;
-  assign head_write_value = {take_slot_next, take_index_next[5:0]};
+  assign head_write_value = release_step ? limit_read_value : {take_slot_next, take_index_next[5:0]};
 
   hje_clock_gate u_offer_gate (
     .clk     (clk),
@@ -289,8 +349,16 @@ module hje_slice_spill_fetch
     if (!rst_n) begin
       fstate          <= F_IDLE;
       reloading       <= 1'b0;
+      passing         <= 1'b0;
       pending         <= '0;
       settle          <= 1'b0;
+      pass_active     <= 1'b0;
+      want_replay     <= 1'b0;
+      want_build      <= 1'b0;
+      want_release    <= 1'b0;
+      first_offer     <= 1'b0;
+      pass_replay_end <= 1'b0;
+      pass_release_end <= 1'b0;
       read_step      <= I_CHECK;
       fill_buffer     <= 1'b0;
       inject_buffer   <= 1'b0;
@@ -301,13 +369,19 @@ module hje_slice_spill_fetch
       reload_end      <= 1'b0;
       reload_error    <= 1'b0;
     end else begin
-      reload_end   <= 1'b0;
-      reload_error <= 1'b0;
+      reload_end       <= 1'b0;
+      reload_error     <= 1'b0;
+      pass_replay_end  <= 1'b0;
+      pass_release_end <= 1'b0;
 
       // Reload requests and the settling reload
       if (clearing) begin
-        pending <= '0;
-        settle  <= 1'b0;
+        pending      <= '0;
+        settle       <= 1'b0;
+        pass_active  <= 1'b0;
+        want_replay  <= 1'b0;
+        want_build   <= 1'b0;
+        want_release <= 1'b0;
       end else begin
         if (reload_valid) begin
           pending[reload_part] <= 1'b1;
@@ -318,17 +392,41 @@ module hje_slice_spill_fetch
           pending[part] <= 1'b0;
         end
         // A truncation shows that the partition was RESIDENT in between.
-        if (settle && (resident[settle_part] || reload_abort
+        if (settle && (resident[settle_part] || reload_abort || pass_replay
                        || (trunc_valid && (trunc_part == settle_part)))) begin
           settle <= 1'b0;
         end
         if (finish && reloading) begin
           settle <= 1'b1;
         end
+
+        // Pass requests, each served once the fetch is idle
+        if (reload_abort && reload_abort_keep) begin
+          pass_active <= 1'b1;
+        end
+        if (pass_replay) begin
+          want_replay <= 1'b1;
+        end
+        if (pass_start) begin
+          want_build <= 1'b1;
+        end
+        if (pass_release) begin
+          want_release <= 1'b1;
+        end
+        if (release_step) begin
+          pass_active      <= 1'b0;
+          pass_release_end <= 1'b1;
+        end
       end
 
       if (finish && reloading) begin
         reload_end <= 1'b1;
+      end
+      if (finish && passing) begin
+        pass_replay_end <= 1'b1;
+      end
+      if (taken && reloading) begin
+        first_offer <= 1'b0;
       end
       if ((fstate == F_RUN) && read_failed && !reload_abort && !clearing) begin
         reload_error <= 1'b1;
@@ -391,18 +489,44 @@ module hje_slice_spill_fetch
         endcase
       end
 
-      // Sequence
+      // Sequence. The pass replay waits until the limit of its reload has
+      // been recorded.
       case (fstate)
         F_IDLE: begin
           read_step <= I_CHECK;
           if (!clearing) begin
-            if (reload_startable) begin
-              fstate    <= F_PREP;
-              reloading <= 1'b1;
-            end else if (|candidate) begin
+            if (want_release) begin
+              fstate       <= F_RELEASE;
+              reloading    <= 1'b0;
+              passing      <= 1'b0;
+              want_release <= 1'b0;
+            end else if (want_replay && !limit_busy) begin
+              fstate      <= F_HEAD;
+              reloading   <= 1'b0;
+              passing     <= 1'b1;
+              want_replay <= 1'b0;
+            end else if (want_build) begin
+              fstate      <= F_PREP;
+              reloading   <= 1'b1;
+              passing     <= 1'b0;
+              want_build  <= 1'b0;
+              first_offer <= 1'b1;
+            end else if (reload_startable) begin
+              fstate      <= F_PREP;
+              reloading   <= 1'b1;
+              passing     <= 1'b0;
+              first_offer <= 1'b1;
+            end else if ((|candidate) && !want_replay) begin
               fstate    <= F_HEAD;
               reloading <= 1'b0;
+              passing   <= 1'b0;
             end
+          end
+        end
+        F_RELEASE: begin
+          read_step <= I_READ;
+          if (release_step) begin
+            fstate <= F_IDLE;
           end
         end
         F_HEAD: begin
@@ -440,17 +564,23 @@ module hje_slice_spill_fetch
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if ((fstate == F_IDLE) && !clearing) begin
-      part <= reload_startable ? reload_pick : replay_pick;
+      if (pass_job) begin
+        part <= pass_part;
+      end else begin
+        part <= reload_startable ? reload_pick : replay_pick;
+      end
     end
     if (settle == 1'b0) begin
       settle_part <= part;
     end
 
+    // A reload starts at the start of its pass, which is tuple 0 outside
+    // passes
     if (fstate == F_IDLE) begin
-      read_slot  <= '0;
-      read_index <= '0;
-      take_slot  <= '0;
-      take_index <= '0;
+      read_slot  <= pass_from[22:6];
+      read_index <= pass_from[5:0];
+      take_slot  <= pass_from[22:6];
+      take_index <= {1'b0, pass_from[5:0]};
     end else if (fstate == F_HEAD) begin
       read_slot  <= head_read_value[22:6];
       read_index <= head_read_value[5:0];
@@ -469,8 +599,9 @@ module hje_slice_spill_fetch
       end
     end
 
+    // A pass replay ends at the limit
     if ((read_step == I_READ) && tail_port_fetch && !tail_pending) begin
-      tail_q <= tail_read_value;
+      tail_q <= passing ? limit_read_value : tail_read_value;
     end
 
     if (send_read) begin
@@ -484,6 +615,58 @@ module hje_slice_spill_fetch
     end
 
     reload_end_part <= part;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pass positions
+  // ---------------------------------------------------------------------------
+  // The next pass starts at the build that overflowed, which was the last one
+  // taken, because the pipeline takes no build after an overflow.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing || release_step) begin
+      pass_from <= '0;
+    end else if (reload_abort && reload_abort_keep) begin
+      pass_from <= last_taken;
+    end
+  end
+
+  logic taken_clk;
+
+  hje_clock_gate u_taken_gate (
+    .clk     (clk),
+    .enable  (taken && reloading),
+    .test_en (scan_en),
+    .gclk    (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    last_taken <= {take_slot, take_index[5:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if ((fstate == F_IDLE) && !clearing && !pass_job && reload_startable) begin
+      pass_part <= reload_pick;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(head_write && passing))
+        else $error("probe-stream head moved during a pass replay");
+      assert (!(finish_valid && passing))
+        else $error("probe stream emptied during a pass replay");
+      assert (!(reload_abort && reload_abort_keep && last_taken < pass_from))
+        else $error("pass start moved backwards");
+      assert (!(taken && passing && ({take_slot, take_index[5:0]} >= limit_read_value)))
+        else $error("pass probe at or beyond the limit");
+      assert (!(passing && fetch_active && part != pass_part))
+        else $error("pass replay of another partition");
+      assert (!(fetch_active && reloading && pass_active && part != pass_part))
+        else $error("reload of another partition during passes");
+    end
   end
 
 endmodule

@@ -20,6 +20,14 @@ module hje_slice_spill_pages
   input  logic                  trunc_valid,
   input  logic [4:0]            trunc_part,
 
+  // Probe-stream tail recorded at a RELOAD
+  input  logic                  limit_start,
+  input  logic [4:0]            limit_part,
+  output logic                  limit_write,
+  output logic [4:0]            limit_write_part,
+  output logic [22:0]           limit_write_value,
+  output logic                  limit_busy,
+
   // Stream table
   output logic [5:0]            port_stream,
   output logic                  port_fetch,
@@ -344,14 +352,16 @@ module hje_slice_spill_pages
   logic start_take;
   logic do_take;
 
+  logic limit_hold;
+
   assign stall     = trunc_q || clearing || early_close;
   assign bank_busy = bank_fixed[hit_page[1]] || stage_bank_write[hit_page[1]];
 
   always_comb begin
-    proceed      = head_valid && !take_mode && hit_any && !stall && !(hit_next[0] && bank_busy);
+    proceed      = head_valid && !take_mode && hit_any && !stall && !limit_hold && !(hit_next[0] && bank_busy);
     append_write = proceed && hit_next[0];
     full_close   = proceed && (hit_next == 7'd63);
-    miss         = head_valid && !take_mode && !hit_any && !stall;
+    miss         = head_valid && !take_mode && !hit_any && !stall && !limit_hold;
     start_take   = miss && usable_any && !fatal;
     do_take      = take_mode && !stall && !tail_pending && usable_any;
     pop          = proceed;
@@ -361,12 +371,25 @@ module hje_slice_spill_pages
   end
 
   // The table read port is addressed from a register. It holds the stream
-  // of a take while one is pending and the fetch stream otherwise.
+  // of a take while one is pending, the probe stream of a RELOAD while its
+  // tail is recorded, and the fetch stream otherwise.
+  logic       limit_wait;
+  logic [1:0] limit_ahead;
+  logic [4:0] limit_part_q;
+  logic [5:0] limit_stream;
+  logic       limit_read;
+  logic       port_limit;
+
+  assign limit_stream = {limit_part_q, 1'b1};
+  assign limit_read   = limit_wait && (limit_ahead == 2'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_fetch <= 1'b0;
+      port_limit <= 1'b0;
     end else begin
-      port_fetch <= !take_mode && !start_take;
+      port_fetch <= !take_mode && !start_take && !limit_read;
+      port_limit <= !take_mode && !start_take && limit_read;
     end
   end
 
@@ -374,7 +397,7 @@ module hje_slice_spill_pages
     if (start_take) begin
       port_stream <= head_stream;
     end else if (!take_mode) begin
-      port_stream <= fetch_stream;
+      port_stream <= limit_read ? limit_stream : fetch_stream;
     end
   end
 
@@ -551,6 +574,92 @@ module hje_slice_spill_pages
   assign tail_pending      = wb_valid || write_valid;
 
   // ---------------------------------------------------------------------------
+  // Probe-stream tail at a RELOAD
+  // ---------------------------------------------------------------------------
+  // The RELOAD is sent with the pipeline and the append register empty, so
+  // the probes of the partition still in the append queue came before it.
+  // Those are let through, later ones wait at the queue head, and the tail is
+  // then read from the open page of the stream or from the table once no
+  // write-back of the stream is on its way.
+  logic [1:0]  limit_queued;
+  logic        limit_pop;
+  logic [3:0]  limit_page;
+  logic [22:0] limit_page_value;
+  logic        limit_settled;
+  logic        limit_capture;
+
+  always_comb begin
+    limit_queued = 2'd0;
+    for (int i = 0; i < 2; i++) begin
+      if (queue_valid[i] && (queue_stream[i] == {limit_part, 1'b1})) begin
+        limit_queued = limit_queued + 2'd1;
+      end
+    end
+
+    limit_page_value = '0;
+    for (int k = 0; k < 4; k++) begin
+      limit_page[k] = open[k] && (page_stream[k] == limit_stream);
+      if (limit_page[k]) begin
+        limit_page_value = {slot[k], page_next[k][5:0]};
+      end
+    end
+  end
+
+  assign limit_hold    = limit_read && (head_stream == limit_stream);
+  assign limit_pop     = proceed && (head_stream == limit_stream);
+  assign limit_settled = !(wb_valid && (wb_stream == limit_stream)) && !(write_valid && (write_stream == limit_stream));
+  assign limit_capture = limit_read && port_limit && limit_settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      limit_wait <= 1'b0;
+    end else if (limit_start) begin
+      limit_wait <= 1'b1;
+    end else if (limit_capture) begin
+      limit_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_start) begin
+      limit_part_q <= limit_part;
+      limit_ahead  <= limit_queued - 2'(proceed && (head_stream == {limit_part, 1'b1}));
+    end else if (limit_pop && (limit_ahead != 2'd0)) begin
+      limit_ahead <= limit_ahead - 2'd1;
+    end
+  end
+
+  // The limit is written from a register, as the tail write-back is, because
+  // the 64-way tail read and the 32-way fan-out do not fit in one cycle.
+  logic        limit_write_q;
+  logic [22:0] limit_value_q;
+  logic        limit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_write_q <= 1'b0;
+    end else begin
+      limit_write_q <= limit_capture;
+    end
+  end
+
+  hje_clock_gate u_limit_gate (
+    .clk     (clk),
+    .enable  (limit_capture),
+    .test_en (scan_en),
+    .gclk    (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk) begin
+    limit_value_q <= (|limit_page) ? limit_page_value : tail_read_value;
+  end
+
+  assign limit_write       = limit_write_q;
+  assign limit_write_part  = limit_part_q;
+  assign limit_write_value = limit_value_q;
+  assign limit_busy        = limit_wait || limit_write_q;
+
+  // ---------------------------------------------------------------------------
   // Page SRAM banks
   // ---------------------------------------------------------------------------
   logic [1:0]            bank_ce;
@@ -598,10 +707,15 @@ module hje_slice_spill_pages
   bank1_single_use : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(w_read && w_read_page[1] && r_write));
 
-  // Truncation comes only as a partition leaves RESIDENT, when no build of
-  // it can be waiting to be appended.
-  trunc_behind_queue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    !(trunc_valid && queue_valid[0] && (queue_stream[0] == {trunc_part, 1'b0})));
+  // One RELOAD at a time records its limit. An open page never holds 64
+  // tuples, so its record gives the tail in slot and index.
+  limit_one_at_a_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(limit_start && limit_busy));
+
+  for (genvar k = 0; k < 4; k++) begin : g_open_check
+    open_below_64 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      !(open[k] && page_next[k][6]));
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     hje_ram_page u_ram (

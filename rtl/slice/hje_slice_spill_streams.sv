@@ -1,6 +1,6 @@
 // ============================================================================
 // hje_slice_spill_streams.sv
-// Stream tails, replay heads and empty flags
+// Stream tails, replay heads, reload limits and empty flags
 // ============================================================================
 
 module hje_slice_spill_streams
@@ -27,11 +27,18 @@ module hje_slice_spill_streams
   input  logic [4:0]             head_write_part,
   input  logic [22:0]            head_write_value,
 
+  // Probe-stream tail recorded at a RELOAD
+  input  logic                   limit_write,
+  input  logic [4:0]             limit_write_part,
+  input  logic [22:0]            limit_write_value,
+
   // Read ports
   input  logic [5:0]             tail_read_stream,
   output logic [22:0]            tail_read_value,
   input  logic [4:0]             head_read_part,
   output logic [22:0]            head_read_value,
+  input  logic [4:0]             limit_read_part,
+  output logic [22:0]            limit_read_value,
 
   output logic [STREAMS-1:0]     stream_nonempty
 );
@@ -42,10 +49,13 @@ module hje_slice_spill_streams
   logic [LOCAL_PARTS-1:0] head_zero;
   logic [22:0]            tail_q [STREAMS];
   logic [22:0]            head_q [LOCAL_PARTS];
+  logic [22:0]            limit_q [LOCAL_PARTS];
   logic [STREAMS-1:0]     tail_clk;
   logic [LOCAL_PARTS-1:0] head_clk;
+  logic [LOCAL_PARTS-1:0] limit_clk;
   logic [STREAMS-1:0]     tail_enable;
   logic [LOCAL_PARTS-1:0] head_enable;
+  logic [LOCAL_PARTS-1:0] limit_enable;
   logic [STREAMS-1:0]     zero_stream;
   logic [LOCAL_PARTS-1:0] zero_head;
 
@@ -59,7 +69,8 @@ module hje_slice_spill_streams
                     || (finish_valid && (i[0] == 1'b1) && (finish_part == i[5:1]));
     end
     for (int p = 0; p < LOCAL_PARTS; p++) begin
-      head_enable[p] = head_write && (head_write_part == 5'(p));
+      head_enable[p]  = head_write && (head_write_part == 5'(p));
+      limit_enable[p] = limit_write && (limit_write_part == 5'(p));
       zero_head[p]   = finish_valid && (finish_part == 5'(p));
     end
   end
@@ -80,7 +91,7 @@ module hje_slice_spill_streams
   assign stream_nonempty = ~stream_empty;
 
   // ---------------------------------------------------------------------------
-  // Tail and head values, one clock gate per entry
+  // Tail, head and limit values, one clock gate per entry
   // ---------------------------------------------------------------------------
   for (genvar i = 0; i < STREAMS; i++) begin : g_tail
     hje_clock_gate u_gate (
@@ -116,10 +127,28 @@ module hje_slice_spill_streams
     assign head_q[p] = value;
   end
 
+  for (genvar p = 0; p < LOCAL_PARTS; p++) begin : g_limit
+    hje_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (limit_enable[p]),
+      .test_en (scan_en),
+      .gclk    (limit_clk[p])
+    );
+
+    logic [22:0] value;
+
+    always_ff @(posedge limit_clk[p]) begin
+      value <= limit_write_value;
+    end
+
+    assign limit_q[p] = value;
+  end
+
   // ---------------------------------------------------------------------------
   // Read ports
   // ---------------------------------------------------------------------------
   assign tail_read_value = stream_empty[tail_read_stream] ? '0 : tail_q[tail_read_stream];
   assign head_read_value = head_zero[head_read_part] ? '0 : head_q[head_read_part];
+  assign limit_read_value = limit_q[limit_read_part];
 
 endmodule
