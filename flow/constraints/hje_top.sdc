@@ -140,15 +140,16 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
-# The raw rst_n also forces the valids and in_ready low through gates, since
-# AXI4 wants the valids low from the moment reset asserts. They must fall at
-# their pins within one core period of rst_n at its pin. The timer takes a
-# port's output delay off such a bound, so each bound is written as the core
-# period plus the output delay of its interface.
+# The raw rst_n also forces the valids, in_ready and the AXI readies low
+# through gates, since AXI4 wants the valids low from the moment reset
+# asserts and no port may accept a transfer while its logic is in reset. They
+# must fall at their pins within one core period of rst_n at its pin. The
+# timer takes a port's output delay off such a bound, so each bound is written
+# as the core period plus the output delay of its interface.
 set_max_delay [expr {$core_period + 284.0}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports in_ready]
 set_max_delay [expr {$core_period + 320.0}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports res_valid]
 set_max_delay [expr {$core_period + 355.0}] -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_ports {m_axi_arvalid m_axi_awvalid m_axi_wvalid}]
+  -to [get_ports {m_axi_arvalid m_axi_awvalid m_axi_wvalid m_axi_rready m_axi_bready}]
 
 # ============================================================================
 # Crossings between clk and apb_pclk
