@@ -149,10 +149,9 @@ module hje_slice
   logic                                reload_abort;
   logic                                reload_abort_keep;
   logic                                pass_replay;
+  logic                                pass_final;
   logic                                pass_start;
-  logic                                pass_release;
   logic                                pass_replay_end;
-  logic                                pass_release_end;
   logic                                reload_end;
   logic                                reload_error;
   logic [4:0]                          reload_end_part;
@@ -374,10 +373,9 @@ module hje_slice
     .reload_error     (reload_error),
     .reload_end_part  (reload_end_part),
     .pass_replay      (pass_replay),
+    .pass_final       (pass_final),
     .pass_start       (pass_start),
-    .pass_release     (pass_release),
     .pass_replay_end  (pass_replay_end),
-    .pass_release_end (pass_release_end),
     .clear_valid      (clear_valid),
     .clear_done       (clear_done)
   );
@@ -404,10 +402,9 @@ module hje_slice
     .reload_error    (reload_error),
     .reload_end_part (reload_end_part),
     .pass_replay     (pass_replay),
+    .pass_final      (pass_final),
     .pass_start      (pass_start),
-    .pass_release    (pass_release),
     .pass_replay_end (pass_replay_end),
-    .pass_release_end (pass_release_end),
     .inj_valid       (inj_valid),
     .inj_build       (inj_build),
     .inj_pass        (inj_pass),

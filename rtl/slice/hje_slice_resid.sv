@@ -68,10 +68,9 @@ module hje_slice_resid
   input  logic                              reload_error,
   input  logic [4:0]                        reload_end_part,
   output logic                              pass_replay,
+  output logic                              pass_final,
   output logic                              pass_start,
-  output logic                              pass_release,
   input  logic                              pass_replay_end,
-  input  logic                              pass_release_end,
   output logic                              clear_valid,
   input  logic                              clear_done
 );
@@ -133,9 +132,7 @@ module hje_slice_resid
     PASS_TO_PURGE,
     PASS_PURGE,
     PASS_WAIT,
-    PASS_RUN,
-    PASS_RELEASE,
-    PASS_TO_SPILL
+    PASS_RUN
   } pass_phase_t;
 
   clear_phase_t clear_phase_q;
@@ -180,9 +177,7 @@ module hje_slice_resid
   logic               end_drop;
   logic [2:0]         cmd_state;
   logic               cmd_accept;
-  logic               pass_write;
   logic               scan_ends_pass;
-  logic               scan_holds;
 
   // A reload in passes ends each later pass without a state change, so its
   // end is not a request. An end left behind by an overflow of the last
@@ -196,11 +191,9 @@ module hje_slice_resid
   assign end_pass    = end_settled && pass_phase_q == PASS_RUN;
   assign end_drop    = end_pending_q && (state_q[end_part_q] != ST_RELOADING || (pass_phase_q != PASS_NONE && pass_phase_q != PASS_RUN));
 
-  // The purge between passes returns to RELOADING, and the last one holds
-  // PURGING until the probe-stream head has moved.
-  assign pass_write     = pass_phase_q == PASS_TO_PURGE || pass_phase_q == PASS_TO_SPILL;
+  // The purge between passes returns to RELOADING, and the last one to
+  // SPILLED
   assign scan_ends_pass = scan_purge_q && scan_part_q == pass_part_q && pass_phase_q == PASS_PURGE;
-  assign scan_holds     = scan_ends_pass && pass_final_q;
 
   // Request stage. A request names the partition, its new state and whether
   // the epoch advances. The epoch itself is looked up in the write stage.
@@ -209,13 +202,11 @@ module hje_slice_resid
   logic [4:0]         request_part;
   logic [2:0]         request_state;
   logic               request_step;
-  logic               request_write;
   logic               request_valid_q;
   source_t            request_source_q;
   logic [4:0]         request_part_q;
   logic [2:0]         request_state_q;
   logic               request_step_q;
-  logic               request_write_q;
   logic               request_accept_q;
 
   always_comb begin
@@ -224,7 +215,6 @@ module hje_slice_resid
     request_part   = cmd_part_q;
     request_state  = (cmd_op_q == CMD_EVICT) ? ST_EVICTING : ST_RELOADING;
     request_step   = cmd_op_q == CMD_EVICT;
-    request_write  = 1'b1;
 
     if (error_ready) begin
       request_source = SRC_ERROR;
@@ -234,18 +224,17 @@ module hje_slice_resid
     end else if (scan_phase_q == SCAN_END) begin
       request_source = SRC_SCAN;
       request_part   = scan_part;
-      request_state  = scan_ends_pass ? ST_RELOADING : ST_SPILLED;
+      request_state  = (scan_ends_pass && !pass_final_q) ? ST_RELOADING : ST_SPILLED;
       request_step   = 1'b0;
-      request_write  = !scan_holds;
     end else if (end_ready) begin
       request_source = SRC_END;
       request_part   = end_part_q;
       request_state  = ST_RESIDENT;
       request_step   = 1'b1;
-    end else if (pass_write) begin
+    end else if (pass_phase_q == PASS_TO_PURGE) begin
       request_source = SRC_PASS;
       request_part   = pass_part_q;
-      request_state  = (pass_phase_q == PASS_TO_PURGE) ? ST_PURGING : ST_SPILLED;
+      request_state  = ST_PURGING;
       request_step   = 1'b0;
     end else if (!(cmd_wait_q && pipe_empty && clear_phase_q != CLR_EVENT)) begin
       request_valid = 1'b0;
@@ -265,7 +254,6 @@ module hje_slice_resid
     request_part_q   <= request_part;
     request_state_q  <= request_state;
     request_step_q   <= request_step;
-    request_write_q  <= request_write;
     request_accept_q <= cmd_accept;
   end
 
@@ -302,7 +290,7 @@ module hje_slice_resid
   assign overflow_retry = overflow_valid && overflow_reload && overflow_first && pass_phase_q == PASS_RUN;
   assign overflow_write = overflow_valid && !overflow_pass;
 
-  assign write_valid = overflow_write || (request_take && request_write_q && (request_source_q != SRC_CMD || request_accept_q));
+  assign write_valid = overflow_write || (request_take && (request_source_q != SRC_CMD || request_accept_q));
   assign write_part  = overflow_pending ? overflow_part : request_part_q;
   assign write_state = overflow_pending ? (overflow_reload ? ST_PURGING : ST_EVICTING) : request_state_q;
 
@@ -562,8 +550,12 @@ module hje_slice_resid
   // One reload of the slice is in passes at a time. Between passes the spill
   // unit replays the probe stream up to its limit, the partition is purged,
   // and the next pass starts at the tuple that overflowed. A pass whose first
-  // insert overflows waits for an eviction in the slice to end, and a pass
-  // that reaches the end of the build stream ends the reload in SPILLED.
+  // insert overflows waits for an eviction in the slice to end. After the
+  // replay of a pass that reaches the end of the build stream, the spill unit
+  // moves the probe-stream head to the limit, and the purge ends in SPILLED.
+  // The head moves ahead of the purge rather than after it, because nothing
+  // reads the probe stream meanwhile and the non-empty build stream keeps
+  // ctl_streams_empty low either way.
   logic scan_end_pass;
   logic pass_resume;
 
@@ -594,7 +586,7 @@ module hje_slice_resid
         PASS_PURGE: begin
           if (scan_end_pass) begin
             if (pass_final_q) begin
-              pass_phase_q <= PASS_RELEASE;
+              pass_phase_q <= PASS_NONE;
             end else if (pass_describe_q && !evict_seen_q) begin
               pass_phase_q <= PASS_WAIT;
             end else begin
@@ -607,21 +599,11 @@ module hje_slice_resid
             pass_phase_q <= PASS_RUN;
           end
         end
-        PASS_RUN: begin
+        default: begin
           if (overflow_pass || end_pass) begin
             pass_phase_q <= PASS_REPLAY;
           end else if (overflow_retry) begin
             pass_phase_q <= PASS_PURGE;
-          end
-        end
-        PASS_RELEASE: begin
-          if (pass_release_end) begin
-            pass_phase_q <= PASS_TO_SPILL;
-          end
-        end
-        default: begin
-          if (pass_take) begin
-            pass_phase_q <= PASS_NONE;
           end
         end
       endcase
@@ -655,15 +637,15 @@ module hje_slice_resid
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass_replay  <= 1'b0;
-      pass_start   <= 1'b0;
-      pass_release <= 1'b0;
+      pass_replay <= 1'b0;
+      pass_start  <= 1'b0;
     end else begin
-      pass_replay  <= overflow_pass || end_pass;
-      pass_start   <= pass_resume;
-      pass_release <= scan_end_pass && pass_final_q;
+      pass_replay <= overflow_pass || end_pass;
+      pass_start  <= pass_resume;
     end
   end
+
+  assign pass_final = pass_final_q;
 
   // ==========================================================================
   // Reload overflow report
@@ -824,10 +806,8 @@ module hje_slice_resid
         else $error("reload overflow outside a pass");
       assert (!(pass_replay_end && pass_phase_q != PASS_REPLAY))
         else $error("pass replay end outside a pass replay");
-      assert (!(pass_release_end && pass_phase_q != PASS_RELEASE))
-        else $error("probe release outside the end of the passes");
-      assert (!(pass_take && state_q[pass_part_q] != ((pass_phase_q == PASS_TO_PURGE) ? ST_RELOADING : ST_PURGING)))
-        else $error("pass state change from the wrong state");
+      assert (!(pass_take && state_q[pass_part_q] != ST_RELOADING))
+        else $error("purge between passes from a state other than RELOADING");
       assert (!(end_pass && end_part_q != pass_part_q))
         else $error("pass end of another partition");
     end

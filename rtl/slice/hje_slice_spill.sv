@@ -32,10 +32,9 @@ module hje_slice_spill
 
   // Reload passes
   input  logic                      pass_replay,
+  input  logic                      pass_final,
   input  logic                      pass_start,
-  input  logic                      pass_release,
   output logic                      pass_replay_end,
-  output logic                      pass_release_end,
 
   // Injection into the pipeline
   output logic                      inj_valid,
@@ -319,10 +318,9 @@ module hje_slice_spill
     .reload_error        (reload_error),
     .reload_end_part     (reload_end_part),
     .pass_replay         (pass_replay),
+    .pass_final          (pass_final),
     .pass_start          (pass_start),
-    .pass_release        (pass_release),
     .pass_replay_end     (pass_replay_end),
-    .pass_release_end    (pass_release_end),
     .limit_read_part     (limit_read_part),
     .limit_read_value    (limit_read_value),
     .limit_busy          (limit_busy),

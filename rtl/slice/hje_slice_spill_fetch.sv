@@ -24,10 +24,9 @@ module hje_slice_spill_fetch
 
   // Reload passes
   input  logic                      pass_replay,
+  input  logic                      pass_final,
   input  logic                      pass_start,
-  input  logic                      pass_release,
   output logic                      pass_replay_end,
-  output logic                      pass_release_end,
   output logic [4:0]                limit_read_part,
   input  logic [22:0]               limit_read_value,
   input  logic                      limit_busy,
@@ -133,7 +132,7 @@ module hje_slice_spill_fetch
   logic                   first_offer;
   logic                   want_replay;
   logic                   want_build;
-  logic                   want_release;
+  logic                   final_replay;
   logic                   pass_job;
 
   // ---------------------------------------------------------------------------
@@ -173,7 +172,7 @@ module hje_slice_spill_fetch
     end
   end
 
-  assign pass_job        = want_replay || want_build || want_release;
+  assign pass_job        = want_replay || want_build;
   assign replaying       = !reloading && !passing;
   assign fetch_active    = fstate != F_IDLE;
   assign fetch_stream    = {part, !reloading};
@@ -274,8 +273,8 @@ module hje_slice_spill_fetch
     ar_buffer  = retry ? retry_buffer : fill_buffer;
   end
 
-  // The end of the passes moves the probe-stream head to the limit, and
-  // empties the stream when nothing was appended after the limit.
+  // The replay of the last pass moves the probe-stream head to the limit,
+  // and empties the stream when nothing was appended after the limit.
   logic release_step;
   logic release_empty;
 
@@ -355,10 +354,8 @@ module hje_slice_spill_fetch
       pass_active     <= 1'b0;
       want_replay     <= 1'b0;
       want_build      <= 1'b0;
-      want_release    <= 1'b0;
       first_offer     <= 1'b0;
       pass_replay_end <= 1'b0;
-      pass_release_end <= 1'b0;
       read_step      <= I_CHECK;
       fill_buffer     <= 1'b0;
       inject_buffer   <= 1'b0;
@@ -369,10 +366,9 @@ module hje_slice_spill_fetch
       reload_end      <= 1'b0;
       reload_error    <= 1'b0;
     end else begin
-      reload_end       <= 1'b0;
-      reload_error     <= 1'b0;
-      pass_replay_end  <= 1'b0;
-      pass_release_end <= 1'b0;
+      reload_end      <= 1'b0;
+      reload_error    <= 1'b0;
+      pass_replay_end <= 1'b0;
 
       // Reload requests and the settling reload
       if (clearing) begin
@@ -381,7 +377,6 @@ module hje_slice_spill_fetch
         pass_active  <= 1'b0;
         want_replay  <= 1'b0;
         want_build   <= 1'b0;
-        want_release <= 1'b0;
       end else begin
         if (reload_valid) begin
           pending[reload_part] <= 1'b1;
@@ -410,19 +405,15 @@ module hje_slice_spill_fetch
         if (pass_start) begin
           want_build <= 1'b1;
         end
-        if (pass_release) begin
-          want_release <= 1'b1;
-        end
         if (release_step) begin
-          pass_active      <= 1'b0;
-          pass_release_end <= 1'b1;
+          pass_active <= 1'b0;
         end
       end
 
       if (finish && reloading) begin
         reload_end <= 1'b1;
       end
-      if (finish && passing) begin
+      if ((finish && passing && !final_replay) || release_step) begin
         pass_replay_end <= 1'b1;
       end
       if (taken && reloading) begin
@@ -495,12 +486,7 @@ module hje_slice_spill_fetch
         F_IDLE: begin
           read_step <= I_CHECK;
           if (!clearing) begin
-            if (want_release) begin
-              fstate       <= F_RELEASE;
-              reloading    <= 1'b0;
-              passing      <= 1'b0;
-              want_release <= 1'b0;
-            end else if (want_replay && !limit_busy) begin
+            if (want_replay && !limit_busy) begin
               fstate      <= F_HEAD;
               reloading   <= 1'b0;
               passing     <= 1'b1;
@@ -542,6 +528,8 @@ module hje_slice_spill_fetch
         F_RUN: begin
           if (stop) begin
             fstate <= F_DRAIN;
+          end else if (finish && passing && final_replay) begin
+            fstate <= F_RELEASE;
           end else if (finish) begin
             fstate <= F_IDLE;
           end
@@ -647,6 +635,9 @@ module hje_slice_spill_fetch
     if ((fstate == F_IDLE) && !clearing && !pass_job && reload_startable) begin
       pass_part <= reload_pick;
     end
+    if (pass_replay) begin
+      final_replay <= pass_final;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -654,9 +645,9 @@ module hje_slice_spill_fetch
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(head_write && passing))
+      assert (!(head_write && passing && fstate != F_RELEASE))
         else $error("probe-stream head moved during a pass replay");
-      assert (!(finish_valid && passing))
+      assert (!(finish_valid && passing && fstate != F_RELEASE))
         else $error("probe stream emptied during a pass replay");
       assert (!(reload_abort && reload_abort_keep && last_taken < pass_from))
         else $error("pass start moved backwards");
