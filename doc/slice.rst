@@ -211,13 +211,22 @@ Signal                 From  Behaviour
 ``reload_abort``       A     Registered pulse, one cycle after the reload
                              insert that found its bucket full. It may follow
                              ``reload_end``
+``reload_abort_keep``  A     With ``reload_abort``, high when the reload goes
+                             on in passes (section 5.4)
+``pass_replay``,       A     Registered pulse, replay the probe stream up to
+``pass_final``               the limit. ``pass_final`` marks the last pass,
+                             after whose replay the probes are released
+``pass_start``         A     Registered pulse, start the next pass
+``pass_replay_end``    B     Pulse, the pass replay (and the release) ended
+``inj_pass``,          B     Offer flags: a pass probe, the first build of a
+``inj_first``                pass
 ``inj_take``           A     Combinational, late in the cycle. An offer is not
                              considered in the cycle after a take
 ``resident``           A     Decoded from the state registers
 ``clear_valid``        A     Registered pulse, sent once the slice has drained
                              (section 5.6)
-``reload_end``,        B     Ignored for a partition that is not RELOADING
-``reload_error``
+``reload_end``,        B     Ignored for a partition that is not RELOADING,
+``reload_error``             and after an overflow that keeps it RELOADING
 ``fatal``              B     Stops decisions of ``tup_`` tuples
 =====================  ====  ==================================================
 
@@ -272,6 +281,7 @@ Reload build        RELOADING                Insert, whatever the tag
 Reload build        Any other                None, not taken
 Replay probe        RESIDENT                 Probe, with no tag check
 Replay probe        Any other                None, not taken
+Pass probe          Any                      Probe, with no tag check
 Scan step           EVICTING, PURGING        Scan of one bucket
 ==================  =======================  ==================================
 
@@ -279,8 +289,12 @@ A probe reads every slot of its bucket and gives one result per matching
 valid slot, one per cycle from stage 3. An insert writes the lowest free slot.
 An insert that finds its bucket full is an overflow (section 5.1), and its
 tuple is then appended to the build stream if it came from ``tup_``, or
-dropped if it was a reload build. Appends leave from stage 3 through the
-append register, so the spill unit receives them in decision order.
+dropped if it was a reload build. A reload build is not taken in the cycle
+after a reload overflow, because the partition may stay RELOADING and the
+spill unit withdraws its offer only then. A replay or pass probe is never
+appended. Appends leave from stage 3 through the append register, so the
+spill unit receives them in decision order. The first-build flag of a reload
+insert is carried to stage 2 with it.
 
 3.3 Table occupancy and hazards
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,21 +381,34 @@ EVICT command                   RESIDENT    EVICTING    +1     ``trunc_valid``
 Insert from ``tup_`` overflows  RESIDENT    EVICTING    +1     ``trunc_valid``,
                                                                tuple appended
 RELOAD command                  SPILLED     RELOADING   kept   ``reload_valid``
-Reload insert overflows         RELOADING   PURGING     kept   ``reload_abort``,
-                                                               report armed
-``reload_error``                RELOADING   PURGING     kept
-``reload_end``, no reload       RELOADING   RESIDENT    +1
-insert left in decision or
-stage 2
+Reload insert overflows, first  RELOADING   PURGING     kept   ``reload_abort``,
+of the first pass                                              report armed
+Reload insert overflows, first  RELOADING   PURGING     kept   ``reload_abort``
+of a later pass                                                kept, report
+                                                               armed
+Reload insert overflows, not    RELOADING   none        none   ``reload_abort``
+first of its pass                                              kept,
+                                                               ``pass_replay``
+``reload_error`` (first pass)   RELOADING   PURGING     kept
+``reload_end`` of the first     RELOADING   RESIDENT    +1
+pass, no reload insert left in
+decision or stage 2
+``reload_end`` of a later pass  RELOADING   none        none   ``pass_replay``
+                                                               (last)
+``pass_replay_end``             RELOADING   PURGING     kept
 Last eviction step done         EVICTING    SPILLED     kept
 Last purge step done            PURGING     SPILLED     kept   Overflow report
+Last purge step done, between   PURGING     RELOADING   kept   Overflow report
+passes                                                         if armed,
+                                                               ``pass_start``
+                                                               or wait
 CLEAR                           Any         RESIDENT    0      32 events
 ==============================  ==========  ==========  =====  ================
 
 An overflow is written in the cycle its insert leaves stage 2, in which no
 decision is made. Every other change is chosen one cycle ahead in the order
-read error, scan end, reload end, command, and is formed again if any state
-was written in between.
+read error, scan end, reload end, pass, command, and is formed again if any
+state was written in between.
 
 5.2 Commands
 ~~~~~~~~~~~~
@@ -413,23 +440,48 @@ time. Others wait in EVICTING or PURGING.
 ~~~~~~~~~~~~~~~~~~~~
 
 RELOADING holds every build of the partition at the input and sends
-``reload_valid``. Reload builds are inserted as they are offered. If one finds
-its bucket full, the partition becomes PURGING and ``reload_abort`` is sent.
-The same follows a ``reload_error``. The purge is a scan that clears every
-slot of the partition without appending. All of them came from this reload,
-because the partition was SPILLED before it. The state then returns to
-SPILLED with its epoch unchanged.
+``reload_valid``. The spill unit then records the tail of the partition's
+probe stream as the reload's limit. Reload builds are inserted as they are
+offered, the first pass from the first tuple of the build stream. After
+``reload_end`` the partition becomes RESIDENT once the last reload insert has
+left stage 2 without an overflow.
 
-After ``reload_end`` the partition becomes RESIDENT once the last reload
-insert has left stage 2 without an overflow. An overflow of that last insert
-still turns the reload into a purge.
+An overflow of a reload insert other than the first of its pass leaves the
+partition RELOADING and starts passes. ``reload_abort`` is sent with
+``reload_abort_keep``, and ``pass_replay`` follows. The spill unit replays the
+probe stream from its head to the limit, and each pass probe is looked up in
+the table whatever the partition's state and the probe's tag. After
+``pass_replay_end`` the partition becomes PURGING, the purge scan removes
+every tuple of the partition, and the state returns to RELOADING. The next
+pass starts at the build that overflowed (``pass_start``). A later pass that
+reaches the end of the build stream is followed by a pass replay, after which
+the spill unit moves the head of the probe stream to the limit, and by a
+purge that ends in SPILLED. The epoch is unchanged throughout and no overflow
+is reported. Builds of the partition stay held until the end of the last
+pass, and only one partition of the slice is in passes at a time.
+
+An overflow of the first insert of the first pass, or a ``reload_error`` in
+the first pass, sets PURGING and sends ``reload_abort`` alone. The purge is a
+scan that clears every slot of the partition without appending. All of them
+came from this reload, because the partition was SPILLED before it. The state
+then returns to SPILLED with its epoch unchanged. An overflow of the first
+insert of a later pass also sets PURGING and arms the report, but the purge
+returns to RELOADING. The next pass then starts at the same build once an
+eviction in the slice has ended after the overflow (an EVICTING partition
+became SPILLED). A failed read in a later pass is retried by the spill unit.
 
 The overflow report is captured when the purge reads the full bucket, before
 it removes the reload's own tuples from it. ``ctl_ovf_valid`` is sent in the
 cycle in which the partition returns to SPILLED, when a new RELOAD can be
-accepted. ``ctl_ovf_parts`` gives the local partition recomputed from each
-slot's key and ``ctl_ovf_mask`` the slots that were valid. A later overflow
-replaces a report not yet sent.
+accepted, or to RELOADING between passes. ``ctl_ovf_parts`` gives the local
+partition recomputed from each slot's key and ``ctl_ovf_mask`` the slots that
+were valid. A later overflow replaces a report not yet sent. An overflow that
+keeps the partition RELOADING for a pass replay arms no report.
+
+The residency unit keeps the pass of its slice in a three-bit phase (pass
+replay, PURGING to be written, purge, wait for an eviction, later pass), with
+the partition, whether the pass is the last and whether the purge describes a
+full bucket.
 
 5.5 Replay
 ~~~~~~~~~~
@@ -469,6 +521,11 @@ Interface Specification.
 * A reload whose last insert overflows after ``reload_end`` is purged.
 * CLEAR lets reloads and evictions finish and stops replay.
 * ``fatal`` stops only decisions of ``tup_`` tuples. Background work goes on.
-* A partition whose build stream holds more than ``SLOTS`` tuples of one
-  bucket overflows at every reload. The slice reports it like any other
-  reload overflow.
+* A RELOAD of a partition waits behind a reload in passes in the same slice,
+  and keeps the limit recorded at its own RELOAD.
+* After the replay of the last pass the head of the probe stream moves to the
+  limit ahead of the purge. Nothing reads the stream meanwhile, and the
+  partition's build stream keeps ``ctl_streams_empty`` low, so the order
+  cannot be seen at the ports.
+* A partition in passes that waits for an eviction stays RELOADING, so a
+  CLEAR waits for it too.

@@ -8,8 +8,8 @@ The spill unit ``hje_slice_spill`` keeps the 64 spill streams of one slice. It
 takes the tuples that the slice pipeline appends to a stream, combines them
 two by two into 32-byte rows in four 1 KiB write-combining pages, and writes a
 page to memory when it is full or when its page is needed elsewhere. For a
-reload or a replay it reads a stream back one 1 KiB slot at a time and offers
-its tuples to the pipeline in order. The unit owns the slice's ``rd_`` and
+reload, a pass replay or a replay it reads a stream back one 1 KiB slot at a
+time and offers its tuples to the pipeline in order. The unit owns the slice's ``rd_`` and
 ``wr_`` ports (Slice Interface, sections 1.4 and 1.5) and drives
 ``ctl_streams_empty`` and ``ctl_fatal``.
 
@@ -19,13 +19,15 @@ The unit is split into the modules below.
 Module                          Contents
 ==============================  ===============================================
 ``hje_slice_spill``             Units, REGION_LOG2 register, CLEAR, status
-``hje_slice_spill_streams``     Stream tails, replay heads, empty flags
+``hje_slice_spill_streams``     Stream tails, replay heads, probe limits,
+                                empty flags
 ``hje_slice_spill_pages``       Append queue, page records, staging rows, both
-                                page SRAMs and their port selection
+                                page SRAMs and their port selection, recording
+                                of the probe limit
 ``hje_slice_spill_axi``         AW requests, W pulls, B counting, AR requests,
                                 R landing
-``hje_slice_spill_fetch``       Reload queue, replay choice, slot reads, read
-                                buffers, tuple offer
+``hje_slice_spill_fetch``       Reload queue, passes, replay choice, slot
+                                reads, read buffers, tuple offer
 ==============================  ===============================================
 
 2. Interface to the pipeline
@@ -38,40 +40,49 @@ register. An offer on ``inj_`` is taken at an edge at which ``inj_valid`` and
 
 The ports toward the pipeline are listed below.
 
-===================  =====  =====  ============================================
-Port                 Dir    Width  Description
-===================  =====  =====  ============================================
-``region_log2``      in     5      REGION_LOG2, registered in the unit
-``app_valid``        in     1      Append ``app_data`` to ``app_stream``
-``app_stream``       in     6      {local partition, kind}, kind 1 for probes
-``app_data``         in     128    Tuple
-``app_ready``        out    1      Register. Low while the append queue is
-                                   full and from a fatal error on
-``trunc_valid``      in     1      Empty the build stream of ``trunc_part``
-``trunc_part``       in     5      Local partition
-``reload_valid``     in     1      Reload the build stream of ``reload_part``
-``reload_part``      in     5      Local partition
-``reload_abort``     in     1      The active reload overflowed
-``reload_end``       out    1      Pulse, every tuple of the reload was taken
-``reload_error``     out    1      Pulse, a read of the reload failed
-``reload_end_part``  out    5      Partition of ``reload_end``, ``reload_error``
-``inj_valid``        out    1      A tuple is offered
-``inj_build``        out    1      1 for a reload build, 0 for a replay probe
-``inj_part``         out    5      Local partition of the offer
-``inj_data``         out    128    Tuple
-``inj_take``         in     1      The pipeline decided the offer
-``resident``         in     32     Partition n is RESIDENT
-``clear_valid``      in     1      CLEAR
-``clear_done``       out    1      Pulse, every stream is empty
-``streams_empty``    out    1      Register, drives ``ctl_streams_empty``
-``fatal``            out    1      Register, drives ``ctl_fatal``
-===================  =====  =====  ============================================
+=====================  =====  =====  ============================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ============================================
+``region_log2``        in     5      REGION_LOG2, registered in the unit
+``app_valid``          in     1      Append ``app_data`` to ``app_stream``
+``app_stream``         in     6      {local partition, kind}, kind 1 for probes
+``app_data``           in     128    Tuple
+``app_ready``          out    1      Register. Low while the append queue is
+                                     full and from a fatal error on
+``trunc_valid``        in     1      Empty the build stream of ``trunc_part``
+``trunc_part``         in     5      Local partition
+``reload_valid``       in     1      Reload the build stream of ``reload_part``
+``reload_part``        in     5      Local partition
+``reload_abort``       in     1      The active reload overflowed
+``reload_abort_keep``  in     1      With ``reload_abort``: the reload goes on in
+                                     passes
+``reload_end``         out    1      Pulse, every tuple of the pass was taken
+``reload_error``       out    1      Pulse, a read of the first pass failed
+``reload_end_part``    out    5      Partition of ``reload_end``, ``reload_error``
+``pass_replay``        in     1      Pulse, replay the probe stream to the limit
+``pass_final``         in     1      With ``pass_replay``: the last pass, release
+                                     the probes up to the limit after the replay
+``pass_start``         in     1      Pulse, start the next pass
+``pass_replay_end``    out    1      Pulse, the pass replay (and release) is done
+``inj_valid``          out    1      A tuple is offered
+``inj_build``          out    1      1 for a reload build, 0 for a probe
+``inj_pass``           out    1      The probe belongs to a pass replay
+``inj_first``          out    1      The build is the first of its pass
+``inj_part``           out    5      Local partition of the offer
+``inj_data``           out    128    Tuple
+``inj_take``           in     1      The pipeline decided the offer
+``resident``           in     32     Partition n is RESIDENT
+``clear_valid``        in     1      CLEAR
+``clear_done``         out    1      Pulse, every stream is empty
+``streams_empty``      out    1      Register, drives ``ctl_streams_empty``
+``fatal``              out    1      Register, drives ``ctl_fatal``
+=====================  =====  =====  ============================================
 
 An offer is held until it is taken, with three exceptions. A replay probe is
 withdrawn one or two cycles after its partition leaves RESIDENT. A reload
 build is withdrawn after ``reload_abort`` and after ``reload_error``. Any offer
 is withdrawn after ``clear_valid``. The pipeline takes no offer in those cases,
-so nothing is lost.
+so nothing is lost. A pass probe is never withdrawn.
 
 3. Streams
 ----------
@@ -92,13 +103,16 @@ Empty flag         64       Set by reset, CLEAR, truncation and an emptied
                             replay. A set flag reads the tail as 0
 Head               32 x 23  Probe streams only. Written when a replay pauses
 Head zero flag     32       Set with the empty flag of the probe stream
+Limit              32 x 23  Probe streams only. Tail of the probe stream at
+                            the partition's last RELOAD
 =================  =======  ===================================================
 
-Each tail and head has its own clock gate, so no multiplexer sits in front of
-its flops, and emptying a stream changes one flag rather than 23 flops. While
-a stream holds an open page, its current tail is in the page record, and the
-table holds the tail as of the page's start. A build stream has no head,
-because a reload always reads it from tuple 0.
+Each tail, head and limit has its own clock gate, so no multiplexer sits in
+front of its flops, and emptying a stream changes one flag rather than 23
+flops. While a stream holds an open page, its current tail is in the page
+record, and the table holds the tail as of the page's start. A build stream
+has no head. A reload reads it from tuple 0, and a later pass from its start,
+which the fetch unit holds (section 7.5).
 
 A build stream is not emptied when its reload succeeds. The pipeline may still
 report an overflow of the last reloaded tuple with ``reload_abort``, and the
@@ -147,6 +161,9 @@ without halving the append rate. The head of the queue is handled as follows.
 - If the stream has no OPEN page, a page is taken. The stream's tail is read
   from the table in the next cycle and loaded into the record, and the append
   is then handled as above. A take waits while a tail write-back is pending.
+
+While the limit of a RELOAD is recorded (section 7.5), an append of that
+partition's probe stream that came after the RELOAD waits at the queue head.
 
 A page is taken in bank 0 first, and in bank 1 only while no reload or replay
 is active. Among free pages, one in a bank that no flush is reading is
@@ -246,34 +263,38 @@ for the whole length of a flush.
 7.1 Choice of work
 ~~~~~~~~~~~~~~~~~~
 
-One stream is fetched at a time. Reload requests are kept as one pending bit
-per partition and served lowest partition first. After ``reload_end`` the next
-reload waits until the partition is RESIDENT or truncated, or until
-``reload_abort`` arrives, because a late abort belongs to the reload that has
+One stream is fetched at a time. The work of a reload in passes (a pass
+replay or the next pass) comes first. Reload requests are kept as one pending
+bit per partition and served lowest partition first, but none starts while a
+reload is in passes. After ``reload_end`` the next reload waits until the
+partition is RESIDENT or truncated, or until ``reload_abort`` or
+``pass_replay`` arrives, because a late abort belongs to the reload that has
 just ended. Replay serves RESIDENT partitions whose probe stream is not
-empty, in memory or in a page, lowest partition first. A queued reload
-preempts a replay once the offered probe has been taken.
+empty, in memory or in a page, lowest partition first. A queued reload or
+pass work preempts a replay once the offered probe has been taken.
 
 7.2 Slot reads
 ~~~~~~~~~~~~~~
 
-A reload starts at tuple 0 and a replay at the head. Each slot is read in the
-steps below, while a read buffer is free.
+A reload starts at the start of its pass (tuple 0 in the first pass), and a
+replay and a pass replay at the head. Each slot is read in the steps below,
+while a read buffer is free.
 
 1. If an open page of the stream lies in the slot to be read, it is closed.
 2. The read waits until no page of the stream is CLOSING, READY or FLUSHING,
    no write of the stream lacks its response and, for a reload, no append of
    the stream is queued. The open page of the slot counts as a write too.
-3. The tail is read from the table.
+3. The tail is read from the table. A pass replay uses the limit instead.
 4. If the tail lies beyond the read position, the slot is requested. Its
    buffer is valid up to the tail's index in the slot that holds the tail, and
    up to 64 otherwise. The read position moves to the end of the buffer.
    Steps 1 and 2 are checked again in this step, because a write of the
    stream may start between them.
 5. If the tail equals the read position and every buffered tuple has been
-   taken, a reload ends with ``reload_end``. A replay ends in that case too if
-   the stream has no page, no queued append and no pending tail, and the
-   stream is then emptied. Otherwise the steps start again.
+   taken, a pass ends with ``reload_end`` and a pass replay with
+   ``pass_replay_end``. A replay ends in that case too if the stream has no
+   page, no queued append and no pending tail, and the stream is then
+   emptied. Otherwise the steps start again.
 
 Both buffers can be filled ahead, so the next slot is read while the current
 one is offered.
@@ -285,8 +306,8 @@ The offer register is loaded from the SRAM row that holds the next tuple, one
 half or the other by the tuple's index. One row read serves both tuples of a
 row, and an R write in between makes the row read again. The offer rate is up
 to two tuples in three cycles. A replay keeps its head in the fetch unit and
-advances it at each take. The head is written back to the table when the
-replay pauses, which happens when the partition leaves RESIDENT (one cycle
+advances it at each take. A pass replay never writes the head. The head is
+written back to the table when a replay pauses, which happens when the partition leaves RESIDENT (one cycle
 late, because residency is registered), when a reload preempts it, and on
 CLEAR. A paused replay drops its buffers, so it never holds a page that a
 reload needs, and it reads them again when it resumes.
@@ -294,11 +315,39 @@ reload needs, and it reads them again when it resumes.
 7.4 Ending early
 ~~~~~~~~~~~~~~~~
 
-A read of a reload that returns SLVERR or DECERR ends the reload with
-``reload_error`` after the last beat of that burst. A failed read of a replay
-is repeated into the same buffer, after every write of the stream has its
-response. On ``reload_abort``, on a reload error, on a pause and on CLEAR the
+A read of the first pass of a reload that returns SLVERR or DECERR ends the
+reload with ``reload_error`` after the last beat of that burst. A failed read
+of a later pass, of a pass replay or of a replay is repeated into the same
+buffer, after every write of the stream has its response, because the probes
+have already met the tuples of the earlier passes. On ``reload_abort``, on a reload error, on a pause and on CLEAR the
 offer is withdrawn, the outstanding reads land, and both buffers are freed.
+
+7.5 Passes
+~~~~~~~~~~
+
+The limit of a reload is the tail of the partition's probe stream at its
+RELOAD. It is recorded when ``reload_valid`` arrives. Probes of the partition
+that the append queue already holds were decided before the RELOAD, because
+the RELOAD was sent with the pipeline and the append register empty. They are
+let through, and a later one waits at the queue head. The limit is then taken
+from the OPEN page of the stream, or from the stream table once no tail
+write-back of the stream is pending, through the table's read port. It is
+written into the limit table one cycle later, from a register. A pass replay
+waits until the limit is written.
+
+A reload goes on in passes after ``reload_abort`` with ``reload_abort_keep``.
+The next pass then starts at the last build taken, which is the one that
+overflowed, because the pipeline takes no reload build after an overflow.
+The fetch unit holds that start (23 flops) and the position of the last build
+taken (23 flops), and offers the first build of each pass with ``inj_first``.
+
+A pass replay reads the probe stream from its head to the limit, as a replay
+does, and offers each probe with ``inj_pass``. It never writes the head and
+never empties the stream. After the pass replay of the last pass
+(``pass_final``), the head is moved to the limit. If the tail read from the
+table equals the limit and the stream has no page and no queued append, the
+stream is emptied instead, as at the end of a replay. ``pass_replay_end``
+follows the move.
 
 8. Truncation, CLEAR and region end
 -----------------------------------
@@ -331,8 +380,13 @@ Append handshake                      Valid and ready in the same cycle, with
 Build stream after a good reload      Kept until the next truncation, counted
                                       as empty while RESIDENT
 Order of reloads                      Lowest partition first, one at a time,
-                                      the next after RESIDENT, a truncation
-                                      or an abort
+                                      the next after RESIDENT, a truncation,
+                                      an abort or the end of the passes
+Limit of each RELOAD                  Kept per partition, so a RELOAD that
+                                      waits behind a reload in passes keeps
+                                      its own
+Probe release after the last pass     Ahead of the last purge, at the end of
+                                      the last pass replay
 Order of replays                      Lowest RESIDENT partition first, a
                                       stream until it is empty or pauses
 Paused replay                         Head written back, buffers dropped
@@ -356,27 +410,49 @@ Group                               Flops
 ==================================  ======
 Stream tails and empty flags        1,536
 Replay heads and zero flags         768
+Probe limits                        736
 Staging rows                        512
 Append queue                        270
 R data register                     256
 W data register                     256
 Offer register                      128
-Page records, fetch, AXI control    about 600
+Page records, fetch, AXI control    about 690
 ==================================  ======
 
-A first synthesis at the slow corner (SS, RVT and LVT cells) gives about
+A first synthesis at the slow corner (SS, RVT and LVT cells) gave about
 10,850 cells, 4,327 of them flops, 109 clock gates and about 4,980 um2,
-against an estimate of 5,000 cells for the spill unit. The unit meets 709 ps
+against an estimate of 5,000 cells for the spill unit. The unit met 709 ps
 by the synthesis estimate of the layout, and also 600 ps, with the pipeline's
 inputs (``app_``, ``trunc_``, ``reload_``, ``inj_take``, ``resident``)
 arriving 240 ps after the clock. The stream table alone, synthesized by
-itself, is 4,039 cells: 2,304 flops, 96 clock gates and about 1,640 cells of
-read ports, write decode and flags. The figures rest on the abstract model of
-the page SRAM and are estimates until the slice is placed.
+itself, was 4,039 cells: 2,304 flops, 96 clock gates and about 1,640 cells of
+read ports, write decode and flags.
+
+The reload in passes adds the probe limits, the recording of the limit and
+the pass control of the fetch unit. The synthesis of the slice with its units
+kept apart counts them as given below. The 600 ps figure was not measured
+again.
+
+======================  ===============  ===============
+Module                  Cells (flops)    Cells (flops)
+                        before passes    with passes
+======================  ===============  ===============
+``u_spill`` in all      10,713 (4,359)   12,393 (5,186)
+``u_streams``           2,772 (2,304)    3,699 (3,040)
+``u_pages``             3,188 (1,004)    3,212 (1,037)
+``u_fetch``             1,608 (347)      1,807 (405)
+``u_axi``               1,404 (696)      1,400 (696)
+======================  ===============  ===============
+
+The unit has 34 more clock gates, one for each limit, one for the recorded
+limit and one for the position of the last build taken. The figures rest on
+the abstract model of the page SRAM and are estimates until the slice is
+placed.
 
 Every ``rd_`` and ``wr_`` output comes from a flop, and ``wr_w_pull``,
 ``wr_b_valid``, ``rd_valid`` and the R fields go straight into flops, the R
 data through a clock gate enabled by ``rd_valid``. The inputs used in the cycle
-they arrive are ``app_valid``, ``inj_take``, ``reload_abort``, ``resident``
-and ``clear_valid``. The longest paths are the take of a page through the
-64-to-1 tail read and the append step into the page SRAM.
+they arrive are ``app_valid``, ``inj_take``, ``reload_abort`` with
+``reload_abort_keep``, ``resident`` and ``clear_valid``. The longest paths are the take of a page through the
+64-to-1 tail read, the append step into the page SRAM and the head write-back
+through the limit read.
