@@ -267,3 +267,4 @@ equiv-top: $(TOP)/final.odb
 include checks/checks.mk
 include model/protocol/model.mk
 include tests/ci.mk
+include handoff.mk
