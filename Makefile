@@ -268,3 +268,4 @@ include checks/checks.mk
 include model/protocol/model.mk
 include tests/ci.mk
 include handoff.mk
+include signoff.mk
