@@ -619,10 +619,14 @@ module hje_slice_resid
     end else if (end_pass) begin
       pass_final_q <= 1'b1;
     end
-    if (overflow_retry) begin
-      pass_describe_q <= 1'b1;
-    end else if (scan_end_pass) begin
+  end
+
+  // The purge of a pass that inserted nothing describes the full bucket
+  always_ff @(posedge clk) begin
+    if (!rst_n || scan_end_pass) begin
       pass_describe_q <= 1'b0;
+    end else if (overflow_retry) begin
+      pass_describe_q <= 1'b1;
     end
   end
 
