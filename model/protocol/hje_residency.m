@@ -11,6 +11,7 @@ const
   PARTITIONS    : 2;
   TUPLES        : 3;
   KEY_BUILDS    : 2;
+  PROBES        : 3;
   QUEUE_DEPTH   : 1;
   EVENT_DEPTH   : 2;
   STREAM_DEPTH  : 3;
@@ -23,6 +24,11 @@ const
   TRUNCATE_LATE : 0;
   CANCEL_WAIT   : 1;
   WRITE_WAIT    : 1;
+  PROBE_LIMIT   : 1;
+  RELEASE_EARLY : 0;
+  PASS_PROBE_R1 : 0;
+  LATER_RETRY   : 1;
+  LATER_WAIT    : 1;
 
   -- commands through the APB handshake, or straight to the slice
   HANDSHAKE     : 0;
@@ -38,6 +44,7 @@ type
   state_t     : enum { RESIDENT, EVICTING, SPILLED, RELOADING, PURGING };
   kind_t      : enum { BUILD, PROBE };
   op_t        : enum { EVICT, RELOAD };
+  step_t      : enum { INSERT, PASS_REPLAY, PURGE_FAILED, PURGE_PASS, PURGE_REPORT };
 
   -- Memory holds 0 where a write of discarded data landed
   burst_r : record
@@ -66,6 +73,14 @@ type
     reload_next : index_t;
     overflowed  : tuple_t;
     truncated   : boolean;
+
+    -- reload in passes
+    served      : boolean;
+    step        : step_t;
+    pass_start  : index_t;
+    limit       : index_t;
+    pass_next   : index_t;
+    waiting     : boolean;
   end;
 
   slot_r : record
@@ -96,13 +111,14 @@ type
   end;
 
 var
-  -- tuples as issued, and the probes that have been matched
+  -- tuples as issued, probes done with, and pairs of probe and build matched
   kinds        : array [id_t] of kind_t;
   parts        : array [id_t] of partition_t;
   issued       : 0..TUPLES;
   last_kind    : kind_t;
   discarded    : 0..TUPLES;
   matched      : array [id_t] of boolean;
+  pairs        : array [id_t] of array [id_t] of boolean;
 
   -- top
   map          : array [partition_t] of map_r;
@@ -153,7 +169,20 @@ begin
   return parts[t];
 end;
 
--- Builds of one key are limited to keep the partition reloadable.
+-- Builds of one key and probes are limited to bound the search.
+function probe_count() : 0..TUPLES;
+var
+  count : 0..TUPLES;
+begin
+  count := 0;
+  for q : id_t do
+    if q <= issued & kinds[q] = PROBE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function build_count(p : partition_t) : 0..TUPLES;
 var
   count : 0..TUPLES;
@@ -212,21 +241,38 @@ begin
   clear_stream(s);
 end;
 
--- A probe is matched once against the whole bucket, so it yields each result
--- at most once if no build is stored twice. Every build accepted before it
--- must be in the table at that moment.
+procedure record_pairs(q : id_t);
+var
+  b : id_t;
+begin
+  for i : slot_t do
+    if bucket[i].valid & key_of(bucket[i].tuple) = parts[q] then
+      b := bucket[i].tuple;
+      assert !pairs[q][b] "pair matched twice";
+      pairs[q][b] := true;
+    end;
+  end;
+end;
+
+procedure check_earlier(q : id_t);
+begin
+  for b : id_t do
+    if b < q & b > discarded then
+      if kinds[b] = BUILD & parts[b] = parts[q] then
+        assert pairs[q][b] "probe missed a build accepted before it";
+      end;
+    end;
+  end;
+end;
+
+-- A probe decided in RESIDENT is matched once against the whole bucket, and
+-- every build accepted before it must be in the table at that moment.
 procedure match(q : id_t);
 begin
   assert !matched[q] "probe matched twice";
   matched[q] := true;
-  for b : id_t do
-    if b < q & b > discarded then
-      if kinds[b] = BUILD & parts[b] = parts[q] then
-        assert exists i : slot_t do bucket[i].valid & bucket[i].tuple = b end
-          "probe missed a build accepted before it";
-      end;
-    end;
-  end;
+  record_pairs(q);
+  check_earlier(q);
 end;
 
 function free_slot() : slot_t;
@@ -276,6 +322,47 @@ begin
   send_event(p);
 end;
 
+procedure end_reload(p : partition_t);
+begin
+  partition[p].served := false;
+  undefine partition[p].reload_next;
+  undefine partition[p].step;
+  undefine partition[p].pass_start;
+  undefine partition[p].limit;
+  undefine partition[p].pass_next;
+  partition[p].waiting := false;
+end;
+
+-- The head moves to the limit. Every probe before it leaves the stream and
+-- must have had one result for each build of the reload.
+procedure release(p : partition_t);
+var
+  q : id_t;
+begin
+  alias s : partition[p].probes; l : partition[p].limit do
+    for i : 0..STREAM_DEPTH-1 do
+      if i >= s.head & i < l then
+        q := s.data[i];
+        assert !matched[q] "probe matched twice";
+        matched[q] := true;
+        for j : 0..STREAM_DEPTH-1 do
+          if j < partition[p].builds.tail then
+            assert pairs[q][partition[p].builds.data[j]]
+              "released probe missed a build of its reload";
+          end;
+        end;
+        check_earlier(q);
+      end;
+    end;
+    s.head := l;
+    if s.head = s.tail then
+      assert s.outstanding = 0 "probe stream emptied with a write outstanding";
+      clear_stream(s);
+      l := 0;
+    end;
+  end;
+end;
+
 procedure reset_core();
 begin
   for p : partition_t do
@@ -291,6 +378,7 @@ begin
     undefine partition[p].reload_next;
     undefine partition[p].overflowed;
     undefine partition[p].truncated;
+    end_reload(p);
     map[p].state := RESIDENT;
     map[p].epoch := 0;
   end;
@@ -320,7 +408,7 @@ begin
     start_eviction(c.part, 0);
   elsif c.op = RELOAD & partition[c.part].state = SPILLED then
     partition[c.part].state := RELOADING;
-    partition[c.part].reload_next := 0;
+    partition[c.part].limit := partition[c.part].probes.tail;
     send_event(c.part);
   end;
 end;
@@ -337,6 +425,9 @@ begin
   discarded := 0;
   for q : id_t do
     matched[q] := false;
+    for b : id_t do
+      pairs[q][b] := false;
+    end;
   end;
   read_errors := 0;
   core_resets := 0;
@@ -364,6 +455,7 @@ ruleset p : partition_t; k : kind_t do
     & queue_count < QUEUE_DEPTH
     & (isundefined(last_kind) | last_kind = k | queue_count = 0)
     & (k = PROBE | build_count(p) < KEY_BUILDS)
+    & (k = BUILD | probe_count() < PROBES)
   ==>
   var
     t : id_t;
@@ -398,7 +490,8 @@ begin
     assert (e.state = RESIDENT & e.epoch = next_epoch(m.epoch))
          | (e.state = PURGING & e.epoch = m.epoch) "unexpected event after RELOADING";
   else
-    assert e.state = SPILLED & e.epoch = m.epoch "unexpected event after PURGING";
+    assert (e.state = SPILLED | e.state = RELOADING) & e.epoch = m.epoch
+      "unexpected event after PURGING";
   end;
   map[e.part].state := e.state;
   map[e.part].epoch := e.epoch;
@@ -562,6 +655,11 @@ ruleset p : partition_t do
     undefine partition[p].scan;
     undefine partition[p].truncated;
     send_event(p);
+
+    -- a reload that waits for an eviction goes on
+    for q : partition_t do
+      partition[q].waiting := false;
+    end;
   end;
 end;
 
@@ -569,68 +667,181 @@ end;
 -- Slice: reload and purge
 -- ============================================================================
 
+-- One reload is served in a slice at a time. Others wait in RELOADING.
 ruleset p : partition_t do
-  alias s : partition[p].builds do
+  rule "reload starts"
+    partition[p].state = RELOADING
+    & !partition[p].served
+    & !exists q : partition_t do partition[q].served end
+  ==>
+  begin
+    partition[p].served := true;
+    partition[p].step := INSERT;
+    partition[p].pass_start := 0;
+    partition[p].reload_next := 0;
+    partition[p].waiting := false;
+  end;
+end;
+
+function inserting(p : partition_t) : boolean;
+begin
+  return partition[p].state = RELOADING
+       & partition[p].served
+       & partition[p].step = INSERT
+       & !partition[p].waiting
+       & partition[p].builds.flushed = partition[p].builds.tail
+       & (partition[p].builds.outstanding = 0 | WRITE_WAIT = 0);
+end;
+
+function read_build(p : partition_t) : id_t;
+var
+  t : tuple_t;
+begin
+  alias s : partition[p].builds; i : partition[p].reload_next do
+    assert !isundefined(s.memory[i]) "reload read data that was not appended";
+    t := s.memory[i];
+    assert t = s.data[i] "reload read data that was not appended";
+  end;
+  return t;
+end;
+
+procedure start_purge(p : partition_t; step : step_t);
+begin
+  partition[p].state := PURGING;
+  partition[p].step := step;
+  send_event(p);
+end;
+
+ruleset p : partition_t do
+  alias r : partition[p]; s : partition[p].builds do
 
   rule "reload insert"
-    partition[p].state = RELOADING
-    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
-    & partition[p].reload_next < s.tail
-    & event_room()
+    inserting(p) & r.reload_next < s.tail & !bucket_full()
   ==>
-  var
-    t : tuple_t;
   begin
-    assert !isundefined(s.memory[partition[p].reload_next])
-      "reload read data that was not appended";
-    t := s.memory[partition[p].reload_next];
-    assert t = s.data[partition[p].reload_next] "reload read data that was not appended";
-    if bucket_full() then
-      partition[p].state := PURGING;
-      undefine partition[p].reload_next;
-      send_event(p);
-    else
-      insert(t, true);
-      partition[p].reload_next := partition[p].reload_next + 1;
+    insert(read_build(p), true);
+    r.reload_next := r.reload_next + 1;
+  end;
+
+  -- A pass that has inserted a tuple ends at the overflow. At the first
+  -- tuple, pass 1 fails and a later pass waits for an eviction, and the
+  -- slice may or may not describe the bucket with a purge scan.
+  ruleset describe : boolean do
+    rule "reload overflow"
+      inserting(p) & r.reload_next < s.tail & bucket_full() & event_room()
+    ==>
+    var
+      t : id_t;
+    begin
+      t := read_build(p);
+      if r.reload_next > r.pass_start then
+        r.step := PASS_REPLAY;
+      elsif r.pass_start = 0 | LATER_WAIT = 0 then
+        start_purge(p, PURGE_FAILED);
+      else
+        r.waiting := true;
+        if describe then
+          start_purge(p, PURGE_REPORT);
+        end;
+      end;
     end;
   end;
 
   rule "reload read error"
-    partition[p].state = RELOADING
-    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
-    & partition[p].reload_next < s.tail
+    inserting(p) & r.reload_next < s.tail
     & read_errors < READ_ERRORS
     & event_room()
   ==>
   begin
     read_errors := read_errors + 1;
-    partition[p].state := PURGING;
-    undefine partition[p].reload_next;
-    send_event(p);
+    if r.pass_start = 0 | LATER_RETRY = 0 then
+      start_purge(p, PURGE_FAILED);
+    end;
   end;
 
   rule "reload done"
-    partition[p].state = RELOADING
+    inserting(p) & r.reload_next = s.tail & event_room()
+  ==>
+  begin
+    if r.pass_start = 0 then
+      for i : slot_t do
+        if bucket[i].valid & key_of(bucket[i].tuple) = p then
+          bucket[i].reloaded := false;
+        end;
+      end;
+      r.state := RESIDENT;
+      r.epoch := next_epoch(r.epoch);
+      end_reload(p);
+      send_event(p);
+    else
+      r.step := PASS_REPLAY;
+    end;
+  end;
+
+  end;
+end;
+
+-- ============================================================================
+-- Slice: pass replay
+-- ============================================================================
+
+ruleset p : partition_t do
+  alias r : partition[p]; s : partition[p].probes do
+
+  rule "pass replay read"
+    r.state = RELOADING & r.served & r.step = PASS_REPLAY
+    & isundefined(r.pass_next)
     & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
-    & partition[p].reload_next = s.tail
+  ==>
+  begin
+    if PROBE_LIMIT = 0 then
+      r.limit := s.tail;
+    end;
+    r.pass_next := s.head;
+  end;
+
+  rule "pass probe"
+    r.state = RELOADING & r.served & r.step = PASS_REPLAY
+    & !isundefined(r.pass_next)
+    & r.pass_next < r.limit
+  ==>
+  var
+    q : tuple_t;
+  begin
+    assert !isundefined(s.memory[r.pass_next]) "replay read data that was not appended";
+    q := s.memory[r.pass_next];
+    assert q = s.data[r.pass_next] "replay read data that was not appended";
+    if PASS_PROBE_R1 = 1 then
+      append(s, q);
+    else
+      record_pairs(q);
+    end;
+    r.pass_next := r.pass_next + 1;
+  end;
+
+  rule "pass replay done"
+    r.state = RELOADING & r.served & r.step = PASS_REPLAY
+    & !isundefined(r.pass_next)
+    & r.pass_next >= r.limit
     & event_room()
   ==>
   begin
-    for i : slot_t do
-      if bucket[i].valid & key_of(bucket[i].tuple) = p then
-        bucket[i].reloaded := false;
-      end;
-    end;
-    partition[p].state := RESIDENT;
-    partition[p].epoch := next_epoch(partition[p].epoch);
-    undefine partition[p].reload_next;
-    send_event(p);
+    undefine r.pass_next;
+    start_purge(p, PURGE_PASS);
   end;
 
   end;
+end;
+
+-- ============================================================================
+-- Slice: purge
+-- ============================================================================
+
+ruleset p : partition_t do
+  alias r : partition[p] do
 
   rule "purge step"
-    partition[p].state = PURGING
+    r.state = PURGING
     & exists i : slot_t do bucket[i].valid & key_of(bucket[i].tuple) = p end
   ==>
   begin
@@ -646,13 +857,32 @@ ruleset p : partition_t do
   end;
 
   rule "purge done"
-    partition[p].state = PURGING
+    r.state = PURGING
     & !exists i : slot_t do bucket[i].valid & key_of(bucket[i].tuple) = p end
     & event_room()
   ==>
   begin
-    partition[p].state := SPILLED;
+    if r.step = PURGE_FAILED then
+      r.state := SPILLED;
+      end_reload(p);
+    elsif r.step = PURGE_REPORT then
+      r.state := RELOADING;
+      r.step := INSERT;
+    elsif r.reload_next = r.builds.tail then
+      release(p);
+      r.state := SPILLED;
+      end_reload(p);
+    else
+      if RELEASE_EARLY = 1 then
+        release(p);
+      end;
+      r.state := RELOADING;
+      r.step := INSERT;
+      r.pass_start := r.reload_next;
+    end;
     send_event(p);
+  end;
+
   end;
 end;
 
@@ -843,10 +1073,14 @@ invariant "resident epoch is even"
     (partition[p].state = RESIDENT) = (partition[p].epoch = 0 | partition[p].epoch = 2)
   end;
 
-invariant "every probe matched once"
+invariant "every probe has a result for each earlier build"
   quiet() ->
   forall q : id_t do
-    (q > discarded & kinds[q] = PROBE) -> matched[q]
+    (q > discarded & kinds[q] = PROBE)
+    -> (matched[q]
+        & forall b : id_t do
+            (b < q & b > discarded & kinds[b] = BUILD & parts[b] = parts[q]) -> pairs[q][b]
+          end)
   end;
 
 liveness "every probe is decided"

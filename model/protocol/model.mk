@@ -29,6 +29,8 @@ define model_run
 endef
 
 RESIDENCY_ONE_SLOT := $(call model_set,SLOTS,1) $(call model_set,KEY_BUILDS,1)
+OVERFULL_BUCKET    := $(call model_set,SLOTS,1)
+RELOAD_WAIT        := $(call model_set,SLOTS,1) $(call model_set,TUPLES,4) $(call model_set,PROBES,1) $(call model_set,STREAM_DEPTH,2) $(call model_set,READ_ERRORS,0) $(call model_set,EVENT_DEPTH,1)
 
 .PHONY: model
 model:
@@ -38,12 +40,20 @@ model:
 	$(call model_run,residency,hje_residency.m,,,)
 	$(call model_run,residency_one_slot,hje_residency.m,$(RESIDENCY_ONE_SLOT),,)
 	$(call model_run,handshake,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1),,)
+	$(call model_run,overfull_bucket,hje_residency.m,$(OVERFULL_BUCKET),,)
+	$(call model_run,reload_wait,hje_residency.m,$(RELOAD_WAIT),,)
 
 # Residency counterexamples
-	$(call model_run,overfull_bucket,hje_residency.m,$(call model_set,SLOTS,1),,liveness property "every probe is decided" violated)
 	$(call model_run,late_truncation,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TRUNCATE_LATE,1),,probe missed a build accepted before it)
 	$(call model_run,early_read,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,WRITE_WAIT,0),,reload read data that was not appended)
 	$(call model_run,resend_after_reset,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1) $(call model_set,CANCEL_WAIT,0),,command fields changed while the core saw a request)
+
+# Reload in passes counterexamples
+	$(call model_run,early_release,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,RELEASE_EARLY,1),,released probe missed a build of its reload)
+	$(call model_run,no_probe_limit,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,PROBE_LIMIT,0),,released probe missed a build of its reload)
+	$(call model_run,pass_probe_appended,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,PASS_PROBE_R1,1),,released probe missed a build of its reload)
+	$(call model_run,later_read_error,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,LATER_RETRY,0),,pair matched twice)
+	$(call model_run,later_overflow_spills,hje_residency.m,$(RELOAD_WAIT) $(call model_set,LATER_WAIT,0),,pair matched twice)
 
 # Slice pipeline
 	$(call model_run,pipeline,hje_pipeline.m,,--deadlock-detection off,)
