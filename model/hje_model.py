@@ -54,6 +54,9 @@ FAULTS = frozenset({
     "rewind_replay",
     "match_stale",
     "late_truncate",
+    "release_early",
+    "no_probe_limit",
+    "later_error_spills",
 })
 
 
@@ -230,10 +233,17 @@ class Partition:
     probe_stream: list = field(default_factory=list)
     replay_head: int = 0
     scan_bucket: int = 0
-    reload_pending: deque = field(default_factory=deque)
     reload_inserted: list = field(default_factory=list)
     truncate_pending: bool = False
     overflow_pending: JoinTuple | None = None
+
+    # Reload in passes (Design Specification, section 4.1, R4, R7 and R8)
+    reload_step: str = ""
+    reload_next: int = 0
+    pass_start: int = 0
+    probe_limit: int = 0
+    pass_next: int = 0
+    waiting: bool = False
 
 
 @dataclass
@@ -272,6 +282,7 @@ class Engine:
         self.tables = [[[None] * self.slots for _ in range(BUCKETS)] for _ in range(SLICES)]
         self.held = [deque() for _ in range(SLICES)]
         self.turn = [0] * SLICES
+        self.reload_owner = [None] * SLICES
         self.read_faults = {}
         self.overflow = None
         self.reload_overflow = False
@@ -362,20 +373,26 @@ class Engine:
 
     def _start_reload(self, part):
         part.state = State.RELOADING
-        part.reload_pending = deque(part.build_stream)
+        part.probe_limit = len(part.probe_stream)
+        part.reload_step = "queued"
         part.reload_inserted = []
 
-    def fail_read(self, partition, after=0):
-        """The reload of a partition gets a read error after this many inserts."""
-        self.read_faults[partition] = after
+    def fail_read(self, partition, after=0, later_pass=False):
+        """The reload of a partition gets a read error once it has read this many
+        tuples of its build stream, in any pass or only in a pass after the first."""
+        self.read_faults[partition] = (after, later_pass)
 
     def reloadable(self, partition):
+        """Whether the partition's build stream fits the table in one pass."""
         part = self.partitions[partition]
         counts = Counter(item.bucket for item in part.build_stream)
         return all(count <= self.slots for count in counts.values())
 
     # Background work
     def _has_work(self, part):
+        if part.state == State.RELOADING:
+            owner = self.reload_owner[slice_of(part.number)]
+            return owner in (None, part.number) and not part.waiting
         if part.state in BUSY_STATES:
             return True
         return part.state == State.RESIDENT and part.replay_head < len(part.probe_stream)
@@ -427,24 +444,49 @@ class Engine:
         if part.scan_bucket == BUCKETS:
             part.state = State.SPILLED
 
+            # a reload that waits for an eviction goes on
+            owner = self.reload_owner[number]
+            if owner is not None:
+                self.partitions[owner].waiting = False
+
     def _reload_step(self, part, number):
-        failing = self.read_faults.get(part.number)
-        if failing is not None and failing <= len(part.reload_inserted):
-            del self.read_faults[part.number]
-            self.axi_error = True
-            part.state = State.PURGING
+        if part.reload_step == "queued":
+            self.reload_owner[number] = part.number
+            part.reload_step = "insert"
+            part.reload_next = 0
+            part.pass_start = 0
+            part.waiting = False
+            return
+        if part.reload_step == "pass_replay":
+            self._pass_replay_step(part)
             return
 
-        if not part.reload_pending:
+        later = part.pass_start > 0
+        after, later_pass = self.read_faults.get(part.number, (None, False))
+        if after is not None and after <= part.reload_next and (later or not later_pass):
+            del self.read_faults[part.number]
+            self.axi_error = True
+            if not later or "later_error_spills" in self.faults:
+                self._start_purge(part, "failed")
+            return
+
+        if part.reload_next == len(part.build_stream):
+            if later:
+                self._start_pass_replay(part)
+                return
             part.state = State.RESIDENT
             part.epoch = (part.epoch + 1) % EPOCHS
             part.build_stream.clear()
             part.reload_inserted = []
+            self._end_reload(part, number)
             return
 
-        item = part.reload_pending.popleft()
+        item = part.build_stream[part.reload_next]
         row = self.tables[number][item.bucket]
         if None not in row:
+            if part.reload_next > part.pass_start:
+                self._start_pass_replay(part)
+                return
             self.overflow = Overflow(
                 slice=number,
                 bucket=item.bucket,
@@ -452,19 +494,64 @@ class Engine:
                 mask=(1 << self.slots) - 1,
             )
             self.reload_overflow = True
-            part.state = State.PURGING
+            if later:
+                part.waiting = True
+            else:
+                self._start_purge(part, "failed")
             return
         slot = row.index(None)
         row[slot] = item
         part.reload_inserted.append((item.bucket, slot))
+        part.reload_next += 1
+
+    def _start_purge(self, part, step):
+        part.state = State.PURGING
+        part.reload_step = step
+
+    def _end_reload(self, part, number):
+        part.reload_step = ""
+        part.waiting = False
+        if self.reload_owner[number] == part.number:
+            self.reload_owner[number] = None
+
+    def _start_pass_replay(self, part):
+        part.reload_step = "pass_replay"
+        part.pass_next = part.replay_head
+        if "no_probe_limit" in self.faults:
+            part.probe_limit = len(part.probe_stream)
+
+    # Pass probes are matched whatever the state and tag, and never appended.
+    def _pass_replay_step(self, part):
+        if part.pass_next < part.probe_limit:
+            self._match(part.probe_stream[part.pass_next])
+            part.pass_next += 1
+            return
+        self._start_purge(part, "pass")
+
+    def _release(self, part):
+        part.replay_head = part.probe_limit
+        if part.replay_head == len(part.probe_stream):
+            part.probe_stream.clear()
+            part.replay_head = 0
+        part.probe_limit = part.replay_head
 
     def _purge_step(self, part, number):
         if part.reload_inserted:
             bucket, slot = part.reload_inserted.pop()
             self.tables[number][bucket][slot] = None
             return
+
+        if part.reload_step == "pass":
+            if part.reload_next < len(part.build_stream):
+                if "release_early" in self.faults:
+                    self._release(part)
+                part.state = State.RELOADING
+                part.reload_step = "insert"
+                part.pass_start = part.reload_next
+                return
+            self._release(part)
         part.state = State.SPILLED
-        part.reload_pending = deque()
+        self._end_reload(part, number)
 
     def _replay_step(self, part):
         probe = part.probe_stream[part.replay_head]

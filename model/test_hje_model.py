@@ -3,6 +3,8 @@
 # Tests of the reference model and its log check
 # ============================================================================
 
+from collections import Counter
+
 import pytest
 
 import hje_model as model
@@ -120,21 +122,147 @@ def test_overflow_spills_the_arriving_partition_and_reload_overflow_purges():
     assert check_engine(engine) == []
 
 
-def test_more_builds_in_one_bucket_than_slots_never_reload():
-    engine = Engine(slots=4)
-    engine.accept(True, [make(5, 9, salt, rowid=salt) for salt in range(4)])
-    engine.accept(True, [make(5, 9, 4, rowid=4)])
+# ----------------------------------------------------------------------------
+# Reload in passes
+# ----------------------------------------------------------------------------
+def spill_nine_builds(engine, partition=5, bucket=9):
+    """Nine builds of one key, a second key in the same bucket and a third in
+    another bucket, all of one spilled partition."""
+    nine = [make(partition, bucket, 0, rowid=rowid) for rowid in range(9)]
+    engine.accept(True, nine[:4])
+    engine.accept(True, nine[4:8])
+    engine.accept(True, nine[8:])
     engine.settle()
-    assert engine.partitions[5].state == State.SPILLED
-    assert not engine.reloadable(5)
+    assert engine.partitions[partition].state == State.SPILLED
+    others = [make(partition, bucket, 1, rowid=20), make(partition, bucket, 1, rowid=21),
+              make(partition, bucket + 1, 2, rowid=22)]
+    engine.accept(True, others)
+    assert not engine.reloadable(partition)
+    return nine, others
 
-    engine.accept(False, [make(5, 9, 0, rowid=99)])
-    for _ in range(3):
-        assert engine.command(CMD_RELOAD, 5)
-        engine.settle()
-        assert engine.partitions[5].state == State.SPILLED
+
+def probe_rows(engine, rowid):
+    return Counter(result.build_rowid for result in engine.results if result.probe_rowid == rowid)
+
+
+def test_nine_builds_of_one_key_reload_in_passes():
+    engine = Engine(slots=8)
+    nine, others = spill_nine_builds(engine)
+    part = engine.partitions[5]
+    probes = [make(5, 9, 0, rowid=100 + index) for index in range(3)]
+    engine.accept(False, probes + [make(5, 9, 1, rowid=110)])
+    engine.accept(False, [make(5, 10, 2, rowid=111)])
+    assert len(part.probe_stream) == 5
+
+    states = []
+    assert engine.command(CMD_RELOAD, 5)
+    while engine.step():
+        if not states or states[-1] != part.state:
+            states.append(part.state)
+    assert states.count(State.PURGING) == 2
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    assert not engine.reload_overflow
+
+    for probe in probes:
+        assert probe_rows(engine, probe.rowid) == Counter(range(9))
+    assert probe_rows(engine, 110) == Counter([20, 21])
+    assert probe_rows(engine, 111) == Counter([22])
+    assert len(engine.results) == 3 * 9 + 3
+    assert (part.probe_stream, part.replay_head) == ([], 0)
     assert all(slot is None for slot in engine.tables[5][9])
-    assert engine.results == []
+    assert check_engine(engine) == []
+
+
+def test_probes_arriving_during_passes_stay_in_the_stream():
+    engine = Engine(slots=8)
+    spill_nine_builds(engine)
+    part = engine.partitions[5]
+    engine.accept(False, [make(5, 9, 0, rowid=100)])
+
+    assert engine.command(CMD_RELOAD, 5)
+    while part.state != State.PURGING:
+        engine.step()
+    engine.accept(False, [make(5, 9, 0, rowid=101)])
+    engine.settle()
+    assert part.state == State.SPILLED
+    assert probe_rows(engine, 100) == Counter(range(9))
+    assert probe_rows(engine, 101) == Counter()
+    assert [probe.rowid for probe in part.probe_stream[part.replay_head:]] == [101]
+
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert probe_rows(engine, 100) == Counter(range(9))
+    assert probe_rows(engine, 101) == Counter(range(9))
+    assert part.probe_stream == []
+    assert check_engine(engine) == []
+
+
+def test_later_pass_overflow_waits_for_an_eviction():
+    engine = Engine()
+    occupants = [8 * local + 3 for local in range(1, 9)]
+    engine.accept(True, [make(partition, 40, 0, rowid=partition) for partition in occupants[:4]])
+    engine.accept(True, [make(partition, 40, 0, rowid=partition) for partition in occupants[4:]])
+    assert engine.command(CMD_EVICT, 3)
+    engine.settle()
+    engine.accept(True, [make(3, 12, 0, rowid=1000), make(3, 40, 0, rowid=1001)])
+    engine.accept(False, [make(3, 12, 0, rowid=2000), make(3, 40, 0, rowid=2001)])
+
+    part = engine.partitions[3]
+    assert engine.command(CMD_RELOAD, 3)
+    engine.settle()
+    assert part.state == State.RELOADING and part.waiting
+    assert engine.reload_overflow and engine.overflow.bucket == 40
+    assert sorted(engine.overflow.partitions) == occupants
+    assert [result.build_rowid for result in engine.results] == [1000]
+    assert engine.command(CMD_RELOAD, 3) is False
+
+    assert engine.command(CMD_EVICT, occupants[0])
+    engine.settle()
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    assert sorted((result.probe_rowid, result.build_rowid) for result in engine.results) == [
+        (2000, 1000), (2001, 1001)]
+    assert part.probe_stream == []
+    assert check_engine(engine) == []
+
+
+def test_read_error_in_a_later_pass_is_retried():
+    engine = Engine(slots=8)
+    spill_nine_builds(engine)
+    engine.accept(False, [make(5, 9, 0, rowid=100)])
+    engine.fail_read(5, after=8, later_pass=True)
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert engine.axi_error
+    assert engine.partitions[5].state == State.SPILLED
+    assert probe_rows(engine, 100) == Counter(range(9))
+
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert probe_rows(engine, 100) == Counter(range(9))
+    assert check_engine(engine) == []
+
+
+def test_one_reload_is_served_in_a_slice_at_a_time():
+    engine = Engine(slots=8)
+    spill_nine_builds(engine)
+    engine.accept(True, [make(13, 9, 0, rowid=50)])
+    assert engine.command(CMD_EVICT, 13)
+    engine.settle()
+    engine.accept(False, [make(13, 9, 0, rowid=60), make(5, 9, 0, rowid=61)])
+
+    assert engine.command(CMD_RELOAD, 5)
+    assert engine.command(CMD_RELOAD, 13)
+    owners = set()
+    while engine.step():
+        owners.add(engine.reload_owner[5])
+        reloading = [number for number in (5, 13)
+                     if engine.partitions[number].state in (State.RELOADING, State.PURGING)
+                     and engine.partitions[number].reload_step not in ("queued", "")]
+        assert len(reloading) <= 1
+    assert owners >= {5, 13}
+    assert engine.partitions[13].state == State.RESIDENT
+    assert probe_rows(engine, 60) == Counter([50])
+    assert probe_rows(engine, 61) == Counter(range(9))
     assert check_engine(engine) == []
 
 
@@ -240,10 +368,36 @@ def scenario_build_while_evicting(engine):
     engine.accept(False, [make(30, 2, 0, rowid=2)])
 
 
+def scenario_passes(engine):
+    spill_nine_builds(engine)
+    engine.accept(False, [make(5, 9, 0, rowid=100), make(5, 10, 2, rowid=101)])
+    engine.command(CMD_RELOAD, 5)
+
+
+def scenario_probe_during_passes(engine):
+    spill_nine_builds(engine)
+    engine.command(CMD_RELOAD, 5)
+    while engine.partitions[5].state != State.PURGING:
+        engine.step()
+    engine.accept(False, [make(5, 9, 0, rowid=100)])
+
+
+def scenario_later_read_error(engine):
+    spill_nine_builds(engine)
+    engine.accept(False, [make(5, 9, 0, rowid=100)])
+    engine.fail_read(5, after=8, later_pass=True)
+    engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    engine.command(CMD_RELOAD, 5)
+
+
 @pytest.mark.parametrize("fault, scenario, symptom", [
     ("rewind_replay", scenario_paused_replay, "at most"),
     ("match_stale", scenario_stale_tag, "at most"),
     ("late_truncate", scenario_build_while_evicting, "required"),
+    ("release_early", scenario_passes, "partial"),
+    ("no_probe_limit", scenario_probe_during_passes, "partial"),
+    ("later_error_spills", scenario_later_read_error, "at most"),
 ])
 def test_check_detects_wrong_model(fault, scenario, symptom):
     good = Engine()
