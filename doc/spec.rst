@@ -989,7 +989,9 @@ Run             Content
                 EVICT, and an eviction during replay. One result per probe
 ``overflow``    Bucket overflow. Eight partitions filling one bucket, a failed
                 RELOAD, evict of an occupant and retry. A bucket with more than
-                ``SLOTS`` builds of one partition
+                ``SLOTS`` builds of one partition, reloaded in passes, with
+                probes arriving during the passes, a read error in a later
+                pass, and a later pass that waits for an eviction
 ``spill``       Sustained builds with unique random keys that spill. Six
                 spilled partitions in one slice with write responses slower
                 than the flush interval, then a RELOAD. Reads and flushes
@@ -1079,32 +1081,50 @@ The pipeline model runs the slice's decision and SRAM stages cycle by cycle,
 with its tables and only the stalls and bypasses of sections 3 and 4. Both
 check that each tuple has one owner (the table, a stream or a pipeline stage),
 that no pair is lost or matched twice, the order of appends and replay, and
-freedom from deadlock. The runs of ``make model`` are given in the table
-below. The four checking runs pass, and each run that takes one rule away
-still finds its counterexample.
+freedom from deadlock. The message model also checks that a reload in passes
+releases a probe only once it has one result for each build of the reload.
+The runs of ``make model`` are given in the table below. The six checking
+runs pass, and each run that takes one rule away still finds its
+counterexample.
 
-====================  ==============================================  ==========  ==========================
-Run                   Size, or rule taken away                        States      Result
-====================  ==============================================  ==========  ==========================
-residency             ``SLOTS`` 2, two partitions in one bucket,      5,908,358   Pass
-                      three tuples, one read error
-residency_one_slot    As residency with ``SLOTS`` 1                   2,762,499   Pass
-handshake             ``SLOTS`` 1, one tuple, one reset of each       2,727,801   Pass
-                      domain, command handshake
-pipeline              ``SLOTS`` 2, two partitions, four tuples, two   155,719     Pass
-                      lanes
-overfull_bucket       ``SLOTS`` 1 with two builds of one key          3,726,287   Liveness fails
-                                                                                  (section 4.4)
-late_truncation       Truncation at the end of the EVICTING wait                  Probe misses a build
-early_read            Reload read before the write response                       Stale read
-resend_after_reset    New request at once after a dropped one                     Command fields change
-single_cycle_insert   Insert holding the table for one cycle                      No valid bit yet
-no_op_barrier         Op barrier removed                                          Probe misses a build
-====================  ==============================================  ==========  ==========================
+=====================  ==============================================  ==========  ==========================
+Run                    Size, or rule taken away                        States      Result
+=====================  ==============================================  ==========  ==========================
+residency              ``SLOTS`` 2, two partitions in one bucket,      9,226,330   Pass
+                       three tuples, one read error
+residency_one_slot     As residency with ``SLOTS`` 1 and one build     4,668,775   Pass
+                       of each key
+handshake              ``SLOTS`` 1, one tuple, one reset of each       3,890,905   Pass
+                       domain, command handshake
+overfull_bucket        As residency with ``SLOTS`` 1, so two builds    6,376,747   Pass
+                       of one key reload in two passes
+reload_wait            ``SLOTS`` 1, four tuples with one probe, no     4,096,907   Pass
+                       read error, so a later pass can wait for an
+                       eviction
+pipeline               ``SLOTS`` 2, two partitions, four tuples, two   155,719     Pass
+                       lanes
+late_truncation        Truncation at the end of the EVICTING wait                  Probe misses a build
+early_read             Reload read before the write response                       Stale read
+resend_after_reset     New request at once after a dropped one                     Command fields change
+early_release          Head moved to the limit after every pass                    Released probe misses a
+                                                                                   build
+no_probe_limit         Pass replay up to the current tail                          Released probe misses a
+                                                                                   build
+pass_probe_appended    Pass probe decided as a probe from the input                Released probe misses a
+                                                                                   build
+later_read_error       Read error in a later pass ends the reload                  Pair matched twice
+later_overflow_spills  Overflow at the first tuple of a later pass                 Pair matched twice
+                       ends the reload
+single_cycle_insert    Insert holding the table for one cycle                      No valid bit yet
+no_op_barrier          Op barrier removed                                          Probe misses a build
+=====================  ==============================================  ==========  ==========================
 
-Every run ends within its limit of five minutes. Each counterexample is a case
-of the testbench (Protocol Model Cases for the Testbench, section 2). The
-models needed the decisions below, which the slice follows.
+Every run ends within its limit of five minutes, the longest (residency) in
+148 s on four threads, and the whole target took about 12 minutes. Each
+counterexample is a case of the testbench (Protocol Model Cases for the
+Testbench, section 2), and so is overfull_bucket, whose run failed its
+liveness check before the reload in passes. The models needed the decisions
+below, which the slice follows.
 
 - An EVICT command takes a decision slot of its own, so it never meets an
   overflow of the same partition in one cycle, and the epoch advances once.
@@ -1113,12 +1133,16 @@ models needed the decisions below, which the slice follows.
   decided, so the wait of R3 takes no cycle. The model asserts this.
 - The count of writes without a response is kept per stream across a
   truncation, so a reload that waits for it reads only new data.
+- A slice serves one reload at a time, so the wait of R8 can always be ended
+  by an EVICT (section 4.2). The model lets a waiting reload either stay
+  RELOADING or pass through PURGING to describe the bucket.
 
 The decisions on the command handshake are listed in Residency Protocol
-Models, section 4, and what each model leaves out in section 6 of that
+Models, section 4, and what each model leaves out in section 5 of that
 document. The message model leaves out the page pool, the 1 KiB slots, several
-buckets and slices, CLEAR, results and credits, and the background share of
-one cycle in eight.
+buckets and slices, CLEAR, results and credits, the overflow report, read
+errors of replays and pass replays, and the background share of one cycle in
+eight. Its reloads in passes have at most two passes.
 
 11.4 Other checks
 ~~~~~~~~~~~~~~~~~
