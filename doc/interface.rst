@@ -387,8 +387,9 @@ in the table below.
 Outcome                           State after             IRQ_STATUS   Software
 ================================  ======================  ===========  ===========================================
 Every tuple inserted in one pass  RESIDENT, epoch + 1     None         Nothing
-Reload in passes                  SPILLED, epoch          None         Send RELOAD again when later probes of the
-                                  unchanged                            partition are to be matched
+Reload in passes                  SPILLED, epoch          None         Send RELOAD again for the probes that
+                                  unchanged                            arrived during the reload. Only a reload
+                                                                       of one pass makes the partition RESIDENT
 First tuple of the first pass     SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in the
 finds its bucket full             unchanged                            OVF registers, then send RELOAD again
 First tuple of a later pass       RELOADING               RELOAD_OVF   Evict one of the partitions named in the
