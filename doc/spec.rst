@@ -336,10 +336,10 @@ R7     A pass that ends at an overflowing tuple t, or at the end of the
        tag. It appends no probe and leaves the head in place. The purge sets
        PURGING, removes every tuple of the partition from the table without
        writing it out, and returns to RELOADING with the epoch unchanged. The
-       next pass reads the build stream from t to its end. After the pass
-       that reaches the end, the purge is followed by the release: the head
-       moves to L, and the state returns to SPILLED with the epoch unchanged
-       and no overflow reported.
+       next pass reads the build stream from t to its end. The pass replay
+       after the pass that reaches the end is followed by the release, in
+       which the head moves to L, and the purge then returns the state to
+       SPILLED with the epoch unchanged and no overflow reported.
 R8     An overflow at the first tuple of a pass after pass 1 is reported as in
        R4, and the partition stays RELOADING. The pass starts again at that
        tuple once an eviction in the slice has ended after the overflow was
@@ -387,8 +387,10 @@ and the protocol model of the residency messages checks each of them
   Taken through R1, it would be appended to the stream again and not matched
   in its pass (case pass_probe_appended).
 - The head stays in place during every pass and moves to L only after the
-  last purge. Moved earlier, it releases probes before the builds of the
-  later passes have matched them (case early_release). Every probe up to L is
+  last pass replay. Moved earlier, it releases probes before the builds of
+  the later passes have matched them (case early_release). Whether it moves
+  before the last purge or at its end is free, because no probe is taken
+  from the stream while the partition is PURGING. Every probe up to L is
   therefore matched once in each pass, and each of its results comes from the
   one pass that holds that build.
 - An overflow at the first tuple of a later pass means that the bucket is full
