@@ -52,10 +52,15 @@ set m5_width          0.12
 set m5_spacing        0.072
 set m5_pitch          5.4
 set m5_offset         0.3
-set m6_width          0.288
-set m6_spacing        0.096
+
+# The M6 stripes are the pins by which the top feeds the slice. They are the
+# widest that the kit allows, and VDD and VSS lie half a pitch apart, so that
+# the top can run an M8 strap of the same net over each stripe and stack down
+# onto it from its M7 straps.
+set m6_width          0.544
+set m6_spacing        2.156
 set m6_pitch          5.4
-set m6_offset         0.513
+set m6_offset         1.35
 
 # ============================================================================
 # Placement

@@ -12,10 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 set report_dir $build_root/hje_top/reports
 file mkdir $report_dir
 
-# The kit gives M8 and M9 no resistance, so the extraction rules' values
-# are set here.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Sheet and cut resistances as the sign-off analysis takes them, whatever
+# the kit's LEF and the extraction rules say
+foreach {layer ohms} $sheet_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # The strip's logic is spread by a placement of its own for this run
 global_placement -density $place_density
@@ -25,107 +26,13 @@ global_connect
 # ============================================================================
 # Slice loads
 # ============================================================================
-# The analysis would take a block's supply at a single point, so each slice
-# is drawn instead by loads on the M9 straps at its via stacks, one per
-# crossing of a strap with a slice pin of the same net. The loads share the
-# slice's logic power evenly, and each SRAM's power goes to the loads over
-# its own area (grown by half a bump pitch).
-set loads $report_dir/ir_loads.lef
-set lef [open $loads w]
-foreach net {VDD VSS} use {POWER GROUND} {
-  puts $lef "MACRO ir_load_$net\n  CLASS BLOCK ;\n  SIZE 0.4 BY 0.288 ;"
-  puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M9 ;\n        RECT 0 0 0.4 0.288 ;\n    END\n  END $net"
-  puts $lef "END ir_load_$net\n"
-}
-puts $lef "END LIBRARY"
-close $lef
-read_lef -library $loads
-
-set srams {}
-set listing [open $build_root/hje_slice/reports/macros.txt]
-foreach line [split [read $listing] "\n"] {
-  if {[llength $line] == 6} {
-    lappend srams [lrange $line 1 end]
-  }
-}
-close $listing
-set sram_power [dict create fakeram_256x128 0.006 fakeram7_64x256 0.004]
-set sram_total 0.0
-foreach sram $srams {
-  set sram_total [expr {$sram_total + [dict get $sram_power [lindex $sram 0]]}]
-}
-if {abs($sram_total - $slice_sram_power) > 1e-6} {
-  error "ir: the slice's SRAMs draw [expr {1000 * $sram_total}] mW, the settings say [expr {1000 * $slice_sram_power}] mW"
-}
-
-set count 0
+# Each slice draws its power through its own instance, as in the sign-off
+# analysis, which spreads it over the middles and ends of the slice's M6 pin
+# stripes.
+set slice_power [expr {$slice_sram_power + $slice_logic_power}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} {
-    continue
-  }
-  set_pdnsim_inst_power -inst [$inst getName] -power 0.0
-  set origin [$inst getLocation]
-  foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set strap_x {}
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-          lappend strap_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-    }
-    set points {}
-    foreach geometry [[$inst findITerm $net_name] getGeometries] {
-      lassign $geometry layer rect
-      if {[$layer getName] ne "M6"} {
-        continue
-      }
-      foreach x [lsort -unique $strap_x] {
-        if {$x > [$rect xMin] && $x < [$rect xMax]} {
-          lappend points [list $x [expr {([$rect yMin] + [$rect yMax]) / 2}]]
-        }
-      }
-    }
-    set points [lsort -unique $points]
-    if {![llength $points]} {
-      error "ir: no via stacks reach [$inst getName]/$net_name"
-    }
-
-    set share [lrepeat [llength $points] [expr {$slice_logic_power / [llength $points]}]]
-    set reach [expr {$bump_pitch / 2 * $dbu}]
-    foreach sram $srams {
-      lassign $sram master x0 y0 x1 y1
-      set x0 [expr {[lindex $origin 0] + $x0 * $dbu - $reach}]
-      set x1 [expr {[lindex $origin 0] + $x1 * $dbu + $reach}]
-      set y0 [expr {[lindex $origin 1] + $y0 * $dbu - $reach}]
-      set y1 [expr {[lindex $origin 1] + $y1 * $dbu + $reach}]
-      set covered {}
-      set index 0
-      foreach point $points {
-        lassign $point x y
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          lappend covered $index
-        }
-        incr index
-      }
-      if {![llength $covered]} {
-        error "ir: no via stack near a $master of [$inst getName]"
-      }
-      foreach index $covered {
-        lset share $index [expr {[lindex $share $index] + [dict get $sram_power $master] / [llength $covered]}]
-      }
-    }
-
-    set master [[ord::get_db] findMaster ir_load_$net_name]
-    foreach point $points power $share {
-      set load [odb::dbInst_create $block $master ir_load_$count]
-      $load setLocation [expr {[lindex $point 0] - 200}] [expr {[lindex $point 1] - 144}]
-      $load setPlacementStatus FIRM
-      [$load findITerm $net_name] connect $net
-      set_pdnsim_inst_power -inst ir_load_$count -power $power
-      incr count
-    }
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $slice_power
   }
 }
 
@@ -209,12 +116,15 @@ file rename -force $report_dir/bumps.toml.new $report_dir/bumps.toml
 # Drop
 # ============================================================================
 set summary [open $report_dir/ir_floorplan.rpt.new w]
-puts $summary [format "%-4s %10s %10s %8s %10s" net worst_mV limit_mV percent power_mW]
+puts $summary [format "%-4s %10s %10s %8s %10s %10s  %s" net worst_mV limit_mV percent power_mW slices_mV where]
 set failed 0
 set figures {}
+set total [expr {8 * ($slice_sram_power + $slice_logic_power) + $top_logic_power}]
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $report_dir/bumps_$net.src -voltage_file $report_dir/ir_$net.csv
   set worst 0.0
+  set worst_slice 0.0
+  set where ""
   set csv [open $report_dir/ir_$net.csv]
   foreach line [split [read $csv] "\n"] {
     set fields [split $line ,]
@@ -223,13 +133,18 @@ foreach net {VDD VSS} {
     }
     set volts [lindex $fields end]
     set drop [expr {$net eq "VDD" ? $supply_voltage - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where [format "%s (%.1f, %.1f)" [lindex $fields 0] [lindex $fields 3] [lindex $fields 4]]
+    }
+    if {[string match u_slice* [lindex $fields 0]]} {
+      set worst_slice [expr {max($worst_slice, $drop)}]
+    }
   }
   close $csv
   set percent [expr {100.0 * $worst / $supply_voltage}]
-  set total [expr {8 * ($slice_sram_power + $slice_logic_power) + $top_logic_power}]
-  puts $summary [format "%-4s %10.2f %10.2f %8.2f %10.0f" $net [expr {1000 * $worst}] \
-    [expr {10 * $drop_limit_pct * $supply_voltage}] $percent [expr {1000 * $total}]]
+  puts $summary [format "%-4s %10.2f %10.2f %8.2f %10.0f %10.2f  %s" $net [expr {1000 * $worst}] \
+    [expr {10 * $drop_limit_pct * $supply_voltage}] $percent [expr {1000 * $total}] [expr {1000 * $worst_slice}] $where]
   if {$percent > $drop_limit_pct} {
     set failed 1
   }

@@ -1,6 +1,6 @@
 # ============================================================================
 # power.tcl
-# Top power grid on M8 and M9, stacked down to the slices
+# Top power grid, with M7 and M8 straps over the slices
 # ============================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,7 +9,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps serve the strip and channels. M6 and M7 stay free for
-# the buses, and M8 and M9 cover the die.
+# the buses there, and M8 and M9 cover the die. The M8 straps stand 8.75 um
+# apart per net, so that no cell lies more than about 4 um of M5 from one.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -29,27 +30,48 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $stack_cuts
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
-# Each slice takes its supply on its M6 pins from the M9 straps above. The
-# core grid stops at the slices, so each row of slices gets M8 straps of its
-# own, on the same tracks as the core's and out to the slices' edges, to carry
-# the channels' supply across to the M9 straps.
+# ============================================================================
+# Over the slices
+# ============================================================================
+# The analysis of a slice's load puts it at the middle and the two ends of
+# each M6 pin stripe. Pairs of M7 straps cross every stripe, one pair astride
+# the slice's middle and one near each end, and each crossing takes a stack
+# up to an M8 strap that lies over the stripe. The M8 straps carry the
+# current sideways to the M9 straps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $slice_master]
+set slice_width [expr {double([$master getWidth]) / $dbu}]
+set stripes {}
+foreach mpin [[$master findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$master getWidth] / 2} {
+      lappend stripes [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    }
+  }
+}
+if {![llength $stripes]} {
+  error "power: $slice_master has no M6 stripe of VDD across it"
+}
+set m7_offset [expr {fmod(($slice_width - 2 * $slice_m7_width - $slice_m7_spacing) / 2 + $slice_m7_width / 2, $slice_m7_pitch)}]
+set m8_offset [expr {fmod([lindex [lsort -real $stripes] 0], $slice_m8_pitch)}]
+
 set rows [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $slice_master} {
     dict lappend rows [lindex [$inst getLocation] 1] [$inst getName]
   }
 }
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set row 0
 dict for {y names} $rows {
-  set offset [expr {fmod($m8_pitch / 4 - double($y) / $dbu, $m8_pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $m8_pitch}]
-  }
   define_pdn_grid -name slices_$row -voltage_domains CORE -macro -instances $names -halo {0 0 0 0}
-  add_pdn_stripe -grid slices_$row -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-    -pitch $m8_pitch -offset $offset -extend_to_boundary
-  add_pdn_connect -grid slices_$row -layers {M6 M9} -cut_pitch $slice_stack_pitch -max_columns $slice_stack_cuts
+  add_pdn_stripe -grid slices_$row -layer M7 -width $slice_m7_width -spacing $slice_m7_spacing \
+    -pitch $slice_m7_pitch -offset $m7_offset -starts_with POWER
+  add_pdn_stripe -grid slices_$row -layer M8 -width $slice_m8_width \
+    -spacing [expr {$slice_m8_pitch / 2 - $slice_m8_width}] -pitch $slice_m8_pitch -offset $m8_offset -starts_with POWER
+  # V6 takes bar cuts the width of the M7 strap, 0.078 um apart along it
+  add_pdn_connect -grid slices_$row -layers {M6 M7} -cut_pitch $slice_v6_pitch
+  add_pdn_connect -grid slices_$row -layers {M7 M8} -cut_pitch $slice_v7_pitch
   add_pdn_connect -grid slices_$row -layers {M8 M9} -cut_pitch $upper_cut_pitch
   incr row
 }

@@ -30,9 +30,9 @@ set macro_halo        2.0
 # Power grid
 # ============================================================================
 # Rails and M5 straps feed the strip and channels. M8 and M9 run over the
-# whole die, and via stacks take M9 down to the slices' M6 pins. Each rail's
-# bumps lie on a 35 um lattice, the two lattices half a pitch apart, and
-# every M9 strap runs under one column of bumps.
+# whole die, and M7 and M8 straps over the slices stack down to their M6
+# pins. Each rail's bumps lie on a 35 um lattice, the two lattices half a
+# pitch apart, and every M9 strap runs under one column of bumps.
 set rail_width        0.018
 set rail_pitch        0.54
 set m5_width          0.12
@@ -42,18 +42,25 @@ set m5_offset         0.3
 set bump_pitch        35.0
 set bump_offset       17.5
 set m8_width          1.6
-set m8_pitch          17.5
+set m8_pitch          8.75
 set m9_width          1.6
 set upper_cut_pitch   0.114
-# The stacks from M5 to M8 and from the slices' M6 pins to M9 take few cuts
-# across the wide strap, so that their M6 and M7 pads stay within the deck's
-# 0.64 um largest width (M6.W.2, M7.W.2; top_final_7 broke both). On the
-# slices' 0.288 um stripes V6 takes bar cuts 0.288 um long, which the
-# generator set 0.322 um apart, 34 nm from each other against the deck's
-# 45 nm (V6.S.1-2-3): their pitch across the strap is 0.34 um.
+# The stacks from M5 to M8 take few cuts across the wide strap, so that their
+# M6 and M7 pads stay within the deck's 0.64 um largest width (M6.W.2,
+# M7.W.2; top_final_7 broke both).
 set stack_cuts        4
-set slice_stack_cuts  2
-set slice_stack_pitch {0.34 0.114}
+
+# Over the slices, M7 straps in pairs and an M8 strap over each of the
+# slices' M6 stripes (5.4 um a net). On a 0.288 um M7 strap V6 takes bar
+# cuts as wide as the strap, which meet V6.M7.AUX.2; square cuts inside a
+# wider strap do not.
+set slice_m7_width    0.288
+set slice_m7_spacing  0.096
+set slice_m7_pitch    9.784
+set slice_m8_width    1.7
+set slice_m8_pitch    5.4
+set slice_v6_pitch    {0.34 0.078}
+set slice_v7_pitch    0.078
 # The sign-off drop takes each bump as its pad, 15 um long over the strap,
 # drawn by five points along the strap
 set bump_pad          15.0
@@ -71,6 +78,14 @@ set slice_sram_power  0.056
 set slice_logic_power 0.056
 set top_logic_power   0.053
 set drop_limit_pct    2.0
+
+# Sheet (ohm a square) and cut (ohm a cut) resistances of the sign-off
+# analysis
+set sheet_resistance {
+  M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2  M4 0.487  V4 11.8
+  M5 0.463  V5 11.8  M6 0.38   V6 8.2   M7 0.401  V7 8.2   M8 0.401  V8 6.3
+  M9 0.401  V9 6.3
+}
 
 # ============================================================================
 # Placement
