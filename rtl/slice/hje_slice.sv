@@ -104,6 +104,7 @@ module hje_slice
   logic [7:0]                          scan_bucket;
   logic                                scan_purge;
   logic                                scan_last;
+  logic                                scan_look;
   logic                                scan_take;
   logic                                scan_done;
   logic                                scan_row_valid;
@@ -151,6 +152,7 @@ module hje_slice
   logic                                pass_replay;
   logic                                pass_final;
   logic                                pass_start;
+  logic                                pass_over;
   logic                                pass_replay_end;
   logic                                reload_end;
   logic                                reload_error;
@@ -242,6 +244,7 @@ module hje_slice
     .scan_bucket      (scan_bucket),
     .scan_purge       (scan_purge),
     .scan_last        (scan_last),
+    .scan_look        (scan_look),
     .scan_take        (scan_take),
     .scan_done        (scan_done),
     .scan_row_valid   (scan_row_valid),
@@ -355,6 +358,7 @@ module hje_slice
     .scan_bucket      (scan_bucket),
     .scan_purge       (scan_purge),
     .scan_last        (scan_last),
+    .scan_look        (scan_look),
     .scan_take        (scan_take),
     .scan_done        (scan_done),
     .scan_row_valid   (scan_row_valid),
@@ -375,6 +379,7 @@ module hje_slice
     .pass_replay      (pass_replay),
     .pass_final       (pass_final),
     .pass_start       (pass_start),
+    .pass_over        (pass_over),
     .pass_replay_end  (pass_replay_end),
     .clear_valid      (clear_valid),
     .clear_done       (clear_done)
@@ -404,6 +409,7 @@ module hje_slice
     .pass_replay     (pass_replay),
     .pass_final      (pass_final),
     .pass_start      (pass_start),
+    .pass_over       (pass_over),
     .pass_replay_end (pass_replay_end),
     .inj_valid       (inj_valid),
     .inj_build       (inj_build),

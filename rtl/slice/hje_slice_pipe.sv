@@ -50,6 +50,7 @@ module hje_slice_pipe
   input  logic [7:0]                          scan_bucket,
   input  logic                                scan_purge,
   input  logic                                scan_last,
+  input  logic                                scan_look,
   output logic                                scan_take,
   output logic                                scan_done,
   output logic                                scan_row_valid,
@@ -126,6 +127,7 @@ module hje_slice_pipe
   logic                   d_first_q;
   logic                   d_probe_kind_q;
   logic                   d_purge_q;
+  logic                   d_look_q;
   logic                   d_last_q;
   logic [4:0]             d_part_q;
   logic [7:0]             d_bucket_q;
@@ -139,6 +141,7 @@ module hje_slice_pipe
   logic                   s2_first_q;
   logic                   s2_probe_kind_q;
   logic                   s2_purge_q;
+  logic                   s2_look_q;
   logic                   s2_last_q;
   logic [4:0]             s2_part_q;
   logic [7:0]             s2_bucket_q;
@@ -152,6 +155,7 @@ module hje_slice_pipe
   op_t                    s3_op_q;
   logic                   s3_probe_kind_q;
   logic                   s3_purge_q;
+  logic                   s3_look_q;
   logic                   s3_last_q;
   logic [4:0]             s3_part_q;
   logic [7:0]             s3_bucket_q;
@@ -363,6 +367,7 @@ module hje_slice_pipe
     end
     d_data_q  <= pick_back ? inj_data : head_data;
     d_purge_q <= scan_purge;
+    d_look_q  <= scan_look;
     d_last_q  <= scan_last;
   end
 
@@ -401,6 +406,7 @@ module hje_slice_pipe
     s2_first_q      <= d_first_q;
     s2_probe_kind_q <= d_probe_kind_q;
     s2_purge_q      <= d_purge_q;
+    s2_look_q       <= d_look_q;
     s2_last_q       <= d_last_q;
     s2_part_q       <= d_part_q;
     s2_bucket_q     <= d_bucket_q;
@@ -497,11 +503,12 @@ module hje_slice_pipe
     s3_op_q         <= (s2_op_q == OP_INSERT) ? OP_APPEND : s2_op_q;
     s3_probe_kind_q <= s2_probe_kind_q;
     s3_purge_q      <= s2_purge_q;
+    s3_look_q       <= s2_look_q;
     s3_last_q       <= s2_last_q;
     s3_part_q       <= s2_part_q;
     s3_bucket_q     <= s2_bucket_q;
     s3_data_q       <= s2_data_q;
-    s3_clear_q      <= s2_row_q & slot_part_equal;
+    s3_clear_q      <= s2_row_q & slot_part_equal & {SLOTS{!s2_look_q}};
   end
 
   always_ff @(posedge clk) begin
@@ -597,6 +604,8 @@ module hje_slice_pipe
         else $error("injected probe not looked up");
       assert (!(abort_block_q && inj_take && inj_build))
         else $error("reload build taken behind a reload overflow");
+      assert (!(clear_enable && s3_purge_q && |clear_slots && s3_look_q))
+        else $error("look at a full bucket cleared slots");
     end
   end
 

@@ -48,6 +48,7 @@ module hje_slice_resid
   output logic [7:0]                        scan_bucket,
   output logic                              scan_purge,
   output logic                              scan_last,
+  output logic                              scan_look,
   input  logic                              scan_take,
   input  logic                              scan_done,
   input  logic                              scan_row_valid,
@@ -70,6 +71,7 @@ module hje_slice_resid
   output logic                              pass_replay,
   output logic                              pass_final,
   output logic                              pass_start,
+  output logic                              pass_over,
   input  logic                              pass_replay_end,
   output logic                              clear_valid,
   input  logic                              clear_done
@@ -128,6 +130,7 @@ module hje_slice_resid
 
   typedef enum logic [2:0] {
     PASS_NONE,
+    PASS_LOOK,
     PASS_REPLAY,
     PASS_TO_PURGE,
     PASS_PURGE,
@@ -139,11 +142,19 @@ module hje_slice_resid
   scan_phase_t  scan_phase_q;
   logic [4:0]   scan_part_q;
   logic         scan_purge_q;
+  logic         scan_look_q;
   pass_phase_t  pass_phase_q;
   logic [4:0]   pass_part_q;
   logic         pass_final_q;
   logic         pass_describe_q;
   logic         evict_seen_q;
+  logic         look_own_q;
+  logic         look_done;
+  logic         pass_quit;
+
+  logic       report_pending_q;
+  logic [4:0] report_part_q;
+  logic [7:0] report_bucket_q;
 
   logic       cmd_wait_q;
   logic [1:0] cmd_op_q;
@@ -272,9 +283,11 @@ module hje_slice_resid
   logic               scan_end_take;
   logic               pass_take;
   logic               cmd_exec;
+  logic               overflow_look;
   logic               overflow_pass;
   logic               overflow_retry;
   logic               overflow_write;
+  logic               failing;
 
   assign request_take  = request_valid_q && !wrote_q && !overflow_pending;
   assign error_take    = request_take && request_source_q == SRC_ERROR;
@@ -283,12 +296,18 @@ module hje_slice_resid
   assign pass_take     = request_take && request_source_q == SRC_PASS;
   assign cmd_exec      = request_take && request_source_q == SRC_CMD;
 
-  // A reload overflow after the first insert of a pass leaves the partition
-  // RELOADING for the pass replay. One at the first insert of a later pass
-  // purges as in the first pass, but returns to RELOADING.
-  assign overflow_pass  = overflow_valid && overflow_reload && !overflow_first;
-  assign overflow_retry = overflow_valid && overflow_reload && overflow_first && pass_phase_q == PASS_RUN;
-  assign overflow_write = overflow_valid && !overflow_pass;
+  // A reload overflow after the first insert of the first pass leaves the
+  // partition RELOADING until a look at the full bucket decides whether the
+  // reload goes on in passes. One after the first insert of a later pass
+  // leaves it RELOADING for the pass replay. One at the first insert of a
+  // later pass purges as in the first pass, but returns to RELOADING. Once a
+  // read of the reload has failed, every reload overflow purges and ends it,
+  // because the error ends the reload whatever the overflow would have done.
+  assign failing        = reload_error || error_pending_q;
+  assign overflow_look  = overflow_valid && overflow_reload && !overflow_first && !failing && pass_phase_q == PASS_NONE;
+  assign overflow_pass  = overflow_valid && overflow_reload && !overflow_first && !failing && pass_phase_q == PASS_RUN;
+  assign overflow_retry = overflow_valid && overflow_reload && overflow_first && !failing && pass_phase_q == PASS_RUN;
+  assign overflow_write = overflow_valid && !overflow_look && !overflow_pass;
 
   assign write_valid = overflow_write || (request_take && (request_source_q != SRC_CMD || request_accept_q));
   assign write_part  = overflow_pending ? overflow_part : request_part_q;
@@ -433,7 +452,7 @@ module hje_slice_resid
   // The spill unit keeps the reload when the partition stays in passes
   always_ff @(posedge clk) begin
     if (overflow_valid && overflow_reload) begin
-      reload_abort_keep <= overflow_pass || overflow_retry;
+      reload_abort_keep <= overflow_look || overflow_pass || overflow_retry;
     end
   end
 
@@ -499,13 +518,21 @@ module hje_slice_resid
                            ({3{group_first[2]}} & group_pick[2]) | ({3{group_first[3]}} & group_pick[3]);
   assign scan_pick_purge = |(group_first & group_purge);
 
+  // A reload that overflows after its first insert of the first pass has
+  // the full bucket looked at before anything else happens: one scan step of
+  // that bucket that clears nothing. It goes ahead of any waiting scan.
+  logic look_wanted;
+
+  assign look_wanted = pass_phase_q == PASS_LOOK;
+  assign look_done   = scan_phase_q == SCAN_DRAIN && scan_done && scan_look_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_phase_q <= SCAN_IDLE;
     end else begin
       case (scan_phase_q)
         SCAN_IDLE: begin
-          if (|scan_wanted) begin
+          if (look_wanted || (|scan_wanted)) begin
             scan_phase_q <= SCAN_RUN;
           end
         end
@@ -516,7 +543,7 @@ module hje_slice_resid
         end
         SCAN_DRAIN: begin
           if (scan_done) begin
-            scan_phase_q <= SCAN_END;
+            scan_phase_q <= scan_look_q ? SCAN_IDLE : SCAN_END;
           end
         end
         default: begin
@@ -530,9 +557,10 @@ module hje_slice_resid
 
   always_ff @(posedge clk) begin
     if (scan_phase_q == SCAN_IDLE) begin
-      scan_part_q   <= scan_pick;
-      scan_purge_q  <= scan_pick_purge;
-      scan_bucket_q <= 8'd0;
+      scan_part_q   <= look_wanted ? pass_part_q : scan_pick;
+      scan_purge_q  <= look_wanted || scan_pick_purge;
+      scan_look_q   <= look_wanted;
+      scan_bucket_q <= look_wanted ? report_bucket_q : 8'd0;
     end else if (scan_take) begin
       scan_bucket_q <= scan_bucket_q + 8'd1;
     end
@@ -542,7 +570,24 @@ module hje_slice_resid
   assign scan_part   = scan_part_q;
   assign scan_bucket = scan_bucket_q;
   assign scan_purge  = scan_purge_q;
-  assign scan_last   = scan_bucket_q == 8'(BUCKETS - 1);
+  assign scan_look   = scan_look_q;
+  assign scan_last   = scan_look_q || scan_bucket_q == 8'(BUCKETS - 1);
+
+  // The look decides: passes only when every slot of the bucket holds a
+  // tuple of the reloading partition
+  logic [SLOTS-1:0] row_own;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      row_own[s] = scan_row_slots[s] && scan_row_parts[s] == pass_part_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_row_valid && scan_look_q) begin
+      look_own_q <= &row_own;
+    end
+  end
 
   // ==========================================================================
   // Reload passes
@@ -556,21 +601,46 @@ module hje_slice_resid
   // The head moves ahead of the purge rather than after it, because nothing
   // reads the probe stream meanwhile and the non-empty build stream keeps
   // ctl_streams_empty low either way.
-  logic scan_end_pass;
-  logic pass_resume;
+  logic       scan_end_pass;
+  logic       pass_resume;
+  logic [4:0] failing_part;
+  logic       look_passes;
+  logic       look_ends;
+  logic       pass_leave;
 
   assign scan_end_pass = scan_end_take && scan_ends_pass;
   assign pass_resume   = (scan_end_pass && !pass_final_q && !(pass_describe_q && !evict_seen_q))
                       || (pass_phase_q == PASS_WAIT && evict_seen_q);
 
+  // A read error of the reload, in a later pass or a pass replay, ends the
+  // passes at once. The error request then purges the partition to SPILLED,
+  // or the purge already running ends there.
+  assign failing_part = reload_error ? reload_end_part : error_part_q;
+  assign pass_quit    = pass_phase_q != PASS_NONE && failing && failing_part == pass_part_q;
+
+  // Look at the full bucket of a first-pass overflow: passes, or a purge to
+  // SPILLED with the overflow reported
+  assign look_passes = look_done && pass_phase_q == PASS_LOOK && look_own_q && !pass_quit;
+  assign look_ends   = look_done && pass_phase_q == PASS_LOOK && !look_own_q && !pass_quit;
+  assign pass_leave  = pass_quit || (pass_phase_q == PASS_PURGE && scan_end_pass && pass_final_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pass_phase_q <= PASS_NONE;
+    end else if (pass_quit) begin
       pass_phase_q <= PASS_NONE;
     end else begin
       case (pass_phase_q)
         PASS_NONE: begin
-          if (overflow_pass) begin
+          if (overflow_look) begin
+            pass_phase_q <= PASS_LOOK;
+          end
+        end
+        PASS_LOOK: begin
+          if (look_passes) begin
             pass_phase_q <= PASS_REPLAY;
+          end else if (look_ends) begin
+            pass_phase_q <= PASS_TO_PURGE;
           end
         end
         PASS_REPLAY: begin
@@ -610,20 +680,22 @@ module hje_slice_resid
     end
   end
 
+  // A look that finds another partition's tuple makes the purge the last
+  // one, which ends in SPILLED
   always_ff @(posedge clk) begin
-    if (pass_phase_q == PASS_NONE && overflow_pass) begin
+    if (overflow_look) begin
       pass_part_q <= overflow_part;
     end
-    if (overflow_pass) begin
+    if (overflow_pass || look_passes) begin
       pass_final_q <= 1'b0;
-    end else if (end_pass) begin
+    end else if (end_pass || look_ends) begin
       pass_final_q <= 1'b1;
     end
   end
 
   // The purge of a pass that inserted nothing describes the full bucket
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_end_pass) begin
+    if (!rst_n || scan_end_pass || pass_quit) begin
       pass_describe_q <= 1'b0;
     end else if (overflow_retry) begin
       pass_describe_q <= 1'b1;
@@ -639,13 +711,17 @@ module hje_slice_resid
     end
   end
 
+  // pass_over frees the spill unit for the next reload once the partition
+  // leaves its passes, and drops any pass work still queued there
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_replay <= 1'b0;
       pass_start  <= 1'b0;
+      pass_over   <= 1'b0;
     end else begin
-      pass_replay <= overflow_pass || end_pass;
+      pass_replay <= overflow_pass || end_pass || look_passes;
       pass_start  <= pass_resume;
+      pass_over   <= pass_leave;
     end
   end
 
@@ -655,31 +731,35 @@ module hje_slice_resid
   // Reload overflow report
   // ==========================================================================
   // The full bucket is described when the purge scan reads it, before the
-  // purge removes the reload's own tuples from it. The report goes out with
-  // the return to SPILLED, when a new RELOAD can be accepted, or to RELOADING
-  // for a pass that inserted nothing. An overflow after the first insert of
-  // a pass is not reported.
-  logic       report_pending_q;
-  logic [4:0] report_part_q;
-  logic [7:0] report_bucket_q;
+  // purge removes the reload's own tuples from it, and first by the look of
+  // a first-pass overflow. The report goes out with the return to SPILLED,
+  // when a new RELOAD can be accepted, or to RELOADING for a pass that
+  // inserted nothing. It is dropped when the look starts passes, and when a
+  // read error ends the reload before the look has decided.
   logic       report_capture;
   logic       report_send;
 
   assign report_capture = scan_row_valid && report_pending_q && scan_row_part == report_part_q && scan_row_bucket == report_bucket_q;
   assign report_send    = scan_end_take && scan_purge_q && report_pending_q && scan_part_q == report_part_q;
 
+  logic report_arm;
+  logic report_drop;
+
+  assign report_arm  = (overflow_valid && overflow_reload && overflow_first) || overflow_look;
+  assign report_drop = report_send || look_passes || (pass_quit && pass_phase_q == PASS_LOOK);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       report_pending_q <= 1'b0;
-    end else if (overflow_valid && overflow_reload && overflow_first) begin
+    end else if (report_arm) begin
       report_pending_q <= 1'b1;
-    end else if (report_send) begin
+    end else if (report_drop) begin
       report_pending_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (overflow_valid && overflow_reload && overflow_first) begin
+    if (report_arm) begin
       report_part_q   <= overflow_part;
       report_bucket_q <= overflow_bucket;
     end
@@ -814,6 +894,14 @@ module hje_slice_resid
         else $error("purge between passes from a state other than RELOADING");
       assert (!(end_pass && end_part_q != pass_part_q))
         else $error("pass end of another partition");
+      assert (!(error_take && pass_phase_q != PASS_NONE && error_part_q == pass_part_q))
+        else $error("read error of a reload left it in passes");
+      assert (!(scan_row_valid && scan_look_q && scan_row_part != pass_part_q))
+        else $error("look at the bucket of another partition");
+      assert (!(look_wanted && state_q[pass_part_q] != ST_RELOADING))
+        else $error("look at a full bucket outside RELOADING");
+      assert (!(pass_replay && pass_phase_q == PASS_LOOK && !look_own_q))
+        else $error("passes started with another partition in the full bucket");
     end
   end
 

@@ -34,6 +34,7 @@ module hje_slice_spill
   input  logic                      pass_replay,
   input  logic                      pass_final,
   input  logic                      pass_start,
+  input  logic                      pass_over,
   output logic                      pass_replay_end,
 
   // Injection into the pipeline
@@ -299,6 +300,7 @@ module hje_slice_spill
     .r_done_buffer       (r_done_buffer),
     .r_done_error        (r_done_error),
     .fetch_stream        (fetch_stream),
+    .fetch_slot          (fetch_slot),
     .fetch_responses_due (fetch_responses_due),
     .writes_idle         (writes_idle)
   );
@@ -320,6 +322,7 @@ module hje_slice_spill
     .pass_replay         (pass_replay),
     .pass_final          (pass_final),
     .pass_start          (pass_start),
+    .pass_over           (pass_over),
     .pass_replay_end     (pass_replay_end),
     .limit_read_part     (limit_read_part),
     .limit_read_value    (limit_read_value),

@@ -60,6 +60,7 @@ module hje_slice_spill_axi
   output logic                      r_done_buffer,
   output logic                      r_done_error,
   input  logic [5:0]                fetch_stream,
+  input  logic [16:0]               fetch_slot,
   output logic                      fetch_responses_due,
   output logic                      writes_idle
 );
@@ -128,16 +129,18 @@ module hje_slice_spill_axi
   // ---------------------------------------------------------------------------
   // Write bursts: at most four without a response
   // ---------------------------------------------------------------------------
-  logic [3:0] b_valid;
-  logic [5:0] b_stream [4];
-  logic [1:0] b_head;
-  logic [1:0] b_tail;
-  logic [1:0] w_page [4];
-  logic [1:0] w_head;
-  logic [1:0] w_tail;
-  logic       bank1_reading;
-  logic [1:0] pick;
-  logic       pick_valid;
+  logic [3:0]  b_valid;
+  logic [5:0]  b_stream [4];
+  logic [15:0] b_slot [4];
+  logic [3:0]  b_match;
+  logic [1:0]  b_head;
+  logic [1:0]  b_tail;
+  logic [1:0]  w_page [4];
+  logic [1:0]  w_head;
+  logic [1:0]  w_tail;
+  logic        bank1_reading;
+  logic [1:0]  pick;
+  logic        pick_valid;
 
   logic [4:0] page_length [4];
 
@@ -198,18 +201,21 @@ module hje_slice_spill_axi
   always_ff @(posedge clk) begin
     if (aw_send) begin
       b_stream[b_tail] <= page_stream[pick];
+      b_slot[b_tail]   <= page_slot[pick];
       w_page[w_tail]   <= pick;
     end
   end
 
-  always_comb begin
-    fetch_responses_due = 1'b0;
+  // A read waits for the responses of the writes to its own slot of the
+  // stream. The match is registered. A new request is covered by its page,
+  // which stays FLUSHING for longer than the match takes.
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (b_valid[i] && (b_stream[i] == fetch_stream)) begin
-        fetch_responses_due = 1'b1;
-      end
+      b_match[i] <= (b_stream[i] == fetch_stream) && ({1'b0, b_slot[i]} == fetch_slot);
     end
   end
+
+  assign fetch_responses_due = |(b_valid & b_match);
 
   assign writes_idle = (b_valid == 4'b0000);
 
@@ -320,6 +326,18 @@ module hje_slice_spill_axi
 
   bank1_read_or_flush : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(aw_send && aw_page[1] && ar_request));
+
+  // No read of a slot whose write waits for its response
+  logic [3:0] read_hits_write;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_hits_write[i] = b_valid[i] && (b_stream[i] == ar_stream) && (b_slot[i] == ar_slot);
+    end
+  end
+
+  read_after_slot_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    !(ar_request && (|read_hits_write)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -26,6 +26,7 @@ module hje_slice_spill_fetch
   input  logic                      pass_replay,
   input  logic                      pass_final,
   input  logic                      pass_start,
+  input  logic                      pass_over,
   output logic                      pass_replay_end,
   output logic [4:0]                limit_read_part,
   input  logic [22:0]               limit_read_value,
@@ -199,8 +200,6 @@ module hje_slice_spill_fetch
   logic        fill_buffer;
   logic        inject_buffer;
 
-  assign fetch_slot = read_slot;
-
   // ---------------------------------------------------------------------------
   // Stop conditions
   // ---------------------------------------------------------------------------
@@ -219,15 +218,15 @@ module hje_slice_spill_fetch
 
   // A queued reload or pass preempts a replay only once the offered probe has
   // been taken, because a probe is withdrawn only when its partition leaves
-  // RESIDENT. A failed read of a later pass is repeated, because probes have
-  // already met the tuples of earlier passes.
+  // RESIDENT. A failed read of a reload or a pass replay ends the job, and
+  // the residency unit ends the reload. Only a replay repeats a failed read.
   logic preempt;
 
   always_comb begin
-    read_failed = reloading && !pass_active && r_done && r_done_error;
+    read_failed = !replaying && r_done && r_done_error;
     preempt     = replaying && (reload_startable || pass_job);
     pause       = replaying && (!part_resident || (preempt && !inj_valid));
-    stop        = clearing || pause || (reloading && (reload_abort || read_failed));
+    stop        = clearing || pause || (reloading && reload_abort) || (!replaying && (read_failed || pass_over));
   end
 
   // ---------------------------------------------------------------------------
@@ -236,6 +235,9 @@ module hje_slice_spill_fetch
   logic        running;
   logic        retry;
   logic        retry_buffer;
+  logic        retry_q;
+  logic        retry_buffer_q;
+  logic        retry_settled;
   logic        read_clear;
   logic        tail_moved;
   logic [6:0]  read_end;
@@ -254,23 +256,41 @@ module hje_slice_spill_fetch
       end
     end
 
+    // The write checks match the slot in fetch_slot, which names the slot of
+    // a repeated read while one waits. Their matches are registered, so a
+    // read waits one cycle after fetch_slot changes.
+    fetch_slot    = retry ? {1'b0, buffer_slot[retry_buffer]} : read_slot;
+    retry_settled = retry && retry_q && (retry_buffer == retry_buffer_q);
+
     read_clear   = !fetch_open_in_slot && !fetch_writing && !fetch_responses_due
                 && !(reloading && fetch_queued);
     tail_moved   = tail_q != {read_slot, read_index};
     read_end    = (tail_q[22:6] == read_slot) ? {1'b0, tail_q[5:0]} : 7'd64;
     buffers_free = (buffer_state[0] == B_FREE) && (buffer_state[1] == B_FREE) && !inj_valid;
 
-    fetch_flush  = running && (read_step == I_CHECK) && (buffer_state[fill_buffer] == B_FREE);
+    fetch_flush  = running && !retry && (read_step == I_CHECK) && (buffer_state[fill_buffer] == B_FREE);
 
     // Writes of the stream can start between the check and the read, so the
     // check is repeated at the decision.
-    send_read    = running && !retry && (read_step == I_DECIDE) && tail_moved && read_clear;
+    send_read    = running && !retry && !retry_q && (read_step == I_DECIDE) && tail_moved && read_clear;
     finish       = running && (read_step == I_DECIDE) && !tail_moved && buffers_free
                 && (!replaying || (!fetch_owned && !fetch_queued && !tail_pending));
 
-    ar_request = (running && retry && !fetch_writing && !fetch_responses_due) || send_read;
+    ar_request = (running && retry_settled && !fetch_writing && !fetch_responses_due) || send_read;
     ar_slot    = retry ? buffer_slot[retry_buffer] : read_slot[15:0];
     ar_buffer  = retry ? retry_buffer : fill_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_q <= 1'b0;
+    end else begin
+      retry_q <= retry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_buffer_q <= retry_buffer;
   end
 
   // The replay of the last pass moves the probe-stream head to the limit,
@@ -405,8 +425,12 @@ module hje_slice_spill_fetch
         if (pass_start) begin
           want_build <= 1'b1;
         end
-        if (release_step) begin
+        // The residency unit ends the passes, after the last purge or at
+        // a read error, and pass work still queued is dropped
+        if (pass_over) begin
           pass_active <= 1'b0;
+          want_replay <= 1'b0;
+          want_build  <= 1'b0;
         end
       end
 
@@ -419,7 +443,9 @@ module hje_slice_spill_fetch
       if (taken && reloading) begin
         first_offer <= 1'b0;
       end
-      if ((fstate == F_RUN) && read_failed && !reload_abort && !clearing) begin
+      // An overflow in the same cycle ends a first pass without the error,
+      // but not a reload that is in passes
+      if ((fstate == F_RUN) && read_failed && (!reload_abort || pass_active) && !clearing) begin
         reload_error <= 1'b1;
       end
 
@@ -485,7 +511,7 @@ module hje_slice_spill_fetch
       case (fstate)
         F_IDLE: begin
           read_step <= I_CHECK;
-          if (!clearing) begin
+          if (!clearing && !pass_over) begin
             if (want_replay && !limit_busy) begin
               fstate      <= F_HEAD;
               reloading   <= 1'b0;
@@ -551,7 +577,7 @@ module hje_slice_spill_fetch
   // Positions and buffer records
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if ((fstate == F_IDLE) && !clearing) begin
+    if ((fstate == F_IDLE) && !clearing && !pass_over) begin
       if (pass_job) begin
         part <= pass_part;
       end else begin
@@ -611,7 +637,7 @@ module hje_slice_spill_fetch
   // The next pass starts at the build that overflowed, which was the last one
   // taken, because the pipeline takes no build after an overflow.
   always_ff @(posedge clk) begin
-    if (!rst_n || clearing || release_step) begin
+    if (!rst_n || clearing || pass_over) begin
       pass_from <= '0;
     end else if (reload_abort && reload_abort_keep) begin
       pass_from <= last_taken;
@@ -632,7 +658,7 @@ module hje_slice_spill_fetch
   end
 
   always_ff @(posedge clk) begin
-    if ((fstate == F_IDLE) && !clearing && !pass_job && reload_startable) begin
+    if ((fstate == F_IDLE) && !clearing && !pass_over && !pass_job && reload_startable) begin
       pass_part <= reload_pick;
     end
     if (pass_replay) begin
@@ -657,6 +683,10 @@ module hje_slice_spill_fetch
         else $error("pass replay of another partition");
       assert (!(fetch_active && reloading && pass_active && part != pass_part))
         else $error("reload of another partition during passes");
+      assert (!(ar_request && retry && !replaying))
+        else $error("failed read of a reload or pass replay repeated");
+      assert (!(fstate == F_RUN && !replaying && read_failed && !stop))
+        else $error("reload or pass replay runs on after a failed read");
     end
   end
 

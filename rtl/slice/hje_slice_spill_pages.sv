@@ -276,7 +276,9 @@ module hje_slice_spill_pages
 
   // The match against the fetch slot is registered. A page that opens in the
   // same cycle is seen one cycle late, and the fetch then reads only what
-  // memory holds already.
+  // memory holds already. A page keeps its stream and slot until it is free,
+  // so the match is also good for its flush, and the fetch issues a read only
+  // one cycle or more after it has changed the slot.
   logic [3:0] slot_match_q;
 
   always_ff @(posedge clk) begin
@@ -738,9 +740,10 @@ module hje_slice_spill_pages
     for (int k = 0; k < 4; k++) begin
       if ((state[k] != PG_FREE) && (page_stream[k] == fetch_stream)) begin
         fetch_owned = 1'b1;
-        if (!open[k]) begin
-          fetch_writing = 1'b1;
-        end
+      end
+      // A write of the slot from the close on, until the page is free
+      if ((state[k] != PG_FREE) && !open[k] && slot_match_q[k]) begin
+        fetch_writing = 1'b1;
       end
     end
 
