@@ -211,12 +211,15 @@ Signal                 From  Behaviour
 ``reload_abort``       A     Registered pulse, one cycle after the reload
                              insert that found its bucket full. It may follow
                              ``reload_end``
-``reload_abort_keep``  A     With ``reload_abort``, high when the reload goes
-                             on in passes (section 5.4)
+``reload_abort_keep``  A     With ``reload_abort``, high when the reload is
+                             kept for passes (section 5.4)
 ``pass_replay``,       A     Registered pulse, replay the probe stream up to
 ``pass_final``               the limit. ``pass_final`` marks the last pass,
                              after whose replay the probes are released
 ``pass_start``         A     Registered pulse, start the next pass
+``pass_over``          A     Registered pulse, the passes have ended. The
+                             spill unit drops its pass work and may start
+                             the next reload
 ``pass_replay_end``    B     Pulse, the pass replay (and the release) ended
 ``inj_pass``,          B     Offer flags: a pass probe, the first build of a
 ``inj_first``                pass
@@ -225,8 +228,10 @@ Signal                 From  Behaviour
 ``resident``           A     Decoded from the state registers
 ``clear_valid``        A     Registered pulse, sent once the slice has drained
                              (section 5.6)
-``reload_end``,        B     Ignored for a partition that is not RELOADING,
-``reload_error``             and after an overflow that keeps it RELOADING
+``reload_end``         B     Ignored for a partition that is not RELOADING,
+                             and after an overflow that keeps it RELOADING
+``reload_error``       B     Ends the reload in any pass (section 5.4).
+                             Ignored for a partition that is not RELOADING
 ``fatal``              B     Stops decisions of ``tup_`` tuples
 =====================  ====  ==================================================
 
@@ -283,6 +288,8 @@ Replay probe        RESIDENT                 Probe, with no tag check
 Replay probe        Any other                None, not taken
 Pass probe          Any                      Probe, with no tag check
 Scan step           EVICTING, PURGING        Scan of one bucket
+Look step           RELOADING                Read of one full bucket, nothing
+                                             cleared or appended
 ==================  =======================  ==================================
 
 A probe reads every slot of its bucket and gives one result per matching
@@ -383,13 +390,22 @@ Insert from ``tup_`` overflows  RESIDENT    EVICTING    +1     ``trunc_valid``,
 RELOAD command                  SPILLED     RELOADING   kept   ``reload_valid``
 Reload insert overflows, first  RELOADING   PURGING     kept   ``reload_abort``,
 of the first pass                                              report armed
+Reload insert overflows, not    RELOADING   none        none   ``reload_abort``
+first, in the first pass                                       kept, report
+                                                               armed, look
+                                                               step
+Look finds SLOTS tuples of the  RELOADING   none        none   ``pass_replay``,
+partition                                                      report dropped
+Look finds a tuple of another   RELOADING   PURGING     kept   Last purge
+partition
 Reload insert overflows, first  RELOADING   PURGING     kept   ``reload_abort``
 of a later pass                                                kept, report
                                                                armed
 Reload insert overflows, not    RELOADING   none        none   ``reload_abort``
-first of its pass                                              kept,
+first of a later pass                                          kept,
                                                                ``pass_replay``
-``reload_error`` (first pass)   RELOADING   PURGING     kept
+``reload_error``, any pass or   RELOADING   PURGING     kept   ``pass_over``
+pass replay                                                    if in passes
 ``reload_end`` of the first     RELOADING   RESIDENT    +1
 pass, no reload insert left in
 decision or stage 2
@@ -402,6 +418,9 @@ Last purge step done, between   PURGING     RELOADING   kept   Overflow report
 passes                                                         if armed,
                                                                ``pass_start``
                                                                or wait
+Last purge step done, last      PURGING     SPILLED     kept   Overflow report
+purge of the passes                                            if armed,
+                                                               ``pass_over``
 CLEAR                           Any         RESIDENT    0      32 events
 ==============================  ==========  ==========  =====  ================
 
@@ -428,7 +447,7 @@ where there is one. The scan sequencer then takes the lowest-numbered
 partition that is EVICTING or PURGING and scans buckets 0 to 255, one step
 per decision slot that it is granted. Every access decided before the change
 precedes the first step in the pipeline, so the wait of the protocol needs no
-logic of its own.
+logic of its own. A look step (section 5.4) goes ahead of any waiting scan.
 
 A step reads the bucket, recomputes the local partition (hash bits 7 to 3) of
 every valid slot and appends each slot of the partition to its build stream.
@@ -446,9 +465,18 @@ offered, the first pass from the first tuple of the build stream. After
 ``reload_end`` the partition becomes RESIDENT once the last reload insert has
 left stage 2 without an overflow.
 
-An overflow of a reload insert other than the first of its pass leaves the
-partition RELOADING and starts passes. ``reload_abort`` is sent with
-``reload_abort_keep``, and ``pass_replay`` follows. The spill unit replays the
+An overflow of a reload insert other than the first of the first pass leaves
+the partition RELOADING and sends ``reload_abort`` with ``reload_abort_keep``.
+The full bucket is then read by a look step, a scan step of that bucket alone
+that clears and appends nothing and whose row is captured as the overflow
+report. The look is made before any pass replay, while the table still holds
+the tuples of the first pass. If every one of the SLOTS slots holds a tuple of
+the partition, the report is dropped and passes start with ``pass_replay``.
+Otherwise the partition becomes PURGING, and the purge is the last one. It
+ends in SPILLED with the epoch unchanged and sends the report, as an overflow
+of the first insert does, and ``pass_over`` frees the spill unit. An overflow
+of a reload insert other than the first of a later pass goes on to the pass
+replay at once. The spill unit replays the
 probe stream from its head to the limit, and each pass probe is looked up in
 the table whatever the partition's state and the probe's tag. After
 ``pass_replay_end`` the partition becomes PURGING, the purge scan removes
@@ -468,20 +496,30 @@ then returns to SPILLED with its epoch unchanged. An overflow of the first
 insert of a later pass also sets PURGING and arms the report, but the purge
 returns to RELOADING. The next pass then starts at the same build once an
 eviction in the slice has ended after the overflow (an EVICTING partition
-became SPILLED). A failed read in a later pass is retried by the spill unit.
+became SPILLED).
 
-The overflow report is captured when the purge reads the full bucket, before
-it removes the reload's own tuples from it. ``ctl_ovf_valid`` is sent in the
+A ``reload_error`` ends the reload in every pass. Once the reload is in
+passes (from the overflow that keeps it until its last purge), the error ends
+the passes at once and sends ``pass_over``. A partition that is RELOADING is
+set PURGING by the error request, and a purge that is already running ends in
+SPILLED. The head of the probe stream is not moved, and the epoch is
+unchanged. A reload overflow that follows a read error of the same reload
+purges it like an overflow of the first insert. No read of a reload or a pass
+replay is repeated.
+
+The overflow report is captured when the purge or the look step reads the
+full bucket, before the purge removes the reload's own tuples from it. ``ctl_ovf_valid`` is sent in the
 cycle in which the partition returns to SPILLED, when a new RELOAD can be
 accepted, or to RELOADING between passes. ``ctl_ovf_parts`` gives the local
 partition recomputed from each slot's key and ``ctl_ovf_mask`` the slots that
 were valid. A later overflow replaces a report not yet sent. An overflow that
-keeps the partition RELOADING for a pass replay arms no report.
+keeps the partition RELOADING for a pass replay arms no report, and a read
+error that ends the reload before its look has decided drops the report.
 
-The residency unit keeps the pass of its slice in a three-bit phase (pass
-replay, PURGING to be written, purge, wait for an eviction, later pass), with
-the partition, whether the pass is the last and whether the purge describes a
-full bucket.
+The residency unit keeps the pass of its slice in a three-bit phase (look,
+pass replay, PURGING to be written, purge, wait for an eviction, later pass),
+with the partition, whether the purge is the last, whether the purge
+describes a full bucket and the outcome of the look.
 
 5.5 Replay
 ~~~~~~~~~~
@@ -529,3 +567,7 @@ Interface Specification.
   cannot be seen at the ports.
 * A partition in passes that waits for an eviction stays RELOADING, so a
   CLEAR waits for it too.
+* The full bucket of a first-pass overflow is read by a look step of the scan
+  sequencer, which waits behind a scan that is already running.
+* The next reload of the slice starts only after ``pass_over``, which follows
+  the last purge of a reload in passes.

@@ -54,15 +54,17 @@ Port                   Dir    Width  Description
 ``reload_valid``       in     1      Reload the build stream of ``reload_part``
 ``reload_part``        in     5      Local partition
 ``reload_abort``       in     1      The active reload overflowed
-``reload_abort_keep``  in     1      With ``reload_abort``: the reload goes on in
-                                     passes
+``reload_abort_keep``  in     1      With ``reload_abort``: the reload is kept
+                                     for passes
 ``reload_end``         out    1      Pulse, every tuple of the pass was taken
-``reload_error``       out    1      Pulse, a read of the first pass failed
+``reload_error``       out    1      Pulse, a read of the reload or of its pass
+                                     replay failed
 ``reload_end_part``    out    5      Partition of ``reload_end``, ``reload_error``
 ``pass_replay``        in     1      Pulse, replay the probe stream to the limit
 ``pass_final``         in     1      With ``pass_replay``: the last pass, release
                                      the probes up to the limit after the replay
 ``pass_start``         in     1      Pulse, start the next pass
+``pass_over``          in     1      Pulse, the passes have ended, drop pass work
 ``pass_replay_end``    out    1      Pulse, the pass replay (and release) is done
 ``inj_valid``          out    1      A tuple is offered
 ``inj_build``          out    1      1 for a reload build, 0 for a probe
@@ -78,11 +80,14 @@ Port                   Dir    Width  Description
 ``fatal``              out    1      Register, drives ``ctl_fatal``
 =====================  =====  =====  ============================================
 
-An offer is held until it is taken, with three exceptions. A replay probe is
+An offer is held until it is taken, with four exceptions. A replay probe is
 withdrawn one or two cycles after its partition leaves RESIDENT. A reload
-build is withdrawn after ``reload_abort`` and after ``reload_error``. Any offer
-is withdrawn after ``clear_valid``. The pipeline takes no offer in those cases,
-so nothing is lost. A pass probe is never withdrawn.
+build is withdrawn after ``reload_abort``. A reload build or a pass probe is
+withdrawn after a failed read of its job and after ``pass_over``. Any offer is
+withdrawn after ``clear_valid``. The pipeline takes no replay probe or reload
+build in those cases, so nothing is lost. A pass probe taken in the cycle of
+its read error is matched, which is allowed because the error ends the
+reload.
 
 3. Streams
 ----------
@@ -208,10 +213,11 @@ Every other beat                              0xFFFFFFFF
 
 A READY page is requested on ``wr_aw_`` when fewer than four writes are
 without a response. ``wr_aw_row`` is the first row and ``wr_aw_len`` the last
-row minus the first. The stream of every request is queued until its response
-arrives on ``wr_b_valid``, which gives the count of writes outstanding per
-stream. Pages of one stream never write the same bytes, so requests leave in
-page order rather than close order.
+row minus the first. The stream and slot of every request are queued until its
+response arrives on ``wr_b_valid``, so a read can wait for the writes to its
+own slot of the stream (section 7.2). An entry is kept across a truncation of
+its stream, because the stream number alone names it. Pages of one stream never
+write the same bytes, so requests leave in page order rather than close order.
 
 Each pull is answered on a fixed schedule, given below for a pull registered at
 edge E.
@@ -266,7 +272,8 @@ for the whole length of a flush.
 One stream is fetched at a time. The work of a reload in passes (a pass
 replay or the next pass) comes first. Reload requests are kept as one pending
 bit per partition and served lowest partition first, but none starts while a
-reload is in passes. After ``reload_end`` the next reload waits until the
+reload is in passes, from ``reload_abort`` with ``reload_abort_keep`` until
+``pass_over``. After ``reload_end`` the next reload waits until the
 partition is RESIDENT or truncated, or until ``reload_abort`` or
 ``pass_replay`` arrives, because a late abort belongs to the reload that has
 just ended. Replay serves RESIDENT partitions whose probe stream is not
@@ -281,9 +288,12 @@ replay and a pass replay at the head. Each slot is read in the steps below,
 while a read buffer is free.
 
 1. If an open page of the stream lies in the slot to be read, it is closed.
-2. The read waits until no page of the stream is CLOSING, READY or FLUSHING,
-   no write of the stream lacks its response and, for a reload, no append of
-   the stream is queued. The open page of the slot counts as a write too.
+2. The read waits until no page of the stream in that slot is OPEN, CLOSING,
+   READY or FLUSHING, no write to that slot of the stream lacks its response
+   and, for a reload, no append of the stream is queued. Writes to other
+   slots of the stream do not hold the read, so a stream that is appended at
+   a high rate is still read, because each slot takes a bounded number of
+   writes.
 3. The tail is read from the table. A pass replay uses the limit instead.
 4. If the tail lies beyond the read position, the slot is requested. Its
    buffer is valid up to the tail's index in the slot that holds the tail, and
@@ -298,6 +308,13 @@ while a read buffer is free.
 
 Both buffers can be filled ahead, so the next slot is read while the current
 one is offered.
+
+The match of each page and of each write waiting for its response against the
+stream and slot to be read is registered. A page keeps its stream and slot
+until it is free, and a new write request is covered by its page, which stays
+FLUSHING for longer than the match takes. The slot to be read changes only in
+a cycle that issues a read or starts a job, and the decision (step 4) comes at
+least two cycles after it, so the check there always uses a current match.
 
 7.3 Offer
 ~~~~~~~~~
@@ -315,12 +332,22 @@ reload needs, and it reads them again when it resumes.
 7.4 Ending early
 ~~~~~~~~~~~~~~~~
 
-A read of the first pass of a reload that returns SLVERR or DECERR ends the
-reload with ``reload_error`` after the last beat of that burst. A failed read
-of a later pass, of a pass replay or of a replay is repeated into the same
-buffer, after every write of the stream has its response, because the probes
-have already met the tuples of the earlier passes. On ``reload_abort``, on a reload error, on a pause and on CLEAR the
-offer is withdrawn, the outstanding reads land, and both buffers are freed.
+A read of a reload, in any pass, or of a pass replay that returns SLVERR or
+DECERR ends the job with ``reload_error`` after the last beat of that burst.
+The residency unit then ends the reload (Slice Interface, section 5.4). An
+error in the same cycle as ``reload_abort`` is not reported in the first pass,
+whose overflow ends it anyway, but it is reported once the reload is in
+passes. The head of the probe stream does not move.
+
+A failed read of a replay is repeated into the same buffer. While it waits,
+the write checks of section 7.2 match the slot of the repeated read, and the
+repeat is requested only after that slot has been held for a cycle, so that
+the registered matches are current. A new slot read waits one cycle after a
+repeat for the same reason.
+
+On ``reload_abort``, on a reload error, on ``pass_over``, on a pause and on
+CLEAR the offer is withdrawn, the outstanding reads land, and both buffers are
+freed.
 
 7.5 Passes
 ~~~~~~~~~~
@@ -335,9 +362,12 @@ write-back of the stream is pending, through the table's read port. It is
 written into the limit table one cycle later, from a register. A pass replay
 waits until the limit is written.
 
-A reload goes on in passes after ``reload_abort`` with ``reload_abort_keep``.
-The next pass then starts at the last build taken, which is the one that
-overflowed, because the pipeline takes no reload build after an overflow.
+A reload is kept for passes after ``reload_abort`` with ``reload_abort_keep``.
+After an overflow of the first pass the residency unit first decides whether
+the reload goes on in passes. It then sends ``pass_replay``, or ends the
+reload with ``pass_over``. The next pass starts at the last build taken,
+which is the one that overflowed, because the pipeline takes no reload build
+after an overflow.
 The fetch unit holds that start (23 flops) and the position of the last build
 taken (23 flops), and offers the first build of each pass with ``inj_first``.
 
@@ -348,6 +378,13 @@ never empties the stream. After the pass replay of the last pass
 table equals the limit and the stream has no page and no queued append, the
 stream is emptied instead, as at the end of a replay. ``pass_replay_end``
 follows the move.
+
+``pass_over`` arrives after the last purge, after the purge of a reload that
+the first-pass decision ended, and when a read error ends the passes. It
+clears the pass state and the start of the pass, drops a pass replay or pass
+that is queued, and stops one that runs. The next reload can start only
+then, so a reload of another partition never overflows while the residency
+unit still runs the passes of the first.
 
 8. Truncation, CLEAR and region end
 -----------------------------------
@@ -381,7 +418,10 @@ Build stream after a good reload      Kept until the next truncation, counted
                                       as empty while RESIDENT
 Order of reloads                      Lowest partition first, one at a time,
                                       the next after RESIDENT, a truncation,
-                                      an abort or the end of the passes
+                                      an abort or ``pass_over``
+Read after write                      Per slot of the stream, from the close
+                                      of a page to the write response, with
+                                      registered matches
 Limit of each RELOAD                  Kept per partition, so a RELOAD that
                                       waits behind a reload in passes keeps
                                       its own
@@ -395,7 +435,8 @@ Early flush on allocation             Only when no page is already closing or
 Fatal error                           When a region becomes full, not at the
                                       next append
 Reload read error                     Reported after the last beat of the
-                                      burst
+                                      burst, in every pass and pass replay,
+                                      never repeated
 Write response error                  None in the slice, because the top
                                       sets IRQ_STATUS.AXI_ERR
 ====================================  =========================================
@@ -445,7 +486,14 @@ Module                  Cells (flops)    Cells (flops)
 ======================  ===============  ===============
 
 The unit has 34 more clock gates, one for each limit, one for the recorded
-limit and one for the position of the last build taken. The figures rest on
+limit and one for the position of the last build taken.
+
+The read-after-write check per slot adds 64 flops for the slots of the writes
+that wait for their responses and four for their registered matches, and the
+repeated replay read adds two. A synthesis of the whole slice gave 36,402
+cells and 12,277 registers with these changes, against 36,111 and 12,202
+before, and the layout estimate met 709 ps with no time to spare. The counts
+by module in the table above were not measured again. The figures rest on
 the abstract model of the page SRAM and are estimates until the slice is
 placed.
 
