@@ -196,7 +196,9 @@ proc port_buffer_input {port_net} {
   return ""
 }
 
-# Remove ties and buffers whose outputs no longer reach anything
+# Remove ties, buffers and inverters whose outputs no longer reach anything.
+# Restitching by clock moves SI pins off the inverters that repair had put
+# on the old chain, and those inverters were left driving nothing.
 proc remove_dangling {} {
   set block [ord::get_db_block]
   set removed 0
@@ -204,7 +206,7 @@ proc remove_dangling {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(TIE|BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
         continue
       }
       set used 0
@@ -306,7 +308,8 @@ proc slice_chain_length {} {
 # order of their clock leaves, so that most hops stay on one leaf.
 
 # Chain pins that a net reaches: SI pins of scan flops, scan inputs of
-# hardened blocks and the scan output ports, through buffers and inverters
+# hardened blocks and the scan output ports, through buffers and inverters.
+# Repair also puts the kit's clock inverters (CKINVDC) on data nets.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -329,7 +332,7 @@ proc chain_loads {net} {
           lappend found [list flop $inst]
         } elseif {[$master isBlock] && [string match scan_in* $pin]} {
           lappend found [list block $inst $pin]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
