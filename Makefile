@@ -48,7 +48,7 @@ $(TOP)/%: LAYOUT_THREADS := $(TOP_THREADS)
 .PHONY: all slice top \
         slice-synth slice-counts slice-floorplan slice-place slice-cts slice-route slice-final \
         slice-views slice-picture \
-        top-synth top-counts top-floorplan top-place top-cts top-route top-final top-picture top-ir \
+        top-synth top-counts top-floorplan top-place top-cts top-route top-eco top-final top-picture top-ir \
         top-groute top-bumps check-bumps clean-slice clean-top FORCE
 
 all: slice top
@@ -179,7 +179,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/hje_slice.lef flow/top/south_pin
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call LAYOUT,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call LAYOUT,flow/top/place.tcl,$(TOP)/place.log)
@@ -195,8 +195,14 @@ $(TOP)/route.stamp: $(TOP)/cts.odb flow/top/route.tcl flow/top/mouths.tcl flow/t
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call LAYOUT,flow/top/route.tcl,$(TOP)/route.log)
 
+# Repair on the routed top's extracted parasitics
+$(TOP)/eco.stamp: $(TOP)/route.odb flow/common/eco.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	LEVEL=hje_top $(call LAYOUT,flow/common/eco.tcl,$(TOP)/eco.log)
+
 # The slices' GDS goes into the top's at the merge
-$(TOP)/final.stamp: $(TOP)/route.odb $(SLICE)/final.gds flow/top/final.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
+$(TOP)/final.stamp: $(TOP)/eco.odb $(SLICE)/final.gds flow/top/final.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call LAYOUT,flow/top/final.tcl,$(TOP)/final.log)
@@ -234,16 +240,10 @@ clean-top:
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# Repair on the final database's extracted parasitics, with an incremental
-# route. It is run by hand when sign-off finds the last misses, and leaves
-# eco.odb, eco.def, eco.v and eco.spef beside the final views.
-.PHONY: slice-eco top-eco
-
-slice-eco: $(SLICE)/final.odb
-	LEVEL=hje_slice $(call LAYOUT,flow/common/eco.tcl,$(SLICE)/eco.log)
-
-top-eco: $(TOP)/final.odb
-	LEVEL=hje_top $(call LAYOUT,flow/common/eco.tcl,$(TOP)/eco.log)
+# The top's ECO stage runs between routing and fill, in make's chain. The
+# slice met sign-off without one.
+.PHONY: top-eco
+top-eco: $(TOP)/eco.odb
 
 # ============================================================================
 # Flow gate and equivalence

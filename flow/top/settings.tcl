@@ -138,4 +138,10 @@ set m9_resistance     8.9e-3
 
 set route_setup_margin 5.0
 set route_iterations  64
+
+# The ECO stage repairs on extracted wires after routing, in up to three
+# rounds, each routed and extracted again
+set eco_rounds        3
+set eco_setup_margin  5.0
+set eco_hold_margin   2.0
 set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
