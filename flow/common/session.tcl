@@ -91,6 +91,12 @@ proc load_constraints {level} {
     return -options $options $message
   }
   source $kit_dir/setRC.tcl
+
+  # A level whose long nets run on the upper layers estimates its signal
+  # wires on the layer that it names, in place of the kit's mean value
+  if {[info exists ::signal_layer]} {
+    set_wire_rc -signal -layer $::signal_layer
+  }
 }
 
 # A fresh design from the synthesized netlist

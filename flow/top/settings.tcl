@@ -112,6 +112,11 @@ set min_layer         M2
 set min_clock_layer   M4
 set max_layer         M7
 
+# Until global routing, signal wires are estimated on M5. The kit's mean
+# value is 2.6 times M7's resistance and 1.7 times M5's, and on the top's
+# long nets it made repair chain buffers that the routed wires did not need.
+set signal_layer      M5
+
 # The global route of the floorplan reports these layers at its cuts
 set cut_layers        {M4 M6}
 set cut_step          10.0
