@@ -13,12 +13,16 @@ CI_JOBS     ?= 6
 .PHONY: test test-quick test-function test-flow test-early test-checks \
         test-function-slice test-function-top
 
+# Each part stops make on its first failure, so the closing line lists the
+# parts that ran and passed.
 test:
 	$(MAKE) --no-print-directory test-quick
 	$(MAKE) --no-print-directory -j2 test-function test-flow
 	$(MAKE) --no-print-directory test-early
 	$(MAKE) --no-print-directory test-checks
-	@echo "5 passed, 0 failed"
+	@echo "make test passed: sources and models (generated files, model tests, lock, check self-tests);" \
+	  "function of both levels (lock, design, bench, mutants); flow of both levels through the ECO and fill" \
+	  "(bumps, flow gate, equivalence); early constraint checks of both levels; floorplan, pin order and SLVT checks"
 
 # ============================================================================
 # Sources and models
