@@ -872,6 +872,15 @@ module hje_slice_resid
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The look's decision is checked against the report it captured
+  logic [SLOTS-1:0] report_own;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      report_own[s] = ctl_ovf_mask[s] && ctl_ovf_parts[5*s +: 5] == pass_part_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(cmd_valid_q && (cmd_wait_q || (clear_phase_q != CLR_IDLE && clear_phase_q != CLR_EVENT))))
@@ -900,7 +909,7 @@ module hje_slice_resid
         else $error("look at the bucket of another partition");
       assert (!(look_wanted && state_q[pass_part_q] != ST_RELOADING))
         else $error("look at a full bucket outside RELOADING");
-      assert (!(pass_replay && pass_phase_q == PASS_LOOK && !look_own_q))
+      assert (!(look_passes && !(&report_own)))
         else $error("passes started with another partition in the full bucket");
     end
   end
