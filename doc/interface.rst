@@ -208,8 +208,9 @@ result for each build tuple with an equal key that was accepted before the
 probe, and that has not been discarded by CLEAR or reset. Whether a probe
 also yields a result for a build tuple with an equal key that was accepted
 after it is free: a probe that is matched during or after a reload
-(section 5.3) sees every build tuple that the reload reads. No pair of build and probe tuples yields more than
-one result, and no result is lost.
+(section 5.3) sees every build tuple that the reload reads. No pair of build
+and probe tuples yields more than one result, and no result is lost. After an
+AXI error response these rules hold again from the next CLEAR (section 5.5).
 
 The order of results on the result port is free. Duplicate tuples are
 distinct tuples: two equal build tuples give two results for each probe.
@@ -293,7 +294,9 @@ RELOADING     3      Build tuples are being read back into the table, in one
                      pass or in several. Also shown while a reload waits for
                      an earlier reload of its slice or for an eviction
 PURGING       4      A failed reload is removing the tuples it inserted, or a
-                     reload in passes is removing the tuples of its last pass
+                     reload in passes is removing the tuples of a pass. Also
+                     shown for a short time while a reload reads a full
+                     bucket for an overflow report in a later pass
 ============  =====  ==========================================================
 
 The epoch advances by one (modulo 4) when a partition leaves RESIDENT and
@@ -346,19 +349,19 @@ responses, reads the build stream from memory and inserts the tuples in
 order. If every tuple is inserted, the state becomes RESIDENT, the epoch
 advances and the whole probe stream is replayed as described below.
 
-If the first tuple finds its bucket full, or a read returns SLVERR or DECERR
-before the first tuple that finds its bucket full, the state becomes PURGING.
-The slice removes exactly the tuples that this reload inserted, and the state
-returns to SPILLED with the epoch unchanged. The build stream in memory is
-still complete and no probe has been matched. A reload overflow sets
-IRQ_STATUS.RELOAD_OVF and fills the OVF registers with the full bucket and
-the partitions of the tuples in it.
+If a tuple of the first pass finds its bucket full and the bucket holds a
+tuple of another partition, as it always does at the first tuple, the state
+becomes PURGING. The slice removes exactly the tuples that this reload
+inserted, and the state returns to SPILLED with the epoch unchanged. The
+build stream in memory is still complete and no probe has been matched. A
+reload overflow sets IRQ_STATUS.RELOAD_OVF and fills the OVF registers with
+the full bucket and the partitions of the tuples in it.
 
-If a later tuple finds its bucket full, the reload goes on in passes. The
-first pass ends at that tuple. After each pass the slice reads the probe
-stream from its head up to the limit, matches each probe against the tuples
-of the pass, and then sets PURGING, removes those tuples and returns to
-RELOADING. The next pass starts at the tuple that ended the previous one and
+If a tuple of the first pass finds its bucket full of tuples of its own
+partition, the reload goes on in passes. The first pass ends at that tuple.
+After each pass the slice reads the probe stream from its head up to the
+limit, matches each probe against the tuples of the pass, and then sets
+PURGING, removes those tuples and returns to RELOADING. The next pass starts at the tuple that ended the previous one and
 reads on to the tuple that finds its bucket full or to the end of the build
 stream. After the pass that reaches the end, the probes up to the limit are
 released from the stream and the state becomes SPILLED with the epoch
@@ -368,17 +371,25 @@ Probes that arrived during the reload stay in the stream for the next RELOAD,
 and builds held during the reload are appended to the build stream. A
 partition whose build stream holds more tuples of one bucket than there are
 slots therefore never becomes RESIDENT, and each RELOAD gives the results of
-the probes stored up to that RELOAD.
+the probes stored up to that RELOAD. Its probe stream fills its region if
+probes keep arriving (section 5.4).
 
 If the first tuple of a later pass finds its bucket full, the bucket holds
 tuples of other partitions only. The overflow is reported as above, but the
 partition stays RELOADING. It may show PURGING for a short time while the
 bucket is read for the report. The pass starts again at the same tuple once
 an eviction in the slice has ended after the overflow was found, and reports
-the overflow anew if the bucket is still full. A read error in a later pass
-raises IRQ_STATUS.AXI_ERR and the read is retried, with no change of state.
-While it waits, the reload holds the other reloads of its slice and keeps
-STATUS.BUSY at 1.
+the overflow anew if the bucket is still full. While it waits, the reload
+holds the other reloads of its slice and keeps STATUS.BUSY at 1.
+
+A read of a reload that returns SLVERR or DECERR, on the build stream or on
+the probe stream between passes, sets IRQ_STATUS.AXI_ERR and ends the
+reload. The state becomes PURGING, the slice removes the partition's tuples,
+and the state returns to SPILLED with the epoch unchanged. No probe is
+released. If the failing read belongs to the first pass, also with the
+error on a beat after the tuple at which the first pass ends, no probe has
+been matched. After any other failing read, probes up to the limit have
+given some of their results, and a new RELOAD would give these again.
 
 The outcomes of a reload, and what software should do after each, are given
 in the table below.
@@ -390,14 +401,14 @@ Every tuple inserted in one pass  RESIDENT, epoch + 1     None         Nothing
 Reload in passes                  SPILLED, epoch          None         Send RELOAD again for the probes that
                                   unchanged                            arrived during the reload. Only a reload
                                                                        of one pass makes the partition RESIDENT
-First tuple of the first pass     SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in the
-finds its bucket full             unchanged                            OVF registers, then send RELOAD again
+A tuple of the first pass finds   SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in the
+its bucket full, with a tuple of  unchanged                            OVF registers, then send RELOAD again
+another partition in it
 First tuple of a later pass       RELOADING               RELOAD_OVF   Evict one of the partitions named in the
 finds its bucket full                                                  OVF registers. RELOAD is refused, and the
                                                                        reload goes on when the eviction ends
-Read error in the first pass      SPILLED, epoch          AXI_ERR      Send RELOAD again
+Read error                        SPILLED, epoch          AXI_ERR      As for every AXI error (section 5.5)
                                   unchanged
-Read error in a later pass        Unchanged               AXI_ERR      Nothing, the read is retried
 ================================  ======================  ===========  ===========================================
 
 While a partition is RESIDENT and its probe stream is not empty, the slice
@@ -405,9 +416,9 @@ replays the stream: it reads the probes from memory in order and matches them
 with the current epoch. Leaving RESIDENT pauses the replay, which later goes
 on where it stopped. A probe that is replayed is never replayed again, a
 probe that a reload in passes has released is never matched again, and the
-stream is empty once every stored probe has been decided or released. A read
-error during replay, or while a reload in passes reads the probe stream,
-raises IRQ_STATUS.AXI_ERR and the read is retried.
+stream is empty once every stored probe has been decided or released. A
+replay read that returns SLVERR or DECERR sets IRQ_STATUS.AXI_ERR and is
+retried.
 
 5.4 Spill memory layout
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,12 +428,20 @@ probes. Stream (p, kind) occupies the region that starts at
 SPILL_BASE + ((2p + kind) << REGION_LOG2), and holds up to
 2^(REGION_LOG2 - 4) tuples. Tuple n of the stream, counted from the stream's
 start after it was last emptied, is at byte offset 16n of its region, as the
-128-bit tuple format of section 3.1 in little-endian byte order. Reads are
-32-beat bursts of one aligned 1 KiB slot. Writes cover whole 32-byte rows of
-one 1 KiB slot, and write strobes are low on a row half that holds no new
-tuple. No burst crosses a 1 KiB boundary. A stream that reaches the end of
-its region sets STATUS.FATAL for its slice and stops that slice's input. Only
-``rst_n`` clears it.
+128-bit tuple format of section 3.1 in little-endian byte order. Slot k of a
+stream is the aligned 1 KiB at offset 1,024k of its region, which holds
+tuples 64k to 64k + 63. Reads are 32-beat bursts of one slot. Writes cover
+whole 32-byte rows of one slot, and write strobes are low on a row half that
+holds no new tuple. No burst crosses a 1 KiB boundary.
+
+A stream that reaches the end of its region sets STATUS.FATAL for its slice
+and stops that slice's input. Only ``rst_n`` clears it. The region counts
+every tuple appended since the stream was last emptied, also those already
+replayed or released. A reload in passes empties the probe stream only if no
+probe arrived after its limit (section 5.3). Software should therefore
+reload a partition that needs passes once the probe input has stopped, or at
+a quiet time, or its probe stream can reach the end of its region however
+often RELOAD is sent.
 
 5.5 AXI ordering and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,13 +450,18 @@ The engine issues AR and AW round-robin over the slices that have a request.
 W beats follow AW order. Each slice has at most two reads and four writes
 outstanding, so the master has at most 16 and 32. Read data and write
 responses are accepted in every cycle. The ID names the slice, and responses
-of one ID return in order as AXI4 requires. A read of a stream is issued only
-after every write to that stream has its response.
+of one ID return in order as AXI4 requires. A read of a slot of a stream is
+issued only when no write to that slot of the same stream is waiting to be
+sent or is without its response. Writes to other slots of the stream do not
+delay it.
 
 An SLVERR or DECERR response on R or B sets IRQ_STATUS.AXI_ERR. A failed
-read of a reload ends the reload or is retried as in section 5.3. After a
-failed write the data of that stream in memory is lost. Software must then
-disable the engine and send CLEAR.
+read of a reload ends the reload, a failed replay read is retried
+(section 5.3), and after a failed write the data of that stream in memory is
+lost. The bit does not tell which of these happened, and software takes the
+same action for each. It writes CTRL.ENABLE = 0, waits until STATUS.BUSY is 0,
+evicting a partition named in the OVF registers if a reload waits for an
+eviction, and sends CLEAR.
 
 6. Registers
 ------------
@@ -494,7 +518,8 @@ nothing unless CTRL.ENABLE is 0 and STATUS.STREAMS_EMPTY is 1. A write of
 REGION_LOG2 outside 10 to 26 also ends with an error.
 
 A write to CMD sends one command. The access completes when the owning slice
-has accepted or refused it. EVICT is accepted only for a RESIDENT partition
+has accepted or refused it, and the work of an accepted EVICT or RELOAD goes
+on after the access. EVICT is accepted only for a RESIDENT partition
 and RELOAD only for a SPILLED one. CLEAR is accepted only while CTRL.ENABLE is
 0, STATUS.BUSY is 0 and no STATUS.FATAL bit is set, and then applies to every
 partition: it waits until every tuple inside the engine has been decided and
@@ -531,7 +556,10 @@ matches only the probes stored since, so it does no harm. A partition whose
 reload it started and that is still RELOADING may be waiting for an eviction,
 and RELOAD would be refused. Software then evicts a RESIDENT partition of the
 same slice. When that eviction ends the pass starts again, and reports its
-overflow anew if the bucket is still full.
+overflow anew if the bucket is still full. No register shows whether a
+RELOADING partition waits for an eviction, waits behind another reload of
+its slice or is between passes, so this eviction can be needless. It loses
+no result, but the evicted partition's probes then wait for a RELOAD.
 
 The counters count tuples and results at the ports. PART_STATE reads the
 engine's map.
@@ -562,8 +590,10 @@ the reset.
 ``apb_presetn`` resets IRQ_ENABLE and the APB side of the handshake. The
 core's registers, tables and streams are unchanged, and tuple traffic goes on.
 A command in progress is cancelled if the core has not yet accepted it. One
-that the core has accepted runs to its end, and the next access to a core
-register waits until it has ended (section 7.3).
+that the core has taken is executed once, and its access ends when the slice
+has accepted or refused it, as for any CMD write (section 6.2). The next
+access to a core register waits until that access has ended (section 7.3),
+and never for the work of an accepted EVICT or RELOAD.
 
 7.3 Core register access
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,8 +620,9 @@ are listed in the table below.
 Case                                              Added wait before the request
 ================================================  ==============================================
 First access after ``apb_presetn`` rises          Up to three ``apb_pclk`` cycles
-First access after ``apb_presetn`` cut an         Until the core has ended that access, or up
-access that the core had taken                    to three ``apb_pclk`` cycles if that is longer
+First access after ``apb_presetn`` cut an         Until the core has ended that access
+access that the core had taken                    (section 7.2), or up to three ``apb_pclk``
+                                                  cycles if that is longer
 First access after one that ended with            Up to three ``apb_pclk`` cycles
 ``apb_pslverr`` high because of ``rst_n``
 ================================================  ==============================================
@@ -623,8 +654,8 @@ Two commands                               One at a time: a CMD write completes 
 EVICT while EVICTING, RELOAD while not      Refused, no change
 SPILLED
 Appends to one stream                      In order of decision
-Reads and writes of one stream             A read waits for every write of that stream to
-                                           have its response
+Reads and writes of one slot of a stream   A read waits until no write to that slot is
+                                           waiting or without its response (section 5.5)
 Transactions of one AXI ID                 Issued in order, responses in order
 AR and AW requests of several slices       Round-robin, one burst per grant
 Register write while an access waits       Not possible: APB has one access at a time

@@ -312,13 +312,15 @@ R4     RELOAD of a SPILLED partition sets RELOADING and records the tail of
        stream's open page and staging row, waits for their write responses,
        and runs pass 1, which reads the build stream from its first tuple and
        inserts the tuples in order. If pass 1 reaches the end of the stream,
-       the state is RESIDENT, the epoch advances and the event is sent. An
-       overflow at the first tuple of pass 1, or a read error in pass 1, sets
-       PURGING. The slice removes the tuples that this reload inserted,
-       without writing them out, and returns to SPILLED with the epoch
-       unchanged. A reload overflow reports the full bucket and the
-       partitions that hold its slots. An overflow at a later tuple t ends
-       pass 1 at t, and the reload goes on in passes (R7).
+       the state is RESIDENT, the epoch advances and the event is sent. A
+       tuple t of pass 1 that finds its bucket full is decided by the
+       bucket's occupants, which the slice reads before any pass replay. If
+       all ``SLOTS`` tuples belong to the partition, pass 1 ends at t and the
+       reload goes on in passes (R7). Otherwise, as always at the first
+       tuple, the reload overflows. It sets PURGING, removes the tuples that
+       this reload inserted without writing them out, returns to SPILLED with
+       the epoch unchanged, and reports the full bucket and the partitions
+       that hold its slots.
 R5     While a partition is RESIDENT and its probe stream is not empty, the
        slice reads the stream from its head and injects the probes with the
        current epoch. Before it reads the 1 KiB slot that holds the tail, it
@@ -343,9 +345,16 @@ R7     A pass that ends at an overflowing tuple t, or at the end of the
 R8     An overflow at the first tuple of a pass after pass 1 is reported as in
        R4, and the partition stays RELOADING. The pass starts again at that
        tuple once an eviction in the slice has ended after the overflow was
-       found. A read error in a pass after pass 1 raises AXI_ERR and the read
-       is retried, and the pass goes on at the first tuple that it has not
-       inserted. A read error in a pass replay is retried the same way.
+       found. A read error of a reload, on the build stream or in a pass
+       replay, raises AXI_ERR and ends the reload. The state becomes PURGING,
+       the purge removes every tuple of the partition, and the state returns
+       to SPILLED with the epoch unchanged and the head of the probe stream in
+       place. An error on any beat of a read issued in pass 1, also on a beat
+       after the tuple at which pass 1 ends, arrives ahead of all pass replay
+       data, because responses of one ID return in order. No probe has then
+       been matched. After any other read error the probes up to L have been
+       matched against earlier passes, and the partition's results hold again
+       only from the next CLEAR.
 =====  ========================================================================
 
 A slice serves one reload at a time. A RELOAD accepted while another reload
@@ -370,10 +379,17 @@ match builds accepted after it. Whether it does is free. A pair of build and
 probe still gives at most one result, and the builds accepted before the probe
 are always matched once the probe is decided in RESIDENT.
 
-A reload runs in passes when a tuple other than the first finds its bucket
-full, as one does whenever the build stream holds more tuples of one bucket
-than ``SLOTS`` and the first tuple fits. The cases below settle the passes,
-and the protocol model of the residency messages checks each of them
+A reload runs in passes only when a tuple of pass 1 finds its bucket full of
+the partition's own tuples, which needs more tuples of one bucket in the
+build stream than ``SLOTS``. A full bucket that holds a tuple of another
+partition ends the reload with the report, as at the first tuple, which is
+safe because pass 1 has matched no probe. Were passes started there, a
+partition that fits the bucket once the occupant is evicted would end every
+RELOAD in SPILLED with no report naming the occupant, and never become
+RESIDENT (case occupant_starts_passes). The bucket is described for this
+choice by the same read that fills the report, and the state stays
+RELOADING while it is read. The cases below settle the passes, and the
+protocol model of the residency messages checks each of them
 (section 11.3).
 
 - The pass replay stops at the probe limit L. Probes that arrive during the
@@ -403,15 +419,27 @@ and the protocol model of the residency messages checks each of them
   the bucket belongs to a RESIDENT or EVICTING partition, so an EVICT of an
   occupant always ends the wait. The slice may pass through PURGING to
   describe the bucket for the report, and then returns to RELOADING.
-- A read error after pass 1 is retried for the same reason (case
-  later_read_error). The retry must not insert a tuple of the pass twice.
+- A read error ends the reload in every pass and pass replay (R8), so a
+  read that keeps failing, such as DECERR at an address with no slave,
+  cannot hold the slice and keep STATUS.BUSY at 1. The head stays in place,
+  because a release at the error would let go of probes that the later
+  passes have not matched (case error_release). The probes up to L keep
+  the results of the earlier passes, and a RELOAD sent before CLEAR would
+  give them again (case later_read_error), so software answers every AXI
+  error with CLEAR (Interface Specification, section 5.5).
 - Each pass that ends inserts at least one tuple, so a reload takes at most as
   many passes as its partition has build tuples. A pass started again after
   a wait is not counted twice.
 
+A command's access ends when the slice has accepted or refused the command.
+The work of an accepted EVICT or RELOAD goes on after the access, and no
+later access waits for it, also after ``apb_presetn`` alone. An access that
+waited for an accepted RELOAD to end could block the EVICT that the reload
+waits for (R8).
+
 Either reset alone cancels a command that the core has not yet accepted.
-Under ``apb_presetn`` alone, a command that the core has accepted runs to its
-end. Sending a new request only when both sides have seen the previous one
+Under ``apb_presetn`` alone, a command that the core has accepted is
+executed once. Sending a new request only when both sides have seen the previous one
 return to idle is not enough after an APB reset alone, because the APB side
 cannot tell whether the core's synchronizer has seen the request fall. Without
 further rules the protocol model of the residency messages finds a new command
@@ -437,10 +465,20 @@ Two rules of the slice are settled by the same model. An EVICT command is
 decided in a slot of its own, in which no tuple is decided, because the slice
 holds its pipeline while a command waits and applies the command once the
 pipeline is empty. It therefore never meets an overflow of the same partition
-in one cycle, and the epoch advances once. The count of writes without a
-response is kept per stream across a truncation, as the stream numbers of the
-AW bursts that wait for BRESP. Writes issued before the truncation still land,
-and a reload that waits for the count to reach zero reads only new data.
+in one cycle, and the epoch advances once. The writes without a response
+are matched by stream and slot across a truncation, from the stream and slot
+numbers of the AW bursts that wait for BRESP (at most four a slice). Writes
+issued before the truncation still land, and a read of a slot that they
+write waits for them, so it reads only new data.
+
+A read waits only for the writes to its own slot (section 4.3). A read that
+waited for every write of its stream would starve while the stream is
+appended at more than about 0.49 tuples a cycle, as a pass replay's read
+does when every probe of a slice belongs to the reloading partition. At 7/8
+tuples a cycle, the most that a slice decides under full load, a page of
+that stream flushes every 73 cycles, and each write takes 132 cycles to its
+response (32 beats and the latency of section 11.1), so a write of the
+stream is always outstanding (case whole_stream_wait).
 
 The model is small. The handshake is checked with one slot, one tuple, one
 core reset and one APB reset, with EVICT and RELOAD only (no CLEAR and no
@@ -472,15 +510,22 @@ into one row. A page is taken by a stream at its first tuple and flushes as
 one 32-beat burst when full. When a stream needs a page and none is free, the
 page with the oldest first tuple flushes early and sends only the rows that it
 holds. At most two pages are read buffers at a time, so write combining always
-has a page. A read of a stream is issued only after all writes of that stream
-have their responses, counted per stream.
+has a page.
+
+A read of one 1 KiB slot of a stream is issued only when no write to that
+slot of that stream is pending or outstanding, from the cycle in which its
+page flush is committed until its BRESP. Writes to other slots of the stream
+do not hold it. Before it reads the slot that holds the tail, or the limit L
+of a pass replay, the slice flushes the stream's open page and staging row
+(R5, R7).
 
 The table serves incoming tuples, reload inserts, replay probes and eviction
 scans. Background work takes idle cycles and at least one cycle in eight under
 full load. A replay pauses while a reload of its slice can start, and an
-eviction scan and a replay in progress both advance within the share. A
-reload, eviction or replay therefore always ends, except a reload that waits
-for an eviction (R8).
+eviction scan and a replay in progress both advance within the share. A slot
+takes a bounded number of writes before it is full, and a read error ends a
+reload (R8). A reload, eviction or replay therefore always ends, except a
+reload that waits for an eviction (R8).
 
 4.4 Limitations
 ~~~~~~~~~~~~~~~
@@ -492,17 +537,31 @@ that arrive during the passes, and builds held at the slice input until the
 last pass ends, wait for the next RELOAD. A held build also holds every later
 tuple of its slice (R2), so the slice takes no input while such a build
 waits. A reload of n passes reads the probe stream up to L n times and runs
-n purges of 256 table steps, so the reload bound of section 11.1 holds for a
-reload of one pass only.
+n purges of 256 table steps. Its bound is given in section 11.1.
 
-A reload also stops while the overflowing bucket is full of other
-partitions' tuples. At the first tuple of pass 1 the partition returns to
-SPILLED, and software evicts one of the partitions named in the OVF registers
-and sends RELOAD again. In a later pass the partition stays RELOADING until
-an eviction in its slice ends, and software evicts one of the named
-partitions without sending RELOAD (Interface Specification, section 5.3).
-Until then the waiting reload holds the other reloads of its slice and keeps
-STATUS.BUSY at 1, so CLEAR is refused.
+Such a partition's probe stream is emptied only by a release that finds no
+probe after L. A stream's region counts every tuple appended since the
+stream was last empty (Interface Specification, section 5.4), so while its
+probes keep arriving, the stream reaches the end of its region and sets
+FATAL however often RELOAD is sent. At ``REGION_LOG2`` = 20 this takes
+65,536 probes. Software therefore reloads such a partition once the probe
+input has stopped, or at a quiet time, so that the release empties the
+stream. No logic reclaims the space of released probes.
+
+A reload also stops while the overflowing bucket holds other partitions'
+tuples. In pass 1 the partition returns to SPILLED, and software evicts one
+of the partitions named in the OVF registers and sends RELOAD again. At the
+first tuple of a later pass the partition stays RELOADING until an eviction
+in its slice ends, and software evicts one of the named partitions without
+sending RELOAD (Interface Specification, section 5.3). Until then the
+waiting reload holds the other reloads of its slice and keeps STATUS.BUSY at
+1, so CLEAR is refused.
+
+No register shows that a reload waits for an eviction. A RELOADING partition
+may equally wait behind another reload of its slice or be between passes.
+When a report is lost (OVF_INFO.OVERRUN), software can therefore evict a
+partition for nothing. No result is lost, but the evicted partition's
+probes then wait for a RELOAD.
 
 
 5. AXI master
@@ -528,7 +587,7 @@ W strobes                       One bit per 16-byte half on the strip,
 Response routing                R and B by ID
 RREADY and BREADY               High whenever the core is out of reset
 Outstanding per slice           Two reads, four writes
-Read after write                Per stream, after all write responses
+Read after write                Per 1 KiB slot of a stream (section 4.3)
 ==============================  ===============================================
 
 A slice issues AR only with a page reserved for the data, so RREADY can stay
@@ -538,9 +597,9 @@ Slice Interface, section 1.5 gives. Only one slice drives W at a time, which
 is what allows the chained bus.
 
 SLVERR and DECERR set a sticky error bit and raise ``apb_irq``. A failed read
-in pass 1 of a reload ends the reload by R4. A failed read in a later pass,
-and a failed replay or pass replay read, is retried and changes no state
-(R8).
+of a reload, on the build stream or in a pass replay, ends the reload (R8). A
+failed replay read is retried and changes no state. Software answers every
+error in the same way (Interface Specification, section 5.5).
 
 
 6. Clocks and resets
@@ -990,10 +1049,14 @@ Run             Content
                 old data. Probes diverted during a replay, a replay paused by
                 EVICT, and an eviction during replay. One result per probe
 ``overflow``    Bucket overflow. Eight partitions filling one bucket, a failed
-                RELOAD, evict of an occupant and retry. A bucket with more than
-                ``SLOTS`` builds of one partition, reloaded in passes, with
-                probes arriving during the passes, a read error in a later
-                pass, and a later pass that waits for an eviction
+                RELOAD, evict of an occupant and retry. A RELOAD whose pass 1
+                finds a bucket full of its own tuples and another
+                partition's, which fails with the report. A bucket with more
+                than ``SLOTS`` builds of one partition, reloaded in passes,
+                with probes arriving during the passes at the full rate of
+                the slice, a read error in a later pass and one in a pass
+                replay, each followed by CLEAR, and a later pass that waits
+                for an eviction
 ``spill``       Sustained builds with unique random keys that spill. Six
                 spilled partitions in one slice with write responses slower
                 than the flush interval, then a RELOAD. Reads and flushes
@@ -1009,6 +1072,8 @@ Run             Content
                 mid-traffic and during a command handshake, then a reload of a
                 spilled partition. An access in the first cycle after each
                 reset ends
+``cases``       The cases of Protocol Model Cases for the Testbench,
+                section 2, one after another, or one alone by ``+case=NAME``
 ==============  ===============================================================
 
 A figure is printed as ``FIGURE name value``, by one run only. The figures are
@@ -1023,13 +1088,39 @@ Figure                   Run           Meaning and limit
 ``in_ready_low_cycles``  ``workload``  Cycles with ``in_ready`` low
 ``hit_latency_max``      ``latency``   Cycles, at most 17
 ``spill_w_beats``        ``spill``     W beats per spilled tuple
-``reload_cycles_max``    ``spill``     Longest reload, at most 1,000 cycles
+``reload_cycles_max``    ``spill``     Longest reload that ends RESIDENT,
+                                       at most 1,000 cycles
 =======================  ============  ========================================
 
 The reload bound applies to a partition of 64 build tuples, with read and
 write latencies of 100 cycles. A flush of 32 beats, the write response, the
 read latency, 32 beats of read and 64 inserts at one cycle in eight come to
 776 cycles.
+
+A reload of n passes (n of 2 or more) of the same partition, with the probe
+limit L, takes the steps below. A background step takes s cycles, 8 under
+full load (section 4.3), and each read or write of one slot takes 132 cycles
+as above.
+
+=============================================  ==========  ===================
+Step                                           Cycles      Count
+=============================================  ==========  ===================
+Flush of the build stream, with its response   132         1
+Read of the build stream from the pass start   132         n
+Reload insert, or overflow that ends a pass    s           64 + n - 1
+Flush of the probe stream, with its response   132         n
+Read of one slot of the probe stream up to L   132         n x ceil(L / 64)
+Pass probe                                     s           n x L
+Purge step                                     s           n x 256
+=============================================  ==========  ===================
+
+The reload therefore ends within T(n, L) = 132 + 63 s + n (264 + 132
+ceil(L / 64) + s (257 + L)) cycles of the start of pass 1. At s = 8 this is
+636 + n (2,320 + 132 ceil(L / 64) + 8 L), or 6,564 cycles for two passes and
+L = 64. Waits for an eviction (R8) and for an earlier reload of the slice are
+not counted, and no probe of the partition is taken to arrive during the
+reload. Such probes can hold each read of the slot that holds L until that
+slot is full (section 4.3). No run measures this bound yet.
 
 11.2 Transaction log and reference model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1047,8 +1138,10 @@ Line                                Event
 ``HJE CMD op part OK``              A CMD write that completed, ``OK`` or
                                     ``ERR`` by ``apb_pslverr``
 ``HJE RESET``                       ``rst_n`` asserted
-``HJE STATE part state epoch``      PART_STATE of a partition, read after the
-                                    engine has drained at the end of the run
+``HJE AXIERR``                      IRQ_STATUS.AXI_ERR found set by the
+                                    testbench, which then clears it
+``HJE STATE part state epoch``      PART_STATE of a partition at the end of
+                                    the run
 ``HJE END``                         End of the log
 ==================================  ===========================================
 
@@ -1065,8 +1158,15 @@ probe must match depends on what follows the probe in the log:
   stream.
 - When a reset followed, any subset is allowed, because results inside the
   engine are lost.
+- When an ``HJE AXIERR`` line falls in the same interval, any subset is
+  allowed, because a reload ended by a read error keeps the results of its
+  earlier passes (section 4.1, R8).
 
-A log without ``HJE END``, or with an HJE line that does not parse, fails.
+The STATE lines are read once the engine has drained and STATUS.BUSY is 0.
+If STATUS.BUSY stays at 1 with RELOAD_OVF set, a reload may wait for an
+eviction, and the testbench first evicts a partition named in the OVF
+registers. A log without ``HJE END``, with an HJE line that does not parse, or whose
+STATE lines show a partition RELOADING or PURGING, fails.
 Row IDs and flags should differ between the probes of a run, because a result
 names its tuples by them alone and the all-or-none rule needs that.
 The model also runs the residency protocol of section 4 at transaction level
