@@ -286,6 +286,108 @@ review.
 
 The reload in passes, which closes R2-1, changes rules R4, R7 and R8 of the
 Design Specification, section 4.1, and the Interface Specification,
-section 5.3. It is reviewed in the same way as the earlier changes, and the
-findings of that review are listed in this section with IDs from R4-1 on. No
-finding is recorded yet.
+sections 5 to 7. It was reviewed by one reviewer who was given only the
+requirements and the two specifications, and who worked each case step by
+step through their text (mainly Design Specification, sections 3.2, 4, 5
+and 11.1 to 11.3, and Interface Specification, sections 5, 6.2 and 7). In
+the cases, ``SLOTS`` is 8 and p is the partition being reloaded. The nine
+faults found are listed in the table below.
+
+======  ============================================  ========  ======================================  ==============================
+ID      Failing case                                  Severity  Fix, or reason for none                 Covered by
+======  ============================================  ========  ======================================  ==============================
+R4-1    A write of slot 1 of p's probe stream got     serious   A read error of a reload ends it in     protocol model runs
+        DECERR, because no slave answers there. A               every pass and pass replay: purge,      overfull_bucket and
+        RELOAD of p ran in passes, and the pass                 SPILLED with the epoch unchanged, no    slot_reads (read errors in
+        replay's read of slot 1 got DECERR at each              release, AXI_ERR (R8). After an error   later passes and pass
+        retry. STATUS.BUSY stayed at 1, so the                  later than pass 1 the partition's       replays, then CLEAR),
+        CLEAR that every AXI error calls for was                results hold again only from the next   error_release and
+        refused, and only rst_n recovered the                   CLEAR, which BUSY at 0 now allows.      later_read_error. Reference
+        engine.                                                                                         model tests of a later read
+                                                                                                        error. Testbench case
+                                                                                                        later_read_error still
+                                                                                                        expects the retry
+R4-2    Every probe of the slice belonged to p,       serious   A read of a 1 KiB slot waits only for   protocol model runs
+        which was RELOADING, so each was appended               the writes to that slot of its stream,  whole_stream_wait and
+        at 7/8 a cycle. A page of the stream                    from the flush to BRESP (Design         slot_reads. Testbench run
+        flushed every 73 cycles and waited 132                  Specification, section 4.3). A slot     overflow with probes at the
+        for BRESP, so a write was always                        fills after 64 tuples, so the wait is   slice's full rate during the
+        outstanding. The pass replay's read, which              bounded. The flush before the read of   passes, not yet in the
+        waited for every write of the stream,                   the slot that holds the tail or limit   testbench
+        never left, and the stream grew until                   stays.
+        FATAL.
+R4-3    At REGION_LOG2 = 10, p was reloaded in        moderate  No change of the logic. Listed as a     none
+        passes with L = 40 while 20 probes                      limitation (Design Specification,
+        arrived. The release moved the head to 40               section 4.4, Interface Specification,
+        but left the stream not empty, so no                    section 5.4). Software reloads such a
+        space came back, and four probes during                 partition after the probe input has
+        the next RELOAD set FATAL with 24 probes                stopped, or at a quiet time, so that
+        stored.                                                 the release empties the stream.
+R4-4    X was RESIDENT with three tuples in bucket    moderate  Pass 1 goes on in passes only when      protocol model run
+        b, and p SPILLED with six builds in b.                  all SLOTS tuples of the full bucket     occupant_starts_passes.
+        Pass 1 put five of them in b and the sixth              belong to p. Otherwise the reload       Reference model test of an
+        found b full, so passes started. Every                  fails with the report that names X, as  occupant in pass 1.
+        RELOAD ended SPILLED with no RELOAD_OVF,                at the first tuple (R4). Pass 1 has     Testbench case
+        although p fits b once X is evicted, and                matched no probe, so this is safe.      occupant_starts_passes, not
+        no report named X.                                                                              yet in the testbench
+R4-5    p had nine builds of one key and one probe    moderate  The testbench reads the final states    reference model tests of a
+        P. Pass 1 gave P eight results, and the                 once STATUS.BUSY is 0, evicting a       log that ends in passes. The
+        first tuple of pass 2 found the bucket                  partition named in the OVF registers    testbench does not print the
+        full of a RESIDENT partition's builds.                  if a reload waits. The reference model  transaction log yet
+        The run ended with p RELOADING, and the                 fails a log that ends with a partition
+        reference model failed P's eight of nine                RELOADING or PURGING (Design
+        results as partial.                                     Specification, section 11.2).
+R4-6    RELOAD p was accepted and apb_presetn fell    moderate  The text now says that a command's      protocol model run handshake.
+        before the APB side saw done. The reload                access ends when the slice has          Testbench run resets, whose
+        then waited for an eviction (R8). Read as               accepted or refused it, and that no     case of an APB reset before
+        waiting for the command's work, Interface               access waits for an accepted EVICT or   a RELOAD that waits is not
+        Specification, section 7.2, held the next               RELOAD (Design Specification, section   yet in the testbench
+        access, the EVICT that ends the wait, and               4.2, Interface Specification, sections
+        only rst_n recovered. The text was                      6.2 and 7.2). The handshake already
+        ambiguous.                                              ends the access at the slice's answer.
+R4-7    Reports of two slices in one cycle set        minor     None. Listed as a limitation (Design    none
+        OVERRUN. Following Interface                            Specification, section 4.4, Interface
+        Specification, section 6.2, software                    Specification, section 6.2), and no
+        evicted a RESIDENT partition of a slice                 register was added.
+        whose partition u was RELOADING, but u was
+        only between passes. The eviction was
+        needless and lost no result.
+R4-8    A build read in pass 2 of p's reload got      minor     With R4-1 every AXI error leaves a      testbench run axi (failed
+        SLVERR while a write of q's stream got                  state in which CLEAR is accepted, and   write, then CLEAR). A read
+        SLVERR. One AXI_ERR bit stood for both.                 Interface Specification, section 5.5,   error in a pass followed by
+        The reload table called for nothing and                 gives one action for every AXI_ERR:     CLEAR, in run overflow, is
+        section 5.5 for CLEAR, so software                      ENABLE to 0, wait for BUSY at 0, and    not yet in the testbench
+        following the table lost q's results                    CLEAR.
+        without notice.
+R4-9    Rules and numbers that verification needs     minor     (a) The runs and their cases are in     (a) make model. (b) No run
+        were missing or stated twice: (a) model                 sections 11.1 and 11.3, with the run    measures the bound. (c) and
+        runs of the passes had no testbench                     cases of the testbench. (b) T(n, L) in  (d) no run
+        cases in 11.1; (b) no bound for a reload                section 11.1, and reload_cycles_max
+        in passes, and no scope for                             counts reloads that end RESIDENT. (c)
+        reload_cycles_max; (c) an error on beat 20              One rule in R8: an error on any beat
+        of a burst whose tuple 9 overflowed ended               of a read issued in pass 1 ends the
+        the reload by R4 but not by Interface                   reload before any probe is matched.
+        Specification, section 5.3; (d) the short               (d) Interface Specification, section
+        PURGING of a report was not in section                  5.1, lists it.
+        5.1.
+======  ============================================  ========  ======================================  ==============================
+
+The review also worked cases that it found safe. A probe in flight at a
+RELOAD is decided before the command, because commands wait for an empty
+pipeline, and a later probe is appended after L. The limit may fall in an
+open page or the staging row, which the flush before the pass replay writes
+with the strobe of the empty half low. Stale and diverted probes are appended
+after L and wait for the next RELOAD, and a later one-pass reload replays
+from L. A pass-1 read error that arrives after the overflow still precedes
+all pass replay data, because responses of one ID return in order.
+Evictions of other partitions remove only their own tuples, and an EVICT of
+p is refused. The epoch does not change in the passes, and the two-bit epoch
+cannot wrap while one probe is in flight. A core or APB reset in the passes
+is covered by Interface Specification, section 7. Whether a release and an
+append of p in the same cycle meet was not worked out, because the text does
+not say in which slot the release is decided.
+
+A stream's append rate during the passes, a region filled in the passes and
+the bound of a reload in passes are not checked by any run yet. The reference
+model's log check in an interval with an AXI error allows any subset of
+results, so it checks only that no pair is repeated there.
