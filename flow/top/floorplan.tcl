@@ -67,6 +67,18 @@ foreach inst [by_name $slices] {
   incr index
 }
 
+# Where the top's M6 met the slice's own M6 at a slice's pin edge, the two
+# merged into a bent shape (M6.AUX.3, 24 markers at y = 95.697 um in
+# top_final_8). A band of M6 under each slice's south edge is kept free of the
+# top's wires. The slices' pins are on M5, which the band leaves open.
+set pin_edge_band 0.2
+set edge_band [expr {round($pin_edge_band * $dbu)}]
+set edge_layer [[ord::get_db_tech] findLayer M6]
+foreach inst $slices {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $edge_layer [$box xMin] [expr {[$box yMin] - $edge_band}] [$box xMax] [$box yMin]
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -85,8 +97,11 @@ set tracks [free_tracks $south_layer $side_margin [expr {$width - $side_margin}]
   $m5_offset $m5_pitch [expr {2 * $m5_width + $m5_spacing}] $pin_clearance]
 place_south_pins [list $south] $south_layer $tracks 0
 
-# West edge, within the strip, from the south upward
+# West edge, within the strip, from the south upward. rst_n comes first, at
+# the south end nearest the AXI pins, since its gates next to the AXI and
+# port outputs must meet one period from the pin.
 set west [ports_by_prefix $west_pins]
+set west [concat rst_n [lsearch -all -inline -not -exact $west rst_n]]
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $west_layer]]
 set west_tracks {}
 foreach y [$grid getGridY] {

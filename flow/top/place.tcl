@@ -7,11 +7,62 @@ source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
+source tools/layout_options.tcl
 
 open_stage hje_top floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
+
+# In top_final_8 the repairs took the port buffers off apb_pwdata[8] and
+# rst_n, so every port's buffer is now kept, at its pin.
+keep_port_buffers
+
+# ============================================================================
+# Regions
+# ============================================================================
+# Cells whose names match a pattern are kept inside a box (um)
+proc keep_in_box {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "region %s: %d cells in %.1f %.1f %.1f %.1f um" $name $members {*}$box]
+}
+
+# u_control gathers the overflow reports and events of all eight slices from
+# the stations under every column. Left free, its registers spread from the
+# west end of the strip to the east, and its own paths crossed the strip
+# twice (u_control.reload_ovf to ovf_parts, two wires of about 150 ps each).
+# It is kept together in the middle of the strip's upper half.
+keep_in_box u_control u_control.* {300.0 55.0 340.0 85.0}
+
+# Each column's stations and chain registers stand in a band of the strip
+# directly below the column, where both slices' pins are within reach. Left
+# free, a column's stations spread over up to 500 um of the strip.
+set station_band 30.0
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slices $inst
+  }
+}
+set index 0
+foreach slice [lrange [by_name $slices] 0 [expr {$slice_columns - 1}]] {
+  set box [$slice getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMin]) / $dbu}]
+  keep_in_box u_column$index u_column$index.* [list $x0 [expr {$y1 - $station_band}] $x1 $y1]
+  incr index
+}
 
 # ============================================================================
 # First placement
@@ -102,6 +153,13 @@ puts "scan: removed [remove_dangling] ties and buffers left by the stitching"
 # Timing-driven placement and repair
 # ============================================================================
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# The regions end with the placement. Repair buffers join no region, and
+# with the regions kept they stood outside the boxes, away from the cells
+# that they drive.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Every switching port gets a buffer of its own, which later repairs keep
 buffer_ports -inputs -outputs
