@@ -78,27 +78,39 @@ puts $signoff_sources "# of each rail as points on the M9 strap under each bump,
 puts $signoff_sources "# over its pad of $bump_pad um. Do not edit."
 puts $signoff_sources "\[power\]"
 foreach net_name {VDD VSS} first [list $first_row [expr {$first_row + $half}]] volts [list $supply_voltage 0.0] {
+  # The generator adds straps of its own in some channels between the
+  # slices. No bump lies over them, so only the straps of the lattice, one
+  # bump pitch from the next of their net, take sources.
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDX] >= $m9_width * $dbu} {
+        lappend straps $box
+      }
+    }
+  }
+  set columns [lmap box $straps {expr {([$box xMin] + [$box xMax]) / 2}}]
+  set step [expr {round($bump_pitch * $dbu)}]
   set sources [open $report_dir/bumps_$net_name.src w]
   set pads {}
   set points 0
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDX] < $m9_width * $dbu} {
-        continue
-      }
-      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-      for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-        if {$y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
-          puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x $y $m9_width $volts]
-          foreach dy $pad_points {
-            set py [expr {$y + $dy}]
-            # A pad over the end of its strap keeps the points on the strap
-            if {$py * $dbu >= [$box yMin] && $py * $dbu <= [$box yMax]} {
-              lappend pads [format {["M9", %.3f, %.3f]} $x $py]
-            }
+  foreach box $straps column $columns {
+    if {[lsearch -exact -integer $columns [expr {$column + $step}]] < 0 &&
+        [lsearch -exact -integer $columns [expr {$column - $step}]] < 0} {
+      continue
+    }
+    set x [expr {double($column) / $dbu}]
+    for {set y $first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {$y * $dbu >= [$box yMin] && $y * $dbu <= [$box yMax]} {
+        puts $sources [format "%.3f, %.3f, %.3f, %.3f" $x $y $m9_width $volts]
+        foreach dy $pad_points {
+          set py [expr {$y + $dy}]
+          # A pad over the end of its strap keeps the points on the strap
+          if {$py * $dbu >= [$box yMin] && $py * $dbu <= [$box yMax]} {
+            lappend pads [format {["M9", %.3f, %.3f]} $x $py]
           }
-          incr points
         }
+        incr points
       }
     }
   }
