@@ -56,7 +56,7 @@ set stack_cuts        4
 # wider strap do not.
 set slice_m7_width    0.288
 set slice_m7_spacing  0.096
-set slice_m7_pitch    9.784
+set slice_m7_pitch    4.892
 set slice_m8_width    1.7
 set slice_m8_pitch    5.4
 set slice_v6_pitch    {0.34 0.078}
