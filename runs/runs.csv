@@ -56,3 +56,8 @@ top_cts_b,hje_top,clock tree,-4701.1,-1593514.5,-76.6,,,353389,row windows; stop
 top_groute_d,hje_top,global route,-659.0,-83444.2,3.1,203171 overflow,,353389,channels closed; stopped,top_final_7.rst
 top_final_7,hje_top,final,-89.0,-6113.1,4.5,,5889,353389,128445 cells,top_final_7.rst
 top_final_8,hje_top,final,-76.9,-24374.9,-6.4,,1015,353389,127621 cells,top_final_7.rst
+top_ir_4,hje_top,ir analysis (top_final_6),,,,,,353389,VDD 8.47% VSS 3.19% at the bumps (own script),top_ir_grid.rst
+top_ir_5,hje_top,ir analysis (top_final_6 cells),,,,,,353389,VDD 1.20% VSS 1.36% at the bumps (new grid),top_ir_grid.rst
+slice_grid_1,hje_slice,final,8.4,0.0,9.4,,0,33128,44180 cells; sign-off ir VDD 0.72% VSS 0.65%,top_ir_grid.rst
+top_ir_6,hje_top,floorplan ir,,,,,,353389,VDD 1.10% VSS 1.05% (OpenROAD 0.85% 0.83%),top_ir_grid.rst
+top_groute_6,hje_top,floorplan global route,,,,0 over capacity,,353389,up to 857 nets a slice on M7,top_ir_grid.rst
