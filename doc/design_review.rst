@@ -146,8 +146,8 @@ The last column of each table names where the case is covered: a run of the
 top-level testbench, a run of the protocol models, a test of the reference
 model or a run of the layout flow. The tests of the reference model pass. The
 protocol model runs residency, residency_one_slot, handshake, overfull_bucket,
-reload_wait and pipeline pass, and each run that takes a rule away still
-finds its counterexample (Design Specification, section 11.3). No testbench
+reload_wait, slot_reads and pipeline pass, and each run that takes a rule
+away still finds its counterexample (Design Specification, section 11.3). No testbench
 run is recorded yet.
 
 Two cases stay open after their runs. The top came to 72,144 cells in its

@@ -1184,67 +1184,90 @@ with its tables and only the stalls and bypasses of sections 3 and 4. Both
 check that each tuple has one owner (the table, a stream or a pipeline stage),
 that no pair is lost or matched twice, the order of appends and replay, and
 freedom from deadlock. The message model also checks that a reload in passes
-releases a probe only once it has one result for each build of the reload.
-The runs of ``make model`` are given in the table below. The six checking
+releases a probe only once it has one result for each build of the reload,
+that passes start only for a partition with more tuples of the bucket than
+``SLOTS``, and that no read of a stream is held by a write to another slot.
+The runs of ``make model`` are given in the table below. The seven checking
 runs pass, and each run that takes one rule away still finds its
 counterexample.
 
-=====================  ==============================================  ==========  ==========================
-Run                    Size, or rule taken away                        States      Result
-=====================  ==============================================  ==========  ==========================
-residency              ``SLOTS`` 2, two partitions in one bucket,      9,226,330   Pass
-                       three tuples, one read error
-residency_one_slot     As residency with ``SLOTS`` 1 and one build     4,668,775   Pass
-                       of each key
-handshake              ``SLOTS`` 1, one tuple, one reset of each       3,890,905   Pass
-                       domain, command handshake
-overfull_bucket        As residency with ``SLOTS`` 1, so two builds    6,376,747   Pass
-                       of one key reload in two passes
-reload_wait            ``SLOTS`` 1, four tuples with one probe, no     4,096,907   Pass
-                       read error, so a later pass can wait for an
-                       eviction
-pipeline               ``SLOTS`` 2, two partitions, four tuples, two   155,719     Pass
-                       lanes
-late_truncation        Truncation at the end of the EVICTING wait                  Probe misses a build
-early_read             Reload read before the write response                       Stale read
-resend_after_reset     New request at once after a dropped one                     Command fields change
-early_release          Head moved to the limit after every pass                    Released probe misses a
-                                                                                   build
-no_probe_limit         Pass replay up to the current tail                          Released probe misses a
-                                                                                   build
-pass_probe_appended    Pass probe decided as a probe from the input                Released probe misses a
-                                                                                   build
-later_read_error       Read error in a later pass ends the reload                  Pair matched twice
-later_overflow_spills  Overflow at the first tuple of a later pass                 Pair matched twice
-                       ends the reload
-single_cycle_insert    Insert holding the table for one cycle                      No valid bit yet
-no_op_barrier          Op barrier removed                                          Probe misses a build
-=====================  ==============================================  ==========  ==========================
+======================  ==============================================  ==========  ==========================
+Run                     Size, or rule taken away                        States      Result
+======================  ==============================================  ==========  ==========================
+residency               ``SLOTS`` 2, two partitions in one bucket,      9,162,502   Pass
+                        three tuples, streams of two slots, one read
+                        error
+residency_one_slot      As residency with ``SLOTS`` 1 and one build     4,662,487   Pass
+                        of each key
+handshake               ``SLOTS`` 1, one tuple, one reset of each       3,890,905   Pass
+                        domain, command handshake
+overfull_bucket         As residency with ``SLOTS`` 1, so two builds    6,416,583   Pass
+                        of one key reload in two passes, and a read
+                        error in a pass or pass replay is followed by
+                        CLEAR
+reload_wait             ``SLOTS`` 1, four tuples with one probe, no     4,039,875   Pass
+                        read error, so a later pass can wait for an
+                        eviction
+slot_reads              As overfull_bucket with one tuple a slot        6,311,687   Pass
+pipeline                ``SLOTS`` 2, two partitions, four tuples, two   155,719     Pass
+                        lanes
+late_truncation         Truncation at the end of the EVICTING wait                  Probe misses a build
+early_read              Reload read before the write response                       Stale read
+resend_after_reset      New request at once after a dropped one                     Command fields change
+early_release           Head moved to the limit after every pass                    Released probe misses a
+                                                                                    build
+no_probe_limit          Pass replay up to the current tail                          Released probe misses a
+                                                                                    build
+pass_probe_appended     Pass probe decided as a probe from the input                Released probe misses a
+                                                                                    build
+later_read_error        No CLEAR after a read error that ends a reload              Pair matched twice
+                        in passes
+error_release           Release at a read error that ends a reload in               Released probe misses a
+                        passes                                                      build
+later_overflow_spills   Overflow at the first tuple of a later pass                 Pair matched twice
+                        ends the reload
+occupant_starts_passes  Pass 1 goes on in passes at a bucket that                   Passes for a partition
+                        holds another partition's tuple                             that fits its bucket
+whole_stream_wait       Read waits for every write of its stream                    Read held by a write to
+                                                                                    another slot
+single_cycle_insert     Insert holding the table for one cycle                      No valid bit yet
+no_op_barrier           Op barrier removed                                          Probe misses a build
+======================  ==============================================  ==========  ==========================
 
 Every run ends within its limit of five minutes, the longest (residency) in
-148 s on four threads, and the whole target took about 12 minutes. Each
-counterexample is a case of the testbench (Protocol Model Cases for the
-Testbench, section 2), and so is overfull_bucket, whose run failed its
-liveness check before the reload in passes. The models needed the decisions
-below, which the slice follows.
+182 s on four threads, and the whole target took 16 minutes on a loaded
+machine. Each counterexample is a case of the testbench (Protocol Model Cases
+for the Testbench, section 2), and so is overfull_bucket, whose run failed
+its liveness check before the reload in passes. The models needed the
+decisions below, which the slice follows.
 
 - An EVICT command takes a decision slot of its own, so it never meets an
   overflow of the same partition in one cycle, and the epoch advances once.
 - The eviction scan clears valid bits and leaves the SRAM words. With the
   stalls of section 3 no table access is in flight when a scan step is
   decided, so the wait of R3 takes no cycle. The model asserts this.
-- The count of writes without a response is kept per stream across a
-  truncation, so a reload that waits for it reads only new data.
+- The writes without a response are matched by stream and slot across a
+  truncation, so a read after it reads only new data.
 - A slice serves one reload at a time, so the wait of R8 can always be ended
   by an EVICT (section 4.2). The model lets a waiting reload either stay
   RELOADING or pass through PURGING to describe the bucket.
+- Pass 1 reads the full bucket in the step that finds the overflow, with no
+  change of state.
+- After a read error that ends a reload in passes, the model's software
+  sends no tuple and no command, and sends CLEAR once no partition is busy
+  and every write has its response.
 
 The decisions on the command handshake are listed in Residency Protocol
 Models, section 4, and what each model leaves out in section 5 of that
-document. The message model leaves out the page pool, the 1 KiB slots, several
-buckets and slices, CLEAR, results and credits, the overflow report, read
-errors of replays and pass replays, and the background share of one cycle in
-eight. Its reloads in passes have at most two passes.
+document. The message model leaves out the size of a slot (one or two tuples
+stand for 64), the page pool, several buckets and slices, CLEAR other than
+after a read error, results and credits, the overflow report, read errors of
+replays and errors on writes, and the background share of one cycle in
+eight. Its reloads in passes have at most two passes, and run only at
+``SLOTS`` 1, because passes need more builds of one key than ``SLOTS``.
+Without several buckets, passes that end in different buckets are not
+checked. The read wait per slot is checked as a safety property, because
+liveness in the model is reachability and cannot show a read that starves.
 
 11.4 Other checks
 ~~~~~~~~~~~~~~~~~

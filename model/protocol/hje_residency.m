@@ -15,6 +15,7 @@ const
   QUEUE_DEPTH   : 1;
   EVENT_DEPTH   : 2;
   STREAM_DEPTH  : 3;
+  SLOT_TUPLES   : 2;
   BURSTS        : 2;
   CORE_RESETS   : 0;
   APB_RESETS    : 0;
@@ -27,8 +28,11 @@ const
   PROBE_LIMIT   : 1;
   RELEASE_EARLY : 0;
   PASS_PROBE_R1 : 0;
-  LATER_RETRY   : 1;
   LATER_WAIT    : 1;
+  PASS1_OWN     : 1;
+  SLOT_WAIT     : 1;
+  ERROR_CLEAR   : 1;
+  ERROR_RELEASE : 0;
 
   -- commands through the APB handshake, or straight to the slice
   HANDSHAKE     : 0;
@@ -44,7 +48,7 @@ type
   state_t     : enum { RESIDENT, EVICTING, SPILLED, RELOADING, PURGING };
   kind_t      : enum { BUILD, PROBE };
   op_t        : enum { EVICT, RELOAD };
-  step_t      : enum { INSERT, PASS_REPLAY, PURGE_FAILED, PURGE_PASS, PURGE_REPORT };
+  step_t      : enum { INSERT, PASS_REPLAY, PURGE_FAILED, PURGE_ERROR, PURGE_PASS, PURGE_REPORT };
 
   -- Memory holds 0 where a write of discarded data landed
   burst_r : record
@@ -131,6 +135,10 @@ var
   partition    : array [partition_t] of partition_r;
   bucket       : array [slot_t] of slot_r;
   read_errors  : 0..READ_ERRORS;
+
+  -- software: engine disabled until CLEAR after a read error that ended a
+  -- reload once probes had been matched
+  clear_due    : boolean;
 
   -- APB side of the command handshake
   apb_request  : boolean;
@@ -227,6 +235,35 @@ begin
   assert s.tail < STREAM_DEPTH "stream reached the end of its region";
   s.data[s.tail] := t;
   s.tail := s.tail + 1;
+end;
+
+-- Slot k of a stream holds tuples k * SLOT_TUPLES on, and a write burst stays
+-- within one slot.
+function slot_end(i : index_t) : index_t;
+begin
+  if (i / SLOT_TUPLES + 1) * SLOT_TUPLES > STREAM_DEPTH then
+    return STREAM_DEPTH;
+  end;
+  return (i / SLOT_TUPLES + 1) * SLOT_TUPLES;
+end;
+
+-- Whether an outstanding burst that starts at tuple first holds a read of the
+-- slot of tuple i
+function holds(first : index_t; i : index_t) : boolean;
+begin
+  return SLOT_WAIT = 0 | first / SLOT_TUPLES = i / SLOT_TUPLES;
+end;
+
+-- A read of the slot of tuple i needs that slot flushed up to the tail, and
+-- no write to the slot outstanding. Stale bursts of a truncation still hold
+-- the slots they write.
+function slot_ready(s : stream_r; i : index_t) : boolean;
+begin
+  if s.flushed < s.tail & s.flushed < slot_end(i) then
+    return false;
+  end;
+  return WRITE_WAIT = 0
+       | !exists j : 0..BURSTS-1 do j < s.outstanding & holds(s.bursts[j].first, i) end;
 end;
 
 -- Writes already issued still land after a truncation, so they are marked
@@ -363,7 +400,8 @@ begin
   end;
 end;
 
-procedure reset_core();
+-- CLEAR, and the engine's part of a core reset
+procedure clear_engine();
 begin
   for p : partition_t do
     partition[p].state := RESIDENT;
@@ -393,6 +431,12 @@ begin
   event_count := 0;
   undefine last_kind;
   discarded := issued;
+end;
+
+procedure reset_core();
+begin
+  clear_engine();
+  clear_due := false;
 
   -- Synchronizer flops reset to the busy value, so the core takes no request
   -- until it has seen the request line low.
@@ -452,6 +496,7 @@ end;
 ruleset p : partition_t; k : kind_t do
   rule "top accepts tuple"
     issued < TUPLES
+    & !clear_due
     & queue_count < QUEUE_DEPTH
     & (isundefined(last_kind) | last_kind = k | queue_count = 0)
     & (k = PROBE | build_count(p) < KEY_BUILDS)
@@ -554,10 +599,14 @@ end;
 procedure flush(var s : stream_r);
 begin
   s.bursts[s.outstanding].first := s.flushed;
-  s.bursts[s.outstanding].last := s.tail;
+  if s.tail < slot_end(s.flushed) then
+    s.bursts[s.outstanding].last := s.tail;
+  else
+    s.bursts[s.outstanding].last := slot_end(s.flushed);
+  end;
   s.bursts[s.outstanding].stale := false;
+  s.flushed := s.bursts[s.outstanding].last;
   s.outstanding := s.outstanding + 1;
-  s.flushed := s.tail;
 end;
 
 procedure respond(var s : stream_r);
@@ -583,6 +632,22 @@ begin
   s.outstanding := s.outstanding - 1;
 end;
 
+-- Position of the next probe that a replay or pass replay must read, or
+-- STREAM_DEPTH while no read of the probe stream is wanted
+function probe_read_position(p : partition_t) : index_t;
+begin
+  alias r : partition[p]; s : partition[p].probes do
+    if isundefined(s.read_end) then
+      if r.state = RESIDENT & s.head < s.tail then
+        return s.head;
+      elsif r.state = RELOADING & r.served & r.step = PASS_REPLAY & r.pass_next < r.limit then
+        return r.pass_next;
+      end;
+    end;
+  end;
+  return STREAM_DEPTH;
+end;
+
 -- A flush stands for both a full page and an early flush of a partial page.
 ruleset p : partition_t do
   rule "flush build page"
@@ -593,11 +658,21 @@ ruleset p : partition_t do
     flush(partition[p].builds);
   end;
 
+  -- Probes can be appended at any rate, so a read that a write to another
+  -- slot can hold may wait for ever.
   rule "flush probe page"
     partition[p].probes.flushed < partition[p].probes.tail
     & partition[p].probes.outstanding < BURSTS
   ==>
+  var
+    i : index_t;
   begin
+    i := probe_read_position(p);
+    if i < STREAM_DEPTH then
+      assert !holds(partition[p].probes.flushed, i)
+           | partition[p].probes.flushed / SLOT_TUPLES = i / SLOT_TUPLES
+        "read held by a write to another slot";
+    end;
     flush(partition[p].probes);
   end;
 
@@ -688,9 +763,15 @@ begin
   return partition[p].state = RELOADING
        & partition[p].served
        & partition[p].step = INSERT
-       & !partition[p].waiting
-       & partition[p].builds.flushed = partition[p].builds.tail
-       & (partition[p].builds.outstanding = 0 | WRITE_WAIT = 0);
+       & !partition[p].waiting;
+end;
+
+-- The next build of the pass can be read
+function reading(p : partition_t) : boolean;
+begin
+  return inserting(p)
+       & partition[p].reload_next < partition[p].builds.tail
+       & slot_ready(partition[p].builds, partition[p].reload_next);
 end;
 
 function read_build(p : partition_t) : id_t;
@@ -712,30 +793,56 @@ begin
   send_event(p);
 end;
 
+-- The limit is recorded at RELOAD, or taken at each pass replay without it.
+procedure start_pass_replay(p : partition_t);
+begin
+  partition[p].step := PASS_REPLAY;
+  partition[p].pass_next := partition[p].probes.head;
+  if PROBE_LIMIT = 0 then
+    partition[p].limit := partition[p].probes.tail;
+  end;
+end;
+
+-- A read error once probes may have been matched ends the reload without the
+-- release. Software then disables the engine and sends CLEAR.
+procedure late_error(p : partition_t);
+begin
+  start_purge(p, PURGE_ERROR);
+  if ERROR_CLEAR = 1 then
+    clear_due := true;
+  end;
+end;
+
 ruleset p : partition_t do
   alias r : partition[p]; s : partition[p].builds do
 
   rule "reload insert"
-    inserting(p) & r.reload_next < s.tail & !bucket_full()
+    reading(p) & !bucket_full()
   ==>
   begin
     insert(read_build(p), true);
     r.reload_next := r.reload_next + 1;
   end;
 
-  -- A pass that has inserted a tuple ends at the overflow. At the first
-  -- tuple, pass 1 fails and a later pass waits for an eviction, and the
-  -- slice may or may not describe the bucket with a purge scan.
+  -- Pass 1 goes on in passes only at a bucket full of the partition's own
+  -- tuples, and otherwise fails. A later pass that has inserted a tuple
+  -- ends at the overflow, and at its first tuple waits for an eviction, with
+  -- or without a purge scan that describes the bucket.
   ruleset describe : boolean do
     rule "reload overflow"
-      inserting(p) & r.reload_next < s.tail & bucket_full() & event_room()
+      reading(p) & bucket_full() & event_room()
     ==>
     var
       t : id_t;
     begin
       t := read_build(p);
-      if r.reload_next > r.pass_start then
-        r.step := PASS_REPLAY;
+      if r.reload_next > r.pass_start
+         & (r.pass_start > 0 | PASS1_OWN = 0
+            | forall i : slot_t do key_of(bucket[i].tuple) = p end) then
+        if r.pass_start = 0 then
+          assert s.tail > SLOTS "reload in passes of a partition that fits its bucket";
+        end;
+        start_pass_replay(p);
       elsif r.pass_start = 0 | LATER_WAIT = 0 then
         start_purge(p, PURGE_FAILED);
       else
@@ -748,14 +855,14 @@ ruleset p : partition_t do
   end;
 
   rule "reload read error"
-    inserting(p) & r.reload_next < s.tail
-    & read_errors < READ_ERRORS
-    & event_room()
+    reading(p) & read_errors < READ_ERRORS & event_room()
   ==>
   begin
     read_errors := read_errors + 1;
-    if r.pass_start = 0 | LATER_RETRY = 0 then
+    if r.pass_start = 0 then
       start_purge(p, PURGE_FAILED);
+    else
+      late_error(p);
     end;
   end;
 
@@ -774,7 +881,7 @@ ruleset p : partition_t do
       end_reload(p);
       send_event(p);
     else
-      r.step := PASS_REPLAY;
+      start_pass_replay(p);
     end;
   end;
 
@@ -790,20 +897,31 @@ ruleset p : partition_t do
 
   rule "pass replay read"
     r.state = RELOADING & r.served & r.step = PASS_REPLAY
-    & isundefined(r.pass_next)
-    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+    & isundefined(s.read_end) & r.pass_next < r.limit
+    & slot_ready(s, r.pass_next)
   ==>
   begin
-    if PROBE_LIMIT = 0 then
-      r.limit := s.tail;
+    if slot_end(r.pass_next) < r.limit then
+      s.read_end := slot_end(r.pass_next);
+    else
+      s.read_end := r.limit;
     end;
-    r.pass_next := s.head;
+  end;
+
+  rule "pass replay read error"
+    r.state = RELOADING & r.served & r.step = PASS_REPLAY
+    & isundefined(s.read_end) & r.pass_next < r.limit
+    & slot_ready(s, r.pass_next)
+    & read_errors < READ_ERRORS & event_room()
+  ==>
+  begin
+    read_errors := read_errors + 1;
+    late_error(p);
   end;
 
   rule "pass probe"
     r.state = RELOADING & r.served & r.step = PASS_REPLAY
-    & !isundefined(r.pass_next)
-    & r.pass_next < r.limit
+    & !isundefined(s.read_end)
   ==>
   var
     q : tuple_t;
@@ -817,12 +935,14 @@ ruleset p : partition_t do
       record_pairs(q);
     end;
     r.pass_next := r.pass_next + 1;
+    if r.pass_next = s.read_end then
+      undefine s.read_end;
+    end;
   end;
 
   rule "pass replay done"
     r.state = RELOADING & r.served & r.step = PASS_REPLAY
-    & !isundefined(r.pass_next)
-    & r.pass_next >= r.limit
+    & isundefined(s.read_end) & r.pass_next >= r.limit
     & event_room()
   ==>
   begin
@@ -865,6 +985,12 @@ ruleset p : partition_t do
     if r.step = PURGE_FAILED then
       r.state := SPILLED;
       end_reload(p);
+    elsif r.step = PURGE_ERROR then
+      if ERROR_RELEASE = 1 then
+        release(p);
+      end;
+      r.state := SPILLED;
+      end_reload(p);
     elsif r.step = PURGE_REPORT then
       r.state := RELOADING;
       r.step := INSERT;
@@ -897,10 +1023,14 @@ ruleset p : partition_t do
     partition[p].state = RESIDENT
     & isundefined(s.read_end)
     & s.head < s.tail
-    & s.flushed = s.tail & (s.outstanding = 0 | WRITE_WAIT = 0)
+    & slot_ready(s, s.head)
   ==>
   begin
-    s.read_end := s.tail;
+    if slot_end(s.head) < s.tail then
+      s.read_end := slot_end(s.head);
+    else
+      s.read_end := s.tail;
+    end;
   end;
 
   rule "replay probe"
@@ -935,7 +1065,7 @@ end;
 -- Without the handshake a command reaches the slice in one step.
 ruleset o : op_t; p : partition_t do
   rule "command without handshake"
-    HANDSHAKE = 0 & event_room()
+    HANDSHAKE = 0 & !clear_due & event_room()
   ==>
   var
     c : command_r;
@@ -948,7 +1078,7 @@ end;
 
 ruleset o : op_t; p : partition_t do
   rule "apb sends command"
-    HANDSHAKE = 1
+    HANDSHAKE = 1 & !clear_due
     & !apb_request & !apb_waiting & !apb_ack_seen & apb_ready_seen
   ==>
   begin
@@ -1049,6 +1179,25 @@ rule "core reset"
 begin
   core_resets := core_resets + 1;
   reset_core();
+end;
+
+-- ============================================================================
+-- Software: CLEAR after a read error that ended a reload in passes
+-- ============================================================================
+
+-- CLEAR waits until every tuple has been decided, no partition is busy and
+-- every write has its response.
+rule "clear after read error"
+  clear_due & queue_count = 0 & event_count = 0
+  & forall p : partition_t do
+      (partition[p].state = RESIDENT | partition[p].state = SPILLED)
+      & partition[p].builds.outstanding = 0
+      & partition[p].probes.outstanding = 0
+    end
+==>
+begin
+  clear_engine();
+  clear_due := false;
 end;
 
 -- ============================================================================

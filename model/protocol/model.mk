@@ -42,6 +42,7 @@ model:
 	$(call model_run,handshake,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1),,)
 	$(call model_run,overfull_bucket,hje_residency.m,$(OVERFULL_BUCKET),,)
 	$(call model_run,reload_wait,hje_residency.m,$(RELOAD_WAIT),,)
+	$(call model_run,slot_reads,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,SLOT_TUPLES,1),,)
 
 # Residency counterexamples
 	$(call model_run,late_truncation,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TRUNCATE_LATE,1),,probe missed a build accepted before it)
@@ -52,8 +53,11 @@ model:
 	$(call model_run,early_release,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,RELEASE_EARLY,1),,released probe missed a build of its reload)
 	$(call model_run,no_probe_limit,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,PROBE_LIMIT,0),,released probe missed a build of its reload)
 	$(call model_run,pass_probe_appended,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,PASS_PROBE_R1,1),,released probe missed a build of its reload)
-	$(call model_run,later_read_error,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,LATER_RETRY,0),,pair matched twice)
+	$(call model_run,later_read_error,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,ERROR_CLEAR,0),,pair matched twice)
+	$(call model_run,error_release,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,ERROR_RELEASE,1),,released probe missed a build of its reload)
 	$(call model_run,later_overflow_spills,hje_residency.m,$(RELOAD_WAIT) $(call model_set,LATER_WAIT,0),,pair matched twice)
+	$(call model_run,occupant_starts_passes,hje_residency.m,$(call model_set,PASS1_OWN,0),,reload in passes of a partition that fits its bucket)
+	$(call model_run,whole_stream_wait,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,SLOT_TUPLES,1) $(call model_set,SLOT_WAIT,0),,read held by a write to another slot)
 
 # Slice pipeline
 	$(call model_run,pipeline,hje_pipeline.m,,--deadlock-detection off,)
