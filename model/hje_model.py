@@ -56,7 +56,8 @@ FAULTS = frozenset({
     "late_truncate",
     "release_early",
     "no_probe_limit",
-    "later_error_spills",
+    "later_error_retried",
+    "occupant_passes",
 })
 
 
@@ -243,6 +244,7 @@ class Partition:
     pass_start: int = 0
     probe_limit: int = 0
     pass_next: int = 0
+    pass_probes_read: int = 0
     waiting: bool = False
 
 
@@ -287,6 +289,7 @@ class Engine:
         self.overflow = None
         self.reload_overflow = False
         self.axi_error = False
+        self.axi_logged = False
 
     # Tuples
     def accept(self, build, tuples, tags=None):
@@ -377,10 +380,37 @@ class Engine:
         part.reload_step = "queued"
         part.reload_inserted = []
 
-    def fail_read(self, partition, after=0, later_pass=False):
+    def fail_read(self, partition, after=0, later_pass=False, probes=False, persistent=False):
         """The reload of a partition gets a read error once it has read this many
-        tuples of its build stream, in any pass or only in a pass after the first."""
-        self.read_faults[partition] = (after, later_pass)
+        tuples of its build stream, in any pass or only in a pass after the first.
+        With probes, the error falls instead on a pass replay read once this many
+        pass probes have been read in the reload. A persistent error fails every
+        such read, as DECERR at an address with no slave does."""
+        self.read_faults[partition] = (after, later_pass, probes, persistent)
+
+    def _read_fails(self, part, probes):
+        fault = self.read_faults.get(part.number)
+        if fault is None:
+            return False
+        after, later_pass, on_probes, persistent = fault
+        if on_probes != probes:
+            return False
+        if probes:
+            if part.pass_probes_read < after:
+                return False
+        elif part.reload_next < after or (later_pass and part.pass_start == 0):
+            return False
+        if not persistent:
+            del self.read_faults[part.number]
+        self._set_axi_error()
+        return True
+
+    # Logged once an interval, as the testbench logs and clears the bit
+    def _set_axi_error(self):
+        if not self.axi_logged:
+            self.log.append("HJE AXIERR")
+        self.axi_logged = True
+        self.axi_error = True
 
     def reloadable(self, partition):
         """Whether the partition's build stream fits the table in one pass."""
@@ -455,19 +485,20 @@ class Engine:
             part.reload_step = "insert"
             part.reload_next = 0
             part.pass_start = 0
+            part.pass_probes_read = 0
             part.waiting = False
             return
         if part.reload_step == "pass_replay":
             self._pass_replay_step(part)
             return
 
+        # A read error ends the reload. In pass 1 no probe has been matched.
         later = part.pass_start > 0
-        after, later_pass = self.read_faults.get(part.number, (None, False))
-        if after is not None and after <= part.reload_next and (later or not later_pass):
-            del self.read_faults[part.number]
-            self.axi_error = True
-            if not later or "later_error_spills" in self.faults:
+        if part.reload_next < len(part.build_stream) and self._read_fails(part, probes=False):
+            if not later:
                 self._start_purge(part, "failed")
+            elif "later_error_retried" not in self.faults:
+                self._start_purge(part, "error")
             return
 
         if part.reload_next == len(part.build_stream):
@@ -481,10 +512,13 @@ class Engine:
             self._end_reload(part, number)
             return
 
+        # Pass 1 goes on in passes only at a bucket full of its own tuples.
         item = part.build_stream[part.reload_next]
         row = self.tables[number][item.bucket]
         if None not in row:
-            if part.reload_next > part.pass_start:
+            own = all(stored.partition == part.number for stored in row)
+            if part.reload_next > part.pass_start and (
+                    later or own or "occupant_passes" in self.faults):
                 self._start_pass_replay(part)
                 return
             self.overflow = Overflow(
@@ -523,8 +557,13 @@ class Engine:
     # Pass probes are matched whatever the state and tag, and never appended.
     def _pass_replay_step(self, part):
         if part.pass_next < part.probe_limit:
+            if self._read_fails(part, probes=True):
+                if "later_error_retried" not in self.faults:
+                    self._start_purge(part, "error")
+                return
             self._match(part.probe_stream[part.pass_next])
             part.pass_next += 1
+            part.pass_probes_read += 1
             return
         self._start_purge(part, "pass")
 
@@ -550,6 +589,8 @@ class Engine:
                 part.pass_start = part.reload_next
                 return
             self._release(part)
+
+        # failed, or ended by a read error without the release
         part.state = State.SPILLED
         self._end_reload(part, number)
 
@@ -591,9 +632,30 @@ class Engine:
         self.log.append("HJE RESET")
         self._reset_state()
 
-    def finish(self):
-        """Run background work out, then close the log with every state."""
-        self.settle()
+    def waiting_reload(self):
+        return next((part for part in self.partitions
+                     if part.state == State.RELOADING and part.waiting), None)
+
+    def finish(self, limit=20_000, resolve=True):
+        """Close the log as the testbench does: run background work out until
+        nothing is busy, evicting a partition named in the overflow report
+        while a reload waits for an eviction, then write every state. Work
+        that does not end within the limit is left as it is, and the states
+        show it."""
+        for _ in range(SLICES + 1):
+            try:
+                self.settle(limit)
+            except RuntimeError:
+                break
+            waiting = self.waiting_reload()
+            if not resolve or waiting is None or self.overflow is None:
+                break
+            named = [number for number in self.overflow.partitions
+                     if number != waiting.number
+                     and self.partitions[number].state == State.RESIDENT]
+            if not named:
+                break
+            self.command(CMD_EVICT, named[0])
         for part in self.partitions:
             self.log.append(f"HJE STATE {part.number} {int(part.state)} {part.epoch}")
         self.log.append("HJE END")
@@ -622,6 +684,7 @@ class Transcript:
     commands: list = field(default_factory=list)
     generation_ends: list = field(default_factory=list)
     final_states: dict = field(default_factory=dict)
+    axi_errors: set = field(default_factory=set)
     ended: bool = False
     errors: list = field(default_factory=list)
 
@@ -694,6 +757,10 @@ def parse_log(lines):
             transcript.generation_ends.append("reset")
             transcript.final_states.clear()
 
+        elif kind == "AXIERR":
+            _fields(words, 2, number)
+            transcript.axi_errors.add(transcript.generation)
+
         elif kind == "STATE":
             _fields(words, 5, number)
             partition = _integer(words[2], 10, PARTITIONS, number)
@@ -729,6 +796,9 @@ class Expectation:
 
 
 def _probe_mode(transcript, generation, partition):
+    # After an AXI error the results hold again only from the next CLEAR.
+    if generation in transcript.axi_errors:
+        return "optional"
     if generation < len(transcript.generation_ends):
         end = transcript.generation_ends[generation]
         return "optional" if end == "reset" else "all_or_none"
@@ -763,6 +833,9 @@ def check(transcript, limit=50):
     errors = list(transcript.errors)
     if not transcript.ended:
         errors.append("log has no END line")
+    for partition, (state, _) in sorted(transcript.final_states.items()):
+        if state in (State.RELOADING, State.PURGING):
+            errors.append(f"log ends with partition {partition} {state.name}")
 
     groups = defaultdict(list)
     for expectation in expectations(transcript):

@@ -141,6 +141,10 @@ def spill_nine_builds(engine, partition=5, bucket=9):
     return nine, others
 
 
+def first_pass(part):
+    return Counter(item.rowid for item in part.build_stream[:8])
+
+
 def probe_rows(engine, rowid):
     return Counter(result.build_rowid for result in engine.results if result.probe_rowid == rowid)
 
@@ -204,42 +208,147 @@ def test_later_pass_overflow_waits_for_an_eviction():
     engine.accept(True, [make(partition, 40, 0, rowid=partition) for partition in occupants[4:]])
     assert engine.command(CMD_EVICT, 3)
     engine.settle()
-    engine.accept(True, [make(3, 12, 0, rowid=1000), make(3, 40, 0, rowid=1001)])
+    nine = [make(3, 12, 0, rowid=1000 + index) for index in range(9)]
+    engine.accept(True, nine[:4])
+    engine.accept(True, nine[4:8])
+    engine.accept(True, nine[8:] + [make(3, 40, 0, rowid=1100)])
     engine.accept(False, [make(3, 12, 0, rowid=2000), make(3, 40, 0, rowid=2001)])
 
+    # Pass 1 ends at a bucket of its own tuples, pass 2 at bucket 40, and
+    # pass 3 finds bucket 40 full at its first tuple.
     part = engine.partitions[3]
     assert engine.command(CMD_RELOAD, 3)
     engine.settle()
     assert part.state == State.RELOADING and part.waiting
     assert engine.reload_overflow and engine.overflow.bucket == 40
     assert sorted(engine.overflow.partitions) == occupants
-    assert [result.build_rowid for result in engine.results] == [1000]
+    assert probe_rows(engine, 2000) == Counter(range(1000, 1009))
+    assert probe_rows(engine, 2001) == Counter()
     assert engine.command(CMD_RELOAD, 3) is False
+    assert model.check_lines(engine.finish(resolve=False)) == [
+        "log ends with partition 3 RELOADING"]
 
+    engine.log = engine.log[:-(model.PARTITIONS + 1)]
     assert engine.command(CMD_EVICT, occupants[0])
     engine.settle()
     assert (part.state, part.epoch) == (State.SPILLED, 1)
-    assert sorted((result.probe_rowid, result.build_rowid) for result in engine.results) == [
-        (2000, 1000), (2001, 1001)]
+    assert probe_rows(engine, 2000) == Counter(range(1000, 1009))
+    assert probe_rows(engine, 2001) == Counter([1100])
     assert part.probe_stream == []
     assert check_engine(engine) == []
 
 
-def test_read_error_in_a_later_pass_is_retried():
+def test_finish_evicts_an_occupant_while_a_reload_waits():
+    engine = Engine()
+    occupants = [8 * local + 3 for local in range(1, 9)]
+    engine.accept(True, [make(partition, 40, 0, rowid=partition) for partition in occupants[:4]])
+    engine.accept(True, [make(partition, 40, 0, rowid=partition) for partition in occupants[4:]])
+    assert engine.command(CMD_EVICT, 3)
+    engine.settle()
+    nine = [make(3, 12, 0, rowid=1000 + index) for index in range(9)]
+    engine.accept(True, nine[:4])
+    engine.accept(True, nine[4:8])
+    engine.accept(True, nine[8:] + [make(3, 40, 0, rowid=1100)])
+    engine.accept(False, [make(3, 12, 0, rowid=2000)])
+    assert engine.command(CMD_RELOAD, 3)
+    engine.settle()
+    assert engine.waiting_reload() is engine.partitions[3]
+
+    lines = engine.finish()
+    assert f"HJE CMD {CMD_EVICT} {occupants[0]} OK" in lines
+    assert engine.partitions[3].state == State.SPILLED
+    assert model.check_lines(lines) == []
+
+
+@pytest.mark.parametrize("faults", [(), ("occupant_passes",)])
+def test_pass_1_overflow_with_an_occupant_fails_with_the_report(faults):
+    engine = Engine(faults=faults)
+    engine.accept(True, [make(13, 40, salt, rowid=50 + salt) for salt in range(3)])
+    assert engine.command(CMD_EVICT, 5)
+    engine.settle()
+    six = [make(5, 40, salt, rowid=salt) for salt in range(6)]
+    engine.accept(True, six[:4])
+    engine.accept(True, six[4:])
+    engine.accept(False, [make(5, 40, salt, rowid=100 + salt) for salt in range(4)])
+    engine.accept(False, [make(5, 40, salt, rowid=100 + salt) for salt in range(4, 6)])
+    assert engine.reloadable(5)
+
+    part = engine.partitions[5]
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    if faults:
+        # R4-4: passes started by another partition's tuples, and no report
+        assert not engine.reload_overflow
+        assert len(engine.results) == 6
+        return
+    assert engine.reload_overflow and engine.overflow.bucket == 40
+    assert sorted(set(engine.overflow.partitions)) == [5, 13]
+    assert engine.results == []
+    assert all(slot is None or slot.partition == 13 for slot in engine.tables[5][40])
+
+    assert engine.command(CMD_EVICT, 13)
+    engine.settle()
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert (part.state, part.epoch) == (State.RESIDENT, 2)
+    for salt in range(6):
+        assert probe_rows(engine, 100 + salt) == Counter([salt])
+    assert check_engine(engine) == []
+
+
+# F1: a read error after a pass replay ends the reload without the release
+def test_read_error_in_a_later_pass_ends_the_reload():
+    engine = Engine(slots=8)
+    spill_nine_builds(engine)
+    part = engine.partitions[5]
+    engine.accept(False, [make(5, 9, 0, rowid=100)])
+    engine.fail_read(5, after=8, later_pass=True)
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert engine.axi_error
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    assert not engine.busy()
+    assert probe_rows(engine, 100) == first_pass(part)
+    assert [probe.rowid for probe in part.probe_stream[part.replay_head:]] == [100]
+    assert not any(engine.tables[5][9])
+
+    assert engine.command(CMD_CLEAR)
+    lines = engine.finish()
+    assert model.check_lines(lines) == []
+    without = [line for line in lines if line != "HJE AXIERR"]
+    assert any("partial" in error for error in model.check_lines(without))
+
+
+def test_read_error_in_a_pass_replay_ends_the_reload():
+    engine = Engine(slots=8)
+    spill_nine_builds(engine)
+    part = engine.partitions[5]
+    engine.accept(False, [make(5, 9, 0, rowid=100), make(5, 9, 0, rowid=101)])
+    engine.fail_read(5, after=3, probes=True, persistent=True)
+    assert engine.command(CMD_RELOAD, 5)
+    engine.settle()
+    assert engine.axi_error
+    assert (part.state, part.epoch) == (State.SPILLED, 1)
+    assert probe_rows(engine, 100) == Counter(range(9))
+    assert probe_rows(engine, 101) == first_pass(part)
+    assert part.replay_head == 0 and len(part.probe_stream) == 2
+    assert engine.log.count("HJE AXIERR") == 1
+    assert engine.command(CMD_CLEAR)
+    assert check_engine(engine) == []
+
+
+def test_read_error_then_reload_without_clear_repeats_pairs():
     engine = Engine(slots=8)
     spill_nine_builds(engine)
     engine.accept(False, [make(5, 9, 0, rowid=100)])
     engine.fail_read(5, after=8, later_pass=True)
     assert engine.command(CMD_RELOAD, 5)
     engine.settle()
-    assert engine.axi_error
-    assert engine.partitions[5].state == State.SPILLED
-    assert probe_rows(engine, 100) == Counter(range(9))
-
     assert engine.command(CMD_RELOAD, 5)
     engine.settle()
-    assert probe_rows(engine, 100) == Counter(range(9))
-    assert check_engine(engine) == []
+    assert probe_rows(engine, 100)[0] == 2
+    assert any("at most 1" in error for error in check_engine(engine))
 
 
 def test_one_reload_is_served_in_a_slice_at_a_time():
@@ -382,12 +491,10 @@ def scenario_probe_during_passes(engine):
     engine.accept(False, [make(5, 9, 0, rowid=100)])
 
 
-def scenario_later_read_error(engine):
+def scenario_persistent_later_error(engine):
     spill_nine_builds(engine)
     engine.accept(False, [make(5, 9, 0, rowid=100)])
-    engine.fail_read(5, after=8, later_pass=True)
-    engine.command(CMD_RELOAD, 5)
-    engine.settle()
+    engine.fail_read(5, after=8, later_pass=True, persistent=True)
     engine.command(CMD_RELOAD, 5)
 
 
@@ -397,7 +504,7 @@ def scenario_later_read_error(engine):
     ("late_truncate", scenario_build_while_evicting, "required"),
     ("release_early", scenario_passes, "partial"),
     ("no_probe_limit", scenario_probe_during_passes, "partial"),
-    ("later_error_spills", scenario_later_read_error, "at most"),
+    ("later_error_retried", scenario_persistent_later_error, "RELOADING"),
 ])
 def test_check_detects_wrong_model(fault, scenario, symptom):
     good = Engine()
@@ -440,3 +547,30 @@ def test_clear_and_reset_bound_the_pairs():
     lines = [line for line in engine.log if not line.startswith("HJE RES")]
     assert model.check_lines(lines + ["HJE RESET", "HJE END"]) == []
     assert model.check_lines(lines + ["HJE STATE 1 0 0", "HJE END"])
+
+
+def test_log_ending_in_a_reload_fails():
+    engine = Engine()
+    engine.accept(True, [make(1, 1, 0, rowid=1)])
+    lines = engine.finish()[:-1]
+    assert model.check_lines(lines + ["HJE END"]) == []
+    assert model.check_lines(lines + ["HJE STATE 9 3 1", "HJE END"]) == [
+        "log ends with partition 9 RELOADING"]
+    assert model.check_lines(lines + ["HJE STATE 9 4 1", "HJE END"]) == [
+        "log ends with partition 9 PURGING"]
+    assert model.check_lines(lines + ["HJE STATE 9 3 1", "HJE CMD 3 0 OK", "HJE END"]) == []
+    with pytest.raises(model.LogError):
+        model.parse_log(["HJE AXIERR 1"])
+
+
+def test_axi_error_allows_any_subset_but_no_repeat():
+    engine = Engine()
+    engine.accept(True, [make(1, 1, 0, rowid=1), make(1, 1, 0, rowid=2)])
+    engine.accept(False, [make(1, 1, 0, rowid=3)])
+    lines = [line for line in engine.finish() if not line.startswith("HJE RES")]
+    result = model.Result(3, 1, 0, 0).pack()
+    partial = lines[:-1] + [f"HJE RES 1 {result:032x}", "HJE END"]
+    assert model.check_lines(partial)
+    assert model.check_lines(["HJE AXIERR"] + partial) == []
+    twice = partial[:-1] + [f"HJE RES 1 {result:032x}", "HJE END"]
+    assert any("at most 1" in error for error in model.check_lines(["HJE AXIERR"] + twice))
