@@ -368,8 +368,8 @@ therefore enough.
 4.2 Settled cases
 ~~~~~~~~~~~~~~~~~
 
-The cases below were settled when the rules were reviewed, and the testbench
-and the reference model follow them.
+The cases below were settled when the rules were reviewed, and the reference
+model follows them.
 
 The build stream is truncated in the cycle that sets EVICTING. A truncation at
 the end of the wait would discard builds that R2 had already appended.
@@ -597,9 +597,9 @@ Slice Interface, section 1.5 gives. Only one slice drives W at a time, which
 is what allows the chained bus.
 
 SLVERR and DECERR set a sticky error bit and raise ``apb_irq``. A failed read
-of a reload, on the build stream or in a pass replay, ends the reload (R8). A
-failed replay read is retried and changes no state. Software answers every
-error in the same way (Interface Specification, section 5.5).
+of a reload, on the build stream or in a pass replay, ends the reload (R8),
+and a failed replay read is retried (R5). Software answers every error in
+the same way (Interface Specification, section 5.5).
 
 
 6. Clocks and resets
@@ -965,7 +965,7 @@ with the VSS lattice offset from the VDD lattice by half a pitch in both
 directions. A 50 um lattice would give the top 2.2% to 2.8% at this density
 (estimate), and a 35 um lattice feeds 0.49 times the area per bump. The
 sources of the IR analysis are points on the M9 straps under each bump, about
-5 mA each. The top's grid is given in the table below.
+5 mA each. The grid of both levels is given in the table below.
 
 ==================  ===========================================================
 Layer               Straps
@@ -973,52 +973,57 @@ Layer               Straps
 M9                  1.6 um wide, one under each bump column, 35 um apart per
                     rail and 17.5 um between the rails, from the die's south
                     edge to its north edge
-M8                  1.6 um wide, 17.5 um apart per rail, over the whole die.
-                    Each row of slices has M8 straps of its own on the same
-                    tracks, so M8 runs unbroken across the die
+M8                  1.6 um wide and 8.75 um apart per rail over the strip and
+                    channels. Over the slices 1.7 um wide, one over each M6
+                    pin stripe of the same net
+M7                  Over the slices only, pairs of 0.288 um straps every
+                    4.892 um, one pair astride the slice's middle
+M6 (slice pins)     0.544 um wide across the slice, 5.4 um apart per rail,
+                    VDD 2.7 um from VSS
 M5 and rails        Strip and channels, 0.12 um straps on a 5.4 um pitch
-Via stacks          M9 down to the slices' M6 power pins, at most two
-                    columns of cuts 0.34 um apart; M5 up to M8 in the strip
-                    and channels, at most four rows of cuts. Their M6 and M7
-                    pads stay within the deck's 0.64 um largest width
+Via stacks          At every crossing of M6 and M7, M7 and M8, and M8 and M9
+                    over the slices. V6 takes bar cuts as wide as the M7
+                    strap, 0.078 um apart. M5 up to M8 in the strip and
+                    channels, at most four rows of cuts, with M6 and M7 pads
+                    within the deck's 0.64 um largest width
 ==================  ===========================================================
 
-The grid was sized from grid-only runs of the floorplan before placement, with
-each slice drawn as loads on the M9 straps at its via stacks and each SRAM's
-power at the loads nearest it. The first run (top_ir_1) placed most bump
-points on straps of the other net. In the second (top_ir_2) the M8 straps
-stopped at every slice, so the channels reached M9 only through short M8
-pieces, and cells in the channels dropped up to 44.7 mV. The slice rows then
-got M8 straps of their own and the bump rows were centred on the die. The result of the third run is
-given in the table below.
+The analysis draws each slice's power on its instance and places it at the
+middle and the two ends of each of its M6 pin stripes. The M7 pair astride
+the middle and the M8 strap over each stripe take that current to the M9
+straps, at most 17.5 um away. The earlier grid of top_final_6 reached the
+stripes only where an M9 strap crossed them, up to 16 um of 0.288 um M6 from
+a stripe's middle, and dropped 8.53% on VDD and 3.23% on VSS at sign-off
+(run top_ir_signoff_1).
 
-=====  ========  =====  ==================================================
-Net    Worst     Share  Where
-=====  ========  =====  ==================================================
-VDD    10.0 mV   1.59%  Load of ``u_slice0`` at (130, 236) um
-VSS    9.1 mV    1.44%  Load of ``u_slice7`` at (603, 463) um
-=====  ========  =====  ==================================================
+Each bump is taken as a pad 15 um long over its M9 strap, drawn by five
+points along the strap (3.75 um apart), as finding DR-10 of the Design
+Review, section 1, assumes pad-sized sources. Only the straps of the bump
+lattice take points, not the straps that the grid generator adds in the
+channels between the slices. The floorplan's drop run writes these points,
+and the sign-off configuration includes them; a check of the flow fails when
+the committed points differ from the floorplan's.
 
-Both nets meet the top's share of 12.6 mV with at least 0.4% in hand (run
-top_ir_3), so the M8 and M9 straps stay as they are. The cells of the strip
-and channels drop at most 9.1 mV on VDD and 6.4 mV on VSS. The drop inside the
-slices has not been analysed. The M8 and M9 resistances are those of the extraction
-rules, the vias of the M6 to M9 stacks have not been checked against the
-deck's spacing rules, and the bumps model a package that has not been chosen.
+The drop of the grid is given in the table below. The first row takes the
+cells and power of top_final_6's sign-off run, the next two the floorplan
+with each slice at 112 mW and the strip's 53 mW spread over its cells, and
+the last the slice's own sign-off run.
 
-The sign-off drop of the top is fed at the same bumps. Each bump is taken as
-a pad 15 um long over its M9 strap, drawn by five points along the strap
-(3.75 um apart), as finding DR-10 of the Design Review, section 1, assumes
-pad-sized sources. The floorplan's drop run writes these points, and the
-sign-off configuration includes them; a check of the flow fails when the
-committed points differ from the floorplan's. Fed instead at the top's M8 pin
-shapes on the die's edge, the sign-off drop of top_final_6 was 643% on VDD.
-Fed at the bumps, the same layout dropped 8.53% on VDD and 3.23% on VSS
-(run top_ir_signoff_1). That analysis draws each slice's power at the middle
-of each of its M6 pin stripes, which are 0.288 um high and 1.3 ohm per um,
-so the figure follows the distance from each slice's middle to the nearest
-via stack of the net (16 um for VDD in ``u_slice1`` and ``u_slice5``). No
-layout of the grid has yet met the top's 2% share in that analysis.
+===========================================  ==============  ==============
+Analysis                                     VDD             VSS
+===========================================  ==============  ==============
+top_final_6's cells, as sign-off (top_ir_5)  7.6 mV (1.20%)  8.5 mV (1.36%)
+Floorplan, the flow's drop run (top_ir_6)    6.9 mV (1.10%)  6.6 mV (1.05%)
+Floorplan, OpenROAD                          5.4 mV (0.85%)  5.2 mV (0.83%)
+Slice at sign-off, its own share             4.5 mV (0.72%)  4.1 mV (0.65%)
+===========================================  ==============  ==============
+
+Both nets meet the top's share with at least 0.6% in hand, and the slice
+meets its own. The worst top points lie in the strip near its south edge on
+top_final_6's cells, and in the slices on the floorplan. No routed top has
+this grid yet, so its sign-off drop is not known. The M8 and M9 resistances
+are those that sign-off takes (0.401 ohm a square), and the bumps model a
+package that has not been chosen.
 
 
 11. Verification plan
