@@ -35,27 +35,24 @@ if {[llength $slot_rams] == 0 || [llength $slot_rams] % 2 || [llength $page_rams
   error "floorplan: expected pairs of $slot_master and two $page_master, found [llength $slot_rams] and [llength $page_rams]"
 }
 
-# Top die: W = 4 w + 3 c + 2 m and H = 2 h + c + s + 2 m with W = r H.
-# With w = a h + b and w h = A, the height solves a h^2 + b h - A = 0.
-set area [expr {($cell_area + $macro_area) / $utilization}]
-set a [expr {$top_ratio / 2.0}]
-set b [expr {($top_ratio * ($top_channel + $top_strip + 2 * $top_margin) - 3 * $top_channel - 2 * $top_margin) / 4.0}]
-set height [expr {(-$b + sqrt($b * $b + 4 * $a * $area)) / (2 * $a)}]
-set width [expr {$area / $height}]
+# The outline was sized at RTL freeze from 62% utilization, with the top die
+# W = 4 w + 3 c + 2 m and H = 2 h + c + s + 2 m at W = r H, and it stays
+# fixed since (Design Specification, section 8.5). A later RTL change moves
+# the utilization, which is reported here.
+lassign $frozen_outline width height
+set utilization_now [expr {($cell_area + $macro_area) / ($width * $height)}]
 
 set slot_width [expr {double([[[lindex $slot_rams 0] getMaster] getWidth]) / $dbu}]
 set slot_height [expr {double([[[lindex $slot_rams 0] getMaster] getHeight]) / $dbu}]
 set pairs [expr {[llength $slot_rams] / 2}]
 set width_min [expr {2 * $pairs * $slot_width + $pairs * $inner_channel_min}]
 if {$width < $width_min} {
-  set width $width_min
-  set height [expr {$area / $width}]
+  error "floorplan: the outline's width [format %.3f $width] um is below the SRAM pairs' [format %.3f $width_min] um"
 }
 
 set site_width 0.054
-set width [snap_up $width $grid_x]
-set height [snap_up $height $grid_y]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, outline %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, outline %.3f x %.3f um, utilization %.1f%% (sized for %.0f%%)" \
+  $cell_area $macro_area $width $height [expr {100.0 * $utilization_now}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl

@@ -6,15 +6,10 @@
 # ============================================================================
 # Floorplan
 # ============================================================================
+# The outline was sized at RTL freeze (commit fa775f4) for 62% utilization
+# and is fixed since
 set utilization       0.62
-
-# The slice outline follows from the top: four columns and two rows of
-# slices with channels between them and the strip below must make a 1.30:1
-# die (see the top's settings).
-set top_ratio         1.30
-set top_channel       12.0
-set top_strip         66.0
-set top_margin        5.0
+set frozen_outline    {158.112 205.200}
 
 # Slot SRAMs stand in back-to-back pairs along the north edge. Each channel
 # between pairs takes two pin edges, each outer channel one.
@@ -53,14 +48,16 @@ set m5_spacing        0.072
 set m5_pitch          5.4
 set m5_offset         0.3
 
-# The M6 stripes are the pins by which the top feeds the slice. They are the
-# widest that the kit allows, and VDD and VSS lie half a pitch apart, so that
-# the top can run an M8 strap of the same net over each stripe and stack down
-# onto it from its M7 straps.
-set m6_width          0.544
-set m6_spacing        2.156
+# The M6 stripes are the pins by which the top feeds the slice. VDD and VSS
+# lie half a pitch apart, so that the top can run an M8 strap of the same net
+# over each stripe and stack down onto it from its M7 straps. With stripes
+# of 0.544 um the routed slice missed the clock by 43.8 ps at its frozen
+# outline, so they keep the width of the signed-off slice, centred where the
+# wide ones were.
+set m6_width          0.288
+set m6_spacing        2.412
 set m6_pitch          5.4
-set m6_offset         1.35
+set m6_offset         1.478
 
 # ============================================================================
 # Placement
