@@ -61,3 +61,9 @@ top_ir_5,hje_top,ir analysis (top_final_6 cells),,,,,,353389,VDD 1.20% VSS 1.36%
 slice_grid_1,hje_slice,final,8.4,0.0,9.4,,0,33128,44180 cells; sign-off ir VDD 0.72% VSS 0.65%,top_ir_grid.rst
 top_ir_6,hje_top,floorplan ir,,,,,,353389,VDD 1.10% VSS 1.05% (OpenROAD 0.85% 0.83%),top_ir_grid.rst
 top_groute_6,hje_top,floorplan global route,,,,0 over capacity,,353389,up to 857 nets a slice on M7,top_ir_grid.rst
+top_x1,hje_top,global route,-483.7,-191959.5,-65.6,,,353389,north-row drivers; stopped,top_closure_1.rst
+top_x4,hje_top,detailed route,-455.5,-326156.5,-52.4,,92613,353389,drivers and station bands; stopped,top_closure_1.rst
+top_x7,hje_top,detailed route,-524.1,-311875.0,-4.2,,307174,353389,drivers in 12 um of rows; stopped,top_closure_1.rst
+top_x9,hje_top,detailed route,-78.2,-5126.5,8.8,,0,353389,126988 cells; 18218 hold buffers,top_closure_1.rst
+top_eco_x5,hje_top,ECO,-69.5,-21019.8,1.7,,867,353389,ECO stage on top_final_8's route,top_closure_1.rst
+top_eco_x9,hje_top,ECO,-87.4,-5210.3,8.8,,,353389,ECO stage on x9; slew pins 239 to 204,top_closure_1.rst
