@@ -9,14 +9,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps serve the strip and channels. M6 and M7 stay free for
-# the buses there, and M8 and M9 cover the die. The M8 straps stand 8.75 um
-# apart per net, so that no cell lies more than about 4 um of M5 from one.
+# the buses there, and M8 and M9 cover the die. The M8 straps stand 17.5 um
+# apart per net. With them 8.75 um apart over the whole strip, their stacks
+# down to M5 crowded the channel ends at the strip's north edge, and the
+# route ended with 192 violations there; so only the strip's south part,
+# whose cells dropped most (16.6 mV on VDD), takes a second set between them.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 2}] -number_of_straps $south_m8_straps
 # The M9 straps run to the die's edges, so that the bump rows nearest the
 # north and south edges land on them (top_final_6 stopped the VDD straps at
 # their lowest M8 strap, 12 um up, and its south edge dropped 33 mV).

@@ -42,7 +42,8 @@ set m5_offset         0.3
 set bump_pitch        35.0
 set bump_offset       17.5
 set m8_width          1.6
-set m8_pitch          8.75
+set m8_pitch          17.5
+set south_m8_straps   3
 set m9_width          1.6
 set upper_cut_pitch   0.114
 # The stacks from M5 to M8 take few cuts across the wide strap, so that their
