@@ -3,6 +3,8 @@
 // Self-checking top-level testbench of hje_top
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module hje_tb;
   import hje_tb_pkg::*;
 

@@ -3,6 +3,8 @@
 // APB3 master for register accesses
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module hje_tb_apb_driver
   import hje_tb_pkg::*;
 (

@@ -3,6 +3,8 @@
 // AXI4 slave memory with latency, interleaving and faults
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 // Memory is kept as 16-byte words (one tuple each) and survives a core
 // reset. A word that was never written reads as a stale tuple whose key is
 // taken from the keys that the bench registered for the partition of the

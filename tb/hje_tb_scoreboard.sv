@@ -3,6 +3,8 @@
 // Result monitor and reference join
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 // Every accepted tuple is recorded from the probe port itself, so the
 // reference does not depend on what the driver meant to send. A result is
 // valid when its two row IDs name a probe and a build with equal keys, from

@@ -3,6 +3,8 @@
 // Build and probe beats onto the probe port
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module hje_tb_tuple_driver
   import hje_tb_pkg::*;
 (
