@@ -738,6 +738,110 @@ module hje_tb;
   endfunction
 
   // ===========================================================================
+  // Reloads in passes and results of single probes
+  // ===========================================================================
+  // Results found missing or in excess by the checks of single probes
+  longint probe_results_lost = 0;
+  longint probe_results_extra = 0;
+
+  // Builds of each probe's key accepted so far, which is what a reload that
+  // starts now reads for it
+  function automatic void count_builds(input tuple_t probes [$], output int counts [$]);
+    counts.delete();
+    foreach (probes[i]) begin
+      counts.push_back(u_scoreboard.builds_of(probes[i].key));
+    end
+  endfunction
+
+  function automatic void no_results(input tuple_t probes [$], output int counts [$]);
+    counts.delete();
+    foreach (probes[i]) begin
+      counts.push_back(0);
+    end
+  endfunction
+
+  // Every probe must have had exactly its count of results so far
+  function automatic void check_probe_results(input tuple_t probes [$], input int counts [$], input string what);
+    int got;
+    foreach (probes[i]) begin
+      got = u_scoreboard.results_of(probes[i].rowid);
+      if (got != counts[i]) begin
+        if (got < counts[i]) begin
+          probe_results_lost += counts[i] - got;
+        end else begin
+          probe_results_extra += got - counts[i];
+        end
+        fail($sformatf("%s: probe row 0x%012h key 0x%016h partition %0d has %0d results, expected %0d", what,
+                       probes[i].rowid, probes[i].key, key_partition(probes[i].key), got, counts[i]));
+      end
+    end
+  endfunction
+
+  // Probes of the keys, count of each, in random lanes, added to sent
+  function automatic void send_probes_of_keys(input logic [63:0] keys [$], input int count, ref tuple_t sent [$]);
+    tuple_t tuples [$];
+    foreach (keys[i]) begin
+      repeat (count) begin
+        tuples.push_back(tuple_of(keys[i]));
+      end
+    end
+    tuples.shuffle();
+    foreach (tuples[i]) begin
+      sent.push_back(tuples[i]);
+    end
+    send(1'b0, tuples, 1'b1);
+  endfunction
+
+  // A reload that must run in passes, for a partition already sent RELOAD.
+  // The state is polled until it is SPILLED again: it may only be
+  // RELOADING or PURGING on the way, and the spells of PURGING are counted.
+  task automatic await_passes(input int partition, input int epoch, output int purges, input int timeout_cycles = 40000);
+    int     state;
+    int     seen_epoch;
+    int     last;
+    longint start;
+    start = cycle;
+    last = ST_RELOADING;
+    purges = 0;
+    forever begin
+      part_state(partition, state, seen_epoch);
+      if (state == ST_PURGING && last != ST_PURGING) begin
+        purges++;
+      end
+      if (state == ST_SPILLED) begin
+        break;
+      end
+      if (state != ST_RELOADING && state != ST_PURGING) begin
+        fail($sformatf("partition %0d in state %0d during a reload in passes", partition, state));
+        break;
+      end
+      if (seen_epoch != epoch) begin
+        fail($sformatf("partition %0d at epoch %0d during a reload in passes, expected %0d", partition,
+                       seen_epoch, epoch));
+      end
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("reload in passes of partition %0d not ended after %0d cycles", partition, timeout_cycles));
+        break;
+      end
+      last = state;
+    end
+    expect_state(partition, ST_SPILLED, epoch, 0);
+  endtask
+
+  task automatic reload_in_passes(input int partition, input int epoch, output int purges);
+    command_accepted(OP_RELOAD, partition);
+    await_passes(partition, epoch, purges);
+  endtask
+
+  task automatic check_irq_clear(input int irq_bit, input string what);
+    logic [31:0] data;
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[irq_bit]) begin
+      fail($sformatf("IRQ_STATUS bit %0d set after %s", irq_bit, what));
+    end
+  endtask
+
+  // ===========================================================================
   // Run workload: sustained builds, then probes, at full rate
   // ===========================================================================
   // The table holds 16,384 builds. 3,840 build beats keep the build window
@@ -1085,13 +1189,24 @@ module hje_tb;
   endtask
 
   task automatic run_residency();
-    longint paid [SLICES];
-    int     loaded [4];
-    int     stores [$];
-    int     paused [$];
-    int     counts [4];
-    int     partitions [$];
-    tuple_t builds [$];
+    longint      paid [SLICES];
+    int          loaded [4];
+    int          stores [$];
+    int          paused [$];
+    int          counts [4];
+    int          partitions [$];
+    int          overfull;
+    int          purges;
+    bit          running;
+    logic [63:0] keys [$];
+    tuple_t      builds [$];
+    tuple_t      stored [$];
+    tuple_t      arrived [$];
+    int          counts_stored [$];
+    int          counts_arrived [$];
+    int          none [$];
+    longint      lost;
+    longint      duplicated;
 
     configure_spill(40'h23_8000_0000, 16);
     enable_engine();
@@ -1252,8 +1367,85 @@ module hje_tb;
     end
     u_driver.wait_sent();
     reload_group(partitions);
+    drain(10000);
+
+    // A reload in passes under full probe load. Nine builds of one key
+    // spill X, whose other keys the scan writes out beside them. Probes of
+    // X stored before each RELOAD have all their results in its passes,
+    // and those that arrive during the passes wait for the next RELOAD.
+    overfull = 7 + SLICES * 9;
+    builds.delete();
+    builds.push_back(new_build(overfull, empty_bucket(7, 90)));
+    repeat (SLOTS) begin
+      builds.push_back(tuple_of(builds[0].key));
+    end
+    u_scoreboard.expect_results(overfull, 1'b0);
+    send_in_lane(1'b1, builds, 3);
+    u_driver.wait_sent();
+    expect_state(overfull, ST_SPILLED, 1, 20000);
+    builds.delete();
+    repeat (6) begin
+      builds.push_back(new_build_in(overfull));
+    end
+    send(1'b1, builds, 1'b1);
+    leave_table(overfull);
+    partitions.delete();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (p != overfull) begin
+        partitions.push_back(p);
+      end
+    end
+    keys = book.keys_of[overfull];
+    send_probes_of_keys(keys, 1, stored);
+    u_driver.wait_sent();
+    load_start(partitions);
+    for (int round = 0; round < 2; round++) begin
+      count_builds(stored, counts_stored);
+      count_builds(arrived, counts_arrived);
+      command_accepted(OP_RELOAD, overfull);
+      running = 1'b1;
+      fork
+        begin
+          await_passes(overfull, 1, purges);
+          running = 1'b0;
+        end
+        begin
+          while (running && round == 0) begin
+            send_probes_of_keys(keys, 1, arrived);
+            repeat (400) begin
+              @(posedge clk);
+            end
+          end
+        end
+      join
+      repeat (300) begin
+        @(posedge clk);
+      end
+      if (round == 0) begin
+        check_probe_results(stored, counts_stored, "residency, stored before a reload in passes");
+        no_results(arrived, none);
+        check_probe_results(arrived, none, "residency, arrived during the passes");
+      end else begin
+        check_probe_results(arrived, counts_arrived, "residency, arrived during the first reload in passes");
+      end
+    end
+    load_stop();
+    u_scoreboard.expect_results(overfull, 1'b1);
     drain(10000, 200);
     check_counters();
+    $display("residency: %0d probes stored before a reload in passes, %0d arrived during its passes",
+             stored.size(), arrived.size());
+    lost = u_scoreboard.missing() + probe_results_lost;
+    duplicated = u_scoreboard.duplicated_results + probe_results_extra;
+    figure("residency_results_owed", $sformatf("%0d", u_scoreboard.owed_total));
+    figure("residency_results_lost", $sformatf("%0d", lost));
+    figure("residency_results_duplicated", $sformatf("%0d", duplicated));
+    if (lost != 0 || duplicated != 0) begin
+      fail($sformatf("%0d results lost and %0d duplicated while residency changed", lost, duplicated));
+    end
+    if (arrived.size() < 4) begin
+      fail("fewer than four probes arrived during the passes under load, so the case did not happen");
+    end
   endtask
 
   task automatic wait_paid_beyond(input int partition, input longint paid, input int timeout_cycles);
@@ -1396,7 +1588,8 @@ module hje_tb;
     drain(5000);
 
     // A reload that inserts some tuples ahead of its overflow, and must
-    // remove exactly those
+    // remove exactly those. The full bucket holds other partitions' tuples,
+    // so the reload fails with the report and does not go on in passes.
     crowd_bucket = empty_bucket(slice, 99);
     purged = slice + SLICES * 9;
     intruder = slice + SLICES * 20;
@@ -1475,7 +1668,9 @@ module hje_tb;
 
     // In every slice a reload overflows with tuples still to insert: nine
     // builds of one key spill X, and two builds of Y then share its bucket.
-    // The reload of Z, another partition of the slice, must then complete.
+    // The bucket that X's reload finds full holds Y's tuples, so the reload
+    // fails with the report rather than going on in passes. The reload of
+    // Z, another partition of the slice, must then complete.
     partitions.delete();
     builds.delete();
     for (int s = 0; s < SLICES; s++) begin
@@ -1526,7 +1721,7 @@ module hje_tb;
   // ===========================================================================
   // DR-06. Six partitions in each of four slices are spilled first, each by
   // nine builds of its own into one bucket, which also keeps them from ever
-  // being reloaded. Uniform random builds then append to six streams a
+  // being RESIDENT again. Uniform random builds then append to six streams a
   // slice against four write pages, so pages are flushed early.
   localparam int SPILL_BUILD_BEATS = 1024;
   localparam int SPILL_PROBE_BEATS = 512;
@@ -1635,8 +1830,8 @@ module hje_tb;
   // 8,000 cycles. Without the per-stream wait it never issues its read.
   localparam int RELOAD_UNDER_LOAD_LIMIT = 8000;
 
-  // Nine builds of one partition into one bucket spill that partition for
-  // good
+  // Nine builds of one partition into one bucket spill that partition, and
+  // it never becomes RESIDENT again
   task automatic spill_for_good(input int partition, input int lane);
     tuple_t in_order [$];
     int     bucket;
@@ -2445,54 +2640,748 @@ module hje_tb;
   // Each case is named as in the protocol model's list of cases. K0 and K1
   // are keys of partitions P0 and P1 of one slice in one bucket B.
 
-  // Nine builds of one key overflow bucket B and spill P0. Two builds of P1
-  // then take slots 0 and 1, so each RELOAD of P0 inserts six and purges
-  // them, leaving P1 alone.
+  // Nine builds of one new key in one lane into an empty bucket: the ninth
+  // finds the bucket full of the first eight and spills the partition
+  task automatic spill_by_key(input int partition, input int bucket, input int lane, output logic [63:0] key);
+    tuple_t in_order [$];
+    in_order.push_back(new_build(partition, bucket));
+    key = in_order[0].key;
+    repeat (SLOTS) begin
+      in_order.push_back(tuple_of(key));
+    end
+    u_scoreboard.expect_results(partition, 1'b0);
+    send_in_lane(1'b1, in_order, lane);
+    u_driver.wait_sent();
+    expect_state(partition, ST_SPILLED, 1, 20000);
+  endtask
+
+  // Waits until the stream has been read more often than before
+  task automatic wait_stream_read(input int stream, input int earlier, input string what);
+    longint start;
+    start = cycle;
+    while (u_memory.reads_of_stream(stream) == earlier && cycle - start < 20000) begin
+      @(posedge clk);
+    end
+    if (u_memory.reads_of_stream(stream) == earlier) begin
+      fail($sformatf("%s: stream %0d was never read", what, stream));
+    end
+  endtask
+
+  // Results of a pass replay leave before its purge ends, so a short wait
+  // after SPILLED is enough
+  task automatic settle();
+    u_driver.wait_sent();
+    repeat (100) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // What software does after an AXI error: disable, wait until no reload
+  // runs, CLEAR, enable
+  task automatic clear_after_error();
+    reg_write(REG_CTRL, 32'd0);
+    wait_not_busy(20000);
+    command_accepted(OP_CLEAR, 0);
+    u_scoreboard.clear_event();
+    forget_builds();
+    wait_status(STATUS_STREAMS_EMPTY, 1'b1, 20000);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  // Reload in passes. P0 holds nine builds of K0 in bucket B (SLOTS + 1),
+  // which overflow and spill it, and ten builds of other keys: four in the
+  // table before the spill, in buckets that R shares, and six appended
+  // after it. The scan writes out K0 after the ninth build, so pass 1 ends
+  // at the last K0 of the scan and pass 2 reads the rest. P1 holds nine
+  // builds of K1 alone, so the last tuple of its stream ends pass 1, and
+  // its RELOAD waits in RELOADING for that of P0.
   task automatic case_overfull_bucket();
     int          p0;
     int          p1;
+    int          r;
     int          bucket;
-    int          slot_partitions [8];
+    int          sides [4];
+    int          fillers [8];
+    int          purges [2];
+    int          build_reads;
+    int          probe_reads;
+    longint      start;
+    longint      reload_cycles;
     logic [63:0] key0;
+    logic [63:0] key1;
+    logic [63:0] keys [$];
     tuple_t      in_order [$];
+    tuple_t      builds [$];
+    tuple_t      stored [$];
+    tuple_t      late [$];
+    tuple_t      fresh [$];
+    int          stored_counts [$];
+    int          late_counts [$];
+    int          fresh_counts [$];
+    int          none [$];
     int          partitions [$];
+    logic [39:0] address;
 
     p0 = 0 + SLICES * 1;
     p1 = 0 + SLICES * 2;
+    r = 0 + SLICES * 9;
+    sides = '{10, 20, 100, 150};
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // P0's other keys and R's in shared buckets on both sides of B
     bucket = empty_bucket(0, 40);
-    in_order.push_back(new_build(p0, bucket));
-    key0 = in_order[0].key;
-    for (int j = 0; j < SLOTS; j++) begin
-      in_order.push_back(tuple_of(key0));
+    foreach (sides[i]) begin
+      sides[i] = empty_bucket(0, sides[i]);
+      builds.push_back(new_build(p0, sides[i]));
+      builds.push_back(new_build(r, sides[i]));
     end
-    book.add_fill(key0, SLOTS);
-    u_scoreboard.expect_results(p0, 1'b0);
-    send_in_lane(1'b1, in_order, 0);
+    send(1'b1, builds, 1'b1);
+    spill_by_key(p0, bucket, 0, key0);
+    spill_by_key(p1, empty_bucket(0, 200), 1, key1);
+    builds.delete();
+    repeat (6) begin
+      builds.push_back(new_build_in(p0));
+    end
+    send(1'b1, builds, 1'b1);
+    leave_table(p0);
+    leave_table(p1);
+
+    // Stored probes: three of K0, one of every other key of P0, two of K1,
+    // and three of keys that no build uses
+    foreach (book.keys_of[p0][k]) begin
+      if (book.keys_of[p0][k] != key0) begin
+        keys.push_back(book.keys_of[p0][k]);
+      end
+    end
+    keys.push_back(fresh_key(p0, 33));
+    keys.push_back(fresh_key(p0, 77));
+    keys.push_back(fresh_key(p1, 99));
+    send_probes_of_keys(keys, 1, stored);
+    keys.delete();
+    keys.push_back(key0);
+    send_probes_of_keys(keys, 3, stored);
+    keys.delete();
+    keys.push_back(key1);
+    send_probes_of_keys(keys, 2, stored);
+    settle();
+    count_builds(stored, stored_counts);
+
+    // RELOAD of both, then probes that must wait for the next RELOAD
+    build_reads = u_memory.reads_of_stream(2 * p0);
+    probe_reads = u_memory.reads_of_stream(2 * p0 + 1);
+    start = cycle;
+    command_accepted(OP_RELOAD, p0);
+    command_accepted(OP_RELOAD, p1);
+    keys.delete();
+    keys.push_back(key0);
+    keys.push_back(key1);
+    keys.push_back(book.keys_of[p0][1]);
+    keys.push_back(book.keys_of[p0][6]);
+    send_probes_of_keys(keys, 2, late);
+    await_passes(p0, 1, purges[0]);
+    reload_cycles = cycle - start;
+    await_passes(p1, 1, purges[1]);
+    settle();
+    build_reads = u_memory.reads_of_stream(2 * p0) - build_reads;
+    probe_reads = u_memory.reads_of_stream(2 * p0 + 1) - probe_reads;
+    check_probe_results(stored, stored_counts, "overfull_bucket, stored before the RELOAD");
+    no_results(late, none);
+    check_probe_results(late, none, "overfull_bucket, sent after the RELOAD");
+    check_irq_clear(IRQ_RELOAD_OVF, "a reload in passes");
+    check_irq_clear(IRQ_AXI_ERR, "a reload in passes");
+    figure("pass_reload_cycles", $sformatf("%0d", reload_cycles));
+    figure("pass_reload_build_reads", $sformatf("%0d", build_reads));
+    figure("pass_reload_probe_reads", $sformatf("%0d", probe_reads));
+    $display("overfull_bucket: PURGING seen %0d times for P0 and %0d for P1", purges[0], purges[1]);
+    if (build_reads < 2 || probe_reads < 2) begin
+      fail($sformatf("two passes of P0 read its build stream %0d times and its probe stream %0d times",
+                     build_reads, probe_reads));
+    end
+    if (purges[0] == 0) begin
+      fail("P0 was never seen PURGING between its passes");
+    end
+
+    // The second RELOAD matches the late probes alone, because the first
+    // one released every probe up to its limit
+    count_builds(late, late_counts);
+    reload_in_passes(p0, 1, purges[0]);
+    reload_in_passes(p1, 1, purges[1]);
+    settle();
+    check_probe_results(stored, stored_counts, "overfull_bucket, stored before the first RELOAD, after the second");
+    check_probe_results(late, late_counts, "overfull_bucket, sent after the first RELOAD");
+
+    // Nothing arrived during the second reload, so its release emptied the
+    // probe stream, and the next probe is written at the start of the region
+    keys = book.keys_of[p0];
+    for (int n = 0; n < 64; n++) begin
+      fresh.push_back(tuple_of(keys[n % keys.size()]));
+    end
+    send(1'b0, fresh, 1'b0);
     u_driver.wait_sent();
-    expect_state(p0, ST_SPILLED, 1, 20000);
+    start = cycle;
+    while (!u_memory.word_written(u_memory.tuple_address(2 * p0 + 1, 63)) && cycle - start < 5000) begin
+      @(posedge clk);
+    end
+    for (int n = 0; n < 64; n++) begin
+      address = u_memory.tuple_address(2 * p0 + 1, n);
+      if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(fresh[n])) begin
+        fail($sformatf("probe %0d after the release is not at byte offset %0d of the probe stream of P0",
+                       n, 16 * n));
+        break;
+      end
+    end
 
+    // A RELOAD with arrivals, and the next one as soon as the state reads
+    // SPILLED
+    count_builds(fresh, fresh_counts);
+    command_accepted(OP_RELOAD, p0);
+    keys.delete();
+    keys.push_back(key0);
+    keys.push_back(book.keys_of[p0][3]);
+    late.delete();
+    send_probes_of_keys(keys, 2, late);
+    count_builds(late, late_counts);
+    await_passes(p0, 1, purges[0]);
+    command_accepted(OP_RELOAD, p0);
+    await_passes(p0, 1, purges[0]);
+    settle();
+    check_probe_results(fresh, fresh_counts, "overfull_bucket, stored after the release");
+    check_probe_results(late, late_counts, "overfull_bucket, RELOAD right after the end of the passes");
+    check_probe_results(stored, stored_counts, "overfull_bucket, stored before the first RELOAD, at the end");
+
+    // No slot of P0 stays valid: eight other partitions fill B without an
+    // overflow. No tuple of R was removed: its probes have their results.
     in_order.delete();
-    in_order.push_back(new_build(p1, bucket));
-    in_order.push_back(new_build(p1, bucket));
-    send_in_lane(1'b1, in_order, 1);
-    in_order.delete();
-    in_order.push_back(tuple_of(key0));
-    send_in_lane(1'b0, in_order, 2);
-    u_driver.wait_sent();
-
-    reload_overflows(p0, 1);
-    slot_partitions = '{p1, p1, p0, p0, p0, p0, p0, p0};
-    check_overflow(0, bucket, slot_partitions);
-    clear_reload_overflow();
-    reload_overflows(p0, 1);
-    clear_reload_overflow();
-
-    partitions.push_back(p1);
+    for (int j = 0; j < SLOTS; j++) begin
+      fillers[j] = 0 + SLICES * (10 + j);
+      in_order.push_back(new_build(fillers[j], bucket));
+      partitions.push_back(fillers[j]);
+    end
+    send_in_lane(1'b1, in_order, 2);
+    partitions.push_back(r);
     send_probes_of_all(partitions);
     drain(3000);
-    if (u_scoreboard.paid_in_partition[p0] != 0) begin
-      fail("a probe of a partition that cannot be reloaded gave a result");
+    for (int j = 0; j < SLOTS; j++) begin
+      expect_state(fillers[j], ST_RESIDENT, 0, 0);
     end
+    expect_state(r, ST_RESIDENT, 0, 0);
+    expect_state(p0, ST_SPILLED, 1, 0);
+    expect_state(p1, ST_SPILLED, 1, 0);
+  endtask
+
+  // The head moves only after the last pass: each probe gives eight
+  // results in pass 1 and one in pass 2, and the next RELOAD none
+  task automatic case_early_release();
+    int          p;
+    int          purges;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      stored [$];
+    int          counts [$];
+
+    p = 1 + SLICES * 4;
+    spill_by_key(p, empty_bucket(1, 50), 0, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 3, stored);
+    settle();
+    count_builds(stored, counts);
+    reload_in_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "early_release, first reload");
+    reload_in_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "early_release, second reload");
+  endtask
+
+  // Probes that arrive while a reload runs in passes stay in the stream
+  // for the next RELOAD. P holds nine builds of Ka and nine of Kb, each
+  // set in a bucket of its own, and ten other builds, so its reload takes
+  // three passes, slowed by read latency. Two probes arrive every 30
+  // cycles of each reload, which sweeps their arrival over the passes.
+  // During the second, a build of a new key Kn and a probe of Kn arrive
+  // too: the build is held at the slice input until the last pass ends and
+  // is then appended, so the probe of Kn has its result in the third
+  // reload.
+  task automatic case_no_probe_limit();
+    int          p;
+    int          purges;
+    bit          running;
+    logic [63:0] key_a;
+    logic [63:0] key_b;
+    logic [63:0] keys [$];
+    logic [63:0] two_keys [$];
+    tuple_t      in_order [$];
+    tuple_t      builds [$];
+    tuple_t      stored [$];
+    tuple_t      arrived [3][$];
+    tuple_t      arriving [$];
+    int          stored_counts [$];
+    int          arrived_counts [3][$];
+    int          none [$];
+
+    p = 2 + SLICES * 4;
+    spill_by_key(p, empty_bucket(2, 30), 0, key_a);
+    in_order.push_back(new_build(p, empty_bucket(2, 90)));
+    key_b = in_order[0].key;
+    repeat (SLOTS) begin
+      in_order.push_back(tuple_of(key_b));
+    end
+    repeat (10) begin
+      in_order.push_back(new_build_in(p));
+    end
+    send_in_lane(1'b1, in_order, 1);
+    leave_table(p);
+    keys = book.keys_of[p];
+    send_probes_of_keys(keys, 1, stored);
+    two_keys.push_back(key_a);
+    two_keys.push_back(key_b);
+    send_probes_of_keys(two_keys, 1, stored);
+    settle();
+    count_builds(stored, stored_counts);
+    u_memory.read_latency_min = 60;
+    u_memory.read_latency_max = 100;
+
+    // Three reloads, the third without arrivals
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        count_builds(arrived[round - 1], arrived_counts[round - 1]);
+      end
+      command_accepted(OP_RELOAD, p);
+      arriving.delete();
+      running = 1'b1;
+      fork
+        begin
+          await_passes(p, 1, purges);
+          running = 1'b0;
+        end
+        begin
+          for (int beat = 0; running && round < 2; beat++) begin
+            two_keys.delete();
+            two_keys.push_back(keys[$urandom_range(keys.size() - 1)]);
+            two_keys.push_back(keys[$urandom_range(keys.size() - 1)]);
+            send_probes_of_keys(two_keys, 1, arriving);
+            if (round == 1 && beat == 4) begin
+              builds.delete();
+              builds.push_back(new_build(p, empty_bucket(2, 180)));
+              book.add_fill(builds[0].key, -1);
+              send(1'b1, builds, 1'b0);
+              two_keys.delete();
+              two_keys.push_back(builds[0].key);
+              send_probes_of_keys(two_keys, 1, arriving);
+              keys.push_back(builds[0].key);
+            end
+            repeat (30) begin
+              @(posedge clk);
+            end
+          end
+        end
+      join
+      arrived[round] = arriving;
+      settle();
+      $display("no_probe_limit: reload %0d, %0d probes arrived during its passes, PURGING seen %0d times",
+               round + 1, arrived[round].size(), purges);
+      check_irq_clear(IRQ_RELOAD_OVF, $sformatf("reload %0d in passes", round + 1));
+      check_probe_results(stored, stored_counts, $sformatf("no_probe_limit, stored, after reload %0d", round + 1));
+      for (int earlier = 0; earlier < round; earlier++) begin
+        check_probe_results(arrived[earlier], arrived_counts[earlier],
+                            $sformatf("no_probe_limit, arrived in reload %0d, after reload %0d", earlier + 1, round + 1));
+      end
+      no_results(arrived[round], none);
+      check_probe_results(arrived[round], none, $sformatf("no_probe_limit, arrived in reload %0d", round + 1));
+    end
+    figure("pass_arrivals", $sformatf("%0d", arrived[0].size()));
+    if (arrived[0].size() < 8 || arrived[1].size() < 8) begin
+      fail("fewer than eight probes arrived during the passes, so the case did not happen");
+    end
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+  endtask
+
+  // Pass probes are matched whatever the state and tag, and never appended
+  // again. The first probe of K0 follows the ninth build in the next beat,
+  // so it enters while the map may still show P RESIDENT at epoch 0, and
+  // the second follows the spill. Nothing may be written after them in the
+  // probe stream.
+  task automatic case_pass_probe_appended();
+    int          p;
+    int          purges;
+    logic [63:0] key;
+    tuple_t      in_order [$];
+    tuple_t      stored [$];
+    int          counts [$];
+
+    p = 3 + SLICES * 4;
+    in_order.push_back(new_build(p, empty_bucket(3, 70)));
+    key = in_order[0].key;
+    repeat (SLOTS) begin
+      in_order.push_back(tuple_of(key));
+    end
+    u_scoreboard.expect_results(p, 1'b0);
+    send_in_lane(1'b1, in_order, 0);
+    stored.push_back(tuple_of(key));
+    send_in_lane(1'b0, stored, 0);
+    u_driver.wait_sent();
+    expect_state(p, ST_SPILLED, 1, 20000);
+    leave_table(p);
+    stored.push_back(tuple_of(key));
+    in_order.delete();
+    in_order.push_back(stored[1]);
+    send_in_lane(1'b0, in_order, 3);
+    settle();
+    count_builds(stored, counts);
+    counts[0] = SLOTS + 1;
+
+    reload_in_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "pass_probe_appended");
+    for (int n = 2; n < 8; n++) begin
+      if (u_memory.word_written(u_memory.tuple_address(2 * p + 1, n))) begin
+        fail($sformatf("tuple %0d of the probe stream was written during the passes", n));
+        break;
+      end
+    end
+    reload_in_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "pass_probe_appended, second reload");
+  endtask
+
+  // A later pass whose first tuple finds its bucket full of other
+  // partitions' tuples. P holds nine builds of K0 in bucket B, one of the
+  // first buckets of the slice. Once P is seen PURGING after pass 1, whose
+  // purge has then cleared B, eight builds of O0 to O7 fill B in slot
+  // order. Pass 2 reports B and waits in RELOADING, which holds the RELOAD
+  // of Q behind it, until an eviction in the slice ends: that of R, which
+  // leaves B full, reports anew, and that of O3 lets pass 2 finish.
+  task automatic case_later_overflow_spills();
+    int          slice;
+    int          bucket;
+    int          p;
+    int          q;
+    int          r;
+    int          occupants [8];
+    int          state;
+    int          epoch;
+    longint      start;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      in_order [$];
+    tuple_t      builds [$];
+    tuple_t      stored [$];
+    tuple_t      later [$];
+    int          counts [$];
+    int          pass_one [$];
+    int          later_counts [$];
+
+    slice = 4;
+    p = slice + SLICES * 5;
+    r = slice + SLICES * 14;
+    q = slice + SLICES * 15;
+    bucket = empty_bucket(slice, 0);
+    if (bucket >= 8) begin
+      fail($sformatf("buckets 0 to 7 of slice %0d are not empty", slice));
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      occupants[j] = slice + SLICES * (6 + j);
+      builds.push_back(new_build_in(occupants[j]));
+    end
+    repeat (3) begin
+      builds.push_back(new_build_in(r));
+      builds.push_back(new_build_in(q));
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict(q);
+    leave_table(q);
+    spill_by_key(p, bucket, 0, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 2, stored);
+    keys = book.keys_of[q];
+    send_probes_of_keys(keys, 1, later);
+    settle();
+    count_builds(stored, counts);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // B fills once the purge after pass 1 has run
+    command_accepted(OP_RELOAD, p);
+    start = cycle;
+    forever begin
+      part_state(p, state, epoch);
+      if (state == ST_PURGING || state == ST_SPILLED || cycle - start > 20000) begin
+        break;
+      end
+    end
+    if (state != ST_PURGING) begin
+      fail($sformatf("partition %0d never seen PURGING after pass 1, state %0d", p, state));
+    end
+    for (int j = 0; j < SLOTS; j++) begin
+      in_order.push_back(new_build(occupants[j], bucket));
+    end
+    send_in_lane(1'b1, in_order, 1);
+    wait_irq_status(IRQ_RELOAD_OVF, 40000);
+    check_overflow(slice, bucket, occupants);
+    expect_state(p, ST_RELOADING, 1, 5000);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_BUSY), 32'(1 << STATUS_BUSY));
+    settle();
+    foreach (stored[i]) begin
+      pass_one.push_back(SLOTS);
+    end
+    check_probe_results(stored, pass_one, "later_overflow_spills, after pass 1");
+
+    // RELOAD and EVICT of P and CLEAR are refused, and the RELOAD of Q
+    // waits behind P. Probes of P sent now wait for a later RELOAD.
+    command_refused(OP_RELOAD, p);
+    command_refused(OP_EVICT, p);
+    reg_write(REG_CTRL, 32'd0);
+    command_refused(OP_CLEAR, 0);
+    reg_write(REG_CTRL, 32'd1);
+    command_accepted(OP_RELOAD, q);
+    keys.delete();
+    keys.push_back(key);
+    send_probes_of_keys(keys, 2, later);
+    repeat (1500) begin
+      @(posedge clk);
+    end
+    expect_state(p, ST_RELOADING, 1, 0);
+    expect_state(q, ST_RELOADING, 1, 0);
+    clear_reload_overflow();
+
+    // An eviction that leaves B full: the pass starts again and reports anew
+    evict(r);
+    leave_table(r);
+    wait_irq_status(IRQ_RELOAD_OVF, 20000);
+    check_overflow(slice, bucket, occupants);
+    expect_state(p, ST_RELOADING, 1, 5000);
+    part_state(q, state, epoch);
+    if (state != ST_RELOADING) begin
+      fail($sformatf("the RELOAD of Q ran ahead of the waiting reload, state %0d", state));
+    end
+    clear_reload_overflow();
+
+    // The eviction of O3 frees a slot of B
+    evict(occupants[3]);
+    expect_state(p, ST_SPILLED, 1, 40000);
+    wait_state(q, ST_RESIDENT, 40000);
+    u_scoreboard.expect_results(q, 1'b1);
+    enter_table(q);
+    settle();
+    check_irq_clear(IRQ_RELOAD_OVF, "the wait of a later pass ended");
+    check_probe_results(stored, counts, "later_overflow_spills, at the end");
+    foreach (later[i]) begin
+      later_counts.push_back((key_partition(later[i].key) == q) ? 1 : 0);
+    end
+    check_probe_results(later, later_counts, "later_overflow_spills, Q's probes and P's sent during the wait");
+    reload(r);
+    enter_table(r);
+    drain(5000);
+  endtask
+
+  // Pass 1 finds B full with a tuple of another partition in it, so the
+  // reload fails with the report and no passes start. P1 holds three
+  // builds of K1 in B, and P0 six appended builds of K0.
+  task automatic case_occupant_starts_passes();
+    int          p0;
+    int          p1;
+    int          bucket;
+    int          slots [8];
+    logic [63:0] key0;
+    logic [63:0] keys [$];
+    tuple_t      in_order [$];
+    tuple_t      stored [$];
+    int          counts [$];
+    int          none [$];
+
+    p0 = 5 + SLICES * 4;
+    p1 = 5 + SLICES * 5;
+    bucket = empty_bucket(5, 100);
+    in_order.push_back(new_build(p1, bucket));
+    in_order.push_back(tuple_of(in_order[0].key));
+    in_order.push_back(tuple_of(in_order[0].key));
+    book.add_fill(in_order[0].key, 2);
+    send_in_lane(1'b1, in_order, 0);
+    evict(p0);
+    leave_table(p0);
+    in_order.delete();
+    in_order.push_back(new_build(p0, bucket));
+    key0 = in_order[0].key;
+    repeat (5) begin
+      in_order.push_back(tuple_of(key0));
+    end
+    send_in_lane(1'b1, in_order, 1);
+    book.add_fill(key0, -1);
+    keys.push_back(key0);
+    send_probes_of_keys(keys, 1, stored);
+    settle();
+    count_builds(stored, counts);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    reload_overflows(p0, 1);
+    slots = '{p1, p1, p1, p0, p0, p0, p0, p0};
+    check_overflow(5, bucket, slots);
+    clear_reload_overflow();
+    settle();
+    no_results(stored, none);
+    check_probe_results(stored, none, "occupant_starts_passes, after the failed reload");
+
+    evict(p1);
+    book.add_fill(key0, -2);
+    reload(p0);
+    enter_table(p0);
+    book.add_fill(key0, 5);
+    drain(3000);
+    check_probe_results(stored, counts, "occupant_starts_passes, after the second RELOAD");
+  endtask
+
+  // Pass replays read their slots while the probe stream is appended at
+  // the slice's full rate and its writes wait 100 cycles for BRESP. P
+  // holds nine builds of K0 and 200 stored probes of K0, so the limit
+  // falls in slot 3, which is still being appended.
+  task automatic case_whole_stream_wait();
+    int          p;
+    int          purges;
+    int          beside;
+    bit          running;
+    longint      arrivals;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      stored [$];
+    tuple_t      lanes [4];
+    int          counts [$];
+
+    p = 7 + SLICES * 4;
+    spill_by_key(p, empty_bucket(7, 120), 0, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 200, stored);
+    settle();
+    count_builds(stored, counts);
+    u_memory.write_latency_min = 100;
+    u_memory.write_latency_max = 100;
+    beside = u_memory.reads_of_stream_beside_writes(2 * p + 1);
+    arrivals = 0;
+
+    command_accepted(OP_RELOAD, p);
+    running = 1'b1;
+    fork
+      begin
+        await_passes(p, 1, purges, 60000);
+        running = 1'b0;
+      end
+      begin
+        while (running) begin
+          if (u_driver.pending() < 8) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              lanes[lane] = tuple_of(key);
+            end
+            u_driver.push_tuples(1'b0, 4'b1111, lanes);
+            arrivals += LANES;
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    settle();
+    beside = u_memory.reads_of_stream_beside_writes(2 * p + 1) - beside;
+    $display("whole_stream_wait: %0d probes arrived during the passes, %0d probe stream reads beside writes",
+             arrivals, beside);
+    check_probe_results(stored, counts, "whole_stream_wait");
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
+    if (beside == 0) begin
+      fail("no read of the probe stream was issued while a write to another of its slots was open");
+    end
+    u_memory.write_latency_min = 3;
+    u_memory.write_latency_max = 20;
+  endtask
+
+  // Read errors of a reload in passes. P holds nine builds of K0. SLVERR
+  // on the build stream's read in pass 1 ends the reload with no probe
+  // matched, so a RELOAD may follow. In that one, SLVERR on the read of
+  // pass 2 ends the reload with the eight results of pass 1, and CLEAR
+  // follows.
+  task automatic case_later_read_error();
+    int          p;
+    int          purges;
+    int          probe_reads;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      stored [$];
+    int          counts [$];
+
+    p = 6 + SLICES * 7;
+    spill_by_key(p, empty_bucket(6, 120), 2, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 2, stored);
+    settle();
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    u_memory.arm_read_fault(2 * p, 1, RESP_SLVERR);
+    command_accepted(OP_RELOAD, p);
+    wait_irq_status(IRQ_AXI_ERR, 20000);
+    expect_state(p, ST_SPILLED, 1, 20000);
+    settle();
+    no_results(stored, counts);
+    check_probe_results(stored, counts, "later_read_error, after a failed pass 1");
+    check_irq_clear(IRQ_RELOAD_OVF, "a failed pass 1");
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_AXI_ERR));
+
+    probe_reads = u_memory.reads_of_stream(2 * p + 1);
+    command_accepted(OP_RELOAD, p);
+    wait_stream_read(2 * p + 1, probe_reads, "later_read_error");
+    u_memory.arm_read_fault(2 * p, 1, RESP_SLVERR);
+    await_passes(p, 1, purges);
+    settle();
+    wait_irq_status(IRQ_AXI_ERR, 0);
+    if (u_memory.faults_pending() != 0) begin
+      fail("the read fault armed for pass 2 was never used");
+    end
+    foreach (counts[i]) begin
+      counts[i] = SLOTS;
+    end
+    check_probe_results(stored, counts, "later_read_error, after a failed pass 2");
+    check_irq_clear(IRQ_RELOAD_OVF, "a failed pass 2");
+    clear_after_error();
+    expect_state(p, ST_RESIDENT, 0, 0);
+  endtask
+
+  // DECERR on the read of the probe stream after pass 2 ends the reload
+  // without the release. The probes keep the eight results of pass 1, and
+  // CLEAR follows.
+  task automatic case_error_release();
+    int          p;
+    int          purges;
+    int          probe_reads;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      stored [$];
+    int          counts [$];
+
+    p = 6 + SLICES * 8;
+    spill_by_key(p, empty_bucket(6, 60), 1, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 2, stored);
+    settle();
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    probe_reads = u_memory.reads_of_stream(2 * p + 1);
+    command_accepted(OP_RELOAD, p);
+    wait_stream_read(2 * p + 1, probe_reads, "error_release");
+    u_memory.arm_read_fault(2 * p + 1, 1, RESP_DECERR);
+    await_passes(p, 1, purges);
+    settle();
+    wait_irq_status(IRQ_AXI_ERR, 0);
+    if (u_memory.faults_pending() != 0) begin
+      fail("the read fault armed for the pass replay after pass 2 was never used");
+    end
+    foreach (stored[i]) begin
+      counts.push_back(SLOTS);
+    end
+    check_probe_results(stored, counts, "error_release");
+    clear_after_error();
+    expect_state(p, ST_RESIDENT, 0, 0);
   endtask
 
   // Builds of P0 stream in, one every two cycles, from before the EVICT
@@ -2859,18 +3748,34 @@ module hje_tb;
     drain(10000);
   endtask
 
+  // +case=NAME runs one case alone
+  string case_name = "";
+
+  function automatic bit case_on(input string name);
+    return case_name == "" || case_name == name;
+  endfunction
+
   task automatic run_cases();
+    void'($value$plusargs("case=%s", case_name));
     enable_engine();
-    case_oldest_page();
-    case_overfull_bucket();
-    case_late_truncation();
-    case_early_read();
-    case_resend_after_reset();
-    case_single_cycle_insert();
-    case_no_op_barrier();
-    case_scan_beside_lookup();
-    case_full_bucket_scan();
-    case_reload_beside_replay();
+    if (case_on("oldest_page")) case_oldest_page();
+    if (case_on("overfull_bucket")) case_overfull_bucket();
+    if (case_on("early_release")) case_early_release();
+    if (case_on("no_probe_limit")) case_no_probe_limit();
+    if (case_on("pass_probe_appended")) case_pass_probe_appended();
+    if (case_on("later_overflow_spills")) case_later_overflow_spills();
+    if (case_on("occupant_starts_passes")) case_occupant_starts_passes();
+    if (case_on("whole_stream_wait")) case_whole_stream_wait();
+    if (case_on("later_read_error")) case_later_read_error();
+    if (case_on("error_release")) case_error_release();
+    if (case_on("late_truncation")) case_late_truncation();
+    if (case_on("early_read")) case_early_read();
+    if (case_on("resend_after_reset")) case_resend_after_reset();
+    if (case_on("single_cycle_insert")) case_single_cycle_insert();
+    if (case_on("no_op_barrier")) case_no_op_barrier();
+    if (case_on("scan_beside_lookup")) case_scan_beside_lookup();
+    if (case_on("full_bucket_scan")) case_full_bucket_scan();
+    if (case_on("reload_beside_replay")) case_reload_beside_replay();
     drain(3000, 200);
     check_counters();
   endtask

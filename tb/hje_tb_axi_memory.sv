@@ -108,6 +108,7 @@ module hje_tb_axi_memory
     int          length;
     int          beat;
     int          stream;
+    int          slot;
     logic [1:0]  resp;
   } write_burst_t;
 
@@ -121,6 +122,7 @@ module hje_tb_axi_memory
     longint     ready_cycle;
     logic [1:0] resp;
     int         stream;
+    int         slot;
   } response_t;
 
   typedef struct {
@@ -139,6 +141,8 @@ module hje_tb_axi_memory
   int           reads_outstanding [16];
   int           writes_outstanding [16];
   int           stream_writes_pending [int];
+  int           slot_writes_pending [int];
+  int           reads_beside_writes [int];
   int           stream_reads [int];
   int           stream_writes [int];
   fault_t       read_faults [$];
@@ -204,6 +208,13 @@ module hje_tb_axi_memory
       return -1;
     end
     return int'(offset >> region_log2);
+  endfunction
+
+  // Slot k of stream s as one number, s * 65536 + k
+  function automatic int slot_of(input int stream, input logic [39:0] address);
+    logic [39:0] offset;
+    offset = address - spill_base - (40'(stream) << region_log2);
+    return stream * 65536 + int'(offset >> 10);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -282,6 +293,16 @@ module hje_tb_axi_memory
     return stream_writes.exists(stream) ? stream_writes[stream] : 0;
   endfunction
 
+  function automatic int reads_of_stream(input int stream);
+    return stream_reads.exists(stream) ? stream_reads[stream] : 0;
+  endfunction
+
+  // Reads of the stream issued while a write to another of its slots had no
+  // response
+  function automatic int reads_of_stream_beside_writes(input int stream);
+    return reads_beside_writes.exists(stream) ? reads_beside_writes[stream] : 0;
+  endfunction
+
   function automatic int faults_pending();
     return read_faults.size() + write_faults.size();
   endfunction
@@ -314,6 +335,8 @@ module hje_tb_axi_memory
   function automatic void accept_read();
     read_burst_t burst;
     int          stream;
+    int          slot;
+    int          pending;
     stream = stream_of(araddr);
     if (araddr[9:0] != 10'd0) fail($sformatf("ARADDR 0x%010h is not 1 KiB aligned", araddr));
     if (arlen != 8'd31) fail($sformatf("ARLEN %0d, expected 31", arlen));
@@ -328,9 +351,14 @@ module hje_tb_axi_memory
       if (arid != {1'b0, 3'(partition_slice(stream / 2))}) begin
         fail($sformatf("ARID %0d for partition %0d", arid, stream / 2));
       end
-      if (stream_writes_pending.exists(stream) && stream_writes_pending[stream] != 0) begin
-        fail($sformatf("read of stream %0d (partition %0d kind %0d) issued with %0d of its writes unanswered",
-                       stream, stream / 2, stream % 2, stream_writes_pending[stream]));
+      slot = slot_of(stream, araddr);
+      pending = slot_writes_pending.exists(slot) ? slot_writes_pending[slot] : 0;
+      if (pending != 0) begin
+        fail($sformatf("read of slot %0d of stream %0d (partition %0d kind %0d) issued with %0d of its writes unanswered",
+                       slot % 65536, stream, stream / 2, stream % 2, pending));
+      end
+      if (stream_writes_pending.exists(stream) && stream_writes_pending[stream] > pending) begin
+        reads_beside_writes[stream] = reads_of_stream_beside_writes(stream) + 1;
       end
       stream_reads[stream] = (stream_reads.exists(stream) ? stream_reads[stream] : 0) + 1;
     end
@@ -370,6 +398,8 @@ module hje_tb_axi_memory
       end
       stream_writes[stream] = (stream_writes.exists(stream) ? stream_writes[stream] : 0) + 1;
       stream_writes_pending[stream] = (stream_writes_pending.exists(stream) ? stream_writes_pending[stream] : 0) + 1;
+      burst.slot = slot_of(stream, awaddr);
+      slot_writes_pending[burst.slot] = (slot_writes_pending.exists(burst.slot) ? slot_writes_pending[burst.slot] : 0) + 1;
     end
     if (writes_outstanding[awid] >= 4) begin
       fail($sformatf("fifth write outstanding on ID %0d", awid));
@@ -416,6 +446,7 @@ module hje_tb_axi_memory
         response.ready_cycle = cycle + longint'($urandom_range(write_latency_max, write_latency_min));
         response.resp = write_queue[0].resp;
         response.stream = write_queue[0].stream;
+        response.slot = write_queue[0].slot;
         response_queue[write_queue[0].id].push_back(response);
         void'(write_queue.pop_front());
       end
@@ -435,6 +466,7 @@ module hje_tb_axi_memory
     write_queue.delete();
     write_beats.delete();
     stream_writes_pending.delete();
+    slot_writes_pending.delete();
     read_owner = -1;
     w_beat_index = 0;
     ar_waiting = 1'b0;
@@ -585,6 +617,7 @@ module hje_tb_axi_memory
         id = int'(bid);
         if (response_queue[id][0].stream >= 0) begin
           stream_writes_pending[response_queue[id][0].stream]--;
+          slot_writes_pending[response_queue[id][0].slot]--;
         end
         if (response_queue[id][0].resp != RESP_OKAY) begin
           write_errors_sent++;

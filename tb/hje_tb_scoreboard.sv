@@ -37,6 +37,7 @@ module hje_tb_scoreboard
     int          partition;
     int          owed;
     int          paid;
+    int          got;
   } record_t;
 
   record_t builds [$];
@@ -64,6 +65,7 @@ module hje_tb_scoreboard
 
   longint results_total = 0;
   longint late_results = 0;
+  longint duplicated_results = 0;
 
   longint owed_total = 0;
   longint paid_total = 0;
@@ -125,6 +127,24 @@ module hje_tb_scoreboard
 
   function automatic longint outstanding();
     return owed_total - paid_total;
+  endfunction
+
+  // Results taken so far for one probe, with builds accepted before it or
+  // after it
+  function automatic int results_of(input logic [47:0] rowid);
+    int total;
+    total = 0;
+    if (probe_index_of_rowid.exists(rowid)) begin
+      foreach (probe_index_of_rowid[rowid][i]) begin
+        total += probes[probe_index_of_rowid[rowid][i]].got;
+      end
+    end
+    return total;
+  endfunction
+
+  // Builds of the key accepted since the last reset or CLEAR
+  function automatic int builds_of(input logic [63:0] key);
+    return builds_of_key.exists(key) ? builds_of_key[key] : 0;
   endfunction
 
   function automatic void report_missing(input int limit);
@@ -207,6 +227,7 @@ module hje_tb_scoreboard
         record.generation = generation;
         record.partition = key_partition(tuple.key);
         record.paid = 0;
+        record.got = 0;
         tuples++;
         if (in_build) begin
           record.owed = 0;
@@ -295,6 +316,9 @@ module hje_tb_scoreboard
     end
 
     if (build_index < 0) begin
+      if (reason == "pair already reported") begin
+        duplicated_results++;
+      end
       fail($sformatf("bad result: probe row 0x%012h, build row 0x%012h: %s",
                      result.probe_rowid, result.build_rowid, reason));
       return;
@@ -305,6 +329,7 @@ module hje_tb_scoreboard
     end
 
     pair_seen[pair_key(probe_index, build_index)] = 1'b1;
+    probes[probe_index].got++;
     if (builds[build_index].beat < probes[probe_index].beat) begin
       probes[probe_index].paid++;
       if (probes[probe_index].generation >= reset_generation) begin
