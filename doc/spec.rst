@@ -853,7 +853,11 @@ Core                              Equal to the die, with no I/O ring
 ================================  ============================================
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is listed with it in the run records.
+test, and is listed with it in the run records. The reload in passes (Design
+Review, case R2-1) is such a change. It added about 1,700 cells to the slice
+at its first synthesis (36,392 cells), so the slice fills 63.0% of the frozen
+outline with its synthesized cells, where the outline was sized for 62%. The
+outline stays, and the floorplan reports the utilization against the 62%.
 
 9. Timing budgets
 -----------------
