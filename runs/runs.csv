@@ -67,3 +67,6 @@ top_x7,hje_top,detailed route,-524.1,-311875.0,-4.2,,307174,353389,drivers in 12
 top_x9,hje_top,detailed route,-78.2,-5126.5,8.8,,0,353389,126988 cells; 18218 hold buffers,top_closure_1.rst
 top_eco_x5,hje_top,ECO,-69.5,-21019.8,1.7,,867,353389,ECO stage on top_final_8's route,top_closure_1.rst
 top_eco_x9,hje_top,ECO,-87.4,-5210.3,8.8,,,353389,ECO stage on x9; slew pins 239 to 204,top_closure_1.rst
+top_clock_1a,hje_top,final,-43.8,-7254.2,3.9,,333,353389,121199 cells; 13641 hold cells,top_clock_1.rst
+top_clock_1b,hje_top,final,-58.7,-19867.0,-10.2,,777,353389,119532 cells; 12237 hold cells; 2W2S tree rule,top_clock_1.rst
+top_clock_t1,hje_top,global route,-70.1,-24659.3,-3.0,,,353389,slices on a trunk of their own; 41144 hold cells; stopped,top_clock_1.rst

@@ -25,10 +25,10 @@ set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew
 
-# Clock nets that reach no register are kept on M6 and M7. Left to M4 and
-# up, the global route put them low enough to read 70 ps more insertion
-# delay than the placement had (SS), and the 5% derates on that delay drove
-# hold repair on every port path and every link from a slice.
+# Clock nets that reach no register are kept on M6 and M7. With M4 and up
+# open to them, the global route read the tree 70 ps (11%) slower at SS
+# than the placement and the extraction did, and the hold repair on global
+# routes paid for that on every port path and every link out of a slice.
 set trunk_layers M6-M7
 
 set trunk_nets {}
