@@ -190,21 +190,27 @@ Paths                                top_final_8         top_clock_1a
 Stations into ``u_control``          6 (-64.8)           2 (-69.0)
 ===================================  ==================  ==================
 
+The clocks check of top_clock_1a passed all 16 items, after 6,728 s::
+
+    PASS  clocks       16 of 16 items passed
+    clock_latency_ns=0.617 clock_skew_ns=0.057 port_skew_ns=0.025 clock_slew_ps=26.4
+
+Its port skew of 25 ps matches the earliest of ``u_input``'s port registers
+in the flat reading (25.3 ps ahead of the mean at SS), against the check's
+bound of 30 ps. The clocks check of top_final_8 never ended.
+
 The hold repair no longer loads ``res_ready``'s fan-out: the logic cone of
-``u_output.data[129]`` holds one hold buffer, against five in top_final_8. The worst endpoint is now the station
-into ``u_control.ovf_bucket[1]``, 3.6 ps worse than top_final_8's worst,
-through two long wires of 205 and 173 ps; the flow's own extraction reads
-no path of that class under -44 ps. The slices' registers sit -8 to +8 ps
-from the top's mean at SS and -6 to +14 ps at FF, and ``u_input``'s port
-registers 22 ps (SS) and 9 ps (FF) ahead of it.
+``u_output.data[129]`` holds one hold buffer, against five in top_final_8.
+The worst endpoint is now the station into ``u_control.ovf_bucket[1]``,
+3.6 ps worse than top_final_8's worst, through two long wires of 205 and
+173 ps. The flow's own extraction reads no path of that class under -44 ps.
+The slices' registers sit -8 to +8 ps from the top's mean at SS and -6 to
++14 ps at FF, and ``u_input``'s port registers 22 ps (SS) and 9 ps (FF)
+ahead of it.
 
 5. Not checked
 --------------
 
-* The clocks check of top_clock_1a had not ended when this record was
-  written (its audits ran over an hour on one thread a mode). The port
-  registers' offsets of section 4 come from the flat reading, not from the
-  check.
 * The electrical check still fails as in top_final_8: 1,028 pins over the
   320 ps slew limit at SS, and no buffer at ``apb_pwdata[8]`` and ``rst_n``.
 * Flat timing at FF misses hold by 8.1 ps from ``u_output.data[256]`` to
