@@ -41,8 +41,8 @@ mean
 =============================  ===================  ===================
 
 The tree is balanced: no group's mean lies more than 22 ps from the top's.
-What costs time is the insertion delay itself. The slices' views put their
-registers about 245 ps behind the pin at SS, and the tree reaches the
+What costs time is the insertion delay itself. The slices' own trees put
+their registers about 245 ps behind the pin at SS, and the tree reaches the
 farthest pin (``u_slice7``, 869 um from the clock port) in 386 ps, so it
 holds every top register near 635 ps. The 5% derates spread each register's
 early and late arrival by 94 ps at SS and 63 ps at FF, 15% of the insertion
@@ -216,8 +216,8 @@ ahead of it.
 * Flat timing at FF misses hold by 8.1 ps from ``u_output.data[256]`` to
   ``res_data[256]``, where the mean includes the slices' registers. Sign-off,
   whose mean is the top's alone, passes output hold.
-* ``in_data`` into ``u_input`` kept its 3,586 hold cells although the
-  registers moved 22 ps earlier at SS. Those paths hold by 17 ps or more at
+* ``in_data`` into ``u_input`` took 3,586 hold cells (3,521 in
+  top_final_8) although the registers moved 22 ps earlier at SS. Those paths hold by 17 ps or more at
   sign-off (FF), 26 ps at the median, so the repair on global routes still
   over-delays them.
 * The two gated FIFO entries of the one hold miss are clocked 29 ps apart
