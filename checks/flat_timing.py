@@ -28,21 +28,15 @@ KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
 # These drive nothing, so the router draws no wire and the extraction writes
 # no net for them. A listed driver that gains a load, is annotated or leaves
 # the netlist fails, so the list must follow the build. Block entries hold
-# for every block instance.
-SCAN_LINK = "inverter that fed a scan flop's SI until the scan chains were restitched"
+# for every block instance. The inverters that the scan restitch left in
+# each slice were listed until the flow removed them (commit c0133ae).
 UNLOADED = {
     "hje_top": {
         "top": {
             "apb_paddr[0]": "byte address bit that the word-aligned registers ignore",
             "apb_paddr[1]": "byte address bit that the word-aligned registers ignore",
         },
-        "block": {
-            "rebuffer812/Y":  SCAN_LINK,
-            "rebuffer3601/Y": SCAN_LINK,
-            "rebuffer3882/Y": SCAN_LINK,
-            "rebuffer4114/Y": SCAN_LINK,
-            "rebuffer5842/Y": SCAN_LINK,
-        },
+        "block": {},
     },
 }
 
