@@ -70,3 +70,10 @@ top_eco_x9,hje_top,ECO,-87.4,-5210.3,8.8,,,353389,ECO stage on x9; slew pins 239
 top_clock_1a,hje_top,final,-43.8,-7254.2,3.9,,333,353389,121199 cells; 13641 hold cells,top_clock_1.rst
 top_clock_1b,hje_top,final,-58.7,-19867.0,-10.2,,777,353389,119532 cells; 12237 hold cells; 2W2S tree rule,top_clock_1.rst
 top_clock_t1,hje_top,global route,-70.1,-24659.3,-3.0,,,353389,slices on a trunk of their own; 41144 hold cells; stopped,top_clock_1.rst
+slice_final_4,hje_slice,final,5.9,0.0,9.6,,0,32445,44406 cells; sign-off setup +16.0 hold +9.4 drop 0.69%,top_closure_2.rst
+top_x13,hje_top,ECO,-150.1,-50294.2,5.7,,192,353389,126307 cells; strip M8 8.75 um,top_closure_2.rst
+top_x14,hje_top,detailed route,-177.0,-83137.3,-4.9,,0,353389,134496 cells; strip M8 17.5 um,top_closure_2.rst
+top_final_9,hje_top,final,-176.4,-32568.1,4.1,,0,353389,125761 cells; 15976 hold buffers,top_closure_2.rst
+top_x17,hje_top,global route,-969.0,-148171.6,4.6,,,353389,north slice pins buffered apart; stopped,top_closure_2.rst
+top_x18,hje_top,detailed route,-55.2,-5306.8,7.6,,1198,353389,123498 cells; no station bands,top_closure_2.rst
+top_x19,hje_top,global route,-224.8,-73175.8,15.4,,,353389,bands for stations alone; stopped,top_closure_2.rst
