@@ -101,7 +101,20 @@ commit 242814a. Checks ended so far::
     FAIL  gatesim  22 of 24 items passed: fails from seed3: ERROR at 8700.494 ns: probe 0 after
                    the release is not at byte offset 0 of the probe stream of P0
 
-LVS therefore found no short or open (top_final_8: 165 shorts). The
+Later checks::
+
+    PASS  grid, parasitics, corners
+    OPEN  slack       35 of 36 items passed: setup/func/SS: -0.15509 ns, u_crossbar.g_slice[0].full_pick
+                      to u_column0.g_station[0].u_station.tup_data[67]; 878 of 76118 endpoints miss, by 35.01 ns in all
+    OPEN  electrical  7 of 13 items passed: slew/func/SS: 1088 pins over; worst load_slew25252/A 0.5703 ns
+                      (at most 0.32), u_slice6/rd_data[175] 0.5699 ns
+
+Hold passes at every corner and mode (worst +19.5 ps at SS, +5.0 ps at FF;
+top_final_8: -15.0 ps at FF over 103 endpoints), and every switching port
+has its buffer. The setup misses at SS by class: ``m_axi_wready`` into
+``u_axi`` 262, the crossbar into the column stations 171, each column's
+read data into its south slice 154, the AXI ready inputs 108, ``u_result``
+into ``u_output`` 50. LVS found no short or open (top_final_8: 165 shorts). The
 gate-level failure is the testbench's: the case overfull_bucket expects the
 64 probes sent after the release at offsets in the order of their row IDs
 across lanes, which the Interface Specification, section 4.3, leaves free;
@@ -119,9 +132,10 @@ Flat timing of top_final_9 with the sign-off parasitics of both levels::
 4. Not done
 -----------
 
-The remaining checks of the whole run (among them parasitics, slack,
-electrical, ir, routing, drc, mutants and record) had not ended when this
-record was written. No ECO round gained on top_final_9 (setup -175.9 to
+The remaining checks of the whole run (among them ir, routing, drc,
+clocks, constraints, mutants and record) had not ended when this record
+was written. The equivalence proof of the flow (eqcheck) of the fresh
+clone's top and slice final netlists: EQUIVALENT. No ECO round gained on top_final_9 (setup -175.9 to
 -176.4 ps). The tree of record "Top clock tree 1" was measured on the old
 placement and slice only; on this flow its tree stage added more hold
 buffers (14,012 against 8,743, same record).
