@@ -2723,8 +2723,8 @@ module hje_tb;
     int          partitions [$];
     logic [39:0] address;
 
-    p0 = 0 + SLICES * 1;
-    p1 = 0 + SLICES * 2;
+    p0 = 0;
+    p1 = 0 + SLICES * 1;
     r = 0 + SLICES * 9;
     sides = '{10, 20, 100, 150};
     reg_write(REG_IRQ_STATUS, 32'h7);
@@ -3049,7 +3049,7 @@ module hje_tb;
 
   // A later pass whose first tuple finds its bucket full of other
   // partitions' tuples. P holds nine builds of K0 in bucket B, one of the
-  // first buckets of the slice. Once P is seen PURGING after pass 1, whose
+  // first buckets of slice 0. Once P is seen PURGING after pass 1, whose
   // purge has then cleared B, eight builds of O0 to O7 fill B in slot
   // order. Pass 2 reports B and waits in RELOADING, which holds the RELOAD
   // of Q behind it, until an eviction in the slice ends: that of R, which
@@ -3074,7 +3074,7 @@ module hje_tb;
     int          pass_one [$];
     int          later_counts [$];
 
-    slice = 4;
+    slice = 0;
     p = slice + SLICES * 5;
     r = slice + SLICES * 14;
     q = slice + SLICES * 15;
@@ -3382,6 +3382,90 @@ module hje_tb;
     check_probe_results(stored, counts, "error_release");
     clear_after_error();
     expect_state(p, ST_RESIDENT, 0, 0);
+  endtask
+
+  // In every slice a reload in passes ends pass 1 while probes of a key
+  // with seven builds keep the slice busy. Each such probe holds the
+  // slice's last stage for seven cycles, one result a cycle, so the
+  // reload's inserts are decided between them and the last one waits in
+  // the decision stage when the pass ends. Four slices are loaded at a
+  // time, which the result port can serve. Each P holds nine builds of one
+  // key alone, so the last tuple of its stream ends pass 1. Every stored
+  // probe of P must have its nine results, P must stay at epoch 1 and end
+  // SPILLED, and each probe of Q must have its seven results.
+  task automatic case_reload_beside_matches();
+    int          parts [SLICES];
+    int          purges;
+    int          state;
+    int          epoch;
+    bit          loading;
+    bit          ended [LANES];
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    logic [63:0] busy_keys [$];
+    tuple_t      in_order [$];
+    tuple_t      stored [$];
+    tuple_t      lanes [4];
+    int          counts [$];
+    longint      start;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      parts[slice] = slice + SLICES * 19;
+      in_order.delete();
+      in_order.push_back(new_build(slice + SLICES * 18, empty_bucket(slice, 230)));
+      busy_keys.push_back(in_order[0].key);
+      repeat (6) begin
+        in_order.push_back(tuple_of(in_order[0].key));
+      end
+      book.add_fill(in_order[0].key, 6);
+      send_in_lane(1'b1, in_order, slice % LANES);
+      spill_by_key(parts[slice], empty_bucket(slice, 210), (slice + 1) % LANES, key);
+      leave_table(parts[slice]);
+      keys.push_back(key);
+    end
+    send_probes_of_keys(keys, 3, stored);
+    settle();
+    count_builds(stored, counts);
+
+    // Lane n loads slice 4h + n until every P of the group has ended pass 1
+    for (int half = 0; half < 2; half++) begin
+      loading = 1'b1;
+      fork
+        begin
+          for (int n = 0; n < LANES; n++) begin
+            command_accepted(OP_RELOAD, parts[LANES * half + n]);
+            ended[n] = 1'b0;
+          end
+          start = cycle;
+          while (!(ended[0] && ended[1] && ended[2] && ended[3]) && cycle - start < 20000) begin
+            for (int n = 0; n < LANES; n++) begin
+              if (!ended[n]) begin
+                part_state(parts[LANES * half + n], state, epoch);
+                ended[n] = (state != ST_RELOADING);
+              end
+            end
+          end
+          loading = 1'b0;
+        end
+        begin
+          while (loading) begin
+            if (u_driver.pending() < 8) begin
+              for (int lane = 0; lane < LANES; lane++) begin
+                lanes[lane] = tuple_of(busy_keys[LANES * half + lane]);
+              end
+              u_driver.push_tuples(1'b0, 4'b1111, lanes);
+            end
+            @(posedge clk);
+          end
+        end
+      join
+      for (int n = 0; n < LANES; n++) begin
+        await_passes(parts[LANES * half + n], 1, purges);
+      end
+    end
+    settle();
+    check_probe_results(stored, counts, "reload_beside_matches");
+    drain(20000);
   endtask
 
   // Builds of P0 stream in, one every two cycles, from before the EVICT
@@ -3776,6 +3860,7 @@ module hje_tb;
     if (case_on("scan_beside_lookup")) case_scan_beside_lookup();
     if (case_on("full_bucket_scan")) case_full_bucket_scan();
     if (case_on("reload_beside_replay")) case_reload_beside_replay();
+    if (case_on("reload_beside_matches")) case_reload_beside_matches();
     drain(3000, 200);
     check_counters();
   endtask
