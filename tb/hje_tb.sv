@@ -2721,6 +2721,8 @@ module hje_tb;
     int          fresh_counts [$];
     int          none [$];
     int          partitions [$];
+    tuple_t      lane_queues [LANES][$];
+    int          found;
     logic [39:0] address;
 
     p0 = 0;
@@ -2812,10 +2814,13 @@ module hje_tb;
     check_probe_results(late, late_counts, "overfull_bucket, sent after the first RELOAD");
 
     // Nothing arrived during the second reload, so its release emptied the
-    // probe stream, and the next probe is written at the start of the region
+    // probe stream, and the next probes are written from the start of the
+    // region. The slice may take the lanes of a beat in any order, so each
+    // word must be the oldest probe not yet found of one of the lanes.
     keys = book.keys_of[p0];
     for (int n = 0; n < 64; n++) begin
       fresh.push_back(tuple_of(keys[n % keys.size()]));
+      lane_queues[n % LANES].push_back(fresh[n]);
     end
     send(1'b0, fresh, 1'b0);
     u_driver.wait_sent();
@@ -2825,11 +2830,19 @@ module hje_tb;
     end
     for (int n = 0; n < 64; n++) begin
       address = u_memory.tuple_address(2 * p0 + 1, n);
-      if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(fresh[n])) begin
-        fail($sformatf("probe %0d after the release is not at byte offset %0d of the probe stream of P0",
-                       n, 16 * n));
+      found = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (u_memory.word_written(address) && lane_queues[lane].size() > 0 &&
+            u_memory.read_word(address) == 128'(lane_queues[lane][0])) begin
+          found = lane;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("byte offset %0d of the probe stream of P0 after the release holds no probe that is next in its lane",
+                       16 * n));
         break;
       end
+      void'(lane_queues[found].pop_front());
     end
 
     // A RELOAD with arrivals, and the next one as soon as the state reads
