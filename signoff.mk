@@ -10,6 +10,8 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_PARTS  := $(SIGNOFF_OUT)/parts
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
 SIGNOFF_JOBS   ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of the run
+SIGNOFF_RECORD ?=
 FLAT_THREADS   ?= 4
 
 .PHONY: signoff
@@ -27,7 +29,7 @@ signoff_same_build = test "$$(cd build && pwd -P)" = "$$(cd $(BUILD) && pwd -P)"
   || { echo "signoff: the configurations read build/ and this run builds $(BUILD)"; exit 1; }
 
 # A whole run passes only with the verdict SIGNOFF PASS, its last line
-signoff_run = $(signoff_same_build); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) \
+signoff_run = $(signoff_same_build); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) \
   && tail -n 1 $(SIGNOFF_PARTS)/signoff-$(1).log | grep -q '^SIGNOFF PASS'
 
 # An item of a floorplan report that must read ok
