@@ -90,7 +90,8 @@
       "+test=axi_reset",
       "+test=apb",
       "+test=resets",
-      "+test=cases"
+      "+test=cases",
+      "+test=region21"
     ],
     "timescale": "1ns/1ps"
   },

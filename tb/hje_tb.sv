@@ -2635,6 +2635,119 @@ module hje_tb;
   endtask
 
   // ===========================================================================
+  // Run region21: a 2 MiB region past its middle
+  // ===========================================================================
+  // At REGION_LOG2 21 a region holds 131,072 tuples in 2,048 slots. A probe
+  // stream in each of two slices, lane n to slice HALF_SLICES[n], is sent
+  // one slot more than half a region, 65,600 tuples, in beats of two, which
+  // W carries in one beat or less a cycle. Neither
+  // stream has reached the end of its region, so no FATAL bit may be set and
+  // every tuple must be taken at the port. Tuple n of each stream must be at
+  // byte offset 16n of its region, and nothing else may be written: no word
+  // after the last tuple and no write to the next region, which is the build
+  // stream of the next partition and stays empty. The base puts the middle
+  // of slice 5's region at a 4 GiB boundary.
+  localparam int HALF_SLICES [2] = '{0, 5};
+  localparam int HALF_REGION_LOG2 = 21;
+  localparam int HALF_TUPLES = (1 << (HALF_REGION_LOG2 - 5)) + 64;
+
+  task automatic run_region21();
+    int          parts [2];
+    int          group [$];
+    int          stream;
+    tuple_t      lanes [4];
+    tuple_t      sent [2][$];
+    logic [39:0] address;
+    logic [39:0] base;
+    longint      words_before;
+    longint      start;
+    longint      sent_cycles;
+    longint      last_taken;
+    int          waiting;
+
+    base = 40'h10_0000_0000 - 40'((2 * (HALF_SLICES[1] + SLICES * 21) + 1) << HALF_REGION_LOG2)
+         - 40'(1 << (HALF_REGION_LOG2 - 1));
+    configure_spill(base, HALF_REGION_LOG2);
+    enable_engine();
+    group.delete();
+    for (int i = 0; i < 2; i++) begin
+      parts[i] = HALF_SLICES[i] + SLICES * 21;
+      group.push_back(parts[i]);
+    end
+    evict_group(group);
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
+
+    words_before = u_memory.words_written;
+    for (int n = 0; n < HALF_TUPLES; n++) begin
+      lanes = '{default: '0};
+      for (int i = 0; i < 2; i++) begin
+        lanes[i] = tuple_of(fresh_key(parts[i], $urandom_range(BUCKETS - 1)));
+        sent[i].push_back(lanes[i]);
+      end
+      u_driver.push_tuples(1'b0, 4'b0011, lanes);
+    end
+    // The port may hold a beat for a while as pages are taken and flushed,
+    // but a slice stopped by FATAL would hold it for ever
+    start = cycle;
+    last_taken = cycle;
+    waiting = u_driver.pending();
+    while ((u_driver.pending() != 0 || in_valid) && cycle - last_taken < 2000) begin
+      @(posedge clk);
+      if (u_driver.pending() != waiting) begin
+        waiting = u_driver.pending();
+        last_taken = cycle;
+      end
+    end
+    sent_cycles = cycle - start;
+    if (u_driver.pending() != 0 || in_valid) begin
+      fail($sformatf("REGION_LOG2 %0d: the port took no beat for 2000 cycles, %0d of %0d beats still waiting",
+                     HALF_REGION_LOG2, u_driver.pending(), HALF_TUPLES));
+      u_driver.flush();
+    end else begin
+      $display("REGION_LOG2 %0d: %0d tuples in each of 2 probe streams taken in %0d cycles", HALF_REGION_LOG2,
+               HALF_TUPLES, sent_cycles);
+    end
+
+    // Every page of both streams in memory
+    for (int i = 0; i < 2; i++) begin
+      stream = 2 * parts[i] + 1;
+      start = cycle;
+      while (!u_memory.word_written(u_memory.tuple_address(stream, HALF_TUPLES - 1)) && cycle - start < 5000) begin
+        @(posedge clk);
+      end
+    end
+    repeat (200) begin
+      @(posedge clk);
+    end
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
+    u_apb.check(REG_IRQ_STATUS, 32'd0, 32'(1 << IRQ_FATAL));
+
+    for (int i = 0; i < 2; i++) begin
+      stream = 2 * parts[i] + 1;
+      for (int n = 0; n < HALF_TUPLES; n++) begin
+        address = u_memory.tuple_address(stream, n);
+        if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(sent[i][n])) begin
+          fail($sformatf("REGION_LOG2 %0d: tuple %0d of the probe stream of partition %0d is not at 0x%010h",
+                         HALF_REGION_LOG2, n, parts[i], address));
+          break;
+        end
+      end
+      if (u_memory.word_written(u_memory.tuple_address(stream, HALF_TUPLES))) begin
+        fail($sformatf("REGION_LOG2 %0d: a word after the last tuple of the probe stream of partition %0d",
+                       HALF_REGION_LOG2, parts[i]));
+      end
+      if (u_memory.writes_of_stream(stream + 1) != 0) begin
+        fail($sformatf("REGION_LOG2 %0d: %0d writes to the region after the probe stream of partition %0d",
+                       HALF_REGION_LOG2, u_memory.writes_of_stream(stream + 1), parts[i]));
+      end
+    end
+    if (u_memory.words_written - words_before != longint'(2 * HALF_TUPLES)) begin
+      fail($sformatf("REGION_LOG2 %0d: %0d words written for %0d tuples", HALF_REGION_LOG2,
+                     u_memory.words_written - words_before, 2 * HALF_TUPLES));
+    end
+  endtask
+
+  // ===========================================================================
   // Run cases: counterexamples of the protocol models
   // ===========================================================================
   // Each case is named as in the protocol model's list of cases. K0 and K1
@@ -3945,6 +4058,7 @@ module hje_tb;
       "axi_reset": run_axi_reset();
       "apb":       run_apb();
       "resets":    run_resets();
+      "region21":  run_region21();
       "cases":     run_cases();
       default:     fail($sformatf("no run named %s", test_name));
     endcase
