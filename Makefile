@@ -269,3 +269,20 @@ include model/protocol/model.mk
 include tests/ci.mk
 include handoff.mk
 include signoff.mk
+
+# ============================================================================
+# Testbench runs beyond the sign-off bench
+# ============================================================================
+# The sign-off bench takes twelve runs at most, and these are too long for
+# the repeats of its gate-level and mutant checks.
+.PHONY: bench-long
+bench-long:
+	@grep -v '^#' tb/long_runs.txt | grep . | while read -r args; do \
+	  log=$(BUILD)/bench_long/$$(echo "$$args" | tr -c 'A-Za-z0-9\n' _).log; \
+	  if tools/simulate.sh tb/files.f hje_tb $$log $$args +period_ns=0.709 \
+	     && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS  $$args  ($$log)"; \
+	  else \
+	    echo "FAIL  $$args  ($$log)"; exit 1; \
+	  fi; \
+	done

@@ -58,6 +58,9 @@ signoff:
 	@$(call signoff_part,reset-x,$(SIGNOFF_CHECKS)/reset_x/simulation.log,\
 	  $(PYTHON) checks/reset_x.py --out $(SIGNOFF_CHECKS)/reset_x)
 
+# Testbench runs beyond the sign-off bench
+	@$(call signoff_part,bench-long,$(BUILD)/bench_long,$(MAKE) --no-print-directory bench-long)
+
 # Flat timing on the netlists and parasitics of the two runs above
 	@$(call signoff_part,flat-timing,$(SIGNOFF_CHECKS)/flat_timing/flat_timing.rpt,\
 	  $(PYTHON) checks/flat_timing.py --out $(SIGNOFF_CHECKS)/flat_timing --threads $(FLAT_THREADS) \

@@ -90,8 +90,7 @@
       "+test=axi_reset",
       "+test=apb",
       "+test=resets",
-      "+test=cases",
-      "+test=region21"
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },
