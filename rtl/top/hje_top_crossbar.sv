@@ -29,6 +29,9 @@ module hje_top_crossbar
   // A head passed over this many times is popped ahead of every other rule
   localparam int OLD_PASSES = 8;
 
+  // Copies of each slice's lane choice that drive the tuple multiplexer
+  localparam int CHOOSE_COPIES = 4;
+
   logic rst_q;
 
   always_ff @(posedge clk) begin
@@ -59,17 +62,15 @@ module hje_top_crossbar
     logic [LANES-1:0]          lower_full_next;
     logic [LANES-1:0]          first_full_next;
     logic [LANES-1:0]          rotated_next;
-    logic [LANES-1:0]          fallback;
     logic [LANES-1:0]          fallback_next;
     logic [LANES-1:0]          choose;
+    logic [LANES-1:0]          choose_next;
     logic [LANES-1:0][3:0]     waited;
     logic [LANES-1:0][3:0]     waited_next;
     logic [LANES-1:0]          old_next;
     logic [LANES-1:0]          lower_old_next;
     logic [LANES-1:0]          first_old_next;
-    logic [LANES-1:0]          old_pick;
     logic [LANES-1:0]          old_pick_next;
-    logic                      full_pick;
     logic                      full_pick_next;
     logic [LANES-1:0]          stuck_next;
     logic [1:0]                next_lane;
@@ -159,7 +160,7 @@ module hje_top_crossbar
     assign old_pick_next  = {LANES{credit_ok_next}} & first_old_next;
     assign full_pick_next = credit_ok_next & ~(|old_next);
     assign stuck_next     = full_next & ~old_pick_next & ~({LANES{full_pick_next}} & ~lower_full_next);
-    assign choose         = old_pick | ({LANES{full_pick}} & fallback);
+    assign choose_next    = old_pick_next | ({LANES{full_pick_next}} & fallback_next);
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
@@ -167,28 +168,48 @@ module hje_top_crossbar
         credits      <= 4'(TUP_CREDITS);
         credit_ok    <= 1'b1;
         waited       <= '0;
-        old_pick     <= '0;
-        full_pick    <= 1'b1;
-        fallback     <= '0;
+        choose       <= '0;
         stuck[slice] <= '0;
       end else begin
         next_lane    <= next_lane_next;
         credits      <= credits - 4'(pop) + 4'(credit_return[slice]);
         credit_ok    <= credit_ok_next;
         waited       <= waited_next;
-        old_pick     <= old_pick_next;
-        full_pick    <= full_pick_next;
-        fallback     <= fallback_next;
+        choose       <= choose_next;
         stuck[slice] <= stuck_next;
       end
     end
 
-    always_comb begin
-      send_tuple[slice] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        send_tuple[slice] = send_tuple[slice] | ({$bits(tagged_tuple_t){choose[lane]}} & head[lane]);
+    // The tuple multiplexer has copies of the choice of its own, each
+    // selecting a share of the bits. From one register through its gates, the
+    // choice reached the column station 176 ps late (top_final_9).
+    localparam int TUPLE_BITS = $bits(tagged_tuple_t);
+    localparam int SHARE      = (TUPLE_BITS + CHOOSE_COPIES - 1) / CHOOSE_COPIES;
+
+    logic [CHOOSE_COPIES-1:0][LANES-1:0] choose_copy;
+    logic [LANES-1:0][TUPLE_BITS-1:0]    head_bits;
+    logic [TUPLE_BITS-1:0]               picked;
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        choose_copy <= '0;
+      end else begin
+        choose_copy <= {CHOOSE_COPIES{choose_next}};
       end
     end
+
+    assign head_bits = head;
+
+    always_comb begin
+      picked = '0;
+      for (int bit_index = 0; bit_index < TUPLE_BITS; bit_index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          picked[bit_index] = picked[bit_index] | (choose_copy[bit_index / SHARE][lane] & head_bits[lane][bit_index]);
+        end
+      end
+    end
+
+    assign send_tuple[slice] = picked;
 
     assign send_valid[slice]   = pop;
     assign credits_home[slice] = (credits == 4'(TUP_CREDITS));
