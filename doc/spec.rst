@@ -859,6 +859,14 @@ at its first synthesis (36,392 cells), so the slice fills 63.0% of the frozen
 outline with its synthesized cells, where the outline was sized for 62%. The
 outline stays, and the floorplan reports the utilization against the 62%.
 
+The second change registers each slice's lane choice in the crossbar, with
+four copies that drive the tuple multiplexer (run record "Top closure 3").
+The choice was formed from three registers through two gates and drove 500
+multiplexer inputs, and the crossbar's paths into the column stations were
+the worst class of top_final_9 at -175.9 ps. The register takes the
+next-cycle terms that the pop rule already forms, so the crossbar behaves
+the same cycle for cycle and the latency does not change.
+
 9. Timing budgets
 -----------------
 
