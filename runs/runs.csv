@@ -77,3 +77,9 @@ top_final_9,hje_top,final,-176.4,-32568.1,4.1,,0,353389,125761 cells; 15976 hold
 top_x17,hje_top,global route,-969.0,-148171.6,4.6,,,353389,north slice pins buffered apart; stopped,top_closure_2.rst
 top_x18,hje_top,detailed route,-55.2,-5306.8,7.6,,1198,353389,123498 cells; no station bands,top_closure_2.rst
 top_x19,hje_top,global route,-224.8,-73175.8,15.4,,,353389,bands for stations alone; stopped,top_closure_2.rst
+release_signoff_1,hje_top,final,-176.4,-32568.1,4.1,,0,353389,125761 cells; make signoff build of ffd1d44 (top_final_9's figures),top_closure_3.rst
+top_x20,hje_top,detailed route,-661.5,-233182.0,-4.0,,14355,353389,read-data register per slice and AXI heads over their pins; stopped,top_closure_3.rst
+top_x21,hje_top,global route,-1012.1,-239290.4,-17.7,1526,,353389,read-data register per slice alone; stopped,top_closure_3.rst
+top_x22,hje_top,global route,-298.5,-190743.5,7.5,,,353389,AXI heads over their pins alone (repaired); stopped,top_closure_3.rst
+top_x23,hje_top,final,-79.3,-11135.5,8.7,,0,353389,123149 cells; 12388 hold buffers; registered crossbar choice (89affc3),top_closure_3.rst
+top_x24,hje_top,global route,-858.1,-119054.8,8.3,,,353389,x23 and the status register out of the control box (repaired); stopped,top_closure_3.rst
