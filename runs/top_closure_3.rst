@@ -136,6 +136,9 @@ Others (18 classes)                             49         -30.4
 The W head registers capture ``m_axi_wready`` and launch ``m_axi_wdata``,
 so skew on purpose at their clock would move misses from one to the other.
 
+The pictures ``runs/hje_top_place.png`` and ``runs/hje_top_final.png``
+(``make top-picture``) show the placed and routed top of x23.
+
 5. Not done
 -----------
 

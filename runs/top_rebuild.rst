@@ -173,8 +173,9 @@ the strip's north edge below the channel between ``u_slice1`` and
 channel at that same end (x 500 to 525 um), where the north row's pins run
 along the channel toward the channel between the slices.
 
-The picture ``runs/hje_top_final.png`` (``make top-picture``) shows the routed
-top of top_final_6. M7 crosses the south row over much of its width, most
+The picture ``runs/hje_top_final.png`` (``make top-picture``) showed the
+routed top of top_final_6 when this record was written; each later build
+replaces it. M7 crosses the south row over much of its width, most
 densely over the channels between the slices.
 
 6. Flat timing
