@@ -2341,6 +2341,21 @@ module hje_tb;
     end
   endtask
 
+  // Tuple n of a probe stream at byte offset 16n of its region
+  function automatic void check_stream_tuples(input int stream, input int count, input int region_log2,
+                                              input int part, input tuple_t sent [$]);
+    logic [39:0] address;
+
+    for (int n = 0; n < count; n++) begin
+      address = u_memory.tuple_address(stream, n);
+      if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(sent[n])) begin
+        fail($sformatf("REGION_LOG2 %0d: tuple %0d of the probe stream of partition %0d is not at 0x%010h",
+                       region_log2, n, part, address));
+        break;
+      end
+    end
+  endfunction
+
   task automatic fill_regions(input int region_log2, input logic [39:0] base);
     int          parts [4];
     int          group [$];
@@ -2402,14 +2417,7 @@ module hje_tb;
       while (!u_memory.word_written(u_memory.tuple_address(stream, capacity - 1)) && cycle - start < 5000) begin
         @(posedge clk);
       end
-      for (int n = 0; n < capacity; n++) begin
-        address = u_memory.tuple_address(stream, n);
-        if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(sent[i][n])) begin
-          fail($sformatf("REGION_LOG2 %0d: tuple %0d of the probe stream of partition %0d is not at 0x%010h",
-                         region_log2, n, parts[i], address));
-          break;
-        end
-      end
+      check_stream_tuples(stream, capacity, region_log2, parts[i], sent[i]);
     end
   endtask
 
@@ -2724,14 +2732,7 @@ module hje_tb;
 
     for (int i = 0; i < 2; i++) begin
       stream = 2 * parts[i] + 1;
-      for (int n = 0; n < HALF_TUPLES; n++) begin
-        address = u_memory.tuple_address(stream, n);
-        if (!u_memory.word_written(address) || u_memory.read_word(address) != 128'(sent[i][n])) begin
-          fail($sformatf("REGION_LOG2 %0d: tuple %0d of the probe stream of partition %0d is not at 0x%010h",
-                         HALF_REGION_LOG2, n, parts[i], address));
-          break;
-        end
-      end
+      check_stream_tuples(stream, HALF_TUPLES, HALF_REGION_LOG2, parts[i], sent[i]);
       if (u_memory.word_written(u_memory.tuple_address(stream, HALF_TUPLES))) begin
         fail($sformatf("REGION_LOG2 %0d: a word after the last tuple of the probe stream of partition %0d",
                        HALF_REGION_LOG2, parts[i]));
