@@ -139,10 +139,27 @@ so skew on purpose at their clock would move misses from one to the other.
 The pictures ``runs/hje_top_place.png`` and ``runs/hje_top_final.png``
 (``make top-picture``) show the placed and routed top of x23.
 
-5. Not done
+5. Flat timing of x23
+---------------------
+
+``checks/flat_timing.py`` read x23's netlist and the parasitics that the
+sign-off slack check extracted from it, with the slice's netlist and
+parasitics from the slice's run of release_signoff_1::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS unannotated listed
+    func   SS         -100.3     -13018.4       10.0          0.0           0      2
+    func   FF              -            -        2.9          0.0           0      2
+    shift  SS         4822.3          0.0       10.0          0.0           0      2
+    shift  FF              -            -        2.9          0.0           0      2
+
+Hold is met across both levels at SS and FF for the first time
+(top_final_9: -2.0 ps at FF). The worst setup path is the one that the
+sign-off slack check names, ``u_column3.rd_data[159]`` into ``u_slice3``.
+
+6. Not done
 -----------
 
 No whole sign-off run was made of x23; its slack, electrical and clocks
-checks are in the README. The read-data register for each slice and the
+checks ran alone (README). The read-data register for each slice and the
 AXI heads over their pins were not tried on the placement of x23, and the
 hold buffers on the AXI ready paths were not taken out.
