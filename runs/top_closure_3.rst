@@ -139,8 +139,25 @@ so skew on purpose at their clock would move misses from one to the other.
 The pictures ``runs/hje_top_place.png`` and ``runs/hje_top_final.png``
 (``make top-picture``) show the placed and routed top of x23.
 
-5. Flat timing of x23
----------------------
+5. Sign-off checks of x23
+-------------------------
+
+``signoff run signoff/hje_top.toml --only slack,electrical,clocks`` on x23
+gave the lines below (the clocks check had not ended when this was
+written)::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.10232 ns (at least 0), u_column3.rd_data[159]$_DFF_P_/QN
+          to u_slice3/rd_data[159]; 595 of 76294 endpoints miss, by 17.1 ns in all
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 1000 pins over; worst load_slew30641/A 0.7663 ns (at most 0.32)
+
+Hold is met at +26.2 ps at SS and +8.9 ps at FF. Against top_final_9's
+whole run the failing endpoints fall from 878 to 595 and the total from
+35.0 to 17.1 ns.
+
+Flat timing of x23
+~~~~~~~~~~~~~~~~~~
 
 ``checks/flat_timing.py`` read x23's netlist and the parasitics that the
 sign-off slack check extracted from it, with the slice's netlist and
