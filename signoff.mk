@@ -10,6 +10,8 @@ SIGNOFF_OUT    := $(BUILD)/signoff
 SIGNOFF_PARTS  := $(SIGNOFF_OUT)/parts
 SIGNOFF_CHECKS := $(SIGNOFF_OUT)/checks
 SIGNOFF_JOBS   ?= 4
+# The top's run goes beside light checks alone, and takes more cores
+SIGNOFF_TOP_JOBS ?= 8
 # SIGNOFF_RECORD=--record renews runs/signoff.csv with the figures of the run
 SIGNOFF_RECORD ?=
 FLAT_THREADS   ?= 4
@@ -29,7 +31,7 @@ signoff_same_build = test "$$(cd build && pwd -P)" = "$$(cd $(BUILD) && pwd -P)"
   || { echo "signoff: the configurations read build/ and this run builds $(BUILD)"; exit 1; }
 
 # A whole run passes only with the verdict SIGNOFF PASS, its last line
-signoff_run = $(signoff_same_build); signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) \
+signoff_run = $(signoff_same_build); signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1) \
   && tail -n 1 $(SIGNOFF_PARTS)/signoff-$(1).log | grep -q '^SIGNOFF PASS'
 
 # An item of a floorplan report that must read ok
@@ -39,16 +41,39 @@ signoff:
 	@rm -rf $(SIGNOFF_PARTS)
 	@mkdir -p $(SIGNOFF_PARTS) $(SIGNOFF_CHECKS)
 
-# Both levels to GDS with the slice's views
-	+$(MAKE) --no-print-directory slice top || touch $(SIGNOFF_PARTS)/flow.failed
+# The slice to GDS with its views; then the top's layout, which reads only
+# those views, side by side with the slice's sign-off run
+	+@$(MAKE) --no-print-directory slice || touch $(SIGNOFF_PARTS)/flow.failed
+	+@{ $(MAKE) --no-print-directory top > $(SIGNOFF_PARTS)/flow-top.log 2>&1 || touch $(SIGNOFF_PARTS)/flow.failed; } & \
+	  $(call signoff_part,signoff-hje_slice,$(SIGNOFF_OUT)/hje_slice/report.json,$(call signoff_run,hje_slice,$(SIGNOFF_JOBS))); \
+	  wait
 	@{ test ! -e $(SIGNOFF_PARTS)/flow.failed \
 	  && echo "PASS  flow  (logs $(SLICE)/*.log $(TOP)/*.log)" \
 	  || echo "FAIL  flow  (logs $(SLICE)/*.log $(TOP)/*.log)"; } | tee -a $(SIGNOFF_PARTS)/summary
 
-# Sign-off runs, the slice first since the top reads its verdict
-	@$(call signoff_part,signoff-hje_slice,$(SIGNOFF_OUT)/hje_slice/report.json,$(call signoff_run,hje_slice))
-	@$(call signoff_part,signoff-hje_top,$(SIGNOFF_OUT)/hje_top/report.json,$(call signoff_run,hje_top))
+# The top's sign-off run, which reads the slice's verdict, side by side with
+# the own checks that read only the layout databases and the RTL
+	+@{ $(call signoff_part,signoff-hje_top,$(SIGNOFF_OUT)/hje_top/report.json,$(call signoff_run,hje_top,$(SIGNOFF_TOP_JOBS))); } & \
+	  $(MAKE) --no-print-directory signoff-own-checks; \
+	  wait
 
+# Flat timing on the netlists and parasitics of the two sign-off runs
+	@$(call signoff_part,flat-timing,$(SIGNOFF_CHECKS)/flat_timing/flat_timing.rpt,\
+	  $(PYTHON) checks/flat_timing.py --out $(SIGNOFF_CHECKS)/flat_timing --threads $(FLAT_THREADS) \
+	  --netlist $(SIGNOFF_OUT)/hje_top/layout/final.v --spef '$(SIGNOFF_OUT)/hje_top/parasitics/{corner}.spef' \
+	  --block-netlist $(SIGNOFF_OUT)/hje_slice/layout/final.v \
+	  --block-spef '$(SIGNOFF_OUT)/hje_slice/parasitics/{corner}.spef')
+
+	@echo "make signoff: every part, one line each"
+	@cat $(SIGNOFF_PARTS)/summary
+	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_PARTS)/summary) parts passed," \
+	  "$$(grep -c '^FAIL' $(SIGNOFF_PARTS)/summary) failed"
+	@! grep -q '^FAIL' $(SIGNOFF_PARTS)/summary
+
+# Own checks of make signoff that read the layout databases or the RTL alone;
+# each writes its line to the summary
+.PHONY: signoff-own-checks
+signoff-own-checks:
 # Scan shift and reset
 	@$(call signoff_part,scan-shift-hje_slice,$(SIGNOFF_CHECKS)/scan_shift/hje_slice/chains.rpt,\
 	  $(PYTHON) checks/scan_shift.py hje_slice $(SLICE)/final.v --out $(SIGNOFF_CHECKS)/scan_shift/hje_slice)
@@ -60,13 +85,6 @@ signoff:
 
 # Testbench runs beyond the sign-off bench
 	@$(call signoff_part,bench-long,$(BUILD)/bench_long,$(MAKE) --no-print-directory bench-long)
-
-# Flat timing on the netlists and parasitics of the two runs above
-	@$(call signoff_part,flat-timing,$(SIGNOFF_CHECKS)/flat_timing/flat_timing.rpt,\
-	  $(PYTHON) checks/flat_timing.py --out $(SIGNOFF_CHECKS)/flat_timing --threads $(FLAT_THREADS) \
-	  --netlist $(SIGNOFF_OUT)/hje_top/layout/final.v --spef '$(SIGNOFF_OUT)/hje_top/parasitics/{corner}.spef' \
-	  --block-netlist $(SIGNOFF_OUT)/hje_slice/layout/final.v \
-	  --block-spef '$(SIGNOFF_OUT)/hje_slice/parasitics/{corner}.spef')
 
 # Floorplan, with its utilization and channel items on lines of their own
 	@$(call signoff_part,floorplan-hje_slice,$(SIGNOFF_CHECKS)/floorplan_hje_slice.rpt,\
@@ -88,8 +106,3 @@ signoff:
 	@$(call signoff_part,slvt-hje_top,$(SIGNOFF_PARTS)/slvt-hje_top.log,\
 	  $(PYTHON) checks/vt_share.py $(TOP)/final.def)
 
-	@echo "make signoff: every part, one line each"
-	@cat $(SIGNOFF_PARTS)/summary
-	@echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_PARTS)/summary) parts passed," \
-	  "$$(grep -c '^FAIL' $(SIGNOFF_PARTS)/summary) failed"
-	@! grep -q '^FAIL' $(SIGNOFF_PARTS)/summary
