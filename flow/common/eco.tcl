@@ -36,6 +36,70 @@ foreach timing_corner $corners {
   read_spef -corner $timing_corner $build_root/$level/route.spef
 }
 report_stage $level eco_before
+
+# ============================================================================
+# Hold buffers on failing setup paths
+# ============================================================================
+# The hold repair before routing worked on estimated wires and clock
+# arrivals. On the extracted routes of x23 the four hold buffers in front of
+# m_axi_arready's fanout had 41.8 ps of hold slack left and cost about 90 ps
+# of setup at SS. A hold buffer on a failing setup path is taken out while
+# its path keeps at least hold_prune_margin of hold slack; its delay at the
+# slowest corner is taken as twice the least delay that the session reads.
+proc prune_hold_buffers {margin} {
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    set out [get_pins -of_objects $inst -filter "direction == output"]
+    set setup [get_property $out slack_max]
+    if {$setup < 0} {
+      lappend candidates [list [get_full_name $inst] $setup]
+    }
+  }
+  set removed {}
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set in [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[get_property $out slack_max] >= 0} {
+      continue
+    }
+    set delay [expr {min([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                         [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+    if {[get_property $out slack_min] - 2.0 * max($delay, 0.0) < $margin} {
+      continue
+    }
+    # One of the buffer's two nets remains and takes the other's pins
+    set net_names [list [get_full_name [get_nets -of_objects $in]] [get_full_name [get_nets -of_objects $out]]]
+    # remove_buffers with a name that matches nothing takes out every buffer
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "eco: hold buffer $name is not one cell"
+    }
+    remove_buffers $name
+    lappend removed $name
+    foreach net_name $net_names {
+      set net [[ord::get_db_block] findNet $net_name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: [llength $removed] of [llength $candidates] hold buffers on failing setup paths taken out"
+  return [llength $removed]
+}
+
+if {$level eq "hje_top"} {
+  global_route -start_incremental
+  prune_hold_buffers $hold_prune_margin
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_prune.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set faults [expr {[detailed_route_num_drvs] > 0 ? "-allow_connection_faults" : ""}]
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules {*}$faults
+  write_spef $build_root/$level/eco_prune.spef
+  foreach timing_corner $corners {
+    read_spef -corner $timing_corner $build_root/$level/eco_prune.spef
+  }
+  report_stage $level eco_pruned
+}
 repair_on_routes $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules
 global_connect
 set drc_violations [drc_violations $reports/eco.drc.rpt]

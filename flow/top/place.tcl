@@ -7,6 +7,7 @@ source flow/common/session.tcl
 source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
+source flow/top/south_branches.tcl
 source tools/layout_options.tcl
 
 open_stage hje_top floorplan
@@ -161,6 +162,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+pull_south_branches place
+
 # Every switching port gets a buffer of its own, which later repairs keep
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
@@ -171,10 +174,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+pull_south_branches place_repaired
 pad_mouths
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+pull_south_branches place_timing
 pad_mouths
 detailed_placement
 check_placement

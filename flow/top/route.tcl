@@ -6,6 +6,7 @@
 source flow/common/session.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
+source flow/top/south_branches.tcl
 
 set corners $timing_corners
 open_stage hje_top cts
@@ -39,6 +40,7 @@ if {[check_antennas -report_file $reports/groute.antenna.rpt] > 0} {
 # Repair on global routes
 # ============================================================================
 global_route -start_incremental
+pull_south_branches groute
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

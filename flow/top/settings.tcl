@@ -150,4 +150,6 @@ set route_iterations  64
 set eco_rounds        3
 set eco_setup_margin  5.0
 set eco_hold_margin   2.0
+# Hold slack that a path keeps when the ECO takes out one of its hold buffers
+set hold_prune_margin 5.0
 set filler_masters    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
