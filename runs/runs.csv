@@ -85,3 +85,4 @@ top_x23,hje_top,final,-79.3,-11135.5,8.7,,0,353389,123149 cells; 12388 hold buff
 top_x24,hje_top,global route,-858.1,-119054.8,8.3,,,353389,x23 and the status register out of the control box (repaired); stopped,top_closure_3.rst
 top_x25,hje_top,final,-38.0,-8402.6,2.9,,0,353389,122111 cells; 13747 hold buffers; south branches pulled into the strip and hold buffers pruned in the ECO (ea2bde3),top_closure_4.rst
 top_x26,hje_top,final,-42.1,-8488.5,7.9,,0,353389,x25 and setup repair past the worst end after routing; dropped,top_closure_4.rst
+release_signoff_2,hje_top,final,-38.0,-8402.6,2.9,,0,353389,122111 cells; make signoff build of ea2bde3 (x25's figures); sign-off setup -62.1 ps over 431 endpoints,release_signoff_2.rst
