@@ -3846,21 +3846,40 @@ module hje_tb;
 
   // Three partitions of each of slices 0 to 3 that hold no build are
   // evicted, which gives six streams a slice: A the build and B the probe
-  // stream of the
-  // first, C and D of the second, E and F of the third. Lane n carries
-  // the tuples of slice n. One tuple each of A to D takes the four write
-  // pages. From then on every tuple of a
-  // stream without a page must flush the page with the oldest first tuple
-  // (Design Specification, section 4.3): E flushes A, F flushes B, A
-  // flushes C and B flushes D. A CLEAR ends the case.
-  localparam int PAGE_STEPS = 8;
+  // stream of the first, C and D of the second, E and F of the third. Lane
+  // n carries the tuples of slice n, to the same stream in each slice. A
+  // stream that needs a page while four are held must flush the page with
+  // the oldest first tuple (Design Specification, section 4.3), and a page
+  // flushes at once when it takes the last tuple of its slot. One tuple
+  // each of A to D takes the four pages, then E flushes A, F flushes B, A
+  // flushes C and B flushes D. From step 8 on, three streams are filled to
+  // the end of a slot, each followed by five single tuples. The slice takes
+  // the lowest free page, so the page freed out of turn leaves the two
+  // oldest pages in every order in which the older one has the higher
+  // number. A CLEAR ends the case.
+  localparam int PAGE_STEPS = 26;
+
+  // Stream of each step (A to F as 0 to 5) and its tuple count, where 0
+  // fills the stream to the end of its slot
+  localparam int PAGE_STREAM [PAGE_STEPS] = '{0, 1, 2, 3, 4, 5, 0, 1,
+                                             5, 2, 5, 4, 0, 1,
+                                             0, 2, 0, 5, 4, 1,
+                                             5, 2, 5, 0, 4, 1};
+  localparam int PAGE_TUPLES [PAGE_STEPS] = '{1, 1, 1, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1};
 
   task automatic case_oldest_page();
     int     parts [$];
     int     stream [LANES][6];
     int     writes [LANES][6];
+    int     tail [6];
+    int     held [$];
+    int     count;
+    int     index;
     int     seen;
-    bit     build;
+    int     kind;
     tuple_t lanes [4];
 
     for (int slice = 0; slice < LANES; slice++) begin
@@ -3876,27 +3895,54 @@ module hje_tb;
         writes[slice][i] = u_memory.writes_of_stream(stream[slice][i]);
       end
     end
+    foreach (tail[i]) begin
+      tail[i] = 0;
+    end
 
     for (int step = 0; step < PAGE_STEPS; step++) begin
-      build = (step % 2) == 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lanes[lane] = tuple_of(fresh_key(stream[lane][step % 6] / 2, $urandom_range(BUCKETS - 1)));
+      kind = PAGE_STREAM[step];
+      count = (PAGE_TUPLES[step] == 0) ? 64 - tail[kind] % 64 : PAGE_TUPLES[step];
+      repeat (count) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lanes[lane] = tuple_of(fresh_key(stream[lane][kind] / 2, $urandom_range(BUCKETS - 1)));
+        end
+        u_driver.push_tuples(kind % 2 == 0, 4'b1111, lanes);
+
+        // Pages held, oldest first tuple first
+        index = -1;
+        foreach (held[i]) begin
+          if (held[i] == kind) begin
+            index = i;
+          end
+        end
+        if (index < 0) begin
+          if (held.size() == 4) begin
+            for (int slice = 0; slice < LANES; slice++) begin
+              writes[slice][held[0]]++;
+            end
+            void'(held.pop_front());
+          end
+          index = held.size();
+          held.push_back(kind);
+        end
+        tail[kind]++;
+        if (tail[kind] % 64 == 0) begin
+          for (int slice = 0; slice < LANES; slice++) begin
+            writes[slice][kind]++;
+          end
+          held.delete(index);
+        end
       end
-      u_driver.push_tuples(build, 4'b1111, lanes);
       u_driver.wait_sent();
       repeat (100) begin
         @(posedge clk);
       end
-      if (step >= 4) begin
-        for (int slice = 0; slice < LANES; slice++) begin
-          writes[slice][(step - 4) % 6]++;
-        end
-      end
+
       for (int slice = 0; slice < LANES; slice++) begin
         for (int i = 0; i < 6; i++) begin
           seen = u_memory.writes_of_stream(stream[slice][i]);
           if (seen != writes[slice][i]) begin
-            fail($sformatf("slice %0d, tuple %0d: stream %0d of 6 has %0d writes, expected %0d",
+            fail($sformatf("slice %0d, step %0d: stream %0d of 6 has %0d writes, expected %0d",
                            slice, step, i, seen, writes[slice][i]));
           end
         end
