@@ -3957,6 +3957,62 @@ module hje_tb;
     reg_write(REG_CTRL, 32'd1);
   endtask
 
+  // Probes that the slice appended before a RELOAD but that still wait for
+  // a page are below the reload's limit. P in slice 5 holds nine builds of
+  // K0, and the streams of Q1 to Q3, evicted empty, take the four pages of
+  // the slice one tuple at a time while write responses are held. Each new
+  // stream flushes the oldest page, until four writes lack a response. The
+  // first of two probes of K0 then flushes one more page, which cannot be
+  // requested, so both probes wait for a page when the RELOAD of P is
+  // executed. Once the responses are let go, the reload runs in two passes
+  // and each probe must have nine results.
+  task automatic case_queued_before_reload();
+    int          p;
+    int          purges;
+    int          queued [$];
+    int          order [7];
+    logic [63:0] key;
+    tuple_t      stored [$];
+    tuple_t      single [$];
+    int          counts [$];
+
+    p = 5 + SLICES * 22;
+    for (int j = 0; j < 3; j++) begin
+      queued.push_back(5 + SLICES * (23 + j));
+    end
+    spill_by_key(p, empty_bucket(5, 40), 1, key);
+    leave_table(p);
+    evict_all(queued);
+
+    // Streams by their turn: 2j is the build and 2j + 1 the probe stream
+    // of Q(j+1)
+    order = '{0, 1, 2, 3, 4, 5, 0};
+    u_memory.hold_write_responses = 1'b1;
+    foreach (order[i]) begin
+      single.delete();
+      single.push_back(tuple_of(fresh_key(queued[order[i] / 2], $urandom_range(BUCKETS - 1))));
+      send_in_lane(order[i] % 2 == 0, single, 2);
+      u_driver.wait_sent();
+      repeat (100) begin
+        @(posedge clk);
+      end
+    end
+    stored.push_back(tuple_of(key));
+    stored.push_back(tuple_of(key));
+    send_in_lane(1'b0, stored, 2);
+    settle();
+    count_builds(stored, counts);
+
+    command_accepted(OP_RELOAD, p);
+    repeat (300) begin
+      @(posedge clk);
+    end
+    u_memory.hold_write_responses = 1'b0;
+    await_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "queued_before_reload");
+  endtask
+
   // A reload must not wait for a long replay in its slice, because a replay
   // pauses while a reload of its slice can start. R has 600 stored probes
   // read back with 400 cycles of read latency, and Q must be RESIDENT again
@@ -4016,6 +4072,7 @@ module hje_tb;
     void'($value$plusargs("case=%s", case_name));
     enable_engine();
     if (case_on("oldest_page")) case_oldest_page();
+    if (case_on("queued_before_reload")) case_queued_before_reload();
     if (case_on("overfull_bucket")) case_overfull_bucket();
     if (case_on("early_release")) case_early_release();
     if (case_on("no_probe_limit")) case_no_probe_limit();
