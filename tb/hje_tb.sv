@@ -3844,6 +3844,67 @@ module hje_tb;
     drain(3000);
   endtask
 
+  // rst_n low across a single clk edge, while a reload build is offered and
+  // waits. Q in slice 4 holds one build, spilled, and its RELOAD reads it
+  // with 1,500 cycles of read latency. Meanwhile probes of R's build in the
+  // same slice, with res_ready low, fill the result queue and hold the
+  // pipeline, so the build is still offered when the reset comes. The
+  // reset must leave an empty engine in which a reload of Q, sent again one
+  // build, ends RESIDENT and gives its probe a result. The case runs first,
+  // so that the slice has read nothing since the start of the run.
+  task automatic case_short_reset();
+    int     q;
+    int     r;
+    tuple_t builds [$];
+    tuple_t probes [$];
+
+    q = 4 + SLICES * 22;
+    r = 4 + SLICES * 23;
+    builds.push_back(new_build_in(q));
+    builds.push_back(new_build_in(r));
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict(q);
+
+    u_memory.read_latency_min = 1500;
+    u_memory.read_latency_max = 1500;
+    command_accepted(OP_RELOAD, q);
+    u_scoreboard.ready_percent = 0;
+    repeat (40) begin
+      probes.push_back(tuple_of(builds[1].key));
+    end
+    send(1'b0, probes, 1'b1);
+    repeat (2500) begin
+      @(posedge clk);
+    end
+
+    // Results formed before the reset are still offered until the
+    // synchronized reset acts, about five edges after rst_n rises, so
+    // res_ready stays low until then
+    core_reset(1);
+    repeat (8) begin
+      @(posedge clk);
+    end
+    u_scoreboard.ready_percent = 100;
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    expect_state(q, ST_RESIDENT, 0, 0);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_STREAMS_EMPTY), '1);
+    enable_engine();
+
+    builds.delete();
+    builds.push_back(new_build_in(q));
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict(q);
+    command_accepted(OP_RELOAD, q);
+    wait_state(q, ST_RESIDENT, 3000);
+    u_scoreboard.expect_results(q, 1'b1);
+    send_probes_of(q, 1);
+    drain(2000);
+  endtask
+
   // Three partitions of each of slices 0 to 3 that hold no build are
   // evicted, which gives six streams a slice: A the build and B the probe
   // stream of the first, C and D of the second, E and F of the third. Lane
@@ -4071,6 +4132,7 @@ module hje_tb;
   task automatic run_cases();
     void'($value$plusargs("case=%s", case_name));
     enable_engine();
+    if (case_on("short_reset")) case_short_reset();
     if (case_on("oldest_page")) case_oldest_page();
     if (case_on("queued_before_reload")) case_queued_before_reload();
     if (case_on("overfull_bucket")) case_overfull_bucket();

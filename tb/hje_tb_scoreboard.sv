@@ -92,6 +92,11 @@ module hje_tb_scoreboard
   logic [511:0] held_data = '0;
   logic [3:0]   held_keep = '0;
 
+  // A pulse of rst_n over a single edge reaches the result registers about
+  // five edges after rst_n rises, so a result offered in the eight edges
+  // after the rise may be withdrawn
+  int reset_edges_left = 0;
+
   initial begin
     res_ready = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -379,7 +384,12 @@ module hje_tb_scoreboard
       record_beat();
     end
 
-    if (held_valid && rst_n) begin
+    if (!rst_n) begin
+      reset_edges_left = 8;
+    end else if (reset_edges_left > 0) begin
+      reset_edges_left--;
+    end
+    if (held_valid && rst_n && reset_edges_left == 0) begin
       if (!res_valid) begin
         fail("res_valid fell before the result beat was taken");
       end else if (res_data != held_data || res_keep != held_keep) begin
