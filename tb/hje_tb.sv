@@ -3853,13 +3853,13 @@ module hje_tb;
   // build, ends RESIDENT and gives its probe a result. The case runs first,
   // so that the slice has read nothing since the start of the run.
   task automatic case_short_reset();
-    int     q;
-    int     r;
     tuple_t builds [$];
     tuple_t probes [$];
+    int     q;
+    int     r;
 
     q = 4 + SLICES * 22;
-    r = 4 + SLICES * 23;
+    r = q + SLICES;
     builds.push_back(new_build_in(q));
     builds.push_back(new_build_in(r));
     send(1'b1, builds, 1'b1);
