@@ -310,9 +310,14 @@ module hje_tb;
   end
 
   // in_ready is a register output: it changes only at a clock edge, or
-  // when rst_n gates it
+  // when rst_n gates it. The check waits 1 ps, because a change at a rise of
+  // rst_n can come before the rise is recorded.
+  real in_ready_change = 0.0;
+
   always @(in_ready) begin
-    if (checks_on && rst_n && $realtime != last_clk_rise && $realtime != last_rst_change) begin
+    in_ready_change = $realtime;
+    #0.001;
+    if (checks_on && rst_n && in_ready_change != last_clk_rise && in_ready_change != last_rst_change) begin
       fail("in_ready changed between clock edges");
     end
   end
