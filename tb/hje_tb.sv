@@ -280,9 +280,12 @@ module hje_tb;
     last_clk_rise = $realtime;
   end
 
-  always @(rst_n) begin
+  // rst_n is driven only here, so that the time of each change is known
+  // before the gated outputs follow it
+  task automatic drive_rst_n(input logic level);
     last_rst_change = $realtime;
-  end
+    rst_n = level;
+  endtask
 
   // rst_n gates these outputs directly, so they must be low 1 ps after it
   // falls and at every edge while it is low
@@ -310,15 +313,10 @@ module hje_tb;
   end
 
   // in_ready is a register output: it changes only at a clock edge, or
-  // when rst_n gates it. The check waits 1 ps, because a change at a rise of
-  // rst_n can come before the rise is recorded.
-  real in_ready_change = 0.0;
-
+  // when rst_n gates it
   always @(in_ready) begin
-    in_ready_change = $realtime;
-    #0.001;
-    if (checks_on && rst_n && in_ready_change != last_clk_rise && in_ready_change != last_rst_change) begin
-      fail("in_ready changed between clock edges");
+    if (checks_on && rst_n && $realtime != last_clk_rise && $realtime != last_rst_change) begin
+      fail($sformatf("in_ready changed between clock edges, %.3f ns after the last", $realtime - last_clk_rise));
     end
   end
 
@@ -654,13 +652,13 @@ module hje_tb;
   task automatic core_reset(input int cycles = RESET_EDGES);
     @(posedge clk);
     #(clk_period_ns * 0.3);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
     repeat (cycles) begin
       @(posedge clk);
     end
     #(clk_period_ns * 0.6);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2032,7 +2030,7 @@ module hje_tb;
   // the port checks above.
   task automatic reset_mid_cycle();
     #(clk_period_ns * 0.25);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
     u_memory.stall_w_beat = -1;
     u_memory.mark_r_beat = -1;
@@ -2042,7 +2040,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.5);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2524,7 +2522,7 @@ module hje_tb;
     load_on = 1'b0;
     @(posedge clk);
     #(clk_period_ns * 0.37);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
 
     // During the reset a core register refuses access and an APB register
@@ -2542,7 +2540,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.41);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2589,7 +2587,7 @@ module hje_tb;
       begin
         @(posedge apb_pclk iff apb_penable);
         #(apb_period_ns * 0.2);
-        rst_n = 1'b0;
+        drive_rst_n(1'b0);
       end
     join
     if (!error || aborted) begin
@@ -2599,7 +2597,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.5);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     write_after_reset(REG_IRQ_STATUS, 32'd0);
     u_apb.idle(20);
@@ -4215,7 +4213,7 @@ module hje_tb;
     apb_presetn = 1'b1;
     @(posedge clk);
     #(clk_period_ns * 0.45);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
 
     case (test_name)
       "workload":  run_workload();
