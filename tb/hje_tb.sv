@@ -280,9 +280,12 @@ module hje_tb;
     last_clk_rise = $realtime;
   end
 
-  always @(rst_n) begin
+  // rst_n is driven only here, so that the time of each change is known
+  // before the gated outputs follow it
+  task automatic drive_rst_n(input logic level);
     last_rst_change = $realtime;
-  end
+    rst_n = level;
+  endtask
 
   // rst_n gates these outputs directly, so they must be low 1 ps after it
   // falls and at every edge while it is low
@@ -313,7 +316,7 @@ module hje_tb;
   // when rst_n gates it
   always @(in_ready) begin
     if (checks_on && rst_n && $realtime != last_clk_rise && $realtime != last_rst_change) begin
-      fail("in_ready changed between clock edges");
+      fail($sformatf("in_ready changed between clock edges, %.3f ns after the last", $realtime - last_clk_rise));
     end
   end
 
@@ -649,13 +652,13 @@ module hje_tb;
   task automatic core_reset(input int cycles = RESET_EDGES);
     @(posedge clk);
     #(clk_period_ns * 0.3);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
     repeat (cycles) begin
       @(posedge clk);
     end
     #(clk_period_ns * 0.6);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2027,7 +2030,7 @@ module hje_tb;
   // the port checks above.
   task automatic reset_mid_cycle();
     #(clk_period_ns * 0.25);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
     u_memory.stall_w_beat = -1;
     u_memory.mark_r_beat = -1;
@@ -2037,7 +2040,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.5);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2519,7 +2522,7 @@ module hje_tb;
     load_on = 1'b0;
     @(posedge clk);
     #(clk_period_ns * 0.37);
-    rst_n = 1'b0;
+    drive_rst_n(1'b0);
     u_driver.flush();
 
     // During the reset a core register refuses access and an APB register
@@ -2537,7 +2540,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.41);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     u_memory.spill_base = '0;
     u_memory.region_log2 = REGION_LOG2_RESET;
@@ -2584,7 +2587,7 @@ module hje_tb;
       begin
         @(posedge apb_pclk iff apb_penable);
         #(apb_period_ns * 0.2);
-        rst_n = 1'b0;
+        drive_rst_n(1'b0);
       end
     join
     if (!error || aborted) begin
@@ -2594,7 +2597,7 @@ module hje_tb;
       @(posedge clk);
     end
     #(clk_period_ns * 0.5);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
     forget_builds();
     write_after_reset(REG_IRQ_STATUS, 32'd0);
     u_apb.idle(20);
@@ -3844,23 +3847,103 @@ module hje_tb;
     drain(3000);
   endtask
 
+  // rst_n low across a single clk edge, while a reload build is offered and
+  // waits. Q in slice 4 holds one build, spilled, and its RELOAD reads it
+  // with 1,500 cycles of read latency. Meanwhile probes of R's build in the
+  // same slice, with res_ready low, fill the result queue and hold the
+  // pipeline, so the build is still offered when the reset comes. The
+  // reset must leave an empty engine in which a reload of Q, sent again one
+  // build, ends RESIDENT and gives its probe a result. The case runs first,
+  // so that the slice has read nothing since the start of the run.
+  task automatic case_short_reset();
+    tuple_t builds [$];
+    tuple_t probes [$];
+    int     q;
+    int     r;
+
+    q = 4 + SLICES * 22;
+    r = q + SLICES;
+    builds.push_back(new_build_in(q));
+    builds.push_back(new_build_in(r));
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict(q);
+
+    u_memory.read_latency_min = 1500;
+    u_memory.read_latency_max = 1500;
+    command_accepted(OP_RELOAD, q);
+    u_scoreboard.ready_percent = 0;
+    repeat (40) begin
+      probes.push_back(tuple_of(builds[1].key));
+    end
+    send(1'b0, probes, 1'b1);
+    repeat (2500) begin
+      @(posedge clk);
+    end
+
+    // Results formed before the reset are still offered until the
+    // synchronized reset acts, about five edges after rst_n rises, so
+    // res_ready stays low until then
+    core_reset(1);
+    repeat (8) begin
+      @(posedge clk);
+    end
+    u_scoreboard.ready_percent = 100;
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    expect_state(q, ST_RESIDENT, 0, 0);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_STREAMS_EMPTY), '1);
+    enable_engine();
+
+    builds.delete();
+    builds.push_back(new_build_in(q));
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+    evict(q);
+    command_accepted(OP_RELOAD, q);
+    wait_state(q, ST_RESIDENT, 3000);
+    u_scoreboard.expect_results(q, 1'b1);
+    send_probes_of(q, 1);
+    drain(2000);
+  endtask
+
   // Three partitions of each of slices 0 to 3 that hold no build are
   // evicted, which gives six streams a slice: A the build and B the probe
-  // stream of the
-  // first, C and D of the second, E and F of the third. Lane n carries
-  // the tuples of slice n. One tuple each of A to D takes the four write
-  // pages. From then on every tuple of a
-  // stream without a page must flush the page with the oldest first tuple
-  // (Design Specification, section 4.3): E flushes A, F flushes B, A
-  // flushes C and B flushes D. A CLEAR ends the case.
-  localparam int PAGE_STEPS = 8;
+  // stream of the first, C and D of the second, E and F of the third. Lane
+  // n carries the tuples of slice n, to the same stream in each slice. A
+  // stream that needs a page while four are held must flush the page with
+  // the oldest first tuple (Design Specification, section 4.3), and a page
+  // flushes at once when it takes the last tuple of its slot. One tuple
+  // each of A to D takes the four pages, then E flushes A, F flushes B, A
+  // flushes C and B flushes D. From step 8 on, three streams are filled to
+  // the end of a slot, each followed by five single tuples. The slice takes
+  // the lowest free page, so the page freed out of turn leaves the two
+  // oldest pages in every order in which the older one has the higher
+  // number. A CLEAR ends the case.
+  localparam int PAGE_STEPS = 26;
+
+  // Stream of each step (A to F as 0 to 5) and its tuple count, where 0
+  // fills the stream to the end of its slot
+  localparam int PAGE_STREAM [PAGE_STEPS] = '{0, 1, 2, 3, 4, 5, 0, 1,
+                                             5, 2, 5, 4, 0, 1,
+                                             0, 2, 0, 5, 4, 1,
+                                             5, 2, 5, 0, 4, 1};
+  localparam int PAGE_TUPLES [PAGE_STEPS] = '{1, 1, 1, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1,
+                                             0, 1, 1, 1, 1, 1};
 
   task automatic case_oldest_page();
     int     parts [$];
     int     stream [LANES][6];
     int     writes [LANES][6];
+    int     tail [6];
+    int     held [$];
+    int     count;
+    int     index;
     int     seen;
-    bit     build;
+    int     kind;
     tuple_t lanes [4];
 
     for (int slice = 0; slice < LANES; slice++) begin
@@ -3876,27 +3959,54 @@ module hje_tb;
         writes[slice][i] = u_memory.writes_of_stream(stream[slice][i]);
       end
     end
+    foreach (tail[i]) begin
+      tail[i] = 0;
+    end
 
     for (int step = 0; step < PAGE_STEPS; step++) begin
-      build = (step % 2) == 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lanes[lane] = tuple_of(fresh_key(stream[lane][step % 6] / 2, $urandom_range(BUCKETS - 1)));
+      kind = PAGE_STREAM[step];
+      count = (PAGE_TUPLES[step] == 0) ? 64 - tail[kind] % 64 : PAGE_TUPLES[step];
+      repeat (count) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lanes[lane] = tuple_of(fresh_key(stream[lane][kind] / 2, $urandom_range(BUCKETS - 1)));
+        end
+        u_driver.push_tuples(kind % 2 == 0, 4'b1111, lanes);
+
+        // Pages held, oldest first tuple first
+        index = -1;
+        foreach (held[i]) begin
+          if (held[i] == kind) begin
+            index = i;
+          end
+        end
+        if (index < 0) begin
+          if (held.size() == 4) begin
+            for (int slice = 0; slice < LANES; slice++) begin
+              writes[slice][held[0]]++;
+            end
+            void'(held.pop_front());
+          end
+          index = held.size();
+          held.push_back(kind);
+        end
+        tail[kind]++;
+        if (tail[kind] % 64 == 0) begin
+          for (int slice = 0; slice < LANES; slice++) begin
+            writes[slice][kind]++;
+          end
+          held.delete(index);
+        end
       end
-      u_driver.push_tuples(build, 4'b1111, lanes);
       u_driver.wait_sent();
       repeat (100) begin
         @(posedge clk);
       end
-      if (step >= 4) begin
-        for (int slice = 0; slice < LANES; slice++) begin
-          writes[slice][(step - 4) % 6]++;
-        end
-      end
+
       for (int slice = 0; slice < LANES; slice++) begin
         for (int i = 0; i < 6; i++) begin
           seen = u_memory.writes_of_stream(stream[slice][i]);
           if (seen != writes[slice][i]) begin
-            fail($sformatf("slice %0d, tuple %0d: stream %0d of 6 has %0d writes, expected %0d",
+            fail($sformatf("slice %0d, step %0d: stream %0d of 6 has %0d writes, expected %0d",
                            slice, step, i, seen, writes[slice][i]));
           end
         end
@@ -3909,6 +4019,62 @@ module hje_tb;
     forget_builds();
     wait_status(STATUS_STREAMS_EMPTY, 1'b1, 20000);
     reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  // Probes that the slice appended before a RELOAD but that still wait for
+  // a page are below the reload's limit. P in slice 5 holds nine builds of
+  // K0, and the streams of Q1 to Q3, evicted empty, take the four pages of
+  // the slice one tuple at a time while write responses are held. Each new
+  // stream flushes the oldest page, until four writes lack a response. The
+  // first of two probes of K0 then flushes one more page, which cannot be
+  // requested, so both probes wait for a page when the RELOAD of P is
+  // executed. Once the responses are let go, the reload runs in two passes
+  // and each probe must have nine results.
+  task automatic case_queued_before_reload();
+    int          p;
+    int          purges;
+    int          queued [$];
+    int          order [7];
+    logic [63:0] key;
+    tuple_t      stored [$];
+    tuple_t      single [$];
+    int          counts [$];
+
+    p = 5 + SLICES * 22;
+    for (int j = 0; j < 3; j++) begin
+      queued.push_back(5 + SLICES * (23 + j));
+    end
+    spill_by_key(p, empty_bucket(5, 40), 1, key);
+    leave_table(p);
+    evict_all(queued);
+
+    // Streams by their turn: 2j is the build and 2j + 1 the probe stream
+    // of Q(j+1)
+    order = '{0, 1, 2, 3, 4, 5, 0};
+    u_memory.hold_write_responses = 1'b1;
+    foreach (order[i]) begin
+      single.delete();
+      single.push_back(tuple_of(fresh_key(queued[order[i] / 2], $urandom_range(BUCKETS - 1))));
+      send_in_lane(order[i] % 2 == 0, single, 2);
+      u_driver.wait_sent();
+      repeat (100) begin
+        @(posedge clk);
+      end
+    end
+    stored.push_back(tuple_of(key));
+    stored.push_back(tuple_of(key));
+    send_in_lane(1'b0, stored, 2);
+    settle();
+    count_builds(stored, counts);
+
+    command_accepted(OP_RELOAD, p);
+    repeat (300) begin
+      @(posedge clk);
+    end
+    u_memory.hold_write_responses = 1'b0;
+    await_passes(p, 1, purges);
+    settle();
+    check_probe_results(stored, counts, "queued_before_reload");
   endtask
 
   // A reload must not wait for a long replay in its slice, because a replay
@@ -3969,7 +4135,9 @@ module hje_tb;
   task automatic run_cases();
     void'($value$plusargs("case=%s", case_name));
     enable_engine();
+    if (case_on("short_reset")) case_short_reset();
     if (case_on("oldest_page")) case_oldest_page();
+    if (case_on("queued_before_reload")) case_queued_before_reload();
     if (case_on("overfull_bucket")) case_overfull_bucket();
     if (case_on("early_release")) case_early_release();
     if (case_on("no_probe_limit")) case_no_probe_limit();
@@ -4045,7 +4213,7 @@ module hje_tb;
     apb_presetn = 1'b1;
     @(posedge clk);
     #(clk_period_ns * 0.45);
-    rst_n = 1'b1;
+    drive_rst_n(1'b1);
 
     case (test_name)
       "workload":  run_workload();
