@@ -573,11 +573,17 @@ engine's map.
 While ``rst_n`` is low, ``in_ready``, ``res_valid``, ``m_axi_arvalid``,
 ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and ``m_axi_bready``
 are low, from the moment ``rst_n`` falls. The AXI fabric is taken to be reset
-with ``rst_n``, so transactions in progress are abandoned. The reset is
+with ``rst_n``, so transactions in progress are abandoned. ``rst_n`` must be
+held low over at least eight rising edges of ``clk``. The reset is
 synchronized inside the engine and lasts at least four ``clk`` cycles after
 ``rst_n`` rises. Every core register, the table, the map, every stream and
 every queue then take their reset values. Tuples and results inside the engine
 are lost.
+
+The synchronized reset reaches the port registers several edges after
+``rst_n`` falls. A shorter pulse therefore lies outside this specification:
+``in_ready`` and ``res_valid`` can rise with ``rst_n`` and offer a result from
+before the reset until the synchronized reset arrives.
 
 An APB access that needs the core ends with ``apb_pslverr`` high while the
 core is in reset, including one that was waiting when the reset started. A

@@ -645,8 +645,9 @@ module hje_tb;
   // Reset, start and drain
   // ===========================================================================
   // rst_n falls and rises away from clock edges, as an asynchronous reset.
-  // It is held for eight edges: the specification gives no shortest pulse,
-  // and the synchronized reset needs several edges to reach every flop.
+  // It is held for eight edges, the shortest pulse that the specification
+  // allows, since the synchronized reset needs several edges to reach every
+  // flop.
   localparam int RESET_EDGES = 8;
 
   task automatic core_reset(input int cycles = RESET_EDGES);
