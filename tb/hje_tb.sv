@@ -3209,10 +3209,6 @@ module hje_tb;
     p = slice + SLICES * 5;
     r = slice + SLICES * 14;
     q = slice + SLICES * 15;
-    bucket = empty_bucket(slice, 0);
-    if (bucket >= 8) begin
-      fail($sformatf("buckets 0 to 7 of slice %0d are not empty", slice));
-    end
     for (int j = 0; j < SLOTS; j++) begin
       occupants[j] = slice + SLICES * (6 + j);
       builds.push_back(new_build_in(occupants[j]));
@@ -3220,6 +3216,13 @@ module hje_tb;
     repeat (3) begin
       builds.push_back(new_build_in(r));
       builds.push_back(new_build_in(q));
+    end
+
+    // B is chosen once the builds above have their buckets, because a random
+    // bucket of an occupant, R or Q can be B and spill P a build early
+    bucket = empty_bucket(slice, 0);
+    if (bucket >= 8) begin
+      fail($sformatf("buckets 0 to 7 of slice %0d are not empty", slice));
     end
     send(1'b1, builds, 1'b1);
     drain(2000);
