@@ -6,6 +6,8 @@
 BUILD ?= build
 export BUILD_DIR := $(BUILD)
 export FLOW_HOME ?= /opt/orfs/flow
+# OpenROAD extracts the routed top as sign-off does, inside its ECO stage
+export OPENROAD ?= openroad
 export QT_QPA_PLATFORM := offscreen
 PYTHON ?= python3
 
@@ -196,7 +198,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call LAYOUT,flow/top/route.tcl,$(TOP)/route.log)
 
 # Repair on the routed top's extracted parasitics
-$(TOP)/eco.stamp: $(TOP)/route.odb flow/common/eco.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/eco.stamp: $(TOP)/route.odb flow/common/eco.tcl flow/top/extract.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	LEVEL=hje_top $(call LAYOUT,flow/common/eco.tcl,$(TOP)/eco.log)

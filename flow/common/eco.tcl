@@ -101,6 +101,28 @@ if {$level eq "hje_top"} {
   report_stage $level eco_pruned
 }
 repair_on_routes $eco_rounds $eco_setup_margin $eco_hold_margin $kit_dir/rcx_patterns.rules
+
+# ============================================================================
+# Sign-off's extraction
+# ============================================================================
+# Sign-off extracts the top in OpenROAD, which takes each straight wire as one
+# resistor with its couplings at the far end. On x25 it read -62.1 ps where
+# the router's own extraction read -34.9 ps, and slews up to 722 ps on the
+# links that cross the south row. The stage reports the routed top in that
+# extraction too, so that the log gives the figures sign-off will read.
+if {$level eq "hje_top"} {
+  set def $build_root/hje_top/eco_signoff.def
+  set spef $build_root/hje_top/eco_signoff.spef
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(OPENROAD) -no_init -exit flow/top/extract.tcl \
+    > $build_root/hje_top/eco_signoff.log 2>@1
+  foreach timing_corner $corners {
+    read_spef -corner $timing_corner $spef
+  }
+  report_stage $level eco_signoff
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  puts "eco: [llength [lsearch -all [split $text "\n"] *VIOLATED*]] pins over their slew limit in sign-off's extraction"
+}
 global_connect
 set drc_violations [drc_violations $reports/eco.drc.rpt]
 

@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+# The second set starts with VDD. Both sets started with VSS in x25, which
+# left VDD's lowest M8 strap 13 um up, and the cells below it, fed along the
+# M5 straps, dropped up to 15.7 mV on VDD.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset [expr {$m8_pitch / 2}] -number_of_straps $south_m8_straps
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 2}] -number_of_straps $south_m8_straps -starts_with POWER
 # The M9 straps run to the die's edges, so that the bump rows nearest the
 # north and south edges land on them (top_final_6 stopped the VDD straps at
 # their lowest M8 strap, 12 um up, and its south edge dropped 33 mV).
