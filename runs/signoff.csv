@@ -4,7 +4,7 @@ hje_slice,bench_cycles,9123
 hje_slice,bench_hit_latency_max,14
 hje_slice,bench_pass_arrivals,232
 hje_slice,bench_pass_reload_build_reads,2
-hje_slice,bench_pass_reload_cycles,1784
+hje_slice,bench_pass_reload_cycles,1868
 hje_slice,bench_pass_reload_probe_reads,2
 hje_slice,bench_probe_rate,3.9767
 hje_slice,bench_probe_ready_low_cycles,24
