@@ -86,3 +86,5 @@ top_x24,hje_top,global route,-858.1,-119054.8,8.3,,,353389,x23 and the status re
 top_x25,hje_top,final,-38.0,-8402.6,2.9,,0,353389,122111 cells; 13747 hold buffers; south branches pulled into the strip and hold buffers pruned in the ECO (ea2bde3),top_closure_4.rst
 top_x26,hje_top,final,-42.1,-8488.5,7.9,,0,353389,x25 and setup repair past the worst end after routing; dropped,top_closure_4.rst
 release_signoff_2,hje_top,final,-38.0,-8402.6,2.9,,0,353389,122111 cells; make signoff build of ea2bde3 (x25's figures); sign-off setup -62.1 ps over 431 endpoints,release_signoff_2.rst
+top_x27,hje_top,eco,-36.2,-1140.7,6.3,,2134,353389,x25 with the south M8 set starting with VDD and an M7 spacing rule on 915 crossing nets in the ECO; router stayed over 2000 violations; dropped,top_closure_5.rst
+top_x28,hje_top,final,-6.6,-141.3,6.3,,0,353389,117479 cells; south M8 set starts with VDD; ECO reports sign-off's extraction (-61.0 ps there); sign-off setup -52.9 ps over 300 endpoints (fdf529a),top_closure_5.rst
