@@ -169,8 +169,14 @@ log reads::
     Percentage drop  : 1.59 %
 
 at ``clkbuf_leaf_2__041055_`` (284.8, 0.27), against 15.7 mV (2.49%) on
-x25. Its VSS analysis and the clocks and routing checks had not ended; the
-run was left going.
+x25. The check then ended::
+
+    PASS  clocks       16 of 16 items passed
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row hje_top:ir: remove the row
+
+VSS reads 1.80% (11.4 mV). Both rails are within 2%, so the drop's pending
+row is removed. The routing check had not ended when this was recorded.
 
 Hold is met at every corner (+39.5 ps at SS, +22.8 at TT, +14.1 at FF).
 Against x25 the failing endpoints fall from 431 to 300, TNS from -12.6 to
