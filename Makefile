@@ -181,18 +181,18 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/hje_slice.lef flow/top/south_pin
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call LAYOUT,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl flow/top/south_branches.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/strip_cones.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call LAYOUT,flow/top/place.tcl,$(TOP)/place.log)
 
 $(TOP)/cts.stamp: private STAMP_EXTRA = $(SLICE)/hje_slice_ss.lib $(SLICE)/hje_slice_ff.lib
-$(TOP)/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/strip_cones.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call LAYOUT,flow/top/cts.tcl,$(TOP)/cts.log)
 
-$(TOP)/route.stamp: $(TOP)/cts.odb flow/top/route.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/route.stamp: $(TOP)/cts.odb flow/top/route.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/strip_cones.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call LAYOUT,flow/top/route.tcl,$(TOP)/route.log)

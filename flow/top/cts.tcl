@@ -9,6 +9,7 @@ source flow/common/clock.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
 source flow/top/south_branches.tcl
+source flow/top/strip_cones.tcl
 source tools/layout_options.tcl
 
 set corners $timing_corners
@@ -217,6 +218,7 @@ set_propagated_clock [all_clocks]
 # hold repair, so that the shift paths into SI are repaired too. Setup is
 # repaired with scan_en held, since in the shift mode its paths have 10 ns.
 pull_south_branches cts
+pull_strip_cones cts
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -8,6 +8,7 @@ source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
 source flow/top/south_branches.tcl
+source flow/top/strip_cones.tcl
 source tools/layout_options.tcl
 
 open_stage hje_top floorplan
@@ -163,6 +164,7 @@ foreach region [$block getRegions] {
 }
 
 pull_south_branches place
+pull_strip_cones place
 
 # Every switching port gets a buffer of its own, which later repairs keep
 buffer_ports -inputs -outputs
@@ -175,11 +177,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 pull_south_branches place_repaired
+
+pull_strip_cones place_repaired
 pad_mouths
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 pull_south_branches place_timing
+pull_strip_cones place_timing
 pad_mouths
 detailed_placement
 check_placement

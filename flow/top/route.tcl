@@ -7,6 +7,7 @@ source flow/common/session.tcl
 source flow/top/settings.tcl
 source flow/top/mouths.tcl
 source flow/top/south_branches.tcl
+source flow/top/strip_cones.tcl
 
 set corners $timing_corners
 open_stage hje_top cts
@@ -41,6 +42,7 @@ if {[check_antennas -report_file $reports/groute.antenna.rpt] > 0} {
 # ============================================================================
 global_route -start_incremental
 pull_south_branches groute
+pull_strip_cones groute
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
