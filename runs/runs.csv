@@ -88,3 +88,6 @@ top_x26,hje_top,final,-42.1,-8488.5,7.9,,0,353389,x25 and setup repair past the 
 release_signoff_2,hje_top,final,-38.0,-8402.6,2.9,,0,353389,122111 cells; make signoff build of ea2bde3 (x25's figures); sign-off setup -62.1 ps over 431 endpoints,release_signoff_2.rst
 top_x27,hje_top,eco,-36.2,-1140.7,6.3,,2134,353389,x25 with the south M8 set starting with VDD and an M7 spacing rule on 915 crossing nets in the ECO; router stayed over 2000 violations; dropped,top_closure_5.rst
 top_x28,hje_top,final,-6.6,-141.3,6.3,,0,353389,117479 cells; south M8 set starts with VDD; ECO reports sign-off's extraction (-61.0 ps there); sign-off setup -52.9 ps over 300 endpoints (fdf529a),top_closure_5.rst
+top_x29,hje_top,final,-29.5,-7218.4,7.3,,,353389,128053 cells; strip cones and delay cells before the clocks of ready-input registers; sign-off's extraction -40.1 ps (TNS -10.6 ns) and 453 slew pins; dropped,top_closure_6.rst
+top_x30,hje_top,final,-19.0,-3767.6,2.2,,0,353389,127490 cells; strip cones (5e8c78e); sign-off's extraction -34.6 ps (TNS -7.8 ns) and 542 slew pins; not signed off,top_closure_6.rst
+top_x31,hje_top,final,-35.6,-6661.4,3.0,,0,353389,129051 cells; x30 with delay cells before ready-input clock gates and ready trunks held in hold repair; sign-off's extraction -40.8 ps; dropped,top_closure_6.rst
