@@ -249,7 +249,7 @@ Slice queue            2 tuples     Top, one FIFO per lane and slice
 Tuple credits          8            ``TUP_CREDITS``, the slice's input store
 Result queue           16 results   Slice, ahead of ``mat_``
 Receive FIFO           8 results    Top, one per slice (``MAT_CREDITS``)
-Output stage           3 beats      Top, output register and skid entries
+Output stage           3 beats      Top, two head registers and ring
 W FIFO                 13 beats     Top, AXI merge
 Grant FIFO             32 bursts    Top, AXI merge
 =====================  ===========  ===========================================
@@ -866,6 +866,16 @@ multiplexer inputs, and the crossbar's paths into the column stations were
 the worst class of top_final_9 at -175.9 ps. The register takes the
 next-cycle terms that the pop rule already forms, so the crossbar behaves
 the same cycle for cycle and the latency does not change.
+
+The third change keeps the ready inputs off the data registers of the pin
+stages (run records "Top closure 6", section 4, and "Top closure 7"). In
+build x30 ``m_axi_wready`` set the worst setup class, 260 endpoints at
+-29.0 ps in the flow's extraction as sign-off does it, because it reached
+every bit of the W FIFO's head through a fan-out tree and a load enable,
+about 250 ps after the port. The stage now holds its head in one of two
+registers, and a copy of the head select per eight pins chooses between
+them, so that a ready drives only flags and these copies. The beats at the
+pins are the same cycle for cycle, and the latency does not change.
 
 9. Timing budgets
 -----------------

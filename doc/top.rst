@@ -38,7 +38,7 @@ Instance              Module                          Function                  
 ``u_crossbar``        ``hje_top_crossbar``            Slice tuple queues and tuple credits        Probe pins
 ``u_column0`` to 3    ``hje_top_column``              Stations and chain registers of a column    Under each column
 ``u_result``          ``hje_top_result``              Receive FIFOs and result selection          Result pins
-``u_output``          ``hje_top_pin_stage``           Output, skid register and ring              Result pins
+``u_output``          ``hje_top_pin_stage``           Two head registers and ring                 Result pins
 ``u_axi``             ``hje_top_axi``                 AR and AW arbiters, W pulls, R and B        AXI pins
 ``u_apb``             ``hje_top_apb``                 APB slave, ID and IRQ_ENABLE                West edge
 ``u_control``         ``hje_top_control``             Core registers, commands, counters          West edge
@@ -149,7 +149,7 @@ Tuple credits         8        ``TUP_CREDITS``. A credit spent at edge 4 comes b
 Receive FIFO          8        ``MAT_CREDITS``. The slice may send eight results before any
                                credit returns, and all eight must fit while the selection
                                serves other slices
-Output stage          3        A claim at edge t fills the output register at t+1, the
+Output stage          3        A claim at edge t fills a head register at t+1, the
                                earliest handshake is at t+2 and its credit is used at t+3,
                                so three entries keep four results per cycle
 Input buffer          4        Section 4.1
@@ -282,15 +282,17 @@ earliest. The W FIFO therefore has 13 credits, which keeps one beat per
 cycle from every column.
 
 ``m_axi_wready`` arrives late in the cycle (355 ps of input delay), so it
-reaches only the load of the output register at the pins, its valid flag,
-the flag of a skid register behind it and the registered credit return. The
-output register's clock gate opens whenever a beat is offered, and WREADY
-acts as a plain load enable behind it. The ring behind the two registers
-moves its head forward whenever the skid register is empty, and its pointers
-and count are set by flops alone. The skid register keeps the beat that the
-ring released while the output register was not taken. The ring grows only
-while the skid register is full, when the two registers already hold two of
-the 13 beats, so it needs 11 entries, and the W FIFO stores exactly its 13
+reaches no data register. The W FIFO's head is held by one of two head
+registers, and the other one, the spare, keeps the next beat. The ring
+behind them moves its head forward whenever the spare register is empty, and
+that beat is written into the head register if the FIFO is empty and into
+the spare one otherwise, so every write, clock-gate enable, pointer and
+count is set by flops and the push alone. WREADY reaches the valid flag,
+the spare register's flag, the registered credit return and one copy of the
+head select per eight pins, and each copy drives the multiplexers that
+choose the head register in front of its eight pins. The ring grows only
+while the spare register is full, when the two registers already hold two
+of the 13 beats, so it needs 11 entries, and the W FIFO stores exactly its 13
 credits. The beats at the pins are those of a FIFO of 13 entries, cycle for
 cycle.
 
@@ -404,8 +406,8 @@ is built.
 Registers                             Late signal and treatment
 ====================================  =========================================
 R data at the pins                    ``m_axi_rvalid``, loaded in every cycle
-AR, AW and W output registers         The ready, a plain load enable behind a
-                                      gate that opens when a beat is offered
+AR, AW and W head registers           The ready, which reaches only the flags
+                                      and the copies of the head select
 Station result register               ``mat_valid``, loaded in every cycle
 Station overflow report               ``ctl_ovf_valid``, loaded in every cycle
 Free entry of a request queue         ``rd_ar_valid`` or ``wr_aw_valid``,
@@ -444,9 +446,9 @@ Result ranking                           One cycle old, a slice passed over eigh
                                          lower slice (section 4.4)
 W pull order                             Offsets computed per column (section 5.2)
 W strobes                                One bit per row half on the strip (section 5.2)
-AXI pin stages                           A skid register behind the output register and a ring of two entries
-                                         fewer than the credits, so that a ready reaches no pointer, count or
-                                         clock-gate enable (sections 5.1 and 5.2)
+AXI pin stages                           Two head registers with a copy of the head select per eight pins, and a
+                                         ring of two entries fewer than the credits, so that a ready reaches no
+                                         data register, pointer, count or clock-gate enable (sections 5.1 and 5.2)
 W chain select                           A copy of the pulls delayed by ``W_PULL_LAT``, not ``wr_w_valid``
                                          (section 5.2)
 Late inputs at the pins and stations     Registers loaded without a clock gate (section 7)

@@ -1,20 +1,24 @@
 // ============================================================================
 // hje_top_pin_stage.sv
-// Pin stage: output register, skid register and ring
+// Pin stage: two head registers, copies of the head select, and ring
 // ============================================================================
 
 // The sender holds DEPTH credits and gets one back through taken, so push
-// never finds the stage full. The ring moves a beat forward whenever the skid register
-// is empty, so its pointers, its count and every clock-gate enable depend on
-// flops and push alone. The skid register keeps the beat that the ring
-// released while the output register was not taken.
+// never finds the stage full. The beat at the pins is held by one of two
+// head registers, and the other one, the spare, keeps the next beat. A beat
+// is written only into a register that is free at the start of the cycle,
+// so the clock-gate enables, the ring's pointers and its count depend on
+// flops and push alone. Ready reaches only the flags and the copies of the
+// head select, which choose between the two registers in front of the pins.
 //
-// The ring needs only DEPTH - 2 entries. It grows only while the skid register
-// is full, when the output and skid registers hold two of the DEPTH beats,
-// and it never grows while the skid register is empty.
+// The ring moves a beat forward whenever the spare register is empty. It
+// needs only DEPTH - 2 entries: it grows only while the spare register is
+// full, when the two head registers hold two of the DEPTH beats.
 module hje_top_pin_stage #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  // Bits of the pins behind each copy of the head select
+  parameter int SELECT_GROUP = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,27 +50,40 @@ module hje_top_pin_stage #(
     end
   end
 
-  localparam int RING = DEPTH - 2;
+  localparam int RING    = DEPTH - 2;
+  localparam int SELECTS = (WIDTH + SELECT_GROUP - 1) / SELECT_GROUP;
 
   logic [WIDTH-1:0] ring_head;
   logic [WIDTH-1:0] forward_data;
-  logic [WIDTH-1:0] skid;
-  logic             skid_valid;
+  logic [WIDTH-1:0] head_a;
+  logic [WIDTH-1:0] head_b;
+  logic             spare_valid;
+  logic             select_b;
 
   logic take;
   logic head_free;
   logic ring_empty;
   logic forward;
   logic ring_push;
-  logic head_clk;
-  logic skid_clk;
+  logic write_b;
+  logic turn;
+  logic a_clk;
+  logic b_clk;
 
   // ---------------------------------------------------------------------------
   // Ring side, from flops and push
   // ---------------------------------------------------------------------------
-  assign forward      = !skid_valid && (push || !ring_empty);
-  assign ring_push    = push && (skid_valid || !ring_empty);
+  assign forward      = !spare_valid && (push || !ring_empty);
+  assign ring_push    = push && (spare_valid || !ring_empty);
   assign forward_data = ring_empty ? push_data : ring_head;
+
+  // A forwarded beat goes into the head register when the stage is empty and
+  // into the spare one otherwise.
+  assign write_b = select_b ^ valid;
+
+  // The head moves to the other register when the beat at the pins is taken
+  // and the spare register holds or gets the next beat.
+  assign turn = valid && (spare_valid || forward);
 
   // ---------------------------------------------------------------------------
   // Pin side, the only logic behind ready
@@ -76,47 +93,68 @@ module hje_top_pin_stage #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid      <= 1'b0;
-      skid_valid <= 1'b0;
-      taken      <= 1'b0;
+      valid       <= 1'b0;
+      spare_valid <= 1'b0;
+      select_b    <= 1'b0;
+      taken       <= 1'b0;
     end else begin
-      valid      <= !head_free || skid_valid || forward;
-      skid_valid <= !head_free && (skid_valid || forward);
-      taken      <= take;
+      valid       <= !head_free || spare_valid || forward;
+      spare_valid <= !head_free && (spare_valid || forward);
+      select_b    <= (ready && turn) ? !select_b : select_b;
+      taken       <= take;
     end
   end
 
-  // Ready arrives too late in the cycle for a clock-gate enable. The gate
-  // opens whenever a beat is offered, and ready is the last select in front
-  // of the register, since the rest of the load depends on flops alone.
-  hje_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (skid_valid || forward),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
+  // Each group of pins has its own copy of the head select, so that ready
+  // drives a few flags and copies instead of a load enable on every bit, and
+  // each copy drives a few multiplexers in front of the pins.
+  logic [SELECTS-1:0] select_copy;
 
-  logic [WIDTH-1:0] load_data;
-  logic [WIDTH-1:0] held_data;
-
-  assign load_data = skid_valid ? skid : forward_data;
-  assign held_data = valid ? data : load_data;
-
-  always_ff @(posedge head_clk) begin
-    data <= ready ? load_data : held_data;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < SELECTS; g++) begin
+      if (!rst_n) begin
+        select_copy[g] <= 1'b0;
+      end else begin
+        select_copy[g] <= (ready && turn) ? !select_copy[g] : select_copy[g];
+      end
+    end
   end
 
-  // A beat that goes straight into the output register is copied here too,
-  // and dropped because skid_valid stays low.
-  hje_clock_gate u_skid_gate (
+  for (genvar bit_i = 0; bit_i < WIDTH; bit_i++) begin : g_pin
+    assign data[bit_i] = select_copy[bit_i / SELECT_GROUP] ? head_b[bit_i] : head_a[bit_i];
+  end
+
+  // The two head registers load only the forwarded beat, each behind its own
+  // clock gate.
+  hje_clock_gate u_a_gate (
     .clk     (clk),
-    .enable  (forward),
+    .enable  (forward && !write_b),
     .test_en (scan_en),
-    .gclk    (skid_clk)
+    .gclk    (a_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid <= forward_data;
+  hje_clock_gate u_b_gate (
+    .clk     (clk),
+    .enable  (forward && write_b),
+    .test_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    head_a <= forward_data;
+  end
+
+  always_ff @(posedge b_clk) begin
+    head_b <= forward_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (select_copy == {SELECTS{select_b}})
+        else $error("copies of the head select differ");
+      assert (valid || !spare_valid)
+        else $error("spare register full while the head is empty");
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -139,7 +177,7 @@ module hje_top_pin_stage #(
       return ptr + 1'b1;
     endfunction
 
-    assign ring_pop = !skid_valid && !ring_empty;
+    assign ring_pop = !spare_valid && !ring_empty;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
