@@ -181,7 +181,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/hje_slice.lef flow/top/south_pin
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call LAYOUT,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/strip_cones.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+$(TOP)/place.stamp: $(TOP)/floorplan.odb flow/top/place.tcl flow/top/mouths.tcl flow/top/south_branches.tcl flow/top/strip_cones.tcl flow/top/pin_stages.tcl tools/layout_options.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call LAYOUT,flow/top/place.tcl,$(TOP)/place.log)

@@ -9,6 +9,7 @@ source flow/top/settings.tcl
 source flow/top/mouths.tcl
 source flow/top/south_branches.tcl
 source flow/top/strip_cones.tcl
+source flow/top/pin_stages.tcl
 source tools/layout_options.tcl
 
 open_stage hje_top floorplan
@@ -165,6 +166,7 @@ foreach region [$block getRegions] {
 
 pull_south_branches place
 pull_strip_cones place
+pull_pin_stages place
 
 # Every switching port gets a buffer of its own, which later repairs keep
 buffer_ports -inputs -outputs
@@ -179,6 +181,7 @@ set_case_analysis 0 [get_ports scan_en]
 pull_south_branches place_repaired
 
 pull_strip_cones place_repaired
+pull_pin_stages place_repaired
 pad_mouths
 detailed_placement
 estimate_parasitics -placement
