@@ -91,3 +91,5 @@ top_x28,hje_top,final,-6.6,-141.3,6.3,,0,353389,117479 cells; south M8 set start
 top_x29,hje_top,final,-29.5,-7218.4,7.3,,,353389,128053 cells; strip cones and delay cells before the clocks of ready-input registers; sign-off's extraction -40.1 ps (TNS -10.6 ns) and 453 slew pins; dropped,top_closure_6.rst
 top_x30,hje_top,final,-19.0,-3767.6,2.2,,0,353389,127490 cells; strip cones (5e8c78e); sign-off's extraction -34.6 ps (TNS -7.8 ns) and 542 slew pins; not signed off,top_closure_6.rst
 top_x31,hje_top,final,-35.6,-6661.4,3.0,,0,353389,129051 cells; x30 with delay cells before ready-input clock gates and ready trunks held in hold repair; sign-off's extraction -40.8 ps; dropped,top_closure_6.rst
+top_x32,hje_top,final,-33.6,-1319.3,6.8,,0,353389,118829 cells; pin stages with two head registers and head select copies (250c602); sign-off's extraction -35.5 ps (TNS -1.5 ns) and 520 slew pins; not signed off,top_closure_7.rst
+top_x33,hje_top,final,0.5,0.0,1.2,,0,353389,115185 cells; pin stage heads moved to their pins (1e68e5d); sign-off's extraction -13.6 ps (TNS -0.06 ns) and 343 slew pins; whole sign-off run so_x33,top_closure_7.rst
