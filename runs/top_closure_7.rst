@@ -179,17 +179,36 @@ order in which they ended::
 The mutant check caught 27 of 30 mutants over all modules and 19 of 20 in
 control logic. Its survivors are discussed in the testbench's README.
 
-The figures below were read from the run's timing files (``timing/MODE/
-CORNER/sta.tsv``, one row per endpoint) before its slack and electrical
-checks had reported. They are given in the table below (ps).
+The run ended::
+
+    SIGNOFF FAIL hje_top (not signed off): 27 passed; failed: record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+in 3 hours 16 minutes. Clocks, grid, IR drop (VDD 1.89%, VSS 1.58%),
+routing, sdc and goals passed as well. Its slack and electrical lines read::
+
+    fail setup/func/SS: -0.014687 ns (at least 0), m_axi_rdata[36] to u_axi.read_beat[39]$_DFF_P_/D; 207 of 76517 endpoints miss, by 1.117 ns in all
+    fail slew/func/SS: 342 pins over; worst load_slew26849/A 0.5181 ns (at most 0.32), rebuffer52405/A 0.4965 ns (at most 0.32)
+
+The record check failed on three figures that moved since release 1.0
+beyond its 2%::
+
+    fail bench_pass_reload_cycles: 1868, recorded as 1784 (within 35.7)
+    fail setup_slack_ns: -0.014687, recorded as -0.062127 (within 0.0142)
+    fail wire_length_um: 3.0392e+06, recorded as 3.2035e+06 (within 6.41e+04)
+
+The run was made without ``--record``, which renews ``runs/signoff.csv``,
+and a second whole run did not fit in the session, so the item stands in
+the pending list. The run's figures per mode and corner, read from its
+timing files (``timing/MODE/CORNER/sta.tsv``), are given in the table below
+(ps).
 
 =====  =============  =====================  ==========  ==========
 Mode   Corner         Setup (worst, TNS,     Hold        Slew pins
                       endpoints)
 =====  =============  =====================  ==========  ==========
-func   SS             -14.7, -1.12 ns, 207   +23.8       343
-func   TT             +80.8                  +14.8       268
-func   FF             +129.5                 +8.9        235
+func   SS             -14.7, -1.12 ns, 207   +23.8       342
+func   TT             +80.8                  +14.8       267
+func   FF             +129.5                 +8.9        234
 shift  SS             +4,780.8               +23.8       as func
 =====  =============  =====================  ==========  ==========
 
@@ -223,7 +242,5 @@ routed top) passed.
 -------------------
 
 ``make signoff`` was not run as one target. Its parts were run one by one
-as given above, except ``make bench-long``. The whole run's verdict line
-and its clocks, slack, electrical and routing items had not been reported
-when this record was written. The removal of hold buffers on sign-off's
+as given above, except ``make bench-long``. The removal of hold buffers on sign-off's
 extraction (section 5) was tried once on x33's database and not kept.
