@@ -435,7 +435,9 @@ whole 32-byte rows of one slot, and write strobes are low on a row half that
 holds no new tuple. No burst crosses a 1 KiB boundary.
 
 A stream that reaches the end of its region sets STATUS.FATAL for its slice
-and stops that slice's input. Only ``rst_n`` clears it. The region counts
+and stops that slice's input. Only ``rst_n`` clears it. The slice's other
+work goes on, so evictions and commands still end, and a tuple that would be
+appended to a stream whose region is full is discarded. The region counts
 every tuple appended since the stream was last emptied, also those already
 replayed or released. A reload in passes empties the probe stream only if no
 probe arrived after its limit (section 5.3). Software should therefore
@@ -487,7 +489,7 @@ Offset   Name              Access  Domain  Fields
 0x018    CMD               WO      core    [7:0] PART, [9:8] OP (1 EVICT, 2 RELOAD, 3 CLEAR)
 0x01C    IRQ_STATUS        RW1C    core    [0] AXI_ERR, [1] RELOAD_OVF, [2] FATAL
 0x020    IRQ_ENABLE        RW      APB     [2:0] one enable per IRQ_STATUS bit
-0x024    OVF_INFO          RO      core    [31] VALID, [30] OVERRUN, [10:8] SLICE, [7:0] BUCKET
+0x024    OVF_INFO          RO      core    [31] VALID, [30] OVERRUN (W1C), [10:8] SLICE, [7:0] BUCKET
 0x028    OVF_PARTS_LO      RO      core    Partition of slot n in bits [8n+7:8n], n = 0 to 3
 0x02C    OVF_PARTS_HI      RO      core    Partition of slot n in bits [8n-25:8n-32], n = 4 to 7
 0x030    OVF_MASK          RO      core    [7:0] slot n of the bucket holds a tuple
@@ -541,15 +543,22 @@ IRQ_STATUS bits are set by the core and cleared by writing 1.
 ``apb_irq`` follows a change within three ``apb_pclk`` cycles plus one
 handshake.
 
-OVF_INFO.VALID is set with IRQ_STATUS.RELOAD_OVF, and is cleared with it. The
-other OVF fields describe the first reload overflow reported while VALID was
-0, and keep it until RELOAD_OVF is cleared. When several slices report an
-overflow in the same cycle, the lowest slice is kept. OVF_INFO.OVERRUN is set
-when a report is not kept, either because VALID is already 1 or because a
-lower slice reported in the same cycle, and it is cleared with VALID. A
-report that arrives in the cycle in which a write clears RELOAD_OVF is kept
-and leaves VALID at 1. With OVERRUN set, software should handle the kept
-report, clear RELOAD_OVF, and then read PART_STATE. A partition whose reload
+OVF_INFO.VALID is set when a reload overflow report is kept, and a write of 1
+to IRQ_STATUS.RELOAD_OVF clears it. The other OVF fields describe the first
+report kept while VALID was 0, and keep it until VALID is cleared. When
+several slices report an overflow in the same cycle, the lowest slice is
+kept. A report that arrives in the cycle in which a write clears VALID is
+kept and leaves VALID at 1. OVF_INFO.OVERRUN is set when a report is not
+kept, either because VALID is already 1 or because a lower slice reported in
+the same cycle. Only a write of 1 to OVF_INFO bit 30 clears it, and the write
+changes no other field. IRQ_STATUS.RELOAD_OVF reads 1 while VALID or OVERRUN
+is 1, so a report that arrives after software has read OVF_INFO still holds
+the interrupt after VALID is cleared.
+
+Software reads OVF_INFO on RELOAD_OVF. With VALID set, it handles the kept
+report and writes 1 to RELOAD_OVF. With OVERRUN set, it writes 1 to OVERRUN
+and then reads PART_STATE, so that a report lost after that write sets
+OVERRUN again. A partition whose reload
 it started and that is SPILLED is sent RELOAD again, which reports its
 overflow anew. If that partition's reload had ended in passes, the new RELOAD
 matches only the probes stored since, so it does no harm. A partition whose
@@ -588,7 +597,8 @@ before the reset until the synchronized reset arrives.
 An APB access that needs the core ends with ``apb_pslverr`` high while the
 core is in reset, including one that was waiting when the reset started. A
 command that was waiting is cancelled and has no effect. It never runs after
-the reset.
+the reset. An access that the core has answered before ``rst_n`` falls ends
+with that answer or with ``apb_pslverr`` high.
 
 7.2 APB reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -615,9 +625,16 @@ its last access or its reset, and shows busy to the APB side until then. The
 APB side raises a request only while it sees the core neither busy nor
 acknowledging. After it has dropped a request without an acknowledge, because
 of ``apb_presetn`` or ``rst_n``, it raises no request for three ``apb_pclk``
-cycles, so that the core has seen the request low before the fields change. A
-request that is still high when the core leaves reset was cut by that reset.
-It is answered with ``apb_pslverr`` high and is not executed.
+cycles, so that the core has seen the request low before the fields change.
+
+Every core reset raises a flag toward the APB side, which the core holds until
+the APB side acknowledges it, so the APB side sees every reset that meets
+section 7.1 whatever its phase against ``apb_pclk``. On the flag the APB side
+drops its request and ends the waiting access with ``apb_pslverr`` high, then
+sends the acknowledge. Until the flag has gone and three more ``apb_pclk``
+cycles have passed, every access to a core register ends with
+``apb_pslverr`` high. The core takes no request that was raised before the
+APB side saw the reset, and answers only requests that it has taken.
 
 An access to a core register can therefore wait longer than usual. The cases
 are listed in the table below.
@@ -632,6 +649,10 @@ access that the core had taken                    (section 7.2), or up to three 
 First access after one that ended with            Up to three ``apb_pclk`` cycles
 ``apb_pslverr`` high because of ``rst_n``
 ================================================  ==============================================
+
+An access to a core register that starts while the APB side sees the core in
+reset, or in the eight ``apb_pclk`` cycles or so after ``rst_n`` rises, ends
+with ``apb_pslverr`` high and is not executed.
 
 Each access runs at most once, whichever reset cuts it, and a command always
 runs with the fields of a single access.

@@ -48,7 +48,7 @@ Port                   Dir    Width  Description
 ``app_stream``         in     6      {local partition, kind}, kind 1 for probes
 ``app_data``           in     128    Tuple
 ``app_ready``          out    1      Register. Low while the append queue is
-                                     full and from a fatal error on
+                                     full
 ``trunc_valid``        in     1      Empty the build stream of ``trunc_part``
 ``trunc_part``         in     5      Local partition
 ``reload_valid``       in     1      Reload the build stream of ``reload_part``
@@ -400,9 +400,10 @@ waits until the fetch has stopped, every flush has been read and every write
 has its response, then sets every empty flag and pulses ``clear_done``.
 
 The append that writes the last tuple of a region sets ``fatal``, and that
-tuple is written to memory with its page. ``app_ready`` is low from then on,
-and no page is taken, so a later append that the queue already holds stays
-there. Only ``rst_n`` clears ``fatal``.
+tuple is written to memory with its page. Appends go on after it. Each take
+then reads the stream's tail for one cycle before the page is loaded, and a
+stream whose tail lies past the last slot of its region gets no page: the
+append at the queue head is discarded. Only ``rst_n`` clears ``fatal``.
 
 9. Decisions
 ------------

@@ -327,19 +327,30 @@ copies the fields. In the next cycle it registers the address decode, one
 select bit per register, and then runs the access, so a read passes only an
 AND-OR of flops into the response register. It then holds the response in
 flops and shows ``done`` until ``request`` falls, and shows ``busy`` from the
-start of the access until then. Both return through synchronizers, and each
+start of the access until then. The response flops have no reset, so an
+answer given just before a core reset is still whole when the APB side takes
+it. Both return through synchronizers, and each
 is a flop of its own, so that no decode of the state can glitch into the
 first synchronizer stage.
 
 The APB side raises ``request`` only while ``busy`` and ``done`` are both low
 as seen in its domain, and the core side takes a request only after it has
-seen ``request`` low since its last access or its reset. A request that is
-still high when the core leaves reset was cut by that reset, so it is
-answered with PSLVERR and not executed. A request therefore runs at most
-once whichever reset cuts it.
+seen ``request`` low since its last access or its reset. The core answers
+only requests that it has taken.
 
-The APB side also synchronizes the raw ``rst_n``. An access to a core
-register that starts, or is waiting, while it is low ends with PSLVERR.
+Every core reset sets ``reset_flag``, which the core holds until it sees a
+rising edge of ``reset_ack`` after the reset. Its synchronizer and edge flop
+reset high, so a pulse that was already high counts only once it has fallen
+and risen again. The APB side synchronizes the flag, so it sees every core
+reset however short. On the flag it drops ``request``, ends a waiting access
+with PSLVERR, and one cycle later sends a ``reset_ack`` pulse of one
+``apb_pclk`` cycle. It looks at the flag again three cycles after the pulse,
+by which time the cleared flag has passed its synchronizer, and pulses again
+if the flag is still high. From the flag to the end of that wait the core
+counts as down: every access to a core register ends with PSLVERR and no
+request is raised. The core keeps ``busy`` high while the flag is set, so a
+request raised before the APB side saw the reset is never taken, and a
+request therefore runs at most once whichever reset cuts it.
 
 6.2 Registers and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,13 +370,15 @@ reads the map at the held address on every cycle into a register of its own.
 6.3 Interrupts and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-IRQ_STATUS.AXI_ERR is set by an error response, RELOAD_OVF by any slice's
-``ctl_ovf_valid`` and FATAL by any slice's ``ctl_fatal`` rising. An event
-wins over a write of 1 in the same cycle. The OVF registers load a report
-only while RELOAD_OVF is 0 or is being cleared, and take the lowest slice
-when several report in one cycle. Every report that they do not load sets
-OVF_INFO.OVERRUN. The write-1 mask of IRQ_STATUS is registered in the decode
-cycle, so the load enable of the OVF registers starts from flops. Each status
+IRQ_STATUS.AXI_ERR is set by an error response and FATAL by any slice's
+``ctl_fatal`` rising. Any slice's ``ctl_ovf_valid`` sets OVF_INFO.VALID or
+OVERRUN, and RELOAD_OVF is a flop of their OR. An event wins over a write of
+1 in the same cycle. The OVF registers load a report only while VALID is 0
+or is being cleared, and take the lowest slice when several report in one
+cycle. Every report that they do not load sets OVERRUN, which only a write
+of 1 to its own bit clears. The write-1 masks of IRQ_STATUS and OVERRUN are
+registered in the decode cycle, so the load enable of the OVF registers
+starts from flops. Each status
 bit passes a two-flop synchronizer, and ``apb_irq`` is a flop of the
 synchronized bits ANDed with IRQ_ENABLE.
 

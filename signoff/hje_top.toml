@@ -52,9 +52,9 @@ reason = "outside reset pins, synchronized in their own domains"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_control.core_busy", "u_control.core_done",
-          "u_control.axi_err", "u_control.fatal_irq", "u_control.reload_ovf"]
-reason = "request, busy and done levels of the register handshake and the interrupt levels, each into a two-stage synchronizer"
+from   = ["u_apb.request", "u_apb.reset_ack", "u_control.core_busy", "u_control.core_done",
+          "u_control.reset_flag", "u_control.axi_err", "u_control.fatal_irq", "u_control.reload_ovf"]
+reason = "request, busy, done, reset flag and acknowledge levels of the register handshake and the interrupt levels, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

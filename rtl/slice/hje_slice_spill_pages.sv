@@ -352,7 +352,11 @@ module hje_slice_spill_pages
   logic full_close;
   logic miss;
   logic start_take;
+  logic take_ready;
   logic do_take;
+  logic discard;
+  logic take_checked;
+  logic take_exhausted;
 
   logic limit_hold;
 
@@ -364,9 +368,11 @@ module hje_slice_spill_pages
     append_write = proceed && hit_next[0];
     full_close   = proceed && (hit_next == 7'd63);
     miss         = head_valid && !take_mode && !hit_any && !stall && !limit_hold;
-    start_take   = miss && usable_any && !fatal;
-    do_take      = take_mode && !stall && !tail_pending && usable_any;
-    pop          = proceed;
+    start_take   = miss && usable_any;
+    take_ready   = take_mode && !stall && !tail_pending && (!fatal || take_checked);
+    do_take      = take_ready && usable_any && !(fatal && take_exhausted);
+    discard      = take_ready && fatal && take_exhausted;
+    pop          = proceed || discard;
     for (int k = 0; k < 4; k++) begin
       staging_load[k] = proceed && hit[k] && !hit_next[0];
     end
@@ -404,6 +410,25 @@ module hje_slice_spill_pages
   end
 
   // ---------------------------------------------------------------------------
+  // Streams at the end of their region
+  // ---------------------------------------------------------------------------
+  // Once fatal is set, a take first reads the stream's tail for one cycle. A
+  // stream whose tail lies past the last slot of its region gets no page,
+  // and the append at the queue head is discarded, so that the appends of
+  // every other stream go on. Before fatal no stream has reached the end.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      take_checked <= 1'b0;
+    end else begin
+      take_checked <= take_mode && !tail_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_exhausted <= |(tail_read_value[22:6] & ~{1'b0, slot_mask});
+  end
+
+  // ---------------------------------------------------------------------------
   // Queue and step control
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
@@ -421,10 +446,10 @@ module hje_slice_spill_pages
     end else begin
       queue_valid[0] <= (queue_valid[0] && !pop) || queue_valid[1] || push;
       queue_valid[1] <= (queue_valid[1] && !pop) || (push && queue_valid[0] && !pop);
-      app_ready <= (queue_count_next != 2'd2) && !fatal && !(full_close && last_slot[hit_page]);
+      app_ready <= queue_count_next != 2'd2;
 
       if (take_mode) begin
-        take_mode <= !do_take && usable_any;
+        take_mode <= !do_take && !discard && usable_any;
       end else begin
         take_mode <= start_take;
       end
@@ -608,7 +633,7 @@ module hje_slice_spill_pages
   end
 
   assign limit_hold    = limit_read && (head_stream == limit_stream);
-  assign limit_pop     = proceed && (head_stream == limit_stream);
+  assign limit_pop     = pop && (head_stream == limit_stream);
   assign limit_settled = !(wb_valid && (wb_stream == limit_stream)) && !(write_valid && (write_stream == limit_stream));
   assign limit_capture = limit_read && port_limit && limit_settled;
 
@@ -625,7 +650,7 @@ module hje_slice_spill_pages
   always_ff @(posedge clk) begin
     if (limit_start) begin
       limit_part_q <= limit_part;
-      limit_ahead  <= limit_queued - 2'(proceed && (head_stream == {limit_part, 1'b1}));
+      limit_ahead  <= limit_queued - 2'(pop && (head_stream == {limit_part, 1'b1}));
     end else if (limit_pop && (limit_ahead != 2'd0)) begin
       limit_ahead <= limit_ahead - 2'd1;
     end

@@ -88,7 +88,6 @@ module hje_top
   // ===========================================================================
   logic core_rst_n;
   logic apb_rst_n;
-  logic apb_core_up;
 
   hje_top_reset u_reset (
     .clk         (clk),
@@ -96,8 +95,7 @@ module hje_top
     .apb_pclk    (apb_pclk),
     .apb_presetn (apb_presetn),
     .core_rst_n  (core_rst_n),
-    .apb_rst_n   (apb_rst_n),
-    .apb_core_up (apb_core_up)
+    .apb_rst_n   (apb_rst_n)
   );
 
   // Assertions look at the design only once the pin reset and the internal
@@ -457,6 +455,8 @@ module hje_top
   logic [31:0] request_wdata;
   logic        core_busy;
   logic        core_done;
+  logic        reset_flag;
+  logic        reset_ack;
   logic [31:0] response_rdata;
   logic        response_error;
   logic [2:0]  irq_status;
@@ -467,7 +467,8 @@ module hje_top
   hje_top_apb u_apb (
     .apb_pclk       (apb_pclk),
     .apb_rst_n      (apb_rst_n),
-    .apb_core_up    (apb_core_up),
+    .reset_flag     (reset_flag),
+    .reset_ack      (reset_ack),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -497,6 +498,8 @@ module hje_top
     .request_wdata    (request_wdata),
     .core_busy        (core_busy),
     .core_done        (core_done),
+    .reset_flag       (reset_flag),
+    .reset_ack        (reset_ack),
     .response_rdata   (response_rdata),
     .response_error   (response_error),
     .enable           (enable),

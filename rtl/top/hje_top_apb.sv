@@ -6,7 +6,11 @@
 module hje_top_apb (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
-  input  logic        apb_core_up,
+
+  // Core reset seen from the APB side: a level held by the core from its
+  // reset until an acknowledge pulse of this side
+  input  logic        reset_flag,
+  output logic        reset_ack,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -47,6 +51,7 @@ module hje_top_apb (
   // ---------------------------------------------------------------------------
   logic       busy_sync;
   logic       done_sync;
+  logic       flag_sync;
   logic [2:0] irq_sync;
 
   hje_sync #(
@@ -65,6 +70,15 @@ module hje_top_apb (
     .rst_n (apb_rst_n),
     .d     (core_done),
     .q     (done_sync)
+  );
+
+  hje_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_flag_sync (
+    .clk   (apb_pclk),
+    .rst_n (apb_rst_n),
+    .d     (reset_flag),
+    .q     (flag_sync)
   );
 
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_irq_sync
@@ -98,12 +112,41 @@ module hje_top_apb (
   end
 
   // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+  // The core raises its reset flag in every core reset and holds it until it
+  // sees a rising edge of reset_ack after that reset, so this side sees every
+  // reset, however short. On the flag this side drops its request, ends the
+  // access with an error, and one cycle later sends a pulse of one apb_pclk
+  // cycle on reset_ack. It then waits three cycles, by which time the flag
+  // that the pulse cleared has reached flag_sync, and looks again. The core
+  // is down from the flag to the end of that wait: no request is raised and
+  // every access to a core register ends with an error.
+  logic       core_down;
+  logic [1:0] ack_wait;
+
+  assign core_down = flag_sync | reset_ack | (ack_wait != 2'd0);
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      reset_ack <= 1'b0;
+      ack_wait  <= 2'd0;
+    end else if (reset_ack) begin
+      reset_ack <= 1'b0;
+      ack_wait  <= 2'd3;
+    end else if (ack_wait != 2'd0) begin
+      ack_wait <= ack_wait - 2'd1;
+    end else if (flag_sync && !request) begin
+      reset_ack <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Access sequencer
   // ---------------------------------------------------------------------------
   // Each access takes at least one wait state because the outputs are
-  // registered. A request is raised only while the core shows neither busy
-  // nor done, and busy stays high from a core reset until the core has seen
-  // the request low.
+  // registered. A request is raised only while the core is up and shows
+  // neither busy nor done.
   state_t     state;
   logic [2:0] irq_enable;
   logic [1:0] resend_wait;
@@ -114,7 +157,7 @@ module hje_top_apb (
   // synchronizer has then seen the drop, and busy_sync and done_sync show the
   // core again, so held fields never change under a request the core still
   // sees high.
-  assign send = (state == IDLE) & apb_psel & apb_penable & ~local_reg & core_reg & apb_core_up
+  assign send = (state == IDLE) & apb_psel & apb_penable & ~local_reg & core_reg & ~core_down
               & ~busy_sync & ~done_sync & (resend_wait == 2'd0);
 
   always_ff @(posedge apb_pclk) begin
@@ -141,7 +184,7 @@ module hje_top_apb (
               if (apb_pwrite && word == IRQ_ENABLE) begin
                 irq_enable <= apb_pwdata[2:0];
               end
-            end else if (!core_reg || !apb_core_up) begin
+            end else if (!core_reg || core_down) begin
               apb_prdata  <= 32'd0;
               apb_pslverr <= 1'b1;
               apb_pready  <= 1'b1;
@@ -154,7 +197,7 @@ module hje_top_apb (
         end
 
         WAIT: begin
-          if (!apb_core_up) begin
+          if (core_down) begin
             request     <= 1'b0;
             resend_wait <= 2'd3;
             apb_prdata  <= 32'd0;

@@ -17,6 +17,8 @@ module hje_top_control
   input  logic [31:0]                   request_wdata,
   output logic                          core_busy,
   output logic                          core_done,
+  output logic                          reset_flag,
+  input  logic                          reset_ack,
   output logic [31:0]                   response_rdata,
   output logic                          response_error,
 
@@ -152,12 +154,41 @@ module hje_top_control
 
   assign status_part = addr[7:0];
 
+  // The reset flag is set in every reset of this unit and held until the APB
+  // side answers it with a pulse on reset_ack, so that side sees every core
+  // reset whatever its length. The acknowledge synchronizer and its edge
+  // register reset high, so only a pulse that starts after the reset counts.
+  logic ack_sync;
+  logic ack_seen;
+
+  hje_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_q),
+    .d     (reset_ack),
+    .q     (ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      reset_flag <= 1'b1;
+      ack_seen   <= 1'b1;
+    end else begin
+      ack_seen <= ack_sync;
+      if (ack_sync && !ack_seen) begin
+        reset_flag <= 1'b0;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Register file
   // ---------------------------------------------------------------------------
   logic [COUNTERS-1:0][31:0] count;
   logic                      axi_err;
   logic                      reload_ovf;
+  logic                      ovf_valid;
   logic                      ovf_overrun;
   logic                      fatal_irq;
   logic [SLICES-1:0]         fatal_seen;
@@ -214,7 +245,7 @@ module hje_top_control
                     | ({32{select.spill_base_hi}} & {24'd0, spill_base[39:32]})
                     | ({32{select.region_log2}}   & {27'd0, region_log2})
                     | ({32{select.irq_status}}    & {29'd0, irq_status})
-                    | ({32{select.ovf_info}}      & {reload_ovf, ovf_overrun, 19'd0, ovf_slice, ovf_bucket})
+                    | ({32{select.ovf_info}}      & {ovf_valid, ovf_overrun, 19'd0, ovf_slice, ovf_bucket})
                     | ({32{select.ovf_parts_lo}}  & ovf_parts[31:0])
                     | ({32{select.ovf_parts_hi}}  & ovf_parts[63:32])
                     | ({32{select.ovf_mask}}      & {24'd0, ovf_mask})
@@ -226,12 +257,15 @@ module hje_top_control
   // ---------------------------------------------------------------------------
   // Access sequencer
   // ---------------------------------------------------------------------------
-  // A request that is already high when the core leaves reset was cut by
-  // that reset. It is answered with an error and not executed, and the core
-  // takes requests again only after it has seen the line low. core_busy is
-  // cleared only in IDLE and DONE, so it is high in every other state and
-  // from reset until the line is seen low. core_busy and core_done are flops
-  // of their own because each feeds a synchronizer in the APB domain.
+  // After a reset the core takes no request until the APB side has answered
+  // the reset flag and the core has then seen the request line low, so a
+  // request raised before that side saw the reset never runs. The APB side
+  // ends such an access itself, and done is raised only in answer to a
+  // request that the core took. core_busy is cleared only in IDLE and DONE,
+  // so it is high in every other state and from reset until then. core_busy
+  // and core_done are flops of their own because each feeds a synchronizer
+  // in the APB domain. The response registers have no reset, so that an
+  // answer given just before a reset stays for the APB side to take.
   logic [2:0]        command_slice;
   logic [SLICES-1:0] clear_done;
   logic              clear_refused;
@@ -242,6 +276,7 @@ module hje_top_control
   logic              clear_start;
   logic              refused_now;
   logic [2:0]        clear_mask;
+  logic              overrun_clear;
 
   assign op            = wdata[9:8];
   assign region_ok     = (wdata[4:0] >= 5'd10) & (wdata[4:0] <= 5'd26);
@@ -270,8 +305,6 @@ module hje_top_control
       write          <= 1'b0;
       wdata          <= 32'd0;
       select         <= '0;
-      response_rdata <= 32'd0;
-      response_error <= 1'b0;
       enable         <= 1'b0;
       spill_base     <= '0;
       region_log2    <= 5'd20;
@@ -282,33 +315,36 @@ module hje_top_control
       clear_done     <= '0;
       clear_refused  <= 1'b0;
       clear_mask     <= 3'd0;
+      overrun_clear  <= 1'b0;
     end else begin
       command_valid <= '0;
       clear_mask    <= 3'd0;
+      overrun_clear <= 1'b0;
       case (state)
         IDLE: begin
           if (!request_sync) begin
-            core_busy <= 1'b0;
+            if (!reset_flag) begin
+              core_busy <= 1'b0;
+            end
           end else if (!core_busy) begin
             core_busy <= 1'b1;
             addr      <= request_addr;
             write     <= request_write;
             wdata     <= request_wdata;
             state     <= DECODE;
-          end else begin
-            response_rdata <= 32'd0;
-            response_error <= 1'b1;
-            core_done      <= 1'b1;
-            state          <= DONE;
           end
         end
 
-        // Write-1 mask of IRQ_STATUS, applied in EXECUTE
+        // Write-1 masks of IRQ_STATUS and OVF_INFO.OVERRUN, applied in
+        // EXECUTE
         DECODE: begin
           select <= decode;
           state  <= EXECUTE;
           if (write && decode.irq_status) begin
             clear_mask <= wdata[2:0];
+          end
+          if (write && decode.ovf_info) begin
+            overrun_clear <= wdata[30];
           end
         end
 
@@ -426,18 +462,26 @@ module hje_top_control
   // Interrupt status and the overflow report
   // ---------------------------------------------------------------------------
   // A new event wins over a write of 1 in the same cycle, so none is lost.
-  // The OVF registers keep the first report until RELOAD_OVF is cleared. A
-  // report that finds them held, or that loses to a lower slice in the same
-  // cycle, sets the overrun bit instead.
+  // The OVF registers keep the first report until a write of 1 to
+  // RELOAD_OVF clears VALID. A report that finds them held, or that loses to
+  // a lower slice in the same cycle, sets OVERRUN instead, which only a
+  // write of 1 to OVERRUN itself clears. RELOAD_OVF is 1 while VALID or
+  // OVERRUN is 1.
   logic [2:0]        ovf_source;
   logic              any_overflow;
   logic              several_overflows;
   logic              ovf_open;
+  logic              ovf_lost;
+  logic              valid_next;
+  logic              overrun_next;
   logic [SLICES-1:0] fatal_rise;
 
   assign any_overflow      = |overflow_valid;
   assign several_overflows = |(overflow_valid & (overflow_valid - SLICES'(1)));
-  assign ovf_open          = ~reload_ovf | clear_mask[1];
+  assign ovf_open          = ~ovf_valid | clear_mask[1];
+  assign ovf_lost          = any_overflow & (several_overflows | ~ovf_open);
+  assign valid_next        = any_overflow | (ovf_valid & ~clear_mask[1]);
+  assign overrun_next      = ovf_lost | (ovf_overrun & ~overrun_clear);
   assign fatal_rise        = fatal & ~fatal_seen;
 
   always_comb begin
@@ -453,6 +497,7 @@ module hje_top_control
     if (!rst_q) begin
       axi_err     <= 1'b0;
       reload_ovf  <= 1'b0;
+      ovf_valid   <= 1'b0;
       ovf_overrun <= 1'b0;
       fatal_irq   <= 1'b0;
       fatal_seen  <= '0;
@@ -462,8 +507,9 @@ module hje_top_control
       ovf_mask    <= 8'd0;
     end else begin
       axi_err     <= axi_error | (axi_err & ~clear_mask[0]);
-      reload_ovf  <= any_overflow | (reload_ovf & ~clear_mask[1]);
-      ovf_overrun <= ovf_open ? several_overflows : (ovf_overrun | any_overflow);
+      reload_ovf  <= valid_next | overrun_next;
+      ovf_valid   <= valid_next;
+      ovf_overrun <= overrun_next;
       fatal_irq   <= (|fatal_rise) | (fatal_irq & ~clear_mask[2]);
       fatal_seen  <= fatal;
       if (any_overflow && ovf_open) begin

@@ -13,8 +13,7 @@ module hje_top_reset (
   input  logic apb_presetn,
 
   output logic core_rst_n,
-  output logic apb_rst_n,
-  output logic apb_core_up
+  output logic apb_rst_n
 );
 
   logic core_sync_n;
@@ -45,17 +44,6 @@ module hje_top_reset (
     .rst_n (1'b1),
     .d     (apb_presetn),
     .q     (apb_rst_n)
-  );
-
-  // The core pin seen from the APB side, so that an access waiting for the
-  // core can end as soon as the core reset starts.
-  hje_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_core_up_sync (
-    .clk   (apb_pclk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (apb_core_up)
   );
 
 endmodule
