@@ -1500,9 +1500,18 @@ module hje_tb;
     expect_state(partition, ST_SPILLED, epoch, 20000);
   endtask
 
-  task automatic clear_reload_overflow();
+  // Software's clear once the kept report is handled. OVERRUN outlives the
+  // clear of RELOAD_OVF and keeps RELOAD_OVF at 1 until it is written
+  // itself.
+  task automatic clear_reload_overflow(input bit overrun = 1'b0);
     reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF));
-    u_apb.check(REG_OVF_INFO, 32'd0, 32'hC000_0000);
+    u_apb.check(REG_OVF_INFO, 32'(overrun) << OVF_OVERRUN, 32'hC000_0000);
+    if (overrun) begin
+      u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF), 32'(1 << IRQ_RELOAD_OVF));
+      reg_write(REG_OVF_INFO, 32'(1 << OVF_OVERRUN));
+      u_apb.check(REG_OVF_INFO, 32'd0, 32'hC000_0000);
+      u_apb.check(REG_IRQ_STATUS, 32'd0, 32'(1 << IRQ_RELOAD_OVF));
+    end
   endtask
 
   task automatic check_irq_line(input bit level);
@@ -1510,6 +1519,133 @@ module hje_tb;
     if (apb_irq !== level) begin
       fail($sformatf("apb_irq is %0d, expected %0d", apb_irq, level));
     end
+  endtask
+
+  // A report that is not kept while RELOAD_OVF waits for software. In
+  // slice 3, A's reload overflows on the eight builds of X in bucket B1 and
+  // its report is kept. In slice 6, P holds nine builds of one key in B2
+  // and ten stored probes. Its reload fills B2 in pass 1, and after the
+  // purge of that pass eight builds of Q fill B2 again, so the first tuple
+  // of pass 2 finds B2 full of Q. That report finds VALID set and only sets
+  // OVERRUN, and P waits in RELOADING for an eviction in its slice.
+  // Software handles A's report first, then finds OVERRUN still set and
+  // evicts Q. Reads 300 to 320 cycles late leave pass 2 waiting long
+  // enough for the builds of Q to land after the purge.
+  task automatic overrun_beside_later_pass();
+    int          a;
+    int          x;
+    int          p;
+    int          q;
+    int          bucket_a;
+    int          bucket_p;
+    int          x_slots [8];
+    int          state;
+    int          epoch;
+    int          last;
+    longint      start;
+    logic [31:0] info;
+    logic [63:0] key;
+    logic [63:0] keys [$];
+    tuple_t      in_order [$];
+    tuple_t      stored [$];
+    int          counts [$];
+
+    reg_write(REG_IRQ_ENABLE, 32'(1 << IRQ_RELOAD_OVF));
+    a = 3 + SLICES * 27;
+    x = 3 + SLICES * 28;
+    p = 6 + SLICES * 29;
+    q = 6 + SLICES * 30;
+
+    // A's report is kept
+    bucket_a = empty_bucket(3, 40);
+    in_order.push_back(new_build(a, bucket_a));
+    send_in_lane(1'b1, in_order, 2);
+    u_driver.wait_sent();
+    evict(a);
+    leave_table(a);
+    in_order.delete();
+    for (int j = 0; j < SLOTS; j++) begin
+      x_slots[j] = x;
+      in_order.push_back(new_build(x, bucket_a));
+    end
+    send_in_lane(1'b1, in_order, 2);
+    u_driver.wait_sent();
+    reload_overflows(a, 1);
+    check_overflow(3, bucket_a, x_slots);
+    check_irq_line(1'b1);
+
+    // P spills with ten probes stored
+    bucket_p = empty_bucket(6, 60);
+    spill_by_key(p, bucket_p, 1, key);
+    leave_table(p);
+    keys.push_back(key);
+    send_probes_of_keys(keys, 10, stored);
+    settle();
+    count_builds(stored, counts);
+
+    // Builds of Q refill B2 between the purge of pass 1 and pass 2
+    u_memory.read_latency_min = 300;
+    u_memory.read_latency_max = 320;
+    command_accepted(OP_RELOAD, p);
+    start = cycle;
+    last = ST_RELOADING;
+    forever begin
+      part_state(p, state, epoch);
+      if ((last == ST_PURGING && state == ST_RELOADING) || state == ST_SPILLED || cycle - start > 20000) begin
+        break;
+      end
+      last = state;
+    end
+    if (state != ST_RELOADING) begin
+      fail($sformatf("partition %0d not seen RELOADING after the purge of pass 1, state %0d", p, state));
+    end
+    in_order.delete();
+    for (int j = 0; j < SLOTS; j++) begin
+      in_order.push_back(new_build(q, bucket_p));
+    end
+    send_in_lane(1'b1, in_order, 0);
+    u_driver.wait_sent();
+    start = cycle;
+    do begin
+      reg_read(REG_OVF_INFO, info);
+    end while (!info[OVF_OVERRUN] && cycle - start < 20000);
+    if (!info[OVF_OVERRUN]) begin
+      fail($sformatf("pass 2 of partition %0d set no OVERRUN, OVF_INFO 0x%08h", p, info));
+    end
+    check_overflow(3, bucket_a, x_slots, 1'b1);
+    expect_state(p, ST_RELOADING, 1, 0);
+    u_memory.read_latency_min = 6;
+    u_memory.read_latency_max = 30;
+
+    // Software handles A's report and clears RELOAD_OVF. OVERRUN remains.
+    evict(x);
+    leave_table(x);
+    reg_write(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF));
+    reload(a);
+    enter_table(a);
+    u_apb.check(REG_OVF_INFO, 32'(1 << OVF_OVERRUN), 32'hC000_0000);
+    u_apb.check(REG_IRQ_STATUS, 32'(1 << IRQ_RELOAD_OVF), '1);
+    check_irq_line(1'b1);
+
+    // Then OVERRUN: its clear, PART_STATE, and the eviction of Q
+    reg_read(REG_OVF_INFO, info);
+    if (info[OVF_OVERRUN]) begin
+      reg_write(REG_OVF_INFO, 32'(1 << OVF_OVERRUN));
+      u_apb.check(REG_OVF_INFO, 32'd0, 32'hC000_0000);
+      u_apb.check(REG_IRQ_STATUS, 32'd0, '1);
+      check_irq_line(1'b0);
+      part_state(p, state, epoch);
+      if (state == ST_RELOADING) begin
+        evict(q);
+        leave_table(q);
+      end
+    end
+    wait_not_busy(40000);
+    expect_state(p, ST_SPILLED, 1, 0);
+    settle();
+    check_probe_results(stored, counts, "overrun beside a later pass");
+    check_irq_clear(IRQ_RELOAD_OVF, "the reload of P ended");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
   endtask
 
   task automatic run_overflow();
@@ -1639,7 +1775,8 @@ module hje_tb;
     drain(5000);
 
     // Review case R3-4: two reloads overflow one after the other. The
-    // first report is kept with OVERRUN set, and the second partition
+    // first report is kept with OVERRUN set. OVERRUN stays after the clear
+    // of RELOAD_OVF until it is cleared itself, and the second partition
     // reports anew when it is sent RELOAD again.
     for (int k = 0; k < 2; k++) begin
       pair[k] = k + 1;
@@ -1664,7 +1801,8 @@ module hje_tb;
       wait_state(pair[k], ST_SPILLED, 20000);
     end
     check_overflow(1, pair_bucket[0], pair_slots[0], 1'b1);
-    clear_reload_overflow();
+    clear_reload_overflow(1'b1);
+    expect_state(pair[1], ST_SPILLED, 1, 0);
     reload_overflows(pair[1], 1);
     check_overflow(2, pair_bucket[1], pair_slots[1]);
     clear_reload_overflow();
@@ -1713,11 +1851,14 @@ module hje_tb;
     for (int s = 0; s < SLICES; s++) begin
       expect_state(s + SLICES * 24, ST_SPILLED, 1, 0);
     end
-    clear_reload_overflow();
+    clear_reload_overflow(1'b1);
     reload_group(partitions);
     send_probes_of_all(partitions);
     drain(5000, 200);
     check_counters();
+
+    overrun_beside_later_pass();
+    drain(5000, 200);
   endtask
 
   // ===========================================================================
@@ -2332,6 +2473,8 @@ module hje_tb;
   // its region.
   localparam int REGION_SLICES [4] = '{0, 3, 5, 6};
 
+  localparam int PULSE_EDGES [6] = '{8, 9, 12, 17, 27, 35};
+
   // A slice stopped early by FATAL would hold the port for ever
   task automatic wait_sent_within(input int timeout_cycles);
     longint start;
@@ -2423,6 +2566,269 @@ module hje_tb;
       end
       check_stream_tuples(stream, capacity, region_log2, parts[i], sent[i]);
     end
+  endtask
+
+  // A core register read, repeated while accesses right after a reset
+  // still end with PSLVERR
+  task automatic read_after_reset(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      u_apb.access(1'b0, address, '0, data, error, aborted);
+      if (!error && !aborted) begin
+        return;
+      end
+    end
+    fail($sformatf("read of 0x%03h refused 50 times after reset", address));
+  endtask
+
+  // A pulse of rst_n that falls between two clk edges and is held low over
+  // the given count of edges
+  real rst_fall_time = 0.0;
+
+  task automatic pulse_rst_n(input int edges);
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_fall_time = $realtime;
+    drive_rst_n(1'b0);
+    u_driver.flush();
+    repeat (edges) begin
+      @(posedge clk);
+    end
+    #(clk_period_ns * 0.6);
+    drive_rst_n(1'b1);
+    forget_builds();
+    u_memory.spill_base = '0;
+    u_memory.region_log2 = REGION_LOG2_RESET;
+  endtask
+
+  // A read of PART_STATE[p] and, right behind it, a write of CMD (EVICT p)
+  // or of CTRL = 1. The pulse falls offset_ns after the edge that ends the
+  // read, so in the first two cycles of the write, before its request is
+  // raised. The write must end with PSLVERR and must not run after the
+  // reset. A pulse that falls later can meet an answer already given.
+  task automatic pulse_cuts_write(input bit evict_command, input int partition, input real offset_ns,
+                                  input int edges, output bit waiting, output bit no_error, output string ran);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          read_error;
+    bit          read_aborted;
+    bit          error;
+    bit          aborted;
+    int          ticket;
+    real         start;
+
+    address = evict_command ? REG_CMD : REG_CTRL;
+    value = evict_command ? {22'd0, 2'(OP_EVICT), 8'(partition)} : 32'd1;
+    write_after_reset(REG_CTRL, 32'd1);
+    ticket = u_apb.issued + 2;
+    fork
+      u_apb.access(1'b0, REG_PART_STATE + 12'(4 * partition), '0, data, read_error, read_aborted);
+      begin
+        wait (u_apb.issued == ticket - 1);
+        u_apb.access(1'b1, address, value, unused, error, aborted);
+      end
+      begin
+        wait (u_apb.completed == ticket - 1);
+        start = $realtime;
+        #(offset_ns);
+        pulse_rst_n(edges);
+      end
+    join
+    waiting = rst_fall_time - start > u_apb.drive_delay_ns && rst_fall_time - start < 2.0 * apb_period_ns;
+    no_error = waiting && (!error || aborted);
+
+    ran = "";
+    if (evict_command) begin
+      read_after_reset(REG_PART_STATE + 12'(4 * partition), data);
+      if (data[5:0] != 6'd0) begin
+        ran = $sformatf("partition %0d in state %0d with epoch %0d", partition, data[2:0], data[5:4]);
+      end
+    end else begin
+      read_after_reset(REG_CTRL, data);
+      if (data != 32'd0) begin
+        ran = $sformatf("CTRL reads 0x%08h", data);
+      end
+    end
+  endtask
+
+  // A read that the core may have answered is cut by rst_n, held for 80
+  // edges. It must give the answer, the reset value, or PSLVERR.
+  task automatic pulse_cuts_read(input logic [11:0] address, input real offset_ns, output bit answered,
+                                 output logic [31:0] data);
+    bit error;
+    bit aborted;
+
+    write_after_reset(REG_REGION_LOG2, 32'd16);
+    u_apb.check(REG_REGION_LOG2, 32'd16, '1);
+    u_apb.check(REG_STATUS, 32'(1 << STATUS_STREAMS_EMPTY), '1);
+    fork
+      u_apb.access(1'b0, address, '0, data, error, aborted);
+      begin
+        @(posedge apb_pclk iff apb_penable);
+        #(offset_ns);
+        pulse_rst_n(80);
+      end
+    join
+    answered = !error && !aborted;
+  endtask
+
+  // Pulses of rst_n swept in phase against apb_pclk and in length. The
+  // failures of each sweep are counted and reported once, with the first.
+  task automatic pulse_sweeps(input int partition);
+    bit          evict_command;
+    bit          waiting;
+    bit          no_error;
+    bit          answered;
+    string       ran;
+    string       what;
+    string       first_no_error;
+    string       first_ran;
+    string       first_wrong;
+    int          writes;
+    int          waited;
+    int          no_errors;
+    int          runs;
+    int          reads;
+    int          answers;
+    int          wrong;
+    real         step;
+    logic [11:0] address;
+    logic [31:0] data;
+
+    // Writes cut before their request
+    writes = 0;
+    waited = 0;
+    no_errors = 0;
+    runs = 0;
+    foreach (PULSE_EDGES[k]) begin
+      step = (k == 0) ? 1.0 : 2.5;
+      for (real offset = 0.2; offset < 18.0; offset += step) begin
+        evict_command = (writes % 2 == 0);
+        what = $sformatf("%s with rst_n low over %0d edges from %0.1f ns after the read",
+                         evict_command ? "EVICT" : "CTRL write", PULSE_EDGES[k], offset);
+        pulse_cuts_write(evict_command, partition, offset, PULSE_EDGES[k], waiting, no_error, ran);
+        writes++;
+        waited += waiting;
+        if (no_error) begin
+          if (no_errors == 0) begin
+            first_no_error = what;
+          end
+          no_errors++;
+        end
+        if (ran != "") begin
+          if (runs == 0) begin
+            first_ran = $sformatf("%s: %s", what, ran);
+          end
+          runs++;
+        end
+      end
+    end
+    $display("rst_n pulses into %0d writes, %0d of them waiting: %0d without PSLVERR, %0d ran after the reset",
+             writes, waited, no_errors, runs);
+    if (no_errors != 0) begin
+      fail($sformatf("%0d of %0d writes cut by rst_n ended without PSLVERR, the first %s", no_errors, waited,
+                     first_no_error));
+    end
+    if (runs != 0) begin
+      fail($sformatf("%0d of %0d writes cut by rst_n ran after the reset, the first %s", runs, writes, first_ran));
+    end
+
+    // Reads cut around their answer
+    reads = 0;
+    answers = 0;
+    wrong = 0;
+    for (real offset = 2.0; offset < 32.0; offset += 2.0) begin
+      for (int k = 0; k < 2; k++) begin
+        address = (k == 0) ? REG_REGION_LOG2 : REG_STATUS;
+        pulse_cuts_read(address, offset, answered, data);
+        reads++;
+        answers += answered;
+        if (answered && ((k == 0 && data != 32'd16 && data != 32'(REGION_LOG2_RESET))
+                         || (k == 1 && data != 32'(1 << STATUS_STREAMS_EMPTY)))) begin
+          if (wrong == 0) begin
+            first_wrong = $sformatf("0x%03h returned 0x%08h with rst_n falling %0.1f ns into its access",
+                                    address, data, offset);
+          end
+          wrong++;
+        end
+      end
+    end
+    $display("rst_n pulses into %0d reads: %0d answered without PSLVERR, %0d of them wrong", reads, answers, wrong);
+    if (wrong != 0) begin
+      fail($sformatf("%0d of %0d reads cut by rst_n ended without PSLVERR and with a wrong value, the first %s",
+                     wrong, reads, first_wrong));
+    end
+  endtask
+
+  // Commands in a slice that has set FATAL. P, Q and R of slice 2 have two
+  // builds each, P and R are evicted, and 64 probes fill P's probe stream
+  // to the end of its region at REGION_LOG2 10. The eviction of Q must
+  // still end, because its build stream has room, and the RELOAD of R must
+  // be answered, accepted or refused. A RELOAD left without an answer is
+  // ended by rst_n, so that the run goes on.
+  task automatic commands_after_fatal();
+    int          slice;
+    int          p;
+    int          q;
+    int          r;
+    int          ticket;
+    bit          refused;
+    bit          aborted;
+    bit          answered;
+    logic [31:0] unused;
+    tuple_t      builds [$];
+
+    slice = 2;
+    p = slice + SLICES * 11;
+    q = slice + SLICES * 12;
+    r = slice + SLICES * 13;
+    core_reset();
+    configure_spill(40'h00_0030_0000, 10);
+    enable_engine();
+    repeat (2) begin
+      builds.push_back(new_build_in(p));
+      builds.push_back(new_build_in(q));
+      builds.push_back(new_build_in(r));
+    end
+    send(1'b1, builds, 1'b1);
+    u_driver.wait_sent();
+    command_accepted(OP_EVICT, p);
+    command_accepted(OP_EVICT, r);
+    u_scoreboard.expect_results(p, 1'b0);
+    u_scoreboard.expect_results(r, 1'b0);
+    wait_state(p, ST_SPILLED, 20000);
+    wait_state(r, ST_SPILLED, 20000);
+    send_unmatched(p, 64);
+    wait_sent_within(2000);
+    wait_status(8 + slice, 1'b1, 20000);
+
+    command_accepted(OP_EVICT, q);
+    u_scoreboard.expect_results(q, 1'b0);
+    wait_state(q, ST_SPILLED, 20000);
+    ticket = u_apb.issued + 1;
+    answered = 1'b1;
+    fork
+      u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_RELOAD), 8'(r)}, unused, refused, aborted);
+      begin
+        for (int wait_cycles = 0; wait_cycles < 3000 && u_apb.completed < ticket; wait_cycles++) begin
+          @(posedge apb_pclk);
+        end
+        if (u_apb.completed < ticket) begin
+          fail("RELOAD in a slice with FATAL set got no answer in 3000 apb_pclk cycles");
+          answered = 1'b0;
+          core_reset();
+        end
+      end
+    join
+    if (answered) begin
+      u_apb.check(REG_STATUS, 32'(1 << (8 + slice)), 32'h0000_FF00);
+    end
+    core_reset();
+    write_after_reset(REG_IRQ_STATUS, 32'd0);
+    u_apb.check(REG_STATUS, 32'd0, 32'h0000_FF00);
   endtask
 
   task automatic run_resets();
@@ -2604,6 +3010,9 @@ module hje_tb;
     u_apb.idle(20);
     expect_state(evicting, ST_RESIDENT, 0, 0);
 
+    // Short pulses of rst_n into accesses that wait or have their answer
+    pulse_sweeps(evicting);
+
     // A stream that reaches the end of its region stops its slice with
     // STATUS.FATAL until rst_n
     fatal_part = 4 + SLICES * 10;
@@ -2634,6 +3043,8 @@ module hje_tb;
     send(1'b1, builds, 1'b1);
     send_probes_of_all(partitions);
     drain(5000, 200);
+
+    commands_after_fatal();
 
     // The end of a region at REGION_LOG2 11 to 14, one base below a 4 GiB
     // boundary that the regions cross

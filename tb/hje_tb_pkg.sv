@@ -39,6 +39,9 @@ package hje_tb_pkg;
   localparam int IRQ_RELOAD_OVF = 1;
   localparam int IRQ_FATAL      = 2;
 
+  localparam int OVF_OVERRUN = 30;
+  localparam int OVF_VALID   = 31;
+
   localparam int OP_NONE   = 0;
   localparam int OP_EVICT  = 1;
   localparam int OP_RELOAD = 2;
