@@ -54,7 +54,8 @@ Port               Dir    Width  Description
                                  every kept lane is a probe tuple
 =================  =====  =====  ==============================================
 
-A beat with ``in_keep`` equal to zero is accepted and discarded.
+``in_valid`` may fall, and the beat may change, before it is accepted. A
+beat with ``in_keep`` equal to zero is accepted and discarded.
 
 2.3 Result port
 ~~~~~~~~~~~~~~~
@@ -69,8 +70,9 @@ Port               Dir    Width  Description
                                  result. Never zero while ``res_valid`` is high
 =================  =====  =====  ==============================================
 
-``res_data`` and ``res_keep`` are held while ``res_valid`` is high and
-``res_ready`` is low. Kept lanes need not be contiguous.
+``res_valid`` stays high until the beat is taken, and ``res_data`` and
+``res_keep`` are held while ``res_valid`` is high and ``res_ready`` is low.
+Kept lanes need not be contiguous.
 
 2.4 AXI4 master
 ~~~~~~~~~~~~~~~
@@ -223,7 +225,8 @@ never reloaded give no result.
 ~~~~~~~~~~~~~~~~~~~~
 
 The following figures hold with ``res_ready`` high, no residency change and
-keys spread evenly over the slices.
+keys spread evenly, each key's slice random and equally likely, in every
+lane.
 
 =====================================  ==============================================
 Figure                                 Value
@@ -355,7 +358,10 @@ becomes PURGING. The slice removes exactly the tuples that this reload
 inserted, and the state returns to SPILLED with the epoch unchanged. The
 build stream in memory is still complete and no probe has been matched. A
 reload overflow sets IRQ_STATUS.RELOAD_OVF and fills the OVF registers with
-the full bucket and the partitions of the tuples in it.
+the bucket and the partitions of the tuples in it, as the slice reads the
+bucket after the overflow. That read includes the tuples that the failed
+reload inserted, and a slot that an eviction emptied in between reads 0 in
+OVF_MASK.
 
 If a tuple of the first pass finds its bucket full of tuples of its own
 partition, the reload goes on in passes. The first pass ends at that tuple.
@@ -401,12 +407,14 @@ Every tuple inserted in one pass  RESIDENT, epoch + 1     None         Nothing
 Reload in passes                  SPILLED, epoch          None         Send RELOAD again for the probes that
                                   unchanged                            arrived during the reload. Only a reload
                                                                        of one pass makes the partition RESIDENT
-A tuple of the first pass finds   SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in the
-its bucket full, with a tuple of  unchanged                            OVF registers, then send RELOAD again
-another partition in it
-First tuple of a later pass       RELOADING               RELOAD_OVF   Evict one of the partitions named in the
-finds its bucket full                                                  OVF registers. RELOAD is refused, and the
-                                                                       reload goes on when the eviction ends
+A tuple of the first pass finds   SPILLED, epoch          RELOAD_OVF   Evict one of the partitions named in a slot
+its bucket full, with a tuple of  unchanged                            whose OVF_MASK bit is 1, then send RELOAD
+another partition in it                                                again. Send RELOAD again at once when no
+                                                                       such slot names another partition
+First tuple of a later pass       RELOADING               RELOAD_OVF   Evict one of the partitions named in a slot
+finds its bucket full                                                  whose OVF_MASK bit is 1. RELOAD is refused,
+                                                                       and the reload goes on when the eviction
+                                                                       ends
 Read error                        SPILLED, epoch          AXI_ERR      As for every AXI error (section 5.5)
                                   unchanged
 ================================  ======================  ===========  ===========================================
@@ -425,7 +433,7 @@ retried.
 
 Each partition has two streams in memory, kind 0 for builds and kind 1 for
 probes. Stream (p, kind) occupies the region that starts at
-SPILL_BASE + ((2p + kind) << REGION_LOG2), and holds up to
+SPILL_BASE + ((2p + kind) << REGION_LOG2), taken modulo 2^40, and holds up to
 2^(REGION_LOG2 - 4) tuples. Tuple n of the stream, counted from the stream's
 start after it was last emptied, is at byte offset 16n of its region, as the
 128-bit tuple format of section 3.1 in little-endian byte order. Slot k of a
@@ -490,9 +498,12 @@ Offset   Name              Access  Domain  Fields
 0x01C    IRQ_STATUS        RW1C    core    [0] AXI_ERR, [1] RELOAD_OVF, [2] FATAL
 0x020    IRQ_ENABLE        RW      APB     [2:0] one enable per IRQ_STATUS bit
 0x024    OVF_INFO          RO      core    [31] VALID, [30] OVERRUN (W1C), [10:8] SLICE, [7:0] BUCKET
-0x028    OVF_PARTS_LO      RO      core    Partition of slot n in bits [8n+7:8n], n = 0 to 3
-0x02C    OVF_PARTS_HI      RO      core    Partition of slot n in bits [8n-25:8n-32], n = 4 to 7
-0x030    OVF_MASK          RO      core    [7:0] slot n of the bucket holds a tuple
+0x028    OVF_PARTS_LO      RO      core    Partition of slot n in bits [8n+7:8n], n = 0 to 3, for
+                                           slots whose OVF_MASK bit is 1
+0x02C    OVF_PARTS_HI      RO      core    Partition of slot n in bits [8n-25:8n-32], n = 4 to 7, for
+                                           slots whose OVF_MASK bit is 1
+0x030    OVF_MASK          RO      core    [7:0] slot n of the bucket holds a tuple, as read after
+                                           the overflow
 0x040    CNT_PROBES        RO      core    [31:0] probe tuples accepted, wraps
 0x044    CNT_BUILDS        RO      core    [31:0] build tuples accepted, wraps
 0x048    CNT_RESULTS       RO      core    [31:0] results delivered, wraps
