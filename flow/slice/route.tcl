@@ -40,6 +40,12 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# The hold repair buffers port paths whose budgets are tight, and left the
+# output wr_w_data[15] 0.4 ps short after detailed routing. A second setup
+# pass wins that back by sizing and takes out no buffer, so the hold
+# repair's buffers stay.
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/groute_repaired.congestion.rpt

@@ -47,6 +47,14 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $route_setup_margin
+
+# With scan_en free, the 4 ns shift budgets of the scan ports make every SE
+# and SI path miss setup by microseconds at the functional period. A hold
+# repair that ends with a miss then wins setup back against those paths and
+# downsizes functional logic (groute_repaired fell from -71 to -244 ps).
+# Sign-off holds scan_en constant in both modes, so no change of it is ever
+# timed, and it times the scan inputs in the shift mode alone.
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
