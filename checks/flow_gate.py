@@ -8,9 +8,15 @@
 Each REPORT is the figure list that a layout stage writes (reports/STAGE.gate):
 one name and value a line, ended by the line "end". A stage fails on any
 count above zero and on negative slack. The pending list may cover a level's
-negative slack (row LEVEL:slack) and its router violations (row
-LEVEL:routing), and nothing else. The routed stages (route, final, eco) must
+router violations (row LEVEL:routing) and some of its negative slack (row
+LEVEL:slack), and nothing else. The routed stages (route, final, eco) must
 also give their unrouted nets and router violations.
+
+A slack row covers only the kinds and corners that its reason names, in the
+phrases "SS setup -14.7 ps ... (TNS -1.12 ns)" and "FF hold -3.0 ps". At the
+finished stages (final, eco) a figure may read at most 15 ps (worst slack)
+or 0.5 ns (total) below the row's own. A slack row with no such phrase, or a
+setup phrase without its TNS, fails every report of its level.
 """
 
 import argparse
@@ -33,6 +39,22 @@ SLACKS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps")
 
 # Figures that a pending row can cover, by the check named in the row
 PENDING_CHECKS = {"drc_violations": "routing"}
+
+# Slack rows
+# A row's figures are sign-off's, while the flow times both corners in one
+# session on its own extraction. The flow has read up to 10.1 ps below
+# sign-off (slice setup at SS, slice_final_4) and 7.7 ps below it (top hold,
+# x33), so a worst slack may read 15 ps below the row's figure and a total
+# 0.5 ns below it.
+WNS_MARGIN_PS = 15.0
+TNS_MARGIN_PS = 500.0
+
+# The top's ECO repairs setup after the route stage (x28: -36.2 ps there and
+# -6.6 ps after the ECO), so a row's figures bound the finished stages alone.
+# Earlier stages are held to the row's kinds and corners.
+FINISHED_STAGES = ("final", "eco")
+SLACK_PHRASE = re.compile(r"\b(SS|TT|FF) (setup|hold) ([-+]?\d[\d,]*(?:\.\d+)?) ps\b")
+TOTAL_PHRASE = re.compile(r"[^;()]*?\(TNS (-\d[\d,]*(?:\.\d+)?) (ps|ns)\)")
 
 
 def read_report(path):
@@ -59,19 +81,51 @@ def read_report(path):
     return figures
 
 
-def pending_row(path, level, check):
-    """Whether the pending list has a row LEVEL:CHECK for the level."""
+def pending_rows(path, level, check):
+    """Rows LEVEL:CHECK and LEVEL:CHECK:ITEM of the level, with place and reason."""
+    rows = []
     if not os.path.exists(path):
-        return False
+        return rows
     with open(path, encoding="utf-8") as handle:
-        for line in handle:
-            words = line.split()
+        for number, line in enumerate(handle, 1):
+            words = line.split(maxsplit=1)
             if not words or words[0].startswith("#"):
                 continue
             parts = words[0].split(":")
             if len(parts) >= 2 and parts[1] == check and fnmatch.fnmatchcase(level, parts[0]):
-                return True
-    return False
+                reason = words[1].strip() if len(words) > 1 else ""
+                rows.append((f"{path}:{number}", words[0], reason))
+    return rows
+
+
+def read_number(text):
+    return float(text.replace(",", ""))
+
+
+def slack_waivers(rows):
+    """Pending figures by kind and corner, read from the rows' reasons."""
+    waivers = {}
+    for place, key, reason in rows:
+        found = 0
+        for phrase in SLACK_PHRASE.finditer(reason):
+            corner, kind, text = phrase.groups()
+            worst = read_number(text)
+            if worst >= 0:
+                continue
+            total = None
+            if kind == "setup":
+                match = TOTAL_PHRASE.match(reason, phrase.end())
+                if not match:
+                    raise ValueError(f"{place}: {key}: '{phrase.group(0)}' has no '(TNS ... ns)' after it")
+                total = read_number(match.group(1)) * (1000.0 if match.group(2) == "ns" else 1.0)
+            if (kind, corner) in waivers:
+                raise ValueError(f"{place}: {key}: {corner} {kind} is given twice")
+            waivers[(kind, corner)] = (worst, total, key)
+            found += 1
+        if not found:
+            raise ValueError(f"{place}: {key}: no phrase such as 'SS setup -14.7 ps ... (TNS -1.12 ns)' "
+                             f"or 'FF hold -3.0 ps' in its reason")
+    return waivers
 
 
 def judge(path, pending):
@@ -95,7 +149,7 @@ def judge(path, pending):
         if int(figures[name]) == 0:
             continue
         check = PENDING_CHECKS.get(name)
-        if check and pending_row(pending, level, check):
+        if check and pending_rows(pending, level, check):
             print(f"note: {level} {stage}: {name} {figures[name]} is pending")
         elif check:
             failures.append(f"{level} {stage}: {name} {figures[name]}, and {pending} has no row {level}:{check}")
@@ -105,7 +159,9 @@ def judge(path, pending):
     corners = sorted({name.rsplit("_", 1)[1] for name in figures if name.startswith(SLACKS)})
     if not corners:
         raise ValueError(f"{path}: no slack of any corner")
-    slack_pending = pending_row(pending, level, "slack")
+    rows = pending_rows(pending, level, "slack")
+    waivers = slack_waivers(rows)
+    label = f"{level} {stage}"
     for corner in corners:
         for kind in SLACKS:
             name = f"{kind}_{corner}"
@@ -115,10 +171,30 @@ def judge(path, pending):
                 value = float(figures[name])
             except ValueError:
                 raise ValueError(f"{path}: {name} is not a number: {figures[name]}") from None
-            if value < 0 and not slack_pending:
-                failures.append(f"{level} {stage}: {name} {value:.1f} ps, and {pending} has no row {level}:slack")
-            elif value < 0:
-                print(f"note: {level} {stage}: {name} {value:.1f} ps is pending")
+            if value >= 0:
+                continue
+
+            family = kind.split("_")[0]
+            if not rows:
+                failures.append(f"{label}: {name} {value:.1f} ps, and {pending} has no row {level}:slack")
+                continue
+            if (family, corner) not in waivers:
+                failures.append(f"{label}: {name} {value:.1f} ps, and no row {level}:slack "
+                                f"names {corner} {family}")
+                continue
+
+            worst, total, key = waivers[(family, corner)]
+            if stage not in FINISHED_STAGES:
+                print(f"note: {label}: {name} {value:.1f} ps is pending ({key}, "
+                      f"any size before the last stage)")
+                continue
+            listed, margin = (total, TNS_MARGIN_PS) if kind == "setup_tns_ps" else (worst, WNS_MARGIN_PS)
+            if value < listed - margin:
+                failures.append(f"{label}: {name} {value:.1f} ps, worse than the {listed:.1f} ps of {key} "
+                                f"by more than {margin:.0f} ps")
+            else:
+                print(f"note: {label}: {name} {value:.1f} ps is pending ({key} {listed:.1f} ps, "
+                      f"bound {listed - margin:.1f} ps)")
     return f"{level} {stage}", failures
 
 

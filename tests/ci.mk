@@ -21,7 +21,7 @@ test:
 	$(MAKE) --no-print-directory test-early
 	$(MAKE) --no-print-directory test-checks
 	@echo "make test passed: sources and models (generated files, model tests, lock, check self-tests);" \
-	  "function of both levels (lock, design, bench, mutants); flow of both levels through the ECO and fill" \
+	  "function of both levels (lock, design, bench, coverage, mutants); flow of both levels through the ECO and fill" \
 	  "(bumps, flow gate, equivalence); early constraint checks of both levels; floorplan, pin order and SLVT checks"
 
 # ============================================================================
@@ -34,16 +34,16 @@ test-quick:
 	$(MAKE) --no-print-directory checks-selftest
 
 # ============================================================================
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ============================================================================
 test-function: test-function-slice test-function-top
 
 test-function-slice:
-	$(CI_SIGNOFF) signoff/hje_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	$(CI_SIGNOFF) signoff/hje_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(CI_OUT)/hje_slice.function
 
 test-function-top: test-function-slice
-	$(CI_SIGNOFF) signoff/hje_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) \
+	$(CI_SIGNOFF) signoff/hje_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(CI_OUT)/hje_top.function
 
 # ============================================================================

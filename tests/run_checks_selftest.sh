@@ -115,6 +115,24 @@ expect "flow_gate, router violations pending" pass "drc_violations 3 is pending"
   "$python" checks/flow_gate.py --pending $gate/pending_routing $gate/route_drc.gate
 expect "flow_gate, routing row covers no slack" fail "setup_wns_ps_SS -4.2 ps" \
   "$python" checks/flow_gate.py --pending $gate/pending_routing $gate/route_negative_slack.gate
+expect "flow_gate, slack row without a figure" fail "no phrase such as" \
+  "$python" checks/flow_gate.py --pending $gate/pending_slack_unread $gate/route_good.gate
+expect "flow_gate, setup row without its TNS" fail "has no '(TNS ... ns)'" \
+  "$python" checks/flow_gate.py --pending $gate/pending_slack_no_total $gate/route_negative_slack.gate
+expect "flow_gate, top final within its row" pass "bound -29.7 ps" \
+  "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_within.gate
+expect "flow_gate, top final far below its row" fail "setup_wns_ps_SS -150.0 ps, worse than" \
+  "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_over.gate
+expect "flow_gate, hold at a corner that no row names" fail "names FF hold" \
+  "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_over.gate
+expect "flow_gate, top final with its TNS below the row" fail "setup_tns_ps_SS -1750.0 ps" \
+  "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_total_over.gate
+expect "flow_gate, top route stage before the ECO" pass "any size before the last stage" \
+  "$python" checks/flow_gate.py --pending $gate/pending_top $gate/route_top_negative_slack.gate
+expect "flow_gate, slack rows of signoff/pending read" pass "PASS" \
+  "$python" checks/flow_gate.py --pending signoff/pending $gate/final_top_met.gate $gate/route_good.gate
+expect "flow_gate, signoff/pending against setup -150 ps" fail "setup_wns_ps_SS -150.0 ps" \
+  "$python" checks/flow_gate.py --pending signoff/pending $gate/final_top_over.gate
 expect "flow_gate, routed stage without unrouted nets" fail "no unrouted_nets" \
   "$python" checks/flow_gate.py --pending $gate/pending_other_level $gate/route_no_unrouted.gate
 expect "flow_gate, report cut short" fail "no 'end' line" \
