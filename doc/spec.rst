@@ -456,10 +456,19 @@ below, with which the model passes (Interface Specification, section 7.3).
 - The core's request synchronizer resets high, and the core takes a request
   only after it has seen it low once. Until then it shows busy, which is the
   model's ready level, and the APB side raises no request.
-- A request still high when the core leaves reset is answered with PSLVERR
-  and not executed. The model cancels it on the ready level instead. Both end
-  the access without running the command, and the answer also covers an
-  ``rst_n`` pulse too short for the APB side to see.
+- Every core reset sets a flag that the core holds until it sees a rising
+  edge of the APB side's acknowledge after that reset. The APB side
+  synchronizes the flag, so it sees every reset, also one that starts and
+  ends between two of its samples. On the flag it drops its request, ends a
+  waiting access with PSLVERR, and then acknowledges. While the flag is set
+  the core shows busy, so a request raised before the APB side saw the reset
+  is never taken. Sampling the ``rst_n`` level and the core's busy level
+  alone misses a pulse of eight ``clk`` edges, and the model then finds an
+  access that was waiting across the reset run after it (case
+  short_core_reset).
+- The core raises done only in answer to a request that it has taken, and
+  its response registers are not reset, so an answer given just before a
+  core reset is either taken whole or replaced by PSLVERR.
 
 Two rules of the slice are settled by the same model. An EVICT command is
 decided in a slot of its own, in which no tuple is decided, because the slice
@@ -481,9 +490,10 @@ response (32 beats and the latency of section 11.1), so a write of the
 stream is always outstanding (case whole_stream_wait).
 
 The model is small. The handshake is checked with one slot, one tuple, one
-core reset and one APB reset, with EVICT and RELOAD only (no CLEAR and no
-register access), and with synchronizers as two sampling steps without
-metastability. The three-cycle wait is modeled as a wait until both core
+core reset and one APB reset, and again with two core resets, with EVICT and
+RELOAD only (no CLEAR and no register access), and with synchronizers as two
+sampling steps without metastability. A core reset has a start and an end,
+so it can begin and end between two samples of the APB side. The three-cycle wait is modeled as a wait until both core
 synchronizer flops are low, which relies on ``clk`` being over ten times
 faster than ``apb_pclk``. Liveness is reachability, not progress under a fair
 arbiter.
@@ -623,12 +633,14 @@ Clock         Logic
 Register accesses and commands cross by a request and acknowledge handshake
 through two-flop synchronizers, with the address, data and command fields held
 stable until the acknowledge. The fields are written only as a request is
-raised and are not reset by ``apb_presetn``. The core returns two levels,
-busy and done. Busy comes from a single flop and is high from reset until the
-core has seen the request low, and from the start of each access until the
-request has fallen after done. A request is raised only while both are seen
-low, and not within three ``apb_pclk`` cycles of a request dropped without
-done (section 4.2). IRQ_STATUS reaches the APB domain through a two-flop
+raised and are not reset by ``apb_presetn``. The core returns three levels,
+busy, done and the reset flag, and the APB side returns the reset
+acknowledge. Busy comes from a single flop and is high from reset until the
+APB side has acknowledged the reset and the core has seen the request low,
+and from the start of each access until the request has fallen after done. A
+request is raised only while busy, done and the flag are all seen low, and
+not within three ``apb_pclk`` cycles of a request dropped without done or of
+an acknowledge (section 4.2). IRQ_STATUS reaches the APB domain through a two-flop
 synchronizer. These are the only crossings, and each synchronizer is an
 instance of ``hje_sync``.
 
@@ -876,6 +888,15 @@ about 250 ps after the port. The stage now holds its head in one of two
 registers, and a copy of the head select per eight pins chooses between
 them, so that a ready drives only flags and these copies. The beats at the
 pins are the same cycle for cycle, and the latency does not change.
+
+The fourth change mends four faults found at the ports, each shown by a
+testbench case that fails before it (run record "Top closure 8"). The core
+holds a reset flag until the APB side acknowledges it, answers only requests
+that it has taken, and keeps its response registers through a reset
+(section 4.2). OVF_INFO.OVERRUN is cleared only by a write to its own bit
+(Interface Specification, section 6.2). A slice that has set FATAL goes on
+appending to every stream with room, and discards a tuple for a stream whose
+region is full (Interface Specification, section 5.4).
 
 9. Timing budgets
 -----------------
@@ -1214,7 +1235,7 @@ freedom from deadlock. The message model also checks that a reload in passes
 releases a probe only once it has one result for each build of the reload,
 that passes start only for a partition with more tuples of the bucket than
 ``SLOTS``, and that no read of a stream is held by a write to another slot.
-The runs of ``make model`` are given in the table below. The seven checking
+The runs of ``make model`` are given in the table below. The eight checking
 runs pass, and each run that takes one rule away still finds its
 counterexample.
 
@@ -1226,8 +1247,9 @@ residency               ``SLOTS`` 2, two partitions in one bucket,      9,162,50
                         error
 residency_one_slot      As residency with ``SLOTS`` 1 and one build     4,662,487   Pass
                         of each key
-handshake               ``SLOTS`` 1, one tuple, one reset of each       3,890,905   Pass
+handshake               ``SLOTS`` 1, one tuple, one reset of each       7,132,666   Pass
                         domain, command handshake
+two_core_resets         As handshake with two core resets               4,859,029   Pass
 overfull_bucket         As residency with ``SLOTS`` 1, so two builds    6,416,583   Pass
                         of one key reload in two passes, and a read
                         error in a pass or pass replay is followed by
@@ -1241,6 +1263,9 @@ pipeline                ``SLOTS`` 2, two partitions, four tuples, two   155,719 
 late_truncation         Truncation at the end of the EVICTING wait                  Probe misses a build
 early_read              Reload read before the write response                       Stale read
 resend_after_reset      New request at once after a dropped one                     Command fields change
+short_core_reset        APB side samples the reset level, and the core              Access from before a core
+                        answers a request seen high after reset with                reset runs after it
+                        an error
 early_release           Head moved to the limit after every pass                    Released probe misses a
                                                                                     build
 no_probe_limit          Pass replay up to the current tail                          Released probe misses a
@@ -1262,7 +1287,7 @@ no_op_barrier           Op barrier removed                                      
 ======================  ==============================================  ==========  ==========================
 
 Every run ends within its limit of five minutes, the longest (residency) in
-182 s on four threads, and the whole target took 16 minutes on a loaded
+198 s on three threads, and the whole target took 22 minutes on a loaded
 machine. Each counterexample is a case of the testbench (Protocol Model Cases
 for the Testbench, section 2), and so is overfull_bucket, whose run failed
 its liveness check before the reload in passes. The models needed the

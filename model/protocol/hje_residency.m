@@ -37,6 +37,10 @@ const
   -- commands through the APB handshake, or straight to the slice
   HANDSHAKE     : 0;
 
+  -- core reset seen through the reset flag and its acknowledge, or through
+  -- the sampled reset level with the error answer after reset
+  RESET_FLAG    : 1;
+
 type
   partition_t : scalarset(PARTITIONS);
   epoch_t     : 0..3;
@@ -48,6 +52,7 @@ type
   state_t     : enum { RESIDENT, EVICTING, SPILLED, RELOADING, PURGING };
   kind_t      : enum { BUILD, PROBE };
   op_t        : enum { EVICT, RELOAD };
+  access_t    : enum { NO_ACCESS, ACCESS_WAITING, ACCESS_REQUESTED };
   step_t      : enum { INSERT, PASS_REPLAY, PURGE_FAILED, PURGE_ERROR, PURGE_PASS, PURGE_REPORT };
 
   -- Memory holds 0 where a write of discarded data landed
@@ -114,6 +119,9 @@ type
     part : partition_t;
   end;
 
+  -- Two-flop synchronizer, output in stage 2
+  sync_t : array [1..2] of boolean;
+
 var
   -- tuples as issued, probes done with, and pairs of probe and build matched
   kinds        : array [id_t] of kind_t;
@@ -141,23 +149,33 @@ var
   clear_due    : boolean;
 
   -- APB side of the command handshake
-  apb_request  : boolean;
-  apb_command  : command_r;
-  apb_ack_seen : boolean;
-  apb_ready_seen : boolean;
-  apb_waiting  : boolean;
-  apb_resets   : 0..APB_RESETS;
+  apb_access      : access_t;
+  apb_command     : command_r;
+  apb_busy_sync   : sync_t;
+  apb_done_sync   : sync_t;
+  apb_flag_sync   : sync_t;
+  apb_resend_wait : boolean;
+  apb_ack         : boolean;
+  apb_ack_wait    : boolean;
+  apb_resets      : 0..APB_RESETS;
 
   -- core side of the command handshake
-  core_sync1   : boolean;
-  core_sync2   : boolean;
-  core_ack     : boolean;
-  core_ready   : boolean;
-  core_resets  : 0..CORE_RESETS;
+  core_held       : boolean;
+  core_sync1      : boolean;
+  core_sync2      : boolean;
+  core_busy       : boolean;
+  core_done       : boolean;
+  core_error      : boolean;
+  core_flag       : boolean;
+  core_ack_sync   : boolean;
+  core_resets     : 0..CORE_RESETS;
 
-  -- checks only: executions of the current request, core reset count at issue
-  executions   : 0..2;
-  issue_resets : 0..CORE_RESETS;
+  -- checks only
+  executions      : 0..2;
+  ran_since_reset : boolean;
+  access_stale    : boolean;
+  request_stale   : boolean;
+  unseen_reset    : boolean;
 
 -- ============================================================================
 -- Helpers
@@ -439,11 +457,19 @@ begin
   clear_due := false;
 
   -- Synchronizer flops reset to the busy value, so the core takes no request
-  -- until it has seen the request line low.
+  -- until it has seen the request line low. The acknowledge synchronizer
+  -- resets high, so a pulse already high at the reset is no edge.
   core_sync1 := true;
   core_sync2 := true;
-  core_ack := false;
-  core_ready := false;
+  core_busy := true;
+  core_done := false;
+  core_ack_sync := true;
+  core_flag := RESET_FLAG = 1;
+
+  -- response kept over the reset, except under the old rule
+  if RESET_FLAG = 0 then
+    core_error := false;
+  end;
 end;
 
 procedure execute(c : command_r);
@@ -477,16 +503,30 @@ begin
   core_resets := 0;
   apb_resets := 0;
   reset_core();
+
+  -- first reset over and acknowledged
+  core_held := false;
   core_sync1 := false;
   core_sync2 := false;
-  core_ready := true;
-  apb_request := false;
+  core_busy := false;
+  core_flag := false;
+  core_ack_sync := false;
+  core_error := false;
+  apb_access := NO_ACCESS;
   undefine apb_command;
-  apb_ack_seen := false;
-  apb_ready_seen := true;
-  apb_waiting := false;
+  for i : 1..2 do
+    apb_busy_sync[i] := false;
+    apb_done_sync[i] := false;
+    apb_flag_sync[i] := false;
+  end;
+  apb_resend_wait := false;
+  apb_ack := false;
+  apb_ack_wait := false;
   executions := 0;
-  issue_resets := 0;
+  ran_since_reset := false;
+  access_stale := false;
+  request_stale := false;
+  unseen_reset := false;
 end;
 
 -- ============================================================================
@@ -497,6 +537,7 @@ ruleset p : partition_t; k : kind_t do
   rule "top accepts tuple"
     issued < TUPLES
     & !clear_due
+    & !core_held
     & queue_count < QUEUE_DEPTH
     & (isundefined(last_kind) | last_kind = k | queue_count = 0)
     & (k = PROBE | build_count(p) < KEY_BUILDS)
@@ -1076,109 +1117,309 @@ ruleset o : op_t; p : partition_t do
   end;
 end;
 
-ruleset o : op_t; p : partition_t do
-  rule "apb sends command"
-    HANDSHAKE = 1 & !clear_due
-    & !apb_request & !apb_waiting & !apb_ack_seen & apb_ready_seen
-  ==>
-  begin
-    assert !(core_ready & (core_sync1 | core_sync2)) "command fields changed while the core saw a request";
-    apb_command.op := o;
-    apb_command.part := p;
-    apb_request := true;
-    executions := 0;
-    issue_resets := core_resets;
+-- ============================================================================
+-- Handshake: APB side
+-- ============================================================================
+
+function apb_request() : boolean;
+begin
+  return apb_access = ACCESS_REQUESTED;
+end;
+
+-- The core reset as the APB side learns of it: the flag, or the reset level
+-- itself under the old rule
+function reset_level() : boolean;
+begin
+  if RESET_FLAG = 1 then
+    return core_flag;
+  end;
+  return core_held;
+end;
+
+function apb_down() : boolean;
+begin
+  return apb_flag_sync[2] | apb_ack | apb_ack_wait;
+end;
+
+function apb_may_send() : boolean;
+begin
+  return !clear_due & !apb_down() & !apb_resend_wait
+       & !apb_busy_sync[2] & !apb_done_sync[2];
+end;
+
+-- The pulse starts an apb_pclk cycle after the request is low, so the core's
+-- request synchronizer has taken the low request by then.
+function apb_ack_due() : boolean;
+begin
+  return RESET_FLAG = 1 & apb_flag_sync[2] & !apb_request() & !apb_ack & !apb_ack_wait
+       & (core_held | (!core_sync1 & !core_sync2));
+end;
+
+-- The sequencer acts on the synchronizer outputs at the next apb_pclk edge,
+-- before they change again. Sampling and the timed steps wait for it.
+function apb_acting() : boolean;
+begin
+  return (apb_access = ACCESS_WAITING & (apb_down() | apb_may_send()))
+       | (apb_access = ACCESS_REQUESTED & (apb_down() | apb_done_sync[2]))
+       | apb_ack_due();
+end;
+
+procedure shift(var sync : sync_t; level : boolean);
+begin
+  sync[2] := sync[1];
+  sync[1] := level;
+end;
+
+procedure settle(var sync : sync_t; level : boolean);
+begin
+  sync[1] := level;
+  sync[2] := level;
+end;
+
+-- A core reset counts as seen once the APB side is down after it.
+procedure resample();
+begin
+  settle(apb_busy_sync, core_busy);
+  settle(apb_done_sync, core_done);
+  settle(apb_flag_sync, reset_level());
+  if apb_flag_sync[2] then
+    unseen_reset := false;
   end;
 end;
 
-rule "apb samples core"
-  HANDSHAKE = 1
-  & !apb_waiting
-  & (apb_ack_seen != core_ack | apb_ready_seen != core_ready)
+-- Once the request is low and the core has seen it low, nothing of it is
+-- left to check, so its fields and check state are dropped to keep the
+-- state space small.
+procedure forget_request();
+begin
+  if !apb_request() & !core_sync1 & !core_sync2 then
+    undefine apb_command;
+    executions := 0;
+    ran_since_reset := false;
+    request_stale := false;
+  end;
+end;
+
+rule "apb access starts"
+  HANDSHAKE = 1 & apb_access = NO_ACCESS
 ==>
 begin
-  apb_ack_seen := core_ack;
-  apb_ready_seen := core_ready;
+  apb_access := ACCESS_WAITING;
+end;
+
+rule "apb refuses access"
+  apb_access = ACCESS_WAITING & apb_down()
+==>
+begin
+  apb_access := NO_ACCESS;
+  access_stale := false;
+end;
+
+ruleset o : op_t; p : partition_t do
+  rule "apb sends command"
+    apb_access = ACCESS_WAITING & apb_may_send()
+  ==>
+  begin
+    assert !(!core_busy & (core_sync1 | core_sync2)) "command fields changed while the core saw a request";
+    apb_command.op := o;
+    apb_command.part := p;
+    apb_access := ACCESS_REQUESTED;
+    executions := 0;
+    ran_since_reset := false;
+    request_stale := access_stale | unseen_reset;
+  end;
 end;
 
 rule "apb completes command"
-  apb_request & apb_ack_seen
+  apb_request() & !apb_down() & apb_done_sync[2]
 ==>
 begin
-  assert executions = 1 "command completed without being executed exactly once";
-  apb_request := false;
+  if core_error then
+    assert !ran_since_reset "access whose command ran ended with an error";
+  else
+    assert executions = 1 "command completed without being executed exactly once";
+  end;
+  apb_access := NO_ACCESS;
+  access_stale := false;
 end;
 
 rule "apb cancels on core reset"
-  apb_request & !apb_ready_seen & !apb_ack_seen
+  apb_request() & apb_down()
 ==>
 begin
-  apb_request := false;
-  apb_waiting := CANCEL_WAIT = 1;
+  assert !ran_since_reset "access whose command ran ended with an error";
+  apb_access := NO_ACCESS;
+  access_stale := false;
+  apb_resend_wait := CANCEL_WAIT = 1;
+  forget_request();
+end;
+
+rule "apb samples core"
+  HANDSHAKE = 1 & !apb_acting()
+  & (apb_busy_sync[1] != core_busy | apb_busy_sync[2] != apb_busy_sync[1]
+     | apb_done_sync[1] != core_done | apb_done_sync[2] != apb_done_sync[1]
+     | apb_flag_sync[1] != reset_level() | apb_flag_sync[2] != apb_flag_sync[1])
+==>
+begin
+  shift(apb_busy_sync, core_busy);
+  shift(apb_done_sync, core_done);
+  shift(apb_flag_sync, reset_level());
+  if apb_flag_sync[2] then
+    unseen_reset := false;
+  end;
 end;
 
 -- The APB side waits three apb_pclk cycles after it drops a request without
--- an acknowledge. The core clock is more than ten times faster, so both core
--- synchronizer flops have taken the low request by then.
+-- done. The core clock is more than ten times faster, so both core
+-- synchronizer flops have taken the low request by then, unless the core is
+-- still held in reset.
 rule "apb wait ends"
-  apb_waiting & !core_sync1 & !core_sync2
+  apb_resend_wait & !apb_acting()
+  & (core_held | (!core_sync1 & !core_sync2))
 ==>
 begin
-  apb_waiting := false;
-  apb_ack_seen := core_ack;
-  apb_ready_seen := core_ready;
+  apb_resend_wait := false;
+  resample();
 end;
 
+rule "apb sends acknowledge"
+  apb_ack_due()
+==>
+begin
+  apb_ack := true;
+end;
+
+-- The pulse lasts one apb_pclk cycle, long enough for the core's
+-- synchronizer, which is high anyway during and after a core reset.
+rule "apb ends acknowledge"
+  apb_ack & !apb_acting() & core_ack_sync
+==>
+begin
+  apb_ack := false;
+  apb_ack_wait := true;
+end;
+
+-- After the pulse the core has seen the acknowledge and the request low, and
+-- a flag cleared by the pulse has reached the flag synchronizer.
+rule "apb acknowledge wait ends"
+  apb_ack_wait & !apb_acting()
+  & (core_held | (!core_ack_sync & !core_sync1 & !core_sync2))
+==>
+begin
+  apb_ack_wait := false;
+  settle(apb_flag_sync, reset_level());
+  if apb_flag_sync[2] then
+    unseen_reset := false;
+  end;
+end;
+
+-- The APB master abandons its access. The core may still run a request that
+-- it has taken, once.
 rule "apb reset"
   HANDSHAKE = 1 & apb_resets < APB_RESETS
 ==>
 begin
   apb_resets := apb_resets + 1;
-  apb_request := false;
-  apb_waiting := CANCEL_WAIT = 1;
-  apb_ack_seen := true;
-  apb_ready_seen := false;
+  apb_access := NO_ACCESS;
+  access_stale := false;
+  apb_resend_wait := CANCEL_WAIT = 1;
+  apb_ack := false;
+  apb_ack_wait := false;
+  settle(apb_busy_sync, false);
+  settle(apb_done_sync, false);
+  settle(apb_flag_sync, false);
+  forget_request();
 end;
 
-rule "core samples request"
-  core_sync1 != apb_request | core_sync2 != core_sync1
-==>
-begin
-  core_sync2 := core_sync1;
-  core_sync1 := apb_request;
-end;
+-- ============================================================================
+-- Handshake: core side
+-- ============================================================================
 
-rule "core arms after reset"
-  !core_ready & !core_sync2
-==>
-begin
-  core_ready := true;
-end;
-
-rule "core executes command"
-  core_ready & core_sync2 & !core_ack & event_room()
-==>
-begin
-  assert executions = 0 "command executed twice";
-  assert issue_resets = core_resets "command from before a core reset executed after it";
-  executions := executions + 1;
-  execute(apb_command);
-  core_ack := true;
-end;
-
-rule "core releases acknowledge"
-  core_ack & !core_sync2
-==>
-begin
-  core_ack := false;
-end;
-
-rule "core reset"
-  core_resets < CORE_RESETS
+rule "core reset starts"
+  core_resets < CORE_RESETS & !core_held
 ==>
 begin
   core_resets := core_resets + 1;
+  core_held := true;
   reset_core();
+  if apb_access != NO_ACCESS then
+    access_stale := true;
+  end;
+  if apb_request() then
+    request_stale := true;
+  end;
+  ran_since_reset := false;
+  unseen_reset := !apb_down();
+end;
+
+rule "core reset ends"
+  core_held
+==>
+begin
+  core_held := false;
+end;
+
+-- The sequencer acts on the synchronizer output at the next clk edge,
+-- before it changes again.
+function core_acting() : boolean;
+begin
+  return !core_held
+       & ((core_busy & !core_sync2 & !core_flag)
+          | (!core_busy & core_sync2)
+          | (RESET_FLAG = 0 & core_busy & !core_done & core_sync2));
+end;
+
+rule "core samples request"
+  !core_held & !core_acting()
+  & (core_sync1 != apb_request() | core_sync2 != core_sync1)
+==>
+begin
+  core_sync2 := core_sync1;
+  core_sync1 := apb_request();
+  forget_request();
+end;
+
+-- The edge register is folded into the synchronizer.
+rule "core samples acknowledge"
+  RESET_FLAG = 1 & !core_held & core_ack_sync != apb_ack
+==>
+begin
+  if apb_ack then
+    core_flag := false;
+  end;
+  core_ack_sync := apb_ack;
+end;
+
+rule "core goes idle"
+  !core_held & core_busy & !core_sync2 & !core_flag
+==>
+begin
+  core_busy := false;
+  core_done := false;
+end;
+
+rule "core executes command"
+  !core_held & core_sync2 & !core_busy & event_room()
+==>
+begin
+  assert !request_stale "access from before a core reset executed after it";
+  assert executions = 0 "command executed twice";
+  executions := executions + 1;
+  ran_since_reset := true;
+  execute(apb_command);
+  core_busy := true;
+  core_done := true;
+  core_error := false;
+end;
+
+-- Old rule: a request seen high while busy from the reset is answered with
+-- an error.
+rule "core answers with error"
+  RESET_FLAG = 0 & !core_held & core_sync2 & core_busy & !core_done
+==>
+begin
+  core_done := true;
+  core_error := true;
 end;
 
 -- ============================================================================

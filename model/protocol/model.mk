@@ -31,6 +31,7 @@ endef
 RESIDENCY_ONE_SLOT := $(call model_set,SLOTS,1) $(call model_set,KEY_BUILDS,1)
 OVERFULL_BUCKET    := $(call model_set,SLOTS,1)
 RELOAD_WAIT        := $(call model_set,SLOTS,1) $(call model_set,TUPLES,4) $(call model_set,PROBES,1) $(call model_set,STREAM_DEPTH,2) $(call model_set,READ_ERRORS,0) $(call model_set,EVENT_DEPTH,1)
+HANDSHAKE_RUN      := $(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,APB_RESETS,1)
 
 .PHONY: model
 model:
@@ -39,7 +40,8 @@ model:
 # Residency messages
 	$(call model_run,residency,hje_residency.m,,,)
 	$(call model_run,residency_one_slot,hje_residency.m,$(RESIDENCY_ONE_SLOT),,)
-	$(call model_run,handshake,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1),,)
+	$(call model_run,handshake,hje_residency.m,$(HANDSHAKE_RUN) $(call model_set,CORE_RESETS,1),,)
+	$(call model_run,two_core_resets,hje_residency.m,$(HANDSHAKE_RUN) $(call model_set,CORE_RESETS,2) $(call model_set,EVENT_DEPTH,1),,)
 	$(call model_run,overfull_bucket,hje_residency.m,$(OVERFULL_BUCKET),,)
 	$(call model_run,reload_wait,hje_residency.m,$(RELOAD_WAIT),,)
 	$(call model_run,slot_reads,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,SLOT_TUPLES,1),,)
@@ -47,7 +49,8 @@ model:
 # Residency counterexamples
 	$(call model_run,late_truncation,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TRUNCATE_LATE,1),,probe missed a build accepted before it)
 	$(call model_run,early_read,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,WRITE_WAIT,0),,reload read data that was not appended)
-	$(call model_run,resend_after_reset,hje_residency.m,$(RESIDENCY_ONE_SLOT) $(call model_set,TUPLES,1) $(call model_set,STREAM_DEPTH,1) $(call model_set,HANDSHAKE,1) $(call model_set,CORE_RESETS,1) $(call model_set,APB_RESETS,1) $(call model_set,CANCEL_WAIT,0),,command fields changed while the core saw a request)
+	$(call model_run,resend_after_reset,hje_residency.m,$(HANDSHAKE_RUN) $(call model_set,CORE_RESETS,1) $(call model_set,CANCEL_WAIT,0),,command fields changed while the core saw a request)
+	$(call model_run,short_core_reset,hje_residency.m,$(HANDSHAKE_RUN) $(call model_set,CORE_RESETS,1) $(call model_set,RESET_FLAG,0),,access from before a core reset executed after it)
 
 # Reload in passes counterexamples
 	$(call model_run,early_release,hje_residency.m,$(OVERFULL_BUCKET) $(call model_set,RELEASE_EARLY,1),,released probe missed a build of its reload)
