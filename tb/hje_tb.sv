@@ -4149,6 +4149,144 @@ module hje_tb;
     reg_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
+  // rst_n low over eight edges in an EVICT write that follows a completed
+  // EVICT back to back, so that the APB side still sees done of the first.
+  // The fall is swept one clk cycle at a time from apb_pready of the first
+  // write until it comes after the end of the second. To save a write at
+  // each position, the third write, an EVICT of P1 20 apb_pclk cycles after
+  // the second, is also the first write of the next position, and P0 and P1
+  // then swap. It has left RESIDENT when it is accepted, and PART_STATE is
+  // read for that after the last one only.
+  localparam int SHORT_RESET_GAP = 20;
+
+  int    short_reset_failures [string];
+  string short_reset_first [string];
+
+  function automatic void short_reset_failure(input string kind, input string text);
+    if (!short_reset_failures.exists(kind)) begin
+      short_reset_failures[kind] = 0;
+      short_reset_first[kind] = text;
+    end
+    short_reset_failures[kind]++;
+  endfunction
+
+  task automatic short_reset_gap(input real second_end);
+    int cycles;
+    cycles = SHORT_RESET_GAP - 1 - $rtoi(($realtime - second_end) / apb_period_ns);
+    if (cycles > 0) begin
+      u_apb.idle(cycles);
+    end
+  endtask
+
+  task automatic case_short_core_reset();
+    int          p0;
+    int          p1;
+    int          ticket;
+    int          positions;
+    int          answered;
+    int          state;
+    int          epoch;
+    bit          first_error;
+    bit          second_error;
+    bit          aborted;
+    real         second_end;
+    real         answer_limit;
+    string       where;
+    string       first_kind;
+    logic [31:0] data;
+
+    p0 = 6 + SLICES * 11;
+    p1 = p0 + SLICES;
+    short_reset_failures.delete();
+    short_reset_first.delete();
+    core_reset();
+    read_after_reset(REG_PART_STATE + 12'(4 * p0), data);
+
+    positions = 0;
+    answered = 0;
+    first_kind = "first write ended with PSLVERR";
+    where = "the opening write";
+    for (int offset = 0; offset < 400; offset++) begin
+      if (offset > 0) begin
+        short_reset_gap(second_end);
+      end
+      ticket = u_apb.issued + 2;
+      fork
+        u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_EVICT), 8'(p0)}, data, first_error, aborted);
+        begin
+          wait (u_apb.issued == ticket - 1);
+          u_apb.access(1'b1, REG_CMD, {22'd0, 2'(OP_EVICT), 8'(p1)}, data, second_error, aborted);
+          second_end = $realtime;
+        end
+        begin
+          @(posedge apb_pready);
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          pulse_rst_n(RESET_EDGES);
+        end
+      join
+      if (first_error) begin
+        short_reset_failure(first_kind, $sformatf("%s, partition %0d", where, p0));
+      end
+      positions++;
+      where = $sformatf("rst_n falling %0d clk cycles after apb_pready of the first write", offset);
+      first_kind = "third write ended with PSLVERR";
+
+      // An answer that ends the access at edge E was taken by the APB
+      // side's synchronizer at E - 3, and the reset reaches the core's flops
+      // about four clk edges after rst_n falls
+      answer_limit = second_end - 3.0 * apb_period_ns - 5.0 * clk_period_ns;
+      if (!second_error) begin
+        answered++;
+        if (rst_fall_time < answer_limit) begin
+          short_reset_failure("second write ended without PSLVERR although cut before its answer",
+                              $sformatf("%s, %0.1f ns before the end of the access", where,
+                                        second_end - rst_fall_time));
+        end
+      end
+
+      read_after_reset(REG_PART_STATE + 12'(4 * p1), data);
+      if (data[5:0] != 6'd0) begin
+        short_reset_failure("EVICT of P1 ran after the reset",
+                            $sformatf("%s: partition %0d in state %0d with epoch %0d", where, p1, data[2:0],
+                                      data[5:4]));
+      end
+
+      {p0, p1} = {p1, p0};
+      if (rst_fall_time > second_end) begin
+        break;
+      end
+    end
+
+    if (rst_fall_time <= second_end) begin
+      fail($sformatf("short_core_reset: rst_n still fell inside the second write after %0d positions",
+                     positions));
+    end
+
+    // Last third write
+    short_reset_gap(second_end);
+    command(OP_EVICT, p0, first_error);
+    if (first_error) begin
+      short_reset_failure(first_kind, $sformatf("%s, partition %0d", where, p0));
+    end else begin
+      part_state(p0, state, epoch);
+      if (state == ST_RESIDENT) begin
+        fail($sformatf("short_core_reset: partition %0d RESIDENT after an accepted EVICT", p0));
+      end
+    end
+
+    $display("short_core_reset: %0d rst_n positions, %0d second writes answered before the reset", positions,
+             answered);
+    foreach (short_reset_failures[kind]) begin
+      fail($sformatf("short_core_reset: %s at %0d of %0d positions, the first with %s", kind,
+                     short_reset_failures[kind], positions, short_reset_first[kind]));
+    end
+
+    core_reset();
+    enable_engine();
+  endtask
+
   // Two builds to one bucket in consecutive beats take two slots
   task automatic case_single_cycle_insert();
     int     p0;
@@ -4565,6 +4703,7 @@ module hje_tb;
     if (case_on("late_truncation")) case_late_truncation();
     if (case_on("early_read")) case_early_read();
     if (case_on("resend_after_reset")) case_resend_after_reset();
+    if (case_on("short_core_reset")) case_short_core_reset();
     if (case_on("single_cycle_insert")) case_single_cycle_insert();
     if (case_on("no_op_barrier")) case_no_op_barrier();
     if (case_on("scan_beside_lookup")) case_scan_beside_lookup();
