@@ -2780,6 +2780,7 @@ module hje_tb;
     bit          answered;
     logic [31:0] unused;
     tuple_t      builds [$];
+    int          neighbour_writes;
 
     slice = 2;
     p = slice + SLICES * 11;
@@ -2801,8 +2802,11 @@ module hje_tb;
     u_scoreboard.expect_results(r, 1'b0);
     wait_state(p, ST_SPILLED, 20000);
     wait_state(r, ST_SPILLED, 20000);
-    send_unmatched(p, 64);
-    wait_sent_within(2000);
+    // Eight probes past the end of P's region. Those decided before FATAL
+    // stops the slice's input are appended to a full stream and must be
+    // discarded, and the rest wait at the port until the reset.
+    neighbour_writes = u_memory.writes_of_stream(2 * p + 2);
+    send_unmatched(p, 72);
     wait_status(8 + slice, 1'b1, 20000);
 
     command_accepted(OP_EVICT, q);
@@ -2825,6 +2829,16 @@ module hje_tb;
     join
     if (answered) begin
       u_apb.check(REG_STATUS, 32'(1 << (8 + slice)), 32'h0000_FF00);
+
+      // A page taken for P's full stream is written once the reload's fetch
+      // closes the open pages of the upper bank. Its slot lies past P's
+      // region, in that of the build stream of partition p + 1.
+      repeat (200) begin
+        @(posedge clk);
+      end
+      if (u_memory.writes_of_stream(2 * p + 2) != neighbour_writes) begin
+        fail($sformatf("slice %0d wrote past the region of the full probe stream of partition %0d", slice, p));
+      end
     end
     core_reset();
     write_after_reset(REG_IRQ_STATUS, 32'd0);
