@@ -5,6 +5,7 @@
 # LEVEL (hje_slice or hje_top) comes from the environment.
 
 source flow/common/session.tcl
+source flow/common/scan.tcl
 source tools/layout_options.tcl
 set level $::env(LEVEL)
 if {$level ni {hje_slice hje_top}} {
@@ -87,9 +88,90 @@ proc prune_hold_buffers {margin} {
   return [llength $removed]
 }
 
+# ============================================================================
+# Scan chain ends
+# ============================================================================
+# A synchronizer's first stage may feed its second stage alone, so a chain
+# that ends on one gives it the scan output as a second load, which the
+# crossing check refuses (x34: chain 15 ended on
+# u_apb.g_irq_sync[0].u_sync.meta). The chain's last flop that is no first
+# stage then takes the end: its SI pin moves to the first stage's output, the
+# next element's SI pin to the net that fed it, and the chain's way to the
+# port to the net that the flop drove. The three nets are routed again.
+proc first_stage {inst} {
+  regexp {\.meta\$} [$inst getName]
+}
+
+proc move_chain_ends_off_first_stages {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set elements [trace_chain [$bterm getName]]
+    lassign [lindex $elements end] last last_pin
+    if {$last_pin ne "SI" || ![first_stage $last]} {
+      continue
+    }
+    set index [llength $elements]
+    while {[incr index -1] >= 0} {
+      lassign [lindex $elements $index] moved pin
+      if {$pin eq "SI" && ![first_stage $moved]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "eco: [$bterm getName] holds no flop to end on in place of [$last getName]"
+    }
+    lassign [lindex $elements [expr {$index + 1}]] next next_pin
+
+    # The sink on the last flop's output that leads to the scan output
+    set end_net [[$last findITerm QN] getNet]
+    set end_sink ""
+    foreach sink [$end_net getBTerms] {
+      if {[string match scan_out* [$sink getName]]} {
+        set end_sink $sink
+      }
+    }
+    foreach sink [$end_net getITerms] {
+      if {[$sink getIoType] eq "INPUT" && [regexp {^(BUF|INV|HB|CKINV)} [[[$sink getInst] getMaster] getName]]} {
+        foreach output [[$sink getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [lsearch -index 0 [chain_loads [$output getNet]] port] >= 0} {
+            set end_sink $sink
+          }
+        }
+      }
+    }
+    if {$end_sink eq ""} {
+      error "eco: no way from [$last getName] to the end of [$bterm getName]"
+    }
+
+    set moved_si [$moved findITerm SI]
+    set next_si [$next findITerm $next_pin]
+    set feed_net [$moved_si getNet]
+    set after_net [$next_si getNet]
+    $next_si disconnect
+    $next_si connect $feed_net
+    $moved_si disconnect
+    $moved_si connect $end_net
+    $end_sink disconnect
+    $end_sink connect $after_net
+    lappend touched $feed_net $after_net $end_net
+    puts "eco: [$bterm getName] ended on [$last getName], now on [$moved getName]"
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength $touched]
+}
+
 if {$level eq "hje_top"} {
   global_route -start_incremental
   prune_hold_buffers $hold_prune_margin
+  move_chain_ends_off_first_stages
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_prune.drc.rpt -droute_end_iter $route_iterations -verbose 1
   set faults [expr {[detailed_route_num_drvs] > 0 ? "-allow_connection_faults" : ""}]
