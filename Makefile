@@ -250,12 +250,15 @@ top-eco: $(TOP)/eco.odb
 # ============================================================================
 # Flow gate and equivalence
 # ============================================================================
-# The gate reads the figures that the routed stages of both levels wrote, and
-# the equivalence check proves each level's last netlist equal to its RTL.
+# The gate reads the figures that the routed stages of both levels wrote: the
+# slice's route and final stages, and the top's ECO and final stages, since
+# the top's ECO repairs its routed stage. The equivalence check proves each
+# level's last netlist equal to its RTL.
 .PHONY: flow-gate equiv-slice equiv-top
 
 flow-gate:
-	$(PYTHON) checks/flow_gate.py $(foreach level,$(SLICE) $(TOP),$(level)/reports/route.gate $(level)/reports/final.gate)
+	$(PYTHON) checks/flow_gate.py $(SLICE)/reports/route.gate $(SLICE)/reports/final.gate \
+	  $(TOP)/reports/eco.gate $(TOP)/reports/final.gate
 
 equiv-slice: $(SLICE)/final.odb
 	$(call EQUIV,hje_slice,$(SLICE)/final.v,$(SLICE)/synth_stages,$(BUILD)/equiv/hje_slice)
