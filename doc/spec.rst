@@ -812,8 +812,9 @@ summary warns of two gcell edges with more wires than free tracks, and its
 congestion report lists 1,864 gcells over capacity by 1 to 10 tracks (1,292 of
 them by one). The largest group, 683 of them, lies where the strip meets the
 channel between the second and third columns (x 320 to 360 um, y 80 to
-120 um), and the rest are spread along the strip and the channels. Detailed
-routing has not been run.
+120 um), and the rest are spread along the strip and the channels. The
+routed top of build x35 ended detailed routing with no violations, and its
+sign-off run so_x35 passed the routing and DRC checks.
 
 8.3 North-row crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -825,7 +826,9 @@ is crossed by about 2,470 M7 tracks (64 nm pitch over 158.112 um). The
 crossing fills about 40% of them. The plan's wire of 230 um took about 140 ps
 with a BUFx4 driver (estimate), and both ends are registered. The clock,
 reset and ``scan_en`` reach the north row through buffers in the channels.
-The crossing has not been routed yet.
+In build x35 the crossing is routed on M7 with no buffer, and sign-off's
+extraction reads 265 pins over the 320 ps slew limit at SS in that build
+(run so_x35), which the project lists as open.
 
 8.4 Pins
 ~~~~~~~~
@@ -957,8 +960,10 @@ Both placements meet these budgets with ideal clocks. The placed slice has
 early sign-off check of its constraints passed in both modes with these
 budgets in a trial configuration. The one failing endpoint of the placed top
 lies inside the AXI merge, at -15.5 ps (run top_place_4). The difference in clock insertion delay between the levels is
-measured only by the flat timing check of section 11.4, which needs both
-levels routed and extracted and has not run yet.
+measured only by the flat timing check of section 11.4. On build x35 with
+the sign-off parasitics of both levels it read -25.4 ps of setup at SS and
+-6.6 ps of hold at FF, where the top's own sign-off run so_x35 read -0.4 ps
+and -0.8 ps.
 
 9.2 Top port budgets
 ~~~~~~~~~~~~~~~~~~~~
