@@ -17,10 +17,11 @@ The top has not passed sign-off. Its open items stand in the project's
 pending list (``signoff/pending``) with their figures, and the views of this
 document describe the routed top as it stands.
 
-Unless another run is named, the figures of this document come from a
-hand-off build made with ``make handoff`` from the routed top of run
-top_final_8 and the slice as signed off on the current RTL. It is called the
-hand-off build of top_final_8 below.
+Unless another run is named, the figures of this document come from the
+hand-off build made with ``make handoff`` from build x35 (commit 38b106f):
+the routed top of that build and the slice of build x34, whose whole
+sign-off runs are so_x35 and so_slice_x34. It is called the hand-off build
+of x35 below.
 
 2. Outline and pins
 -------------------
@@ -56,7 +57,7 @@ spacing rule.
 
 Signal pins lie on two edges of the top, each pin a shape on the edge. The
 table below lists them in order along each edge, with the span they take
-(hand-off build of top_final_8).
+(hand-off build of x35).
 
 =====  =====  ======================================  =====  =======================
 Edge   Layer  Ports, in order                         Pins   Span
@@ -66,18 +67,17 @@ South  M5     ``m_axi_aw*``, ``m_axi_w*``,            370    x 133.728 to 275.06
               ``m_axi_b*``
 South  M5     ``in_*``                                519    x 275.376 to 473.928 um
 South  M5     ``res_*``                               518    x 474.240 to 672.456 um
-West   M4     ``apb_*``, with ``apb_pclk`` at         84     y 2.016 to 65.544 um
-              11.952 um and ``apb_presetn`` at
-              38.736 um
-West   M4     ``clk``                                 1      y 66.288 um
-West   M4     ``rst_n``                               1      y 67.056 um
+West   M4     ``rst_n``                               1      y 2.028 um
+West   M4     ``apb_*``, with ``apb_pclk`` at         84     y 2.736 to 66.312 um
+              12.732 um and ``apb_presetn`` at
+              39.516 um
+West   M4     ``clk``                                 1      y 67.068 um
 West   M4     ``scan_en``, ``scan_in``, ``scan_out``  33     y 67.776 to 92.328 um
 =====  =====  ======================================  =====  =======================
 
 A south pin is 0.024 um wide and 0.084 um deep on M5, and a west pin 0.084 um
-deep and 0.024 um high on M4. The Design Specification, section 6.3, places
-``rst_n`` at the south end of the west edge. In the routed top it stands
-between ``clk`` and ``scan_en``, 67 um up the edge.
+deep and 0.024 um high on M4. ``rst_n`` stands at the south end of the west
+edge, as the Design Specification, section 6.3, places it.
 
 The order of the 1,743 south pins is handed off as ``south_pins.txt``, one
 name a line from west to east. Chip integration reads it to order the pins of
@@ -107,15 +107,16 @@ view's latest clock tree path over its input transitions.
 ============  ========  =========  ===================  ===================
 Clock         ``func``  ``shift``  Tree delay, SS       Tree delay, FF
 ============  ========  =========  ===================  ===================
-``clk``       709 ps    10 ns      638 to 718 ps        439 to 497 ps
-``apb_pclk``  10 ns     10 ns      87 to 132 ps         61 to 94 ps
+``clk``       709 ps    10 ns      679 to 763 ps        425 to 485 ps
+``apb_pclk``  10 ns     10 ns      239 to 319 ps        154 to 207 ps
 ============  ========  =========  ===================  ===================
 
-The slice's own tree adds 265 to 326 ps at SS and 161 to 209 ps at FF in its
+The slice's own tree adds 275 to 326 ps at SS and 168 to 210 ps at FF in its
 views, and the top's tree reaches each slice's clock pin that much ahead of
 its own registers. The top's SS view gives ``clk`` a minimum period of
-764.7 ps, above the 709 ps target, because the top still misses setup at SS
-(section 8). The slice's SS view gives 694.1 ps.
+698.7 ps, and the slice's SS view 701.5 ps, both within the 709 ps target.
+These are the views' own figures, and sign-off's timing of the top is given
+in section 8.
 
 3.2 Resets
 ~~~~~~~~~~
@@ -205,10 +206,8 @@ engine pitch must be a multiple of 35 um, which gives at least 700 um across
 (a gap of 22.192 um) and 525 um up (a gap of 3.630 um).
 
 The sources of the sign-off drop (``signoff/hje_top_bumps.toml``, written by
-the floorplan's drop run) also hold bumps on four M9 pieces off the lattice,
-58 to 60 points on each: ``VDD`` at x = 507.396 um and ``VSS`` at 170.596,
-336.516 and 510.036 um. A package on the lattice has no bumps there, so the
-drops fed at these sources read lower than such a package would give.
+the floorplan's drop run) are these points alone: 1,406 on the ``VDD``
+columns and 1,480 on the ``VSS`` columns.
 
 4.3 Drop
 ~~~~~~~~
@@ -222,12 +221,14 @@ for each ``fakeram7_64x256``, 1.56 uW a cell, 949 mW for the die).
 Analysis of the top                    ``VDD``           ``VSS``
 =====================================  ================  ================
 Grid only (run top_ir_3)               1.59%             1.44%
-Sign-off at the bumps (run             8.53%             3.23%
-top_ir_signoff_1, on top_final_6)
+Sign-off at the bumps (run so_x35,     1.61%             1.89%
+build x35)
 =====================================  ================  ================
 
-The sign-off drop of the top is open (Design Specification, section 10.2).
-The slice's sign-off run gave 0.76% against its 1% share.
+Both rails of the top meet its 2% share at sign-off, where the die drew
+907 mW in all. The slice's sign-off
+run so_slice_x34 gave 0.52% on ``VDD`` and 0.71% on ``VSS`` against its 1%
+share.
 
 5. Port budgets
 ---------------
@@ -290,28 +291,29 @@ The slice's part of a path is therefore 284 ps into its first register and
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/`` with a checksum list (``SHA256SUMS``). The table
 below lists the top's folder, with the sizes of the hand-off build of
-top_final_8. The slice's folder holds the same kinds of file under
+x35. The slice's folder holds the same kinds of file under
 ``hje_slice``, without the pin list.
 
 ========================  ===============================================  ==========  ==========
 File                      Content                                          Corner      Size
 ========================  ===============================================  ==========  ==========
-``hje_top.gds``           Routed top with the slices' GDS merged           Any         425 MB
-``hje_top.lef``           Abstract                                         Any         0.45 MB
+``hje_top.gds``           Routed top with the slices' GDS merged           Any         400 MB
+``hje_top.lef``           Abstract                                         Any         0.43 MB
 ``hje_top_ss.lib``        Timing view                                      SS          4.6 MB
-``hje_top_tt.lib``        Timing view                                      TT          4.6 MB
-``hje_top_ff.lib``        Timing view                                      FF          4.6 MB
-``hje_top.v``             Final netlist, fill and tap cells left out       Any         17 MB
-``hje_top_ss.spef``,      Parasitics of the routed top, one extraction     SS, TT, FF  371 MB
+``hje_top_tt.lib``        Timing view                                      TT          4.7 MB
+``hje_top_ff.lib``        Timing view                                      FF          4.7 MB
+``hje_top.v``             Final netlist, fill and tap cells left out       Any         15 MB
+``hje_top_ss.spef``,      Parasitics of the routed top, one extraction     SS, TT, FF  345 MB
 ``_tt``, ``_ff``          under three names                                            once
-``hje_top_func.sdc``      Constraints of mode ``func``                     Any         0.9 MB
-``hje_top_shift.sdc``     Constraints of mode ``shift``                    Any         0.9 MB
+``hje_top_func.sdc``      Constraints of mode ``func``                     Any         0.86 MB
+``hje_top_shift.sdc``     Constraints of mode ``shift``                    Any         0.86 MB
 ``south_pins.txt``        South pin order, west to east                    Any         25 kB
 ========================  ===============================================  ==========  ==========
 
 The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.70 V and
-25 C, FF at 0.77 V and 0 C. The slice's folder took 158 MB and the top's
-791 MB, the three SPEF names of each level being hard links to one file.
+25 C, FF at 0.77 V and 0 C. The slice's folder took 166 MB and the top's
+777 MB (sizes in MiB), the three SPEF names of each level being hard links
+to one file.
 
 6.2 How each view is made
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +341,7 @@ Flat timing (section 8) reads the sign-off files.
 The netlist and the SDC of each mode are written by a session of their own on
 the routed level with its parasitics at SS and FF (``flow/common/handoff.tcl``).
 The netlist leaves out the fill and tap cells, which have no signal pins
-(1,629,793 at the top, 299,121 in the slice). It instantiates ``hje_slice``,
+(1,660,377 at the top, 271,388 in the slice). It instantiates ``hje_slice``,
 whose module is the slice's netlist, and the two SRAMs. The SDC is written by
 the timer from the flow's constraints, so the port delays name the register
 they count from (``-reference_pin``). The names of the slow corner's library
@@ -348,8 +350,9 @@ are taken out of its driving cells, so that the file serves each corner.
 6.3 Checks of the views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of the hand-off build of top_final_8 were read back as the table
-below lists.
+The views of the hand-off build of top_final_8, an earlier build, were read
+back as the table below lists. These read-backs were not repeated on the
+hand-off build of x35.
 
 ===========================================  ===========================================
 Check                                        Result
@@ -391,7 +394,8 @@ these models and are estimates.
   since the SRAMs' clock pins load the slice's tree with the capacitance of
   their typical view at every corner. No port arc of either view passes
   through an SRAM: in the slice, no timing path runs between a port and an
-  SRAM pin (hand-off build of top_final_8, SS, mode ``func``).
+  SRAM pin (hand-off build of top_final_8, SS, mode ``func``, not repeated
+  on x35).
 - The power and every drop figure of section 4.3.
 - The SRAMs' pin capacitances, which come from the typical view at every
   corner. The SRAM cells of the GDS are empty (section 6.2).
@@ -410,19 +414,24 @@ The report is ``build/signoff/checks/flat_timing/flat_timing.rpt``.
 ``make check-flat-timing`` runs the same check on the files of the last whole
 runs and writes ``build/checks/flat_timing/flat_timing.rpt``.
 
-The report of top_final_8, with the sign-off parasitics of both levels, is
-summed up in the table below (times in ps).
+The report of build x35, with the sign-off parasitics of so_x35 and
+so_slice_x34, is summed up in the table below (times in ps).
 
 =====  ======  =========  ==========  ========  ========
 Mode   Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS
 =====  ======  =========  ==========  ========  ========
-func   SS      -70.3      -23,127.5   -15.6     -21.9
-func   FF      -          -           -14.0     -329.9
-shift  SS      +4,873.5   0.0         -15.6     -21.9
-shift  FF      -          -           -14.0     -329.9
+func   SS      -25.4      -248.4      +11.1     0.0
+func   FF      -          -           -6.6      -26.6
+shift  SS      +4,991.3   0.0         +11.1     0.0
+shift  FF      -          -           -6.6      -26.6
 =====  ======  =========  ==========  ========  ========
 
-Every driver with a load carries parasitics. The 42 drivers without a load
-(two ignored APB address bits and five restitched scan inverters in each
-slice) are listed in the report. The check fails on the setup and hold
-misses, which are open items of the project.
+The setup misses lie between the result pin stage's head select copies and
+``res_data``, and the hold misses between ``m_axi_awready`` and the write
+request's head select. In the flat netlist the port budgets count from a
+slice's register, whose clock arrives 105 ps (SS) and 65 ps (FF) before
+that of the port's own register, so these ports read tighter than in the
+top's own sign-off run (-0.4 ps of setup, -0.8 ps of hold). Every driver
+with a load carries parasitics. The two drivers without a load, the
+ignored APB address bits, are listed in the report. The check fails on the
+setup and hold misses, which are open items of the project.

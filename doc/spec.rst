@@ -1068,8 +1068,9 @@ Slice at sign-off, its own share             4.5 mV (0.72%)  4.1 mV (0.65%)
 
 Both nets meet the top's share with at least 0.6% in hand, and the slice
 meets its own. The worst top points lie in the strip near its south edge on
-top_final_6's cells, and in the slices on the floorplan. No routed top has
-this grid yet, so its sign-off drop is not known. The M8 and M9 resistances
+top_final_6's cells, and in the slices on the floorplan. The routed top of
+build x35 dropped 1.61% on VDD and 1.89% on VSS at sign-off (run so_x35),
+within the top's share. The M8 and M9 resistances
 are those that sign-off takes (0.401 ohm a square), and the bumps model a
 package that has not been chosen.
 

@@ -93,3 +93,8 @@ top_x30,hje_top,final,-19.0,-3767.6,2.2,,0,353389,127490 cells; strip cones (5e8
 top_x31,hje_top,final,-35.6,-6661.4,3.0,,0,353389,129051 cells; x30 with delay cells before ready-input clock gates and ready trunks held in hold repair; sign-off's extraction -40.8 ps; dropped,top_closure_6.rst
 top_x32,hje_top,final,-33.6,-1319.3,6.8,,0,353389,118829 cells; pin stages with two head registers and head select copies (250c602); sign-off's extraction -35.5 ps (TNS -1.5 ns) and 520 slew pins; not signed off,top_closure_7.rst
 top_x33,hje_top,final,0.5,0.0,1.2,,0,353389,115185 cells; pin stage heads moved to their pins (1e68e5d); sign-off's extraction -13.6 ps (TNS -0.06 ns) and 343 slew pins; whole sign-off run so_x33,top_closure_7.rst
+slice_x34,hje_slice,final,0.3,0.0,4.6,,0,32445,44923 cells; setup pass after the hold repair (ae8ce2b); so_slice_x34 SIGNOFF PASS setup +12.1 hold +3.6,top_closure_8.rst
+top_x34_first,hje_top,route,-134.4,-6598.8,-13.0,,,353389,116262 cells; mended RTL; hold repair won setup back against the scan ports (groute_repaired -243.6); stopped,top_closure_8.rst
+top_x34,hje_top,final,5.7,0.0,5.5,,0,353389,115520 cells; scan ports' setup false in the hold repair (ae8ce2b); sign-off's extraction -4.3 ps and 265 slew pins; sign-off run stopped at its crossing check,top_closure_8.rst
+top_x35_cts,hje_top,route,-46.2,-3015.8,5.6,,,353389,115340 cells; chain end moved in the clock-tree stage (groute_repaired -162.5); stopped,top_closure_8.rst
+top_x35,hje_top,final,7.0,0.0,7.6,,0,353389,115520 cells; chain end moved in the ECO (38b106f); sign-off's extraction -0.4 ps and 265 slew pins; whole sign-off run so_x35,top_closure_8.rst
