@@ -1147,9 +1147,10 @@ Figure                   Run           Meaning and limit
 =======================  ============  ========================================
 
 The reload bound applies to a partition of 64 build tuples, with read and
-write latencies of 100 cycles. A flush of 32 beats, the write response, the
-read latency, 32 beats of read and 64 inserts at one cycle in eight come to
-776 cycles.
+write latencies of 100 cycles, counted from the completion of the RELOAD
+access to the change to RESIDENT, on an idle slice or under full load. A
+flush of 32 beats, the write response, the read latency, 32 beats of read
+and 64 inserts at one cycle in eight come to 776 cycles.
 
 A reload of n passes (n of 2 or more) of the same partition, with the probe
 limit L, takes the steps below. A background step takes s cycles, 8 under
