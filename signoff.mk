@@ -62,7 +62,8 @@ signoff:
 	  $(PYTHON) checks/flat_timing.py --out $(SIGNOFF_CHECKS)/flat_timing --threads $(FLAT_THREADS) \
 	  --netlist $(SIGNOFF_OUT)/hje_top/layout/final.v --spef '$(SIGNOFF_OUT)/hje_top/parasitics/{corner}.spef' \
 	  --block-netlist $(SIGNOFF_OUT)/hje_slice/layout/final.v \
-	  --block-spef '$(SIGNOFF_OUT)/hje_slice/parasitics/{corner}.spef')
+	  --block-spef '$(SIGNOFF_OUT)/hje_slice/parasitics/{corner}.spef' \
+	  --block-lib '$(SLICE)/hje_slice_{corner_lower}.lib')
 
 	@echo "make signoff: every part, one line each"
 	@cat $(SIGNOFF_PARTS)/summary

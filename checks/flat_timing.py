@@ -4,21 +4,25 @@
 # Flat timing of the top with every slice, by mode and corner
 # ============================================================================
 """usage: flat_timing.py [--top NAME] [--netlist V] [--spef SPEF] [--block-netlist V]
-                      [--block-spef SPEF] [--blocks NAMES] [--sdc SDC] [--modes M,M]
-                      [--corners C,C] [--out DIR] [--threads N] [--timeout SECONDS]
+                      [--block-spef SPEF] [--block-lib LIB] [--blocks NAMES] [--sdc SDC]
+                      [--modes M,M] [--corners C,C] [--out DIR] [--threads N]
+                      [--timeout SECONDS]
 
 The defaults are the final netlists and extracted parasitics of both levels
-as the sign-off runs leave them, and the top's SDC. In a SPEF path, {corner}
-stands for the corner. Setup is judged at SS, hold at SS and FF.
+as the sign-off runs leave them, the slice's timing views (--block-lib) and
+the top's SDC. In a path, {corner} stands for the corner and {corner_lower}
+for its name in lower case. Setup is judged at SS, hold at SS and FF.
 """
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = "checks/flat_timing.tcl"
+MEAN_SCRIPT = "flow/common/mean_arrival.tcl"
 SETUP_CORNERS = ("SS",)
 KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
 
@@ -39,6 +43,55 @@ UNLOADED = {
         "block": {},
     },
 }
+
+
+# ============================================================================
+# Mean clock arrival of the port budgets
+# ============================================================================
+# The top's SDC counts its port budgets from the mean clock arrival at the
+# registers (at_mean_arrival, which names the register nearest the mean as
+# the reference pin). In the flat netlist the slices' registers would enter
+# that mean, and any reference register brings its own spread of early and
+# late arrival into the port paths (flow/common/outside.tcl). Each flat
+# session therefore counts the budgets from the mean arrival itself, as the
+# same timer measures it on the top alone, each slice by its view, as the
+# top's own sign-off run times it (flow/common/mean_arrival.tcl): the mean
+# of the top's registers, which the Integration Notes, section 5.1, name.
+MEAN_CALL = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\]")
+SDC_COMMENT = re.compile(r"^\s*#")
+
+
+def mean_clocks(path):
+    """Clocks whose budgets the SDC counts from the mean clock arrival."""
+    clocks = []
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            if SDC_COMMENT.match(line):
+                continue
+            for clock in MEAN_CALL.findall(line):
+                if clock not in clocks:
+                    clocks.append(clock)
+            if "at_mean_arrival" in line and not MEAN_CALL.search(line):
+                raise ValueError(f"unparsed call of at_mean_arrival in {path}: {line.strip()}")
+    return clocks
+
+
+def read_means(path, clocks):
+    """The mean arrival of each clock in ps, as the session on the top wrote it."""
+    means = {}
+    ended = False
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            words = line.split()
+            if words == ["end"]:
+                ended = True
+            elif len(words) == 3 and words[0] == "mean" and words[1] in clocks and words[1] not in means:
+                means[words[1]] = float(words[2])
+            else:
+                raise ValueError(f"unparsed line in {path}: {line.strip()}")
+    if not ended or set(means) != set(clocks):
+        raise ValueError(f"{path} is incomplete")
+    return means
 
 
 def read_summary(path):
@@ -134,6 +187,33 @@ def judge_annotation(prefix, listed):
     return faults, len(missing) + len(partial) - excused, excused
 
 
+def find_means(arguments, mode, corner, clocks, blocks, prefix):
+    """Times the top alone and returns the mean clock arrival of each clock."""
+    out = prefix + ".means"
+    log = prefix + ".means.log"
+    if os.path.exists(out):
+        os.remove(out)
+    environment = dict(os.environ)
+    environment.update({
+        "MEAN_TOP": arguments.top,
+        "MEAN_NETLIST": arguments.netlist,
+        "MEAN_SPEF": arguments.spef.format(corner=corner),
+        "MEAN_BLOCK_LIBS": arguments.block_lib.format(corner=corner, corner_lower=corner.lower())
+        if blocks else "-",
+        "MEAN_SDC": arguments.sdc,
+        "MEAN_MODE": mode,
+        "MEAN_CORNER": corner,
+        "MEAN_CLOCKS": " ".join(clocks),
+        "MEAN_OUT": out,
+        "MEAN_THREADS": str(arguments.threads),
+    })
+    run = subprocess.run(["tools/timing_session.sh", MEAN_SCRIPT, log, str(arguments.threads)],
+                         env=environment, timeout=arguments.timeout, check=False)
+    if run.returncode != 0:
+        raise RuntimeError(f"the top alone ended with status {run.returncode} (log {log})")
+    return read_means(out, clocks)
+
+
 def plural(count, noun):
     return f"{count} {noun}{'' if count == 1 else 's'}"
 
@@ -147,13 +227,14 @@ def main():
     parser.add_argument("--block-spef", default="build/signoff/hje_slice/parasitics/{corner}.spef")
     parser.add_argument("--blocks", default=" ".join(f"u_slice{index}" for index in range(8)))
     parser.add_argument("--sdc", default="flow/constraints/hje_top.sdc")
+    parser.add_argument("--block-lib", default="build/hje_slice/hje_slice_{corner_lower}.lib")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--out", default="build/checks/flat_timing")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800.0)
     arguments = parser.parse_args()
-    for name in ("netlist", "spef", "block_netlist", "block_spef", "sdc", "out"):
+    for name in ("netlist", "spef", "block_netlist", "block_spef", "block_lib", "sdc", "out"):
         setattr(arguments, name, os.path.relpath(os.path.abspath(getattr(arguments, name)), ROOT))
     os.chdir(ROOT)
 
@@ -170,6 +251,13 @@ def main():
         needed.append(arguments.spef.format(corner=corner))
         if blocks:
             needed.append(arguments.block_spef.format(corner=corner))
+    # Budgets from the mean clock arrival need the top timed alone first, with
+    # each block by its view
+    clocks = mean_clocks(arguments.sdc) if os.path.isfile(arguments.sdc) else []
+    if clocks:
+        needed.append(MEAN_SCRIPT)
+        if blocks:
+            needed.extend(arguments.block_lib.format(corner=corner, corner_lower=corner.lower()) for corner in corners)
     missing = [path for path in needed if not os.path.isfile(path)]
     if missing:
         print(f"flat_timing {top}: FAIL, missing input {missing[0]}"
@@ -182,6 +270,7 @@ def main():
     listed = unloaded_list(top, blocks)
     rows = []
     failures = []
+    mean_rows = []
     for mode in modes:
         for corner in corners:
             label = f"{mode} {corner}"
@@ -190,8 +279,19 @@ def main():
             for stale in (prefix + ".summary", prefix + ".annotation.rpt", prefix + ".unannotated_nets.rpt"):
                 if os.path.exists(stale):
                     os.remove(stale)
+            means = ""
+            if clocks:
+                try:
+                    found = find_means(arguments, mode, corner, clocks, blocks, prefix)
+                except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
+                    failures.append(f"{label}: {error}")
+                    rows.append((mode, corner, None, None, None))
+                    continue
+                means = " ".join(f"{clock} {value:.3f}" for clock, value in found.items())
+                mean_rows.append((mode, corner, found))
             environment = dict(os.environ)
             environment.update({
+                "FLAT_MEANS": means,
                 "FLAT_TOP": top,
                 "FLAT_NETLISTS": " ".join(netlists),
                 "FLAT_SPEF": arguments.spef.format(corner=corner),
@@ -232,7 +332,15 @@ def main():
     with open(report, "w", encoding="utf-8") as handle:
         handle.write(f"Flat timing of {top}")
         handle.write(f" with {len(blocks)} blocks ({' '.join(blocks)})\n" if blocks else "\n")
-        handle.write(f"Netlists: {' '.join(netlists)}\nConstraints: {arguments.sdc}\n\n")
+        handle.write(f"Netlists: {' '.join(netlists)}\nConstraints: {arguments.sdc}\n")
+        if mean_rows:
+            handle.write("Port budgets count from the mean clock arrival at the top's registers:\n")
+            for mode, corner, found in mean_rows:
+                for clock, value in found.items():
+                    handle.write(f"  {mode:6} {corner:6} {clock:10} {value:9.1f} ps\n")
+        else:
+            handle.write("Port budgets count as the constraints give them (no mean clock arrival)\n")
+        handle.write("\n")
         handle.write(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>10} "
                      f"{'hold TNS':>12} {'unannotated':>11} {'listed':>6}\n")
         for mode, corner, values, count, excused in rows:

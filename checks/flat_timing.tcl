@@ -53,11 +53,30 @@ foreach instance $blocks {
 # ============================================================================
 # Constraints
 # ============================================================================
-# The top's SDC is read as sign-off reads it, after the clock tree
+# The top's SDC is read as sign-off reads it, after the clock tree. Where it
+# counts port budgets from the mean clock arrival, they count from the mean
+# that the session on the top alone measured (FLAT_MEANS: clock and ps), as
+# flat_timing.py and flow/common/outside.tcl explain.
+source flow/common/outside.tcl
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+set means {}
+if {[info exists ::env(FLAT_MEANS)]} {
+  set means $::env(FLAT_MEANS)
+}
+set sdc $::env(FLAT_SDC)
+if {[llength $means]} {
+  set sdc [outside_sdc $sdc $prefix.sdc $means]
+  dict for {clock mean} $means {
+    puts "flat_timing: budgets of $clock count from its mean arrival, $mean ps"
+  }
+}
+read_sdc $sdc
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 # The slices' SRAMs have a typical view only. The slice's SDC derates them
 # by 10%, and the top's SDC, which has no SRAM of its own, does not.

@@ -86,6 +86,15 @@ expect "flat_timing, period too short" fail "func SS setup" \
 expect "flat_timing, missing parasitics" fail "missing input" \
   "$python" checks/flat_timing.py "${flat_inputs[@]}" --block-spef $flat/absent.spef --sdc $flat/tiny.sdc \
   --out "$out/flat_missing"
+expect "flat_timing, budgets from the mean arrival of the top alone" pass "PASS" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --block-lib $flat/tiny_block.lib --sdc $flat/tiny_mean.sdc \
+  --out "$out/flat_mean"
+expect "flat_timing, budgets from a clock without registers" fail "the top alone ended" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --block-lib $flat/tiny_block.lib \
+  --sdc $flat/tiny_mean_virtual.sdc --modes func --corners SS --out "$out/flat_mean_virtual"
+expect "flat_timing, budgets from the mean without a block view" fail "missing input" \
+  "$python" checks/flat_timing.py "${flat_inputs[@]}" --block-lib $flat/absent.lib --sdc $flat/tiny_mean.sdc \
+  --out "$out/flat_mean_no_view"
 
 # ============================================================================
 # Simulations
