@@ -203,8 +203,20 @@ $(TOP)/eco.stamp: $(TOP)/route.odb flow/common/eco.tcl flow/top/extract.tcl tool
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	LEVEL=hje_top $(call LAYOUT,flow/common/eco.tcl,$(TOP)/eco.log)
 
+# Repair as sign-off times the routed top, one corner a session: setup at
+# SS, then hold at FF
+$(TOP)/view_ss.stamp: $(TOP)/eco.odb flow/top/view_repair.tcl flow/top/extract.tcl flow/common/outside.tcl flow/common/mean_arrival.tcl tools/timing_session.sh flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/view_ss.odb: $(TOP)/view_ss.stamp
+	VIEW=ss CORNER=SS $(call LAYOUT,flow/top/view_repair.tcl,$(TOP)/view_ss.log)
+
+$(TOP)/view_ff.stamp: $(TOP)/view_ss.odb flow/top/view_repair.tcl flow/top/extract.tcl flow/common/outside.tcl flow/common/mean_arrival.tcl tools/timing_session.sh flow/top/settings.tcl flow/constraints/hje_top.sdc $(FLOW_COMMON) FORCE
+	$(stamp)
+$(TOP)/view_ff.odb: $(TOP)/view_ff.stamp
+	VIEW=ff CORNER=FF $(call LAYOUT,flow/top/view_repair.tcl,$(TOP)/view_ff.log)
+
 # The slices' GDS goes into the top's at the merge
-$(TOP)/final.stamp: $(TOP)/eco.odb $(SLICE)/final.gds flow/top/final.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
+$(TOP)/final.stamp: $(TOP)/view_ff.odb $(SLICE)/final.gds flow/top/final.tcl flow/top/settings.tcl flow/constraints/hje_top.sdc flow/common/gds_merge.py $(FLOW_COMMON) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call LAYOUT,flow/top/final.tcl,$(TOP)/final.log)
@@ -242,8 +254,9 @@ clean-top:
 # ============================================================================
 # ECO on the routed database
 # ============================================================================
-# The top's ECO stage runs between routing and fill, in make's chain. The
-# slice met sign-off without one.
+# The top's ECO stage and its two stages of repair as sign-off times the
+# top (view_ss, view_ff) run between routing and fill, in make's chain. The
+# slice met sign-off without them.
 .PHONY: top-eco
 top-eco: $(TOP)/eco.odb
 

@@ -7,7 +7,7 @@ source flow/common/session.tcl
 source flow/top/settings.tcl
 
 set corners $timing_corners
-open_stage hje_top eco
+open_stage hje_top view_ff
 set_wire_rc -clock -layer $clock_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1
