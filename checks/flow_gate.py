@@ -9,7 +9,8 @@ Each REPORT is the figure list that a layout stage writes (reports/STAGE.gate):
 one name and value a line, ended by the line "end". A stage fails on any
 count above zero and on negative slack. The pending list may cover a level's
 router violations (row LEVEL:routing) and some of its negative slack (row
-LEVEL:slack), and nothing else. The routed stages (route, final, eco) must
+LEVEL:slack, or the project's own row flow:LEVEL:slack for slack that the
+flow's timing reads and sign-off does not), and nothing else. The routed stages (route, final, eco) must
 also give their unrouted nets and router violations.
 
 A slack row covers only the kinds and corners that its reason names, in the
@@ -82,7 +83,7 @@ def read_report(path):
 
 
 def pending_rows(path, level, check):
-    """Rows LEVEL:CHECK and LEVEL:CHECK:ITEM of the level, with place and reason."""
+    """Rows LEVEL:CHECK, LEVEL:CHECK:ITEM and flow:LEVEL:CHECK of the level, with place and reason."""
     rows = []
     if not os.path.exists(path):
         return rows
@@ -92,6 +93,8 @@ def pending_rows(path, level, check):
             if not words or words[0].startswith("#"):
                 continue
             parts = words[0].split(":")
+            if parts[0] == "flow":
+                parts = parts[1:]
             if len(parts) >= 2 and parts[1] == check and fnmatch.fnmatchcase(level, parts[0]):
                 reason = words[1].strip() if len(words) > 1 else ""
                 rows.append((f"{path}:{number}", words[0], reason))

@@ -136,6 +136,8 @@ expect "flow_gate, hold at a corner that no row names" fail "names FF hold" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_over.gate
 expect "flow_gate, top final with its TNS below the row" fail "setup_tns_ps_SS -1750.0 ps" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_total_over.gate
+expect "flow_gate, top final within the flow's own row" pass "is pending (flow:hje_top:slack" \
+  "$python" checks/flow_gate.py --pending $gate/pending_flow_top $gate/final_top_within.gate
 expect "flow_gate, top route stage before the ECO" pass "any size before the last stage" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/route_top_negative_slack.gate
 expect "flow_gate, slack rows of signoff/pending read" pass "PASS" \
