@@ -4692,6 +4692,107 @@ module hje_tb;
     drain(10000);
   endtask
 
+  // An eviction whose scan ends while a reload in passes waits for its
+  // purge between passes. P holds nine builds of Ka in bucket A, nine of Kb
+  // in bucket B and ten others, so its reload takes three passes. Probes of
+  // four resident loaders of the slice keep its input full, which leaves
+  // each scan one decision in eight or sixteen, about 2,000 cycles or more.
+  // Q is evicted once P is first seen PURGING, so Q's scan starts when that
+  // purge ends and is still running when pass 2 has replayed its probes.
+  // Q must then end SPILLED, and P must stay in passes and run pass 3.
+  task automatic case_eviction_beside_purge();
+    int          slice;
+    int          p;
+    int          q;
+    int          state;
+    int          epoch;
+    int          purges;
+    int          loaders [$];
+    int          evicted [$];
+    bit          loading;
+    logic [63:0] key_a;
+    logic [63:0] key_b;
+    logic [63:0] keys [$];
+    tuple_t      builds [$];
+    tuple_t      in_order [$];
+    tuple_t      stored [$];
+    tuple_t      lanes [4];
+    int          counts [$];
+
+    slice = 4;
+    p = slice + SLICES * 10;
+    q = slice + SLICES * 2;
+    for (int j = 0; j < 4; j++) begin
+      loaders.push_back(slice + SLICES * (11 + j));
+    end
+    repeat (4) begin
+      builds.push_back(new_build_in(q));
+      foreach (loaders[i]) begin
+        builds.push_back(new_build_in(loaders[i]));
+      end
+    end
+    send(1'b1, builds, 1'b1);
+    drain(2000);
+
+    // Three passes of P
+    spill_by_key(p, empty_bucket(slice, 20), 0, key_a);
+    in_order.push_back(new_build(p, empty_bucket(slice, 140)));
+    key_b = in_order[0].key;
+    repeat (SLOTS) begin
+      in_order.push_back(tuple_of(key_b));
+    end
+    repeat (10) begin
+      in_order.push_back(new_build(p, empty_bucket(slice, 160)));
+    end
+    send_in_lane(1'b1, in_order, 1);
+    leave_table(p);
+    keys = book.keys_of[p];
+    send_probes_of_keys(keys, 1, stored);
+    settle();
+    count_builds(stored, counts);
+
+    // EVICT of Q during the first purge, under load
+    loading = 1'b1;
+    fork
+      begin
+        command_accepted(OP_RELOAD, p);
+        wait_state(p, ST_PURGING, 20000);
+        command_accepted(OP_EVICT, q);
+        u_scoreboard.expect_results(q, 1'b0);
+        expect_state(q, ST_SPILLED, 1, 20000);
+        part_state(p, state, epoch);
+        loading = 1'b0;
+      end
+      begin
+        while (loading) begin
+          if (u_driver.pending() < 8) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              lanes[lane] = tuple_of(built_key(loaders[$urandom_range(loaders.size() - 1)]));
+            end
+            u_driver.push_tuples(1'b0, 4'b1111, lanes);
+          end
+          @(posedge clk);
+        end
+      end
+    join
+    if (state != ST_PURGING || epoch != 1) begin
+      fail($sformatf("eviction_beside_purge: after the eviction of Q, P in state %0d at epoch %0d, expected PURGING at epoch 1",
+                     state, epoch));
+    end
+    leave_table(q);
+
+    // Pass 3 still runs
+    await_passes(p, 1, purges);
+    settle();
+    check_irq_clear(IRQ_RELOAD_OVF, "a reload in passes beside an eviction");
+    check_probe_results(stored, counts, "eviction_beside_purge");
+    reload(q);
+    enter_table(q);
+    evicted.push_back(q);
+    send_probes_of_all(evicted);
+    drain(5000);
+  endtask
+
   // +case=NAME runs one case alone
   string case_name = "";
 
@@ -4724,6 +4825,7 @@ module hje_tb;
     if (case_on("full_bucket_scan")) case_full_bucket_scan();
     if (case_on("reload_beside_replay")) case_reload_beside_replay();
     if (case_on("reload_beside_matches")) case_reload_beside_matches();
+    if (case_on("eviction_beside_purge")) case_eviction_beside_purge();
     drain(3000, 200);
     check_counters();
   endtask
