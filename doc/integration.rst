@@ -238,8 +238,13 @@ share.
 
 The top's ports are registered next to their pins. Each interface has the
 input and output delay of the Design Specification, section 2, counted from
-the clock at the top's register nearest the mean clock arrival, and a minimum
-delay of 0. The path inside the top is what the 709 ps period leaves after
+the mean clock arrival at the top's registers, and a minimum delay of 0. The
+SDC names the register nearest that mean as the reference of its delays
+(``-reference_pin``), so that the timer takes the tree's latency into
+account. That register's own spread of early and late arrival then enters
+the port paths too, and the timer picks it among several hundred registers
+within a fraction of a picosecond of the mean. Flat timing (section 8)
+therefore counts the budgets from the mean arrival itself. The path inside the top is what the 709 ps period leaves after
 that delay and the 21 ps setup uncertainty (Design Specification, section
 9.2), as the table below derives.
 

@@ -1340,7 +1340,9 @@ Check                         Scope
 ============================  =================================================
 Flat timing                   Both levels with extracted parasitics, all eight
                               placements, SS and FF, modes ``func`` and
-                              ``shift``. Checks the budgets of section 9
+                              ``shift``. Checks the budgets of section 9,
+                              counted from the mean clock arrival at the
+                              top's registers
 Scan shift simulation         A pattern through each of the 16 top chains,
                               and through them all 64 slice chains, in mode
                               ``shift``
