@@ -98,3 +98,5 @@ top_x34_first,hje_top,route,-134.4,-6598.8,-13.0,,,353389,116262 cells; mended R
 top_x34,hje_top,final,5.7,0.0,5.5,,0,353389,115520 cells; scan ports' setup false in the hold repair (ae8ce2b); sign-off's extraction -4.3 ps and 265 slew pins; sign-off run stopped at its crossing check,top_closure_8.rst
 top_x35_cts,hje_top,route,-46.2,-3015.8,5.6,,,353389,115340 cells; chain end moved in the clock-tree stage (groute_repaired -162.5); stopped,top_closure_8.rst
 top_x35,hje_top,final,7.0,0.0,7.6,,0,353389,115520 cells; chain end moved in the ECO (38b106f); sign-off's extraction -0.4 ps and 265 slew pins; whole sign-off run so_x35,top_closure_8.rst
+top_x36_buffers,hje_top,final,-13.3,-88.2,8.0,,0,353389,115535 cells; view_ff with a buffer in front of each early endpoint (trial on x35's ECO database); ready paths lost 25 ps of setup; dropped,top_closure_9.rst
+top_x36,hje_top,final,-12.9,-21.0,8.0,,0,353389,115520 cells; view stages after the ECO (91a0630); OpenROAD one corner a session on sign-off's kind of extraction +3.6 ps setup and +3.1 ps hold at FF,top_closure_9.rst

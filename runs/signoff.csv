@@ -52,11 +52,11 @@ hje_top,core_area_um2,353389
 hje_top,die_area_um2,353389
 hje_top,excepted_endpoints,418
 hje_top,exceptions,15
-hje_top,hold_slack_ns,-0.000785
+hje_top,hold_slack_ns,0.003141
 hje_top,max_delays_ns,44.754
 hje_top,period_ns,0.709
 hje_top,power_mw,907.303
-hje_top,setup_slack_ns,-0.000404
+hje_top,setup_slack_ns,0.003554
 hje_top,synth_cells,73334
 hje_top,timed_endpoints,155004
-hje_top,wire_length_um,3.00987e+06
+hje_top,wire_length_um,3.00988e+06
