@@ -18,10 +18,10 @@ pending list (``signoff/pending``) with their figures, and the views of this
 document describe the routed top as it stands.
 
 Unless another run is named, the figures of this document come from the
-hand-off build made with ``make handoff`` from build x35 (commit 38b106f):
+hand-off build made with ``make handoff`` from build x36 (commit a36d701):
 the routed top of that build and the slice of build x34, whose whole
-sign-off runs are so_x35 and so_slice_x34. It is called the hand-off build
-of x35 below.
+sign-off runs are so_x36 and so_slice_x34b. It is called the hand-off build
+of x36 below.
 
 2. Outline and pins
 -------------------
@@ -57,7 +57,7 @@ spacing rule.
 
 Signal pins lie on two edges of the top, each pin a shape on the edge. The
 table below lists them in order along each edge, with the span they take
-(hand-off build of x35).
+(hand-off build of x36).
 
 =====  =====  ======================================  =====  =======================
 Edge   Layer  Ports, in order                         Pins   Span
@@ -221,13 +221,13 @@ for each ``fakeram7_64x256``, 1.56 uW a cell, 949 mW for the die).
 Analysis of the top                    ``VDD``           ``VSS``
 =====================================  ================  ================
 Grid only (run top_ir_3)               1.59%             1.44%
-Sign-off at the bumps (run so_x35,     1.61%             1.89%
-build x35)
+Sign-off at the bumps (run so_x36,     1.61%             1.89%
+build x36)
 =====================================  ================  ================
 
 Both rails of the top meet its 2% share at sign-off, where the die drew
 907 mW in all. The slice's sign-off
-run so_slice_x34 gave 0.52% on ``VDD`` and 0.71% on ``VSS`` against its 1%
+run so_slice_x34b gave 0.52% on ``VDD`` and 0.71% on ``VSS`` against its 1%
 share.
 
 5. Port budgets
@@ -296,7 +296,7 @@ The slice's part of a path is therefore 284 ps into its first register and
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/`` with a checksum list (``SHA256SUMS``). The table
 below lists the top's folder, with the sizes of the hand-off build of
-x35. The slice's folder holds the same kinds of file under
+x36. The slice's folder holds the same kinds of file under
 ``hje_slice``, without the pin list.
 
 ========================  ===============================================  ==========  ==========
@@ -357,7 +357,7 @@ are taken out of its driving cells, so that the file serves each corner.
 
 The views of the hand-off build of top_final_8, an earlier build, were read
 back as the table below lists. These read-backs were not repeated on the
-hand-off build of x35.
+hand-off build of x36.
 
 ===========================================  ===========================================
 Check                                        Result
@@ -400,7 +400,7 @@ these models and are estimates.
   their typical view at every corner. No port arc of either view passes
   through an SRAM: in the slice, no timing path runs between a port and an
   SRAM pin (hand-off build of top_final_8, SS, mode ``func``, not repeated
-  on x35).
+  on x36).
 - The power and every drop figure of section 4.3.
 - The SRAMs' pin capacitances, which come from the typical view at every
   corner. The SRAM cells of the GDS are empty (section 6.2).
@@ -411,32 +411,32 @@ these models and are estimates.
 Flat timing times the top with the routed netlist and parasitics of every
 slice in place, in modes ``func`` and ``shift`` at SS and FF. Setup is judged
 at SS and hold at both corners. The SRAMs get the 10% derate of the slice's
-SDC, which the top's SDC does not carry. ``make signoff`` rebuilds the
-report in its part ``flat-timing``, from the netlists
-(``layout/final.v``) and parasitics (``parasitics/<corner>.spef``) that its
-two whole sign-off runs have just written under ``build/signoff/<level>/``.
-The report is ``build/signoff/checks/flat_timing/flat_timing.rpt``.
-``make check-flat-timing`` runs the same check on the files of the last whole
-runs and writes ``build/checks/flat_timing/flat_timing.rpt``.
+SDC, which the top's SDC does not carry. The port budgets count from the
+mean clock arrival at the top's registers (section 5.1), which a session of
+the same timer measures first on the top alone, each slice by its view.
+``make signoff`` rebuilds the report in its part ``flat-timing``, from the
+netlists (``layout/final.v``) and parasitics (``parasitics/<corner>.spef``)
+that its two whole sign-off runs have just written under
+``build/signoff/<level>/``, and the slice's timing views. The report is
+``build/signoff/checks/flat_timing/flat_timing.rpt``. ``make
+check-flat-timing`` runs the same check on the files of the last whole runs
+and writes ``build/checks/flat_timing/flat_timing.rpt``.
 
-The report of build x35, with the sign-off parasitics of so_x35 and
-so_slice_x34, is summed up in the table below (times in ps).
+The report of build x36, with the sign-off parasitics of so_x36 and
+so_slice_x34b, is summed up in the table below (times in ps). The mean
+arrival of ``clk`` was 684.5 ps at SS and 422.7 ps at FF.
 
 =====  ======  =========  ==========  ========  ========
 Mode   Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS
 =====  ======  =========  ==========  ========  ========
-func   SS      -25.4      -248.4      +11.1     0.0
-func   FF      -          -           -6.6      -26.6
-shift  SS      +4,991.3   0.0         +11.1     0.0
-shift  FF      -          -           -6.6      -26.6
+func   SS      +4.9       0.0         +25.0     0.0
+func   FF      -          -           +3.6      0.0
+shift  SS      +5,008.2   0.0         +25.0     0.0
+shift  FF      -          -           +3.6      0.0
 =====  ======  =========  ==========  ========  ========
 
-The setup misses lie between the result pin stage's head select copies and
-``res_data``, and the hold misses between ``m_axi_awready`` and the write
-request's head select. In the flat netlist the port budgets count from a
-slice's register, whose clock arrives 105 ps (SS) and 65 ps (FF) before
-that of the port's own register, so these ports read tighter than in the
-top's own sign-off run (-0.4 ps of setup, -0.8 ps of hold). Every driver
-with a load carries parasitics. The two drivers without a load, the
-ignored APB address bits, are listed in the report. The check fails on the
-setup and hold misses, which are open items of the project.
+The worst setup path ends at ``m_axi_wvalid``, and the worst hold paths
+are the writes of the spill pages' SRAMs inside each slice, which read
++3.6 ps in the slice's own run too. Every driver with a load carries
+parasitics. The two drivers without a load, the ignored APB address bits,
+are listed in the report.

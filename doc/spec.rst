@@ -813,8 +813,8 @@ congestion report lists 1,864 gcells over capacity by 1 to 10 tracks (1,292 of
 them by one). The largest group, 683 of them, lies where the strip meets the
 channel between the second and third columns (x 320 to 360 um, y 80 to
 120 um), and the rest are spread along the strip and the channels. The
-routed top of build x35 ended detailed routing with no violations, and its
-sign-off run so_x35 passed the routing and DRC checks.
+routed top of build x36 ended detailed routing with no violations, and its
+sign-off run so_x36 passed the routing and DRC checks.
 
 8.3 North-row crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -826,9 +826,9 @@ is crossed by about 2,470 M7 tracks (64 nm pitch over 158.112 um). The
 crossing fills about 40% of them. The plan's wire of 230 um took about 140 ps
 with a BUFx4 driver (estimate), and both ends are registered. The clock,
 reset and ``scan_en`` reach the north row through buffers in the channels.
-In build x35 the crossing is routed on M7 with no buffer, and sign-off's
+In build x36 the crossing is routed on M7 with no buffer, and sign-off's
 extraction reads 265 pins over the 320 ps slew limit at SS in that build
-(run so_x35), which the project lists as open.
+(run so_x36), which the project lists as open.
 
 8.4 Pins
 ~~~~~~~~
@@ -953,17 +953,17 @@ The slice counts on 20 ps of the station's launch before its pin. Its outputs
 must hold for 15 ps after its own clock, against the 11 ps that the top's
 station flop needs, so the top adds no hold delay on these paths. The slice
 repairs hold with 5 ps in hand beyond its uncertainty, because hold inside a
-slice reads 4 to 6 ps worse in flat timing than alone (estimate).
+slice can read a few ps worse in flat timing than alone. On build x36 the
+slice's worst hold read +3.6 ps in both.
 
 Both placements meet these budgets with ideal clocks. The placed slice has
 +38.2 ps of setup slack and +10.0 ps of hold slack (run slice_place_1), and the
 early sign-off check of its constraints passed in both modes with these
 budgets in a trial configuration. The one failing endpoint of the placed top
 lies inside the AXI merge, at -15.5 ps (run top_place_4). The difference in clock insertion delay between the levels is
-measured only by the flat timing check of section 11.4. On build x35 with
-the sign-off parasitics of both levels it read -25.4 ps of setup at SS and
--6.6 ps of hold at FF, where the top's own sign-off run so_x35 read -0.4 ps
-and -0.8 ps.
+measured only by the flat timing check of section 11.4. On build x36 with
+the sign-off parasitics of both levels it read +4.9 ps of setup at SS and
++3.6 ps of hold at FF.
 
 9.2 Top port budgets
 ~~~~~~~~~~~~~~~~~~~~
@@ -1069,7 +1069,7 @@ Slice at sign-off, its own share             4.5 mV (0.72%)  4.1 mV (0.65%)
 Both nets meet the top's share with at least 0.6% in hand, and the slice
 meets its own. The worst top points lie in the strip near its south edge on
 top_final_6's cells, and in the slices on the floorplan. The routed top of
-build x35 dropped 1.61% on VDD and 1.89% on VSS at sign-off (run so_x35),
+build x36 dropped 1.61% on VDD and 1.89% on VSS at sign-off (run so_x36),
 within the top's share. The M8 and M9 resistances
 are those that sign-off takes (0.401 ohm a square), and the bumps model a
 package that has not been chosen.
