@@ -8,16 +8,18 @@
 Each REPORT is the figure list that a layout stage writes (reports/STAGE.gate):
 one name and value a line, ended by the line "end". A stage fails on any
 count above zero and on negative slack. The pending list may cover a level's
-router violations (row LEVEL:routing) and some of its negative slack (row
-LEVEL:slack, or the project's own row flow:LEVEL:slack for slack that the
-flow's timing reads and sign-off does not), and nothing else. The routed stages (route, final, eco) must
-also give their unrouted nets and router violations.
+router violations (row LEVEL:routing) and some of its negative slack, and
+nothing else. A row LEVEL:slack gives sign-off's figures, and the project's
+own row flow-slack-LEVEL gives the flow's own. The routed stages (route,
+final, eco) must also give their unrouted nets and router violations.
 
 A slack row covers only the kinds and corners that its reason names, in the
 phrases "SS setup -14.7 ps ... (TNS -1.12 ns)" and "FF hold -3.0 ps". At the
 finished stages (final, eco) a figure may read at most 15 ps (worst slack)
-or 0.5 ns (total) below the row's own. A slack row with no such phrase, or a
-setup phrase without its TNS, fails every report of its level.
+or 0.5 ns (total) below the figure of a row LEVEL:slack, and not at all
+below that of a row flow-slack-LEVEL. A slack row with no such phrase, a
+setup phrase without its TNS, or a row flow:LEVEL:slack fails every report
+of its level.
 """
 
 import argparse
@@ -42,13 +44,16 @@ SLACKS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps")
 PENDING_CHECKS = {"drc_violations": "routing"}
 
 # Slack rows
-# A row's figures are sign-off's, while the flow times both corners in one
-# session on its own extraction. The flow has read up to 10.1 ps below
-# sign-off (slice setup at SS, slice_final_4) and 7.7 ps below it (top hold,
-# x33), so a worst slack may read 15 ps below the row's figure and a total
-# 0.5 ns below it.
-WNS_MARGIN_PS = 15.0
-TNS_MARGIN_PS = 500.0
+# A row LEVEL:slack gives sign-off's figures, while the flow times both
+# corners in one session on its own extraction. The flow has read up to
+# 10.1 ps below sign-off (slice setup at SS, slice_final_4) and 7.7 ps below
+# it (top hold, x33), so a worst slack may read 15 ps below such a row's
+# figure and a total 0.5 ns below it. A row flow-slack-LEVEL gives the flow's
+# own figures, which a run of the same inputs repeats exactly, so it gets no
+# margin.
+SIGNOFF_MARGINS_PS = (15.0, 500.0)
+FLOW_MARGINS_PS = (0.0, 0.0)
+FLOW_ROW_PREFIX = "flow-slack-"
 
 # The top's ECO repairs setup after the route stage (x28: -36.2 ps there and
 # -6.6 ps after the ECO), so a row's figures bound the finished stages alone.
@@ -83,7 +88,7 @@ def read_report(path):
 
 
 def pending_rows(path, level, check):
-    """Rows LEVEL:CHECK, LEVEL:CHECK:ITEM and flow:LEVEL:CHECK of the level, with place and reason."""
+    """Rows of the level that cover the check, with place, key, reason and margins."""
     rows = []
     if not os.path.exists(path):
         return rows
@@ -92,12 +97,21 @@ def pending_rows(path, level, check):
             words = line.split(maxsplit=1)
             if not words or words[0].startswith("#"):
                 continue
-            parts = words[0].split(":")
+            place = f"{path}:{number}"
+            key = words[0]
+            reason = words[1].strip() if len(words) > 1 else ""
+            parts = key.split(":")
+
+            # Sign-off reads NAME:CHECK keys as its own
             if parts[0] == "flow":
-                parts = parts[1:]
+                raise ValueError(f"{place}: {key}: sign-off reads a key with colons as its own, "
+                                 f"so a row of the flow's own figures is keyed {FLOW_ROW_PREFIX}LEVEL")
+            if key.startswith(FLOW_ROW_PREFIX):
+                if check == "slack" and fnmatch.fnmatchcase(level, key[len(FLOW_ROW_PREFIX):]):
+                    rows.append((place, key, reason, FLOW_MARGINS_PS))
+                continue
             if len(parts) >= 2 and parts[1] == check and fnmatch.fnmatchcase(level, parts[0]):
-                reason = words[1].strip() if len(words) > 1 else ""
-                rows.append((f"{path}:{number}", words[0], reason))
+                rows.append((place, key, reason, SIGNOFF_MARGINS_PS))
     return rows
 
 
@@ -108,7 +122,7 @@ def read_number(text):
 def slack_waivers(rows):
     """Pending figures by kind and corner, read from the rows' reasons."""
     waivers = {}
-    for place, key, reason in rows:
+    for place, key, reason, margins in rows:
         found = 0
         for phrase in SLACK_PHRASE.finditer(reason):
             corner, kind, text = phrase.groups()
@@ -123,7 +137,7 @@ def slack_waivers(rows):
                 total = read_number(match.group(1)) * (1000.0 if match.group(2) == "ns" else 1.0)
             if (kind, corner) in waivers:
                 raise ValueError(f"{place}: {key}: {corner} {kind} is given twice")
-            waivers[(kind, corner)] = (worst, total, key)
+            waivers[(kind, corner)] = (worst, total, key, margins)
             found += 1
         if not found:
             raise ValueError(f"{place}: {key}: no phrase such as 'SS setup -14.7 ps ... (TNS -1.12 ns)' "
@@ -179,22 +193,23 @@ def judge(path, pending):
 
             family = kind.split("_")[0]
             if not rows:
-                failures.append(f"{label}: {name} {value:.1f} ps, and {pending} has no row {level}:slack")
+                failures.append(f"{label}: {name} {value:.1f} ps, and {pending} has no row {level}:slack "
+                                f"or {FLOW_ROW_PREFIX}{level}")
                 continue
             if (family, corner) not in waivers:
-                failures.append(f"{label}: {name} {value:.1f} ps, and no row {level}:slack "
+                failures.append(f"{label}: {name} {value:.1f} ps, and no slack row of {level} "
                                 f"names {corner} {family}")
                 continue
 
-            worst, total, key = waivers[(family, corner)]
+            worst, total, key, (worst_margin, total_margin) = waivers[(family, corner)]
             if stage not in FINISHED_STAGES:
                 print(f"note: {label}: {name} {value:.1f} ps is pending ({key}, "
                       f"any size before the last stage)")
                 continue
-            listed, margin = (total, TNS_MARGIN_PS) if kind == "setup_tns_ps" else (worst, WNS_MARGIN_PS)
+            listed, margin = (total, total_margin) if kind == "setup_tns_ps" else (worst, worst_margin)
             if value < listed - margin:
-                failures.append(f"{label}: {name} {value:.1f} ps, worse than the {listed:.1f} ps of {key} "
-                                f"by more than {margin:.0f} ps")
+                beyond = f" by more than {margin:.0f} ps" if margin else ""
+                failures.append(f"{label}: {name} {value:.1f} ps, worse than the {listed:.1f} ps of {key}{beyond}")
             else:
                 print(f"note: {label}: {name} {value:.1f} ps is pending ({key} {listed:.1f} ps, "
                       f"bound {listed - margin:.1f} ps)")

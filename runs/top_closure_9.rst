@@ -213,3 +213,29 @@ check passes, and its pending row is removed.
   and SLVT share passed. The floorplan, utilization, channel, reset and
   long bench checks were not run again, since x36 changes no input of
   theirs.
+
+7. The flow's own slack row
+---------------------------
+
+The gate read the row ``flow:hje_top:slack`` as a row ``hje_top:slack`` and
+gave it the margins for sign-off's figures (15 ps and 0.5 ns), though its
+figures are the flow's own, which the flow repeats exactly. A final report
+of the top with setup -27.5 ps (TNS -515.0 ps) at SS passed the gate against
+that row. The row is now keyed ``flow-slack-hje_top``, without the colons of
+sign-off's keys, and the gate allows no margin below such a row's figures.
+A row keyed ``flow:LEVEL:slack`` now fails every report of its level. The
+table below gives the gate's verdict on that report against the row's x36
+figures (SS setup -12.9 ps, TNS -21.0 ps).
+
+==================================  ======================  ==================
+Gate                                Row                     Verdict
+==================================  ======================  ==================
+Before (bounds -27.9 ps, -521 ps)   ``flow:hje_top:slack``  PASS
+After (bounds -12.9 ps, -21.0 ps)   ``flow-slack-hje_top``  FAIL, WNS and TNS
+==================================  ======================  ==================
+
+Three cases were added to the self-test of the checks and one was moved to
+the new key, and 42 of 42 passed.
+The gate on x36's own reports (slice route and final, top ECO and final)
+still passes, at the bounds -12.9 ps and -21.0 ps. No layout or sign-off
+run was made for this change.

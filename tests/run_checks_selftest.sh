@@ -136,8 +136,14 @@ expect "flow_gate, hold at a corner that no row names" fail "names FF hold" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_over.gate
 expect "flow_gate, top final with its TNS below the row" fail "setup_tns_ps_SS -1750.0 ps" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/final_top_total_over.gate
-expect "flow_gate, top final within the flow's own row" pass "is pending (flow:hje_top:slack" \
+expect "flow_gate, top final at the flow's own row" pass "bound -21.3 ps" \
   "$python" checks/flow_gate.py --pending $gate/pending_flow_top $gate/final_top_within.gate
+expect "flow_gate, top final below the flow's own row" fail "setup_wns_ps_SS -27.5 ps, worse than the -12.9 ps" \
+  "$python" checks/flow_gate.py --pending $gate/pending_flow_x36 $gate/final_top_flow_over.gate
+expect "flow_gate, top final with its TNS below the flow's own row" fail "setup_tns_ps_SS -515.0 ps, worse than" \
+  "$python" checks/flow_gate.py --pending $gate/pending_flow_x36 $gate/final_top_flow_over.gate
+expect "flow_gate, flow's own row under a key with colons" fail "sign-off reads a key with colons" \
+  "$python" checks/flow_gate.py --pending $gate/pending_flow_colon $gate/final_top_met.gate
 expect "flow_gate, top route stage before the ECO" pass "any size before the last stage" \
   "$python" checks/flow_gate.py --pending $gate/pending_top $gate/route_top_negative_slack.gate
 expect "flow_gate, slack rows of signoff/pending read" pass "PASS" \
