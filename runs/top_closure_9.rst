@@ -237,5 +237,7 @@ After (bounds -12.9 ps, -21.0 ps)   ``flow-slack-hje_top``  FAIL, WNS and TNS
 Three cases were added to the self-test of the checks and one was moved to
 the new key, and 42 of 42 passed.
 The gate on x36's own reports (slice route and final, top ECO and final)
-still passes, at the bounds -12.9 ps and -21.0 ps. No layout or sign-off
-run was made for this change.
+still passes, at the bounds -12.9 ps and -21.0 ps. A run of ``.ci/run``
+at commit 2b1525b in a fresh checkout passed (about 51 minutes), and its
+flow gate read the top's final stage at -12.9 ps and -21.0 ps again. No
+sign-off run was made for this change.
